@@ -1,0 +1,266 @@
+===========================
+kakapo-fp block specification
+===========================
+
+kakapo-fp is the multi-ray detector-response forward projector of a
+preclinical PET reconstruction accelerator. For each crystal pair it traces
+``NSUB`` sub-rays through one 16x16x16 image sector and returns the expected
+count, the sum of voxel values weighted by each sub-ray's intersection length
+and its detector-response weight. It is built on IHP SG13G2 as the top
+``kfp_top`` and the lane partition ``kfp_lane``, placed four times, with
+eleven SRAM macros, and runs at 117.6 MHz (8.5 ns) at the slow corner
+(1.08 V, 125 C). ``NSUB`` is 4. The ports, registers and stream formats are
+given in the interface reference.
+
+1 Data flow
+===========
+
+A crystal pair enters on the north edge as two LOR beats. ``lor_intake``
+registers and queues the beats, decodes headers, keeps the open bin and its
+lanes, and forms one pair from two crystal beats. ``response_lookup`` reads
+both response copies once for each sub-ray, copy A for crystal 1 and copy B
+for crystal 2. ``subray_gen`` forms the two sample points of each sub-ray and
+the product of their weights. ``siddon_setup`` turns each sub-ray into a
+tracer record with one read of the reciprocal table. ``dispatch`` sends the
+four records of a segment to a lane of the bin that has room, and records the
+lane order. Each lane traces, merges, reads its image and accumulates one
+count for the segment. ``collect`` takes counts from the lanes in LOR order
+and drives the count port on the south edge. ``image_router`` takes sector
+loads from the east edge and writes them to the lanes of their mask.
+``ahb_regs`` holds the registers and the table load path on ``hclk`` and
+crosses to ``clk``.
+
+The LOR pipeline carries one sub-ray per cycle, so a pair occupies it for
+four cycles. Four lanes at about 32 cycles a segment need one segment every
+eight cycles.
+
+1.1 Units of the top
+--------------------
+
+The following table lists the top's units.
+
+===============  ==========================================================
+Unit             Contents
+===============  ==========================================================
+lor_intake       input register, beat FIFO, header decode, bin state, lane map
+response_lookup  two 512x32 response copies and their read registers
+subray_gen       sample points and weight product for each sub-ray
+siddon_setup     entry, crossings, increments, exit and weight factor, 256x16
+dispatch         record FIFO, lane choice, lane order FIFO
+image_router     load header decode, framing, fan-out to the lanes
+collect          per-lane count queues, reordering, count FIFO and register
+ahb_regs         AHB-Lite slave, registers, handshake to clk, table access
+===============  ==========================================================
+
+1.2 Units of the lane
+---------------------
+
+The following table lists the lane's units.
+
+===============  ==========================================================
+Unit             Contents
+===============  ==========================================================
+lane_ports       port registers and the lane clock gate
+record_queue     two segments of records, one queue per tracer
+tracer (x4)      Siddon step, length weighting, word folding, output queue
+merge            joins records of one image word, sums weights per voxel
+image_memory     two 512x64 banks, read capture, bank mux, image-word register
+mac              four 16x16 products, segment accumulation, count queue
+===============  ==========================================================
+
+2 Memories
+==========
+
+Every macro sits behind a wrapper that ties the BIST inputs low and
+``A_DLY`` high. The macros' clock-to-output time at the slow corner is 6.4 to
+6.6 ns (5.0 ns for the 256x16), so every macro output is registered with no
+logic in front of the register. The following table lists the macros.
+
+=====================  ================================  =====  ===========================
+Instance               Macro                             Count  Use
+=====================  ================================  =====  ===========================
+lane bank 0 and 1      RM_IHPSG13_1P_512x64_c2_bm_bist   8      image sector, bank = word address bit 9
+response copy A and B  RM_IHPSG13_1P_512x32_c2_bm_bist   2      crystal response table
+reciprocal table       RM_IHPSG13_1P_256x16_c2_bm_bist   1      reciprocal square-root seeds
+=====================  ================================  =====  ===========================
+
+The 1024x64 shape of earlier kit releases is withdrawn and is not used.
+
+2.1 Image read
+--------------
+
+The merged address register drives the selected bank's ``A_MEN`` and both
+banks' ``A_ADDR`` (cycle 1). Each bank's ``A_DOUT`` is captured by 64
+registers along its pin edge (cycle 2). The bank mux feeds the image-word
+register (cycle 3). Merged voxel address to registered image word is
+therefore three cycles, bank select included. The bank that is not selected
+is never read. An assertion in the lane checks the latency.
+
+3 Clocks, resets and modes
+==========================
+
+The following table lists the clocks and modes.
+
+=======  ==========  =====================================================
+Name     Period      Use
+=======  ==========  =====================================================
+clk      8.5 ns      core, lanes and macros
+hclk     20 ns       AHB-Lite side of ahb_regs, asynchronous to clk
+func     -           test_mode = 0, scan_en = 0
+shift    40 ns       scan shift at 25 MHz on clk and hclk, test_mode = 1, scan_en = 1
+=======  ==========  =====================================================
+
+Crossings between the domains use two-register synchronisers and a four-phase
+request and acknowledge handshake for each register or table access. The
+reset synchroniser of each domain passes the raw reset pin when
+``test_mode`` is 1. The core reset is also synchronised into ``hclk`` (with
+asynchronous assertion), so the AHB side can end an access that the core
+reset has aborted.
+
+Every register is a scan register. Chains stay within one clock domain and
+are stitched by location. Clock gates are ``sg13g2_slgcp_1`` behind a
+wrapper, with the test enable on ``scan_en``. Each lane gates its whole clock
+with one gate beside its clock port. The gate's enable is formed from the raw
+``ray_valid`` and ``img_valid`` ports and the lane's own busy and
+count-pending state, so a valid that arrives while the clock is off opens the
+gate for the edge that takes it. This enable is the one lane input that is
+not registered first. The top gates its LOR pipeline from ``lor_valid`` and
+its busy state, the image router from ``img_valid`` and its busy state, and
+the core side of ``ahb_regs`` from the synchronised request.
+
+4 Arithmetic
+============
+
+All quantities below are integers. ``>>`` is an arithmetic shift right
+(floor), and ``a : b`` is concatenation.
+
+4.1 Positions and sample points
+-------------------------------
+
+Positions are signed 16-bit integers in units of 1/32 voxel in the image
+frame. The sample point of sub-ray ``j`` on crystal ``c`` is
+
+``p = pos + 2*depth*n + fu*u + fv*v``
+
+where ``depth``, ``fu`` and ``fv`` come from the response entry at
+``{angle, j}``, ``n`` is the unit vector of the face axis, negated when the
+face sign is 1, and ``u`` and ``v`` are the unit vectors of the other two
+axes in the order x, y, z. Each coordinate of ``p`` is then taken relative to
+the bin's sector: ``a = p - 512*s`` for the sector index ``s`` on that axis.
+``a`` is an 18-bit signed value. Crystal 1 gives ``a``, crystal 2 gives
+``b``, and the sub-ray is the line through both. ``d = b - a`` is 18-bit
+signed.
+
+4.2 Response table
+------------------
+
+Each entry is 32 bits: ``[7:0]`` depth (unsigned, 1/16 voxel), ``[15:8]``
+face offset ``fu`` (signed, 1/32 voxel), ``[23:16]`` face offset ``fv``
+(signed, 1/32 voxel), ``[31:24]`` weight (unsigned, 1/256). Entry
+``{angle[5:0], j[2:0]}`` serves sample ``j`` of a crystal in angle bin
+``angle``. The sub-ray weight is ``w12 = wA * wB``, 16 bits.
+
+4.3 Number format and reciprocal square root
+--------------------------------------------
+
+A float is a pair ``(m, e)`` of a 16-bit mantissa and a signed exponent with
+value ``m * 2^e``, where ``m`` is 0 or lies in ``[2^15, 2^16)``.
+
+* ``F(n)`` for an integer ``n >= 0``: with ``k`` the bit length of ``n``,
+  ``(n >> (k-16), k-16)`` if ``k >= 16``, else ``(n << (16-k), k-16)``;
+  ``F(0) = (0, 0)``.
+* ``M(a, b)``: ``p = a.m * b.m``; if ``p >= 2^31`` then
+  ``(p >> 16, a.e + b.e + 16)``, else ``(p >> 15, a.e + b.e + 15)``; 0 if
+  either is 0.
+
+The seed of ``1/sqrt(X)`` for ``X = (m, e)``: let ``E = e + 15``. If ``E`` is
+odd, ``odd = 1``, ``f = 2*m`` and ``H = (E-1)/2``, else ``odd = 0``,
+``f = m`` and ``H = E/2``, so that ``X = (f / 2^15) * 2^(2H)``. The table
+index is ``{odd, m[14:8]}`` and the seed is ``y0 = RSQRT[index]``. Entry
+``{odd, k}`` of the reciprocal table holds
+``min(65535, round(65536 / sqrt(g)))`` with
+``g = (1 + odd) * (1 + (k + 0.5) / 128)``. One Newton-Raphson step follows:
+
+``q = (y0 * y0) >> 16``, ``t = (3 * 2^16 - ((f * q) >> 15))`` clamped at 0,
+``y1 = (y0 * t) >> 17``, and ``R = F(y1)`` with its exponent lowered by
+``16 + H``.
+
+4.4 Siddon setup
+----------------
+
+Each axis ``A`` of x, y and z is handled alike.
+
+1. Mirror: ``mA = (dA < 0)``. In the mirrored frame ``a'A = 512 - aA`` when
+   ``mA``, else ``aA``, and ``eA = |dA|`` (17 bits). Axis ``A`` is active when
+   ``eA != 0``, and ``eA`` counts as 1 in the products below when it is
+   inactive.
+2. Increments: ``Dx = ey*ez``, ``Dy = ex*ez``, ``Dz = ex*ey`` (34 bits).
+3. Plane crossings: ``SA(k) = (32*k - a'A) * DA``, signed 53 bits.
+   ``S0A = SA(0)`` and ``S16A = SA(16)``.
+4. Entry and exit: ``Sin`` is the largest ``S0A`` over active axes and
+   ``Sout`` the smallest ``S16A``. An inactive axis with ``a'A`` outside
+   ``[0, 512)``, or no active axis, or ``Sin >= Sout``, makes the sub-ray
+   empty.
+5. Length over P: ``P = M(F(Dx), F(ex))``, ``L2 = dx^2 + dy^2 + dz^2``
+   (36 bits), ``X = M(M(P, P), F(L2))``, ``R`` the reciprocal square root of
+   ``X`` (4.3), ``LP = M(R, F(L2))`` (the length over ``P``) and
+   ``IP = M(M(LP, R), P)`` (``1/P``).
+6. Tracer scale: ``sh = -LP.e - 24``. ``T(v)`` of a signed value ``v`` is
+   ``v >> sh`` (or ``v << -sh`` when ``sh < 0``) clamped to
+   ``[0, 2^20 - 1]``. One voxel of length is then between ``2^13`` and
+   ``2^14`` tracer units.
+7. Rough entry voxel: ``TI = M(F(|Sin|), IP)`` carries the sign of ``Sin``.
+   ``U = M(TI, F(eA))`` is turned into an integer by truncating its magnitude
+   (shift by its exponent) and clamped to ``+-(2^20 - 1)``, with the sign of
+   ``TI``. ``iA = (a'A + U) >> 5`` clamped to 0 to 15. An inactive axis takes
+   ``iA = a'A >> 5``.
+8. Exact correction, for active axes: if ``SA(iA) > Sin`` then ``iA`` drops by
+   one, else if ``SA(iA + 1) <= Sin`` it rises by one, and it is clamped to 0
+   to 15 again.
+9. Record: ``nA = T(SA(iA + 1) - Sin)`` and ``dA = T(32 * DA)`` for active
+   axes, ``2^20 - 1`` for both on inactive axes. ``tout = T(Sout - Sin)``.
+   ``wf = (LP.m * w12) >> 16``. An empty sub-ray sets ``empty`` and zero in
+   every other field.
+
+The rough voxel of step 7 is within one of the true entry voxel for every
+geometry that the host obligations allow, so step 8 makes it exact. The model
+checks this on every sub-ray that it computes.
+
+4.5 Tracer
+----------
+
+The tracer holds the current value ``t`` (starting at 0), the next crossings
+``nx``, ``ny``, ``nz``, their increments, ``tout`` and the voxel ``(ix, iy,
+iz)``. Each cycle it emits one crossing:
+
+1. ``m`` is the smallest of ``nx``, ``ny`` and ``nz``, and axis ``A`` the
+   first of x, y and z that holds it.
+2. If ``m >= tout``, or ``iA`` is 15, the crossing is the last one, with
+   length ``tout - t``.
+3. Otherwise its length is ``m - t``, ``iA`` rises by one, ``nA`` rises by
+   ``dA`` (clamped to ``2^20 - 1``), and ``t`` becomes ``m``.
+
+The crossing's voxel is the one held before the step. Its image voxel is
+``15 - iA`` on mirrored axes, else ``iA``. Its weight is
+``q = (length * wf) >> 17``, at most 14 bits. The tracer folds the weights
+of consecutive crossings in one image word ``{z, y, x[3:2]}`` into one record
+of four per-voxel weights, and ends each sub-ray with an end marker. An empty
+sub-ray gives the end marker alone.
+
+4.6 Merge and count
+-------------------
+
+The merge joins records of the open segment that name one word into one read
+and sums their weights per voxel (16 bits). The MAC adds the four products of
+voxel value and summed weight to a 36-bit accumulator, which starts at 0 for
+each segment. The count is the accumulator's bits 35 to 4. Because the sums
+are exact, the count equals ``(sum of q * v) >> 4`` over every crossing of
+every sub-ray, whichever reads the merge forms.
+
+4.7 Error against an exact trace
+--------------------------------
+
+The reference model also traces each sub-ray in double precision from the
+same sample points. Each length is then nonnegative, each sub-ray's lengths
+sum to its chord through the sector, and the count differs from the exact
+weighted sum by less than 0.1% plus one count unit for each crossing.
