@@ -264,3 +264,44 @@ The reference model also traces each sub-ray in double precision from the
 same sample points. Each length is then nonnegative, each sub-ray's lengths
 sum to its chord through the sector, and the count differs from the exact
 weighted sum by less than 0.1% plus one count unit for each crossing.
+
+5 Unit interfaces of the top
+============================
+
+Units of the LOR pipeline pass work with valid and ready. A unit may hold
+its own stages while its ``ready`` input is low, and it reports ``busy``
+while any of its stages holds a pair or a sub-ray. The following table lists
+the signals between the units. Crystal fields are bits 56:0 of the crystal
+beats.
+
+==================================  ======  =============================================
+Signal                              Width   Meaning
+==================================  ======  =============================================
+pair_valid, pair_ready              1       lor_intake to response_lookup
+pair_crystal1, pair_crystal2        57      crystal beats 1 and 2
+pair_sector                         12      sector of the bin
+pair_lanes                          4       lanes of the bin
+sample_valid, sample_ready          1       response_lookup to subray_gen, one per sub-ray
+sample_crystal1, sample_crystal2    57      crystal beats
+sample_entry_a, sample_entry_b      32      response entries from copy A and copy B
+sample_index                        3       sub-ray index j
+sample_sector, sample_lanes         12, 4   as above
+sample_last                         1       last sub-ray of the pair
+ray_point_valid, ray_point_ready    1       subray_gen to siddon_setup
+ray_point_a, ray_point_b            54      sample points (4.1), ``{z, y, x}``, 18-bit signed each
+ray_point_weight                    16      ``w12``
+ray_point_lanes                     4       lanes of the bin
+ray_point_last                      1       last sub-ray of the pair
+record_valid, record_ready          1       siddon_setup to dispatch
+record_data                         172     sub-ray record (interface reference, 3.4)
+record_lanes                        4       lanes of the bin
+record_last                         1       last sub-ray of the segment
+==================================  ======  =============================================
+
+The response and reciprocal tables are also reached by ``ahb_regs`` through a
+table port on ``response_lookup`` and on ``siddon_setup``: ``table_enable``
+(one cycle), ``table_write``, ``table_addr``, ``table_wdata`` and
+``table_rdata``, which holds the read word from the second cycle after
+``table_enable`` until the next access. ``ahb_regs`` uses the port only while
+``CTRL.TABLES_VALID`` is 0 and both units report ``busy`` low, so a table
+access never meets a pipeline read.
