@@ -223,7 +223,7 @@ registers.
 Address   Name            Type  Contents
 ========  ==============  ====  ==============================================
 0x0000    ID              RO    0x4B465001
-0x0004    CTRL            RW    bit 0 TABLES_VALID
+0x0004    CTRL            RW    bit 0 TABLES_VALID, bit 1 READ_B
 0x0008    STATUS          RO    see below
 0x000C    ERROR           W1C   see below
 0x0010    COUNTS          RO    counts delivered since reset, modulo 2^32
@@ -258,7 +258,7 @@ Bit     Name         Event
 ======  ===========  ==========================================================
 
 A write to RESPONSE[i] writes entry i of both response copies. A read returns
-copy A. Table entries are described in the specification, section 4.2. A
+copy A, or copy B while ``CTRL.READ_B`` is 1. Table entries are described in the specification, section 4.2. A
 table access while ``CTRL.TABLES_VALID`` is 1 has no effect and ends with an
 ERROR response. While it is 0, crystal beats are held at the port, and a table
 access waits until no pair remains between ``lor_intake`` and the reciprocal
