@@ -149,7 +149,9 @@ axes in the order x, y, z. Each coordinate of ``p`` is then taken relative to
 the bin's sector: ``a = p - 512*s`` for the sector index ``s`` on that axis.
 ``a`` is an 18-bit signed value. Crystal 1 gives ``a``, crystal 2 gives
 ``b``, and the sub-ray is the line through both. ``d = b - a`` is 18-bit
-signed.
+signed. Sums are formed at full width and never wrap. Because the host keeps
+every sample point within the 16-bit position range, ``a``, ``b`` and ``d``
+always fit their widths.
 
 4.2 Response table
 ------------------
@@ -158,7 +160,10 @@ Each entry is 32 bits: ``[7:0]`` depth (unsigned, 1/16 voxel), ``[15:8]``
 face offset ``fu`` (signed, 1/32 voxel), ``[23:16]`` face offset ``fv``
 (signed, 1/32 voxel), ``[31:24]`` weight (unsigned, 1/256). Entry
 ``{angle[5:0], j[2:0]}`` serves sample ``j`` of a crystal in angle bin
-``angle``. The sub-ray weight is ``w12 = wA * wB``, 16 bits.
+``angle``. The sub-ray weight is ``w12 = wA * wB``, 16 bits, with ``wA``
+from copy A (crystal 1) and ``wB`` from copy B (crystal 2). Sub-ray ``j``
+runs from 0 to ``NSUB - 1``, so entries with ``j`` of ``NSUB`` or more are
+never read.
 
 4.3 Number format and reciprocal square root
 --------------------------------------------
@@ -173,6 +178,10 @@ value ``m * 2^e``, where ``m`` is 0 or lies in ``[2^15, 2^16)``.
   ``(p >> 16, a.e + b.e + 16)``, else ``(p >> 15, a.e + b.e + 15)``; 0 if
   either is 0.
 
+``F`` takes an operand of any width, so ``F(L2)`` normalises 36 bits,
+``F(|Sin|)`` up to 52 bits and ``F(y1)`` up to 17 bits. Zero is always
+``(0, 0)``. Both operations truncate.
+
 The seed of ``1/sqrt(X)`` for ``X = (m, e)``: let ``E = e + 15``. If ``E`` is
 odd, ``odd = 1``, ``f = 2*m`` and ``H = (E-1)/2``, else ``odd = 0``,
 ``f = m`` and ``H = E/2``, so that ``X = (f / 2^15) * 2^(2H)``. The table
@@ -185,6 +194,13 @@ index is ``{odd, m[14:8]}`` and the seed is ``y0 = RSQRT[index]``. Entry
 ``y1 = (y0 * t) >> 17``, and ``R = F(y1)`` with its exponent lowered by
 ``16 + H``.
 
+``E`` is negative for most operands. ``odd`` is bit 0 of ``E`` in two's
+complement and ``H = E >> 1``, which gives both cases above. Table entries
+are rounded half up (no entry falls on a half). ``y1`` can reach ``2^16``
+when ``f`` is exactly ``2^15``, and ``F`` then returns ``(2^15, 1)``. The
+relative error of ``R`` against ``1/sqrt(X)`` stays below ``1.2 * 2^-15``
+over 100,000 random operands.
+
 4.4 Siddon setup
 ----------------
 
@@ -193,14 +209,14 @@ Each axis ``A`` of x, y and z is handled alike.
 1. Mirror: ``mA = (dA < 0)``. In the mirrored frame ``a'A = 512 - aA`` when
    ``mA``, else ``aA``, and ``eA = |dA|`` (17 bits). Axis ``A`` is active when
    ``eA != 0``, and ``eA`` counts as 1 in the products below when it is
-   inactive.
+   inactive. An inactive axis is never mirrored.
 2. Increments: ``Dx = ey*ez``, ``Dy = ex*ez``, ``Dz = ex*ey`` (34 bits).
 3. Plane crossings: ``SA(k) = (32*k - a'A) * DA``, signed 53 bits.
    ``S0A = SA(0)`` and ``S16A = SA(16)``.
 4. Entry and exit: ``Sin`` is the largest ``S0A`` over active axes and
    ``Sout`` the smallest ``S16A``. An inactive axis with ``a'A`` outside
    ``[0, 512)``, or no active axis, or ``Sin >= Sout``, makes the sub-ray
-   empty.
+   empty. The comparisons are signed, at full width.
 5. Length over P: ``P = M(F(Dx), F(ex))``, ``L2 = dx^2 + dy^2 + dz^2``
    (36 bits), ``X = M(M(P, P), F(L2))``, ``R`` the reciprocal square root of
    ``X`` (4.3), ``LP = M(R, F(L2))`` (the length over ``P``) and
@@ -213,18 +229,25 @@ Each axis ``A`` of x, y and z is handled alike.
    ``U = M(TI, F(eA))`` is turned into an integer by truncating its magnitude
    (shift by its exponent) and clamped to ``+-(2^20 - 1)``, with the sign of
    ``TI``. ``iA = (a'A + U) >> 5`` clamped to 0 to 15. An inactive axis takes
-   ``iA = a'A >> 5``.
+   ``iA = a'A >> 5``. The magnitude is ``U.m >> -U.e`` when ``U.e`` is
+   negative, else ``U.m << U.e`` before the clamp. ``Sin`` is negative only
+   when a sample point lies inside the sector, which the host avoids, but
+   the sign is kept.
 8. Exact correction, for active axes: if ``SA(iA) > Sin`` then ``iA`` drops by
    one, else if ``SA(iA + 1) <= Sin`` it rises by one, and it is clamped to 0
-   to 15 again.
+   to 15 again. Each comparison uses the full 53-bit ``SA`` of the index in
+   hand, and the step is taken once.
 9. Record: ``nA = T(SA(iA + 1) - Sin)`` and ``dA = T(32 * DA)`` for active
    axes, ``2^20 - 1`` for both on inactive axes. ``tout = T(Sout - Sin)``.
    ``wf = (LP.m * w12) >> 16``. An empty sub-ray sets ``empty`` and zero in
-   every other field.
+   every other field, the mirror bits included. The formulas hold for an
+   entry voxel of 15 as well, where ``SA(16) - Sin`` is at least the exit
+   value.
 
 The rough voxel of step 7 is within one of the true entry voxel for every
-geometry that the host obligations allow, so step 8 makes it exact. The model
-checks this on every sub-ray that it computes.
+geometry that the host obligations allow, so step 8 makes it exact. The true
+entry voxel on an active axis is ``floor((floor(Sin / DA) + a'A) / 32)``,
+clamped to 0 to 15. The model checks both on every sub-ray that it computes.
 
 4.5 Tracer
 ----------
@@ -247,6 +270,11 @@ of consecutive crossings in one image word ``{z, y, x[3:2]}`` into one record
 of four per-voxel weights, and ends each sub-ray with an end marker. An empty
 sub-ray gives the end marker alone.
 
+A crossing of zero length (a sub-ray through an edge or a corner, or equal
+next values) is emitted and folded like any other, with ``q = 0``. A record
+holds one run of consecutive crossings in one word, so a sub-ray never names
+a word twice.
+
 4.6 Merge and count
 -------------------
 
@@ -256,6 +284,14 @@ voxel value and summed weight to a 36-bit accumulator, which starts at 0 for
 each segment. The count is the accumulator's bits 35 to 4. Because the sums
 are exact, the count equals ``(sum of q * v) >> 4`` over every crossing of
 every sub-ray, whichever reads the merge forms.
+
+``q`` approximates ``2^12`` times the length in voxels times ``w12 / 2^16``,
+so one count unit is ``2^-8`` of voxel value times weight times length in
+voxels.
+The model counts one read for each distinct word among a segment's records,
+which is the fewest reads that the merge can form. A segment of four
+sub-rays parallel to x in four different rows of the sector then needs 16
+reads.
 
 4.7 Error against an exact trace
 --------------------------------
