@@ -43,7 +43,7 @@ def main():
                 failures += 1
 
     if failures:
-        print(f"check_withdrawn: FAIL, {failures} finding(s) in {len(arguments.files)} file(s)")
+        print(f"check_withdrawn: FAIL, {failures} problem(s) in {len(arguments.files)} file(s)")
         return 1
     print(f"check_withdrawn: PASS, {len(arguments.files)} file(s) name no withdrawn view")
     return 0
