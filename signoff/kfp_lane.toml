@@ -1,0 +1,69 @@
+# kfp_lane: sign-off of the lane partition
+include = "signoff/kfp_lane.limits.toml"
+design = "designs/kfp_lane.json"
+
+[files]
+synth = "build/kfp_lane/1_synth.v"
+def   = "build/kfp_lane/final.def"
+gds   = "build/kfp_lane/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/kfp_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kfp_lane_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"         # image banks 0 and 1
+
+# ----------------------------------------------------------------------------
+# Port budgets, derived from the top's floorplan in doc/constraints.rst
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["ray_valid", "img_valid"]
+modes     = ["func"]
+input_ns  = [0.0, 4.25]                          # also the clock-gate enable, against the gate's early clock
+
+[[timing.port]]
+name      = ["rst_n", "ray_data*", "img_first", "img_data*", "cnt_ready"]
+modes     = ["func"]
+input_ns  = [0.0, 5.1]                           # the top's register and spine wire take 60%
+
+[[timing.port]]
+name      = ["ray_ready", "img_ready", "cnt_valid", "cnt_data*"]
+modes     = ["func"]
+output_ns = [0.0, 5.1]                           # port registers leave early for the top's logic
+
+[[timing.port]]
+name       = ["test_mode", "scan_*"]
+modes      = ["func"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 10.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement; the RTL declares the scan ports with outputs tied low"

@@ -1,0 +1,61 @@
+# kfp_top: sign-off of the top with four hardened kfp_lane
+include = "signoff/kfp_top.limits.toml"
+design = "designs/kfp_top.json"
+
+[files]
+synth = "build/kfp_top/1_synth.v"
+def   = "build/kfp_top/final.def"
+gds   = "build/kfp_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/kfp_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kfp_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and the hardened lane
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"         # image banks inside each lane
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"         # response copies A and B
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"         # reciprocal table
+
+[[macro]]
+name = "kfp_lane"
+lef  = "build/kfp_lane/views/kfp_lane.lef"
+gds  = "build/kfp_lane/views/kfp_lane.gds"
+lib  = { slow = "build/kfp_lane/views/kfp_lane_slow.lib", typical = "build/kfp_lane/views/kfp_lane_typ.lib", fast = "build/kfp_lane/views/kfp_lane_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "hresetn"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through kfp_reset_sync on clk and on hclk"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "hresetn"]
+modes  = ["shift"]
+reason = "test_mode passes the raw reset pins around the synchronisers, so that a shift never resets a chain"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement; the RTL declares the scan ports with outputs tied low"
