@@ -84,15 +84,10 @@ set_output_delay {*}$outside -max 3.800 [get_ports {cnt_valid cnt_data*}]
 set_output_delay {*}$outside -min 0.000 [get_ports {cnt_valid cnt_data*}]
 
 # Test pins, free in the flow
-set_input_delay  {*}$outside -max 3.400 [get_ports {test_mode scan_en}]
-set_input_delay  {*}$outside -min 0.000 [get_ports {test_mode scan_en}]
-
-# Scan data ports
-# The chains carry no function while scan_en is 0, and their last registers
-# belong to either clock, so they are timed in shift mode only.
-set_false_path -from [get_ports scan_in*]
-# Scan outputs likewise, timed in shift mode only
-set_false_path -to [get_ports scan_out*]
+set_input_delay  {*}$outside -max 3.400 [get_ports {test_mode scan_en scan_in*}]
+set_input_delay  {*}$outside -min 0.000 [get_ports {test_mode scan_en scan_in*}]
+set_output_delay {*}$outside -max 3.400 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.000 [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # Port budgets on hclk

@@ -53,13 +53,13 @@ image load     img_valid, img_first, img_data, img_ready            clk    4.3 n
 counts         cnt_ready, cnt_valid, cnt_data                       clk    3.8 ns
 AHB-Lite       hsel, haddr, htrans, hwrite, hsize, hwdata, hready,  hclk   8.0 ns
                hrdata, hreadyout, hresp
-test           test_mode, scan_en                                   clk    3.4 ns
+test           test_mode, scan_en, scan_in, scan_out                clk    3.4 ns
 =============  ===================================================  =====  ===========
 
-In shift mode every port but the clocks has 40% of the period (16 ns). The
-scan data ports carry a false path in func at the top, because the chains
-have no function there and their last registers belong to either clock. The
-minimum delay of every port is 0 ns.
+The test ports have 40% of the period in both modes, and in shift mode every
+other port but the clocks has it too (16 ns). A chain that ends on an
+``hclk`` register reaches its ``scan_out`` through the bound between the
+clocks (section 4). The minimum delay of every port is 0 ns.
 
 3 Lane port budgets
 ===================
@@ -200,10 +200,6 @@ table lists them.
    * - set_false_path -hold from rst_n and hresetn
      - top, both modes
      - an asynchronous reset has no hold relation
-   * - set_false_path from scan_in and to scan_out
-     - top, func
-     - the chains have no function in func, and their last registers belong to
-       either clock
 
 No clock group and no blanket false path is used. The synchroniser, reset and
 held-data crossings are listed in ``signoff/kfp_top.toml`` for the crossing
