@@ -1,0 +1,191 @@
+// ----------------------------------------------------------------------------
+// kfp_lane.sv : lane partition, tracers to segment counts
+// ----------------------------------------------------------------------------
+module kfp_lane
+  import kfp_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  input  logic                    ray_valid,
+  output logic                    ray_ready,
+  input  logic [RECORD_WIDTH-1:0] ray_data,
+
+  input  logic                    img_valid,
+  output logic                    img_ready,
+  input  logic                    img_first,
+  input  logic [63:0]             img_data,
+
+  output logic                    cnt_valid,
+  input  logic                    cnt_ready,
+  output logic [31:0]             cnt_data,
+
+  input  logic                    test_mode,
+  input  logic                    scan_en,
+  input  logic [LANE_CHAINS-1:0]  scan_in,
+  output logic [LANE_CHAINS-1:0]  scan_out
+);
+
+  localparam int COUNT_DEPTH = 2;
+
+  logic                    gated_clk;
+  logic                    busy;
+
+  logic                    ray_take;
+  logic [RECORD_WIDTH-1:0] ray_record;
+  logic                    img_take;
+  logic                    img_take_first;
+  logic [63:0]             img_word;
+  logic                    cnt_ready_seen;
+
+  logic [NSUB-1:0]         record_pop;
+  logic [NSUB-1:0]         record_valid;
+  logic [RECORD_WIDTH-1:0] record_data [NSUB];
+
+  logic [NSUB-1:0]         entry_pop;
+  logic [NSUB-1:0]         entry_valid;
+  logic [NSUB-1:0]         entry_end;
+  logic [NSUB-1:0]         entry_has_word;
+  logic [9:0]              entry_address [NSUB];
+  logic [63:0]             entry_weights [NSUB];
+
+  logic                    read_valid;
+  logic [1:0]              read_enable;
+  logic [9:0]              read_address;
+  logic [63:0]             read_weights;
+  logic                    read_close;
+  logic                    memory_free;
+  logic                    word_valid;
+  logic [63:0]             word;
+  logic                    count_returned;
+
+  logic                    queue_busy;
+  logic [NSUB-1:0]         tracer_busy;
+  logic                    merge_busy;
+  logic                    memory_busy;
+  logic                    mac_busy;
+  logic                    segment_work;
+
+  // Ports and clock gate
+  lane_ports u_ports (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .busy           (busy),
+    .gated_clk      (gated_clk),
+    .ray_valid      (ray_valid),
+    .ray_data       (ray_data),
+    .ray_ready      (ray_ready),
+    .ray_take       (ray_take),
+    .ray_record     (ray_record),
+    .img_valid      (img_valid),
+    .img_first      (img_first),
+    .img_data       (img_data),
+    .img_ready      (img_ready),
+    .img_take       (img_take),
+    .img_take_first (img_take_first),
+    .img_word       (img_word),
+    .cnt_ready      (cnt_ready),
+    .cnt_ready_seen (cnt_ready_seen)
+  );
+
+  // Record queue
+  record_queue u_record_queue (
+    .clk          (gated_clk),
+    .rst_n        (rst_n),
+    .ray_take     (ray_take),
+    .ray_record   (ray_record),
+    .ray_ready    (ray_ready),
+    .record_pop   (record_pop),
+    .record_valid (record_valid),
+    .record_data  (record_data),
+    .busy         (queue_busy)
+  );
+
+  // Tracers
+  for (genvar k = 0; k < NSUB; k++) begin : g_tracer
+    tracer u_tracer (
+      .clk            (gated_clk),
+      .rst_n          (rst_n),
+      .record_valid   (record_valid[k]),
+      .record_data    (record_data[k]),
+      .record_pop     (record_pop[k]),
+      .entry_pop      (entry_pop[k]),
+      .entry_valid    (entry_valid[k]),
+      .entry_end      (entry_end[k]),
+      .entry_has_word (entry_has_word[k]),
+      .entry_address  (entry_address[k]),
+      .entry_weights  (entry_weights[k]),
+      .busy           (tracer_busy[k])
+    );
+  end
+
+  // Merge
+  merge #(
+    .COUNT_SLOTS (COUNT_DEPTH + 1)
+  ) u_merge (
+    .clk            (gated_clk),
+    .rst_n          (rst_n),
+    .entry_valid    (entry_valid),
+    .entry_end      (entry_end),
+    .entry_has_word (entry_has_word),
+    .entry_address  (entry_address),
+    .entry_weights  (entry_weights),
+    .entry_pop      (entry_pop),
+    .memory_free    (memory_free),
+    .count_returned (count_returned),
+    .read_valid     (read_valid),
+    .read_enable    (read_enable),
+    .read_address   (read_address),
+    .read_weights   (read_weights),
+    .read_close     (read_close),
+    .busy           (merge_busy)
+  );
+
+  // Image memory
+  assign segment_work = queue_busy | (|tracer_busy) | merge_busy;
+
+  image_memory u_image_memory (
+    .clk            (gated_clk),
+    .rst_n          (rst_n),
+    .segment_work   (segment_work),
+    .img_ready      (img_ready),
+    .img_take       (img_take),
+    .img_take_first (img_take_first),
+    .img_word       (img_word),
+    .read_valid     (read_valid),
+    .read_enable    (read_enable),
+    .read_address   (read_address),
+    .memory_free    (memory_free),
+    .word_valid     (word_valid),
+    .word           (word),
+    .busy           (memory_busy)
+  );
+
+  // MAC and count port
+  mac #(
+    .COUNT_DEPTH (COUNT_DEPTH)
+  ) u_mac (
+    .clk            (gated_clk),
+    .rst_n          (rst_n),
+    .read_valid     (read_valid),
+    .read_weights   (read_weights),
+    .read_close     (read_close),
+    .word_valid     (word_valid),
+    .word           (word),
+    .cnt_valid      (cnt_valid),
+    .cnt_data       (cnt_data),
+    .cnt_ready_seen (cnt_ready_seen),
+    .count_returned (count_returned),
+    .busy           (mac_busy)
+  );
+
+  assign busy = segment_work | memory_busy | mac_busy;
+
+  // Scan chains are stitched after synthesis
+  logic unused_test;
+
+  assign unused_test = test_mode ^ (^scan_in);
+  assign scan_out    = '0;
+
+endmodule

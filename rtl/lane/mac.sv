@@ -1,0 +1,188 @@
+// ----------------------------------------------------------------------------
+// mac.sv : four-voxel multiply-accumulate and segment count port
+// ----------------------------------------------------------------------------
+module mac #(
+  parameter int COUNT_DEPTH = 2
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        read_valid,
+  input  logic [63:0] read_weights,
+  input  logic        read_close,
+  input  logic        word_valid,
+  input  logic [63:0] word,
+
+  output logic        cnt_valid,
+  output logic [31:0] cnt_data,
+  input  logic        cnt_ready_seen,
+  output logic        count_returned,
+
+  output logic        busy
+);
+
+  // ==========================================================================
+  // Weights delayed to meet the image word
+  // ==========================================================================
+
+  logic        valid_d [3];
+  logic        close_d [3];
+  logic [63:0] weights_d [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        valid_d[i]   <= 1'b0;
+        close_d[i]   <= 1'b0;
+        weights_d[i] <= '0;
+      end
+    end else begin
+      valid_d[0]   <= read_valid;
+      close_d[0]   <= read_close;
+      weights_d[0] <= read_weights;
+      for (int i = 1; i < 3; i++) begin
+        valid_d[i]   <= valid_d[i-1];
+        close_d[i]   <= close_d[i-1];
+        weights_d[i] <= weights_d[i-1];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Products, sum and accumulation
+  // ==========================================================================
+
+  // Weights are zero in cycles without a read, so no product needs gating.
+
+  // Partial products, weight split in bytes
+  logic        p1_valid;
+  logic        p1_close;
+  logic [23:0] p1_low [4];
+  logic [23:0] p1_high [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p1_valid <= 1'b0;
+      p1_close <= 1'b0;
+      for (int v = 0; v < 4; v++) begin
+        p1_low[v]  <= '0;
+        p1_high[v] <= '0;
+      end
+    end else begin
+      p1_valid <= word_valid;
+      p1_close <= close_d[2];
+      for (int v = 0; v < 4; v++) begin
+        p1_low[v]  <= word[16*v +: 16] * weights_d[2][16*v +: 8];
+        p1_high[v] <= word[16*v +: 16] * weights_d[2][16*v+8 +: 8];
+      end
+    end
+  end
+
+  // Sum of the four products
+  logic        p2_valid;
+  logic        p2_close;
+  logic [33:0] p2_sum;
+  logic [33:0] sum;
+
+  always_comb begin
+    sum = '0;
+    for (int v = 0; v < 4; v++) begin
+      sum = sum + {10'd0, p1_low[v]} + {2'd0, p1_high[v], 8'd0};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p2_valid <= 1'b0;
+      p2_close <= 1'b0;
+      p2_sum   <= '0;
+    end else begin
+      p2_valid <= p1_valid;
+      p2_close <= p1_close;
+      p2_sum   <= sum;
+    end
+  end
+
+  // Segment accumulator
+  logic [35:0] accumulator_q;
+  logic [35:0] total;
+
+  assign total = accumulator_q + {2'd0, p2_sum};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator_q <= '0;
+    end else if (p2_close) begin
+      accumulator_q <= '0;
+    end else if (p2_valid) begin
+      accumulator_q <= total;
+    end
+  end
+
+  // ==========================================================================
+  // Count queue and port
+  // ==========================================================================
+
+  localparam int COUNT_WIDTH = $clog2(COUNT_DEPTH + 1);
+
+  logic                   queue_valid;
+  logic [31:0]            queue_data;
+  logic [COUNT_WIDTH-1:0] queue_count;
+  logic                   holding_q;
+  logic                   offered_q;
+  logic                   cnt_valid_q;
+  logic [31:0]            cnt_data_q;
+  logic                   taken;
+  logic                   refill;
+
+  lane_fifo #(
+    .WIDTH (32),
+    .DEPTH (COUNT_DEPTH)
+  ) u_count_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (p2_close),
+    .push_data  (total[35:4]),
+    .pop        (refill),
+    .head_valid (queue_valid),
+    .head_data  (queue_data),
+    .count      (queue_count)
+  );
+
+  // Offer every other cycle
+  // cnt_ready reaches the lane through its port register, so whether an
+  // offer was taken is known only in the cycle after it. Valid is therefore
+  // high for one cycle at a time and the count is offered again two cycles
+  // later if it was not taken. Data stays stable until it is taken.
+  assign taken  = offered_q & cnt_ready_seen;
+  assign refill = queue_valid & (!holding_q | taken);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holding_q   <= 1'b0;
+      offered_q   <= 1'b0;
+      cnt_valid_q <= 1'b0;
+      cnt_data_q  <= '0;
+    end else begin
+      holding_q   <= refill | (holding_q & !taken);
+      offered_q   <= cnt_valid_q;
+      cnt_valid_q <= !cnt_valid_q & (refill | (holding_q & !taken));
+      if (refill) begin
+        cnt_data_q <= queue_data;
+      end
+    end
+  end
+
+  assign cnt_valid      = cnt_valid_q;
+  assign cnt_data       = cnt_data_q;
+  assign count_returned = taken;
+
+  assign busy = valid_d[0] | valid_d[1] | valid_d[2] | close_d[0] | close_d[1] | close_d[2]
+              | p1_valid | p1_close | p2_valid | p2_close | queue_valid | holding_q;
+
+  // verilator lint_off SYNCASYNCNET
+  queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+    p2_close |-> queue_count != COUNT_WIDTH'(COUNT_DEPTH) || refill);
+  // verilator lint_on SYNCASYNCNET
+
+endmodule

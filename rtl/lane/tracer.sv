@@ -1,0 +1,332 @@
+// ----------------------------------------------------------------------------
+// tracer.sv : Siddon tracer, one crossing per cycle, with word folding
+// ----------------------------------------------------------------------------
+module tracer
+  import kfp_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  input  logic                    record_valid,
+  input  logic [RECORD_WIDTH-1:0] record_data,
+  output logic                    record_pop,
+
+  input  logic                    entry_pop,
+  output logic                    entry_valid,
+  output logic                    entry_end,
+  output logic                    entry_has_word,
+  output logic [9:0]              entry_address,
+  output logic [63:0]             entry_weights,
+
+  output logic                    busy
+);
+
+  localparam int                 T           = TRACE_WIDTH;
+  localparam logic [T-1:0]       TRACE_MAX   = '1;
+  localparam int                 ENTRY_WIDTH = 76;
+  localparam int                 QUEUE_DEPTH = 4;
+  localparam int                 COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
+
+  // ==========================================================================
+  // Siddon step
+  // ==========================================================================
+
+  logic                active_q;
+  logic                empty_q;
+  logic [T-1:0]        t_q;
+  logic [T-1:0]        tout_q;
+  logic [T-1:0]        next_q [3];
+  logic [T-1:0]        step_q [3];
+  logic [3:0]          voxel_q [3];
+  logic [2:0]          mirror_q;
+  logic [WF_WIDTH-1:0] factor_q;
+
+  logic                run;
+  logic                load;
+  logic                last;
+  logic [2:0]          choose;
+  logic [2:0]          reaches_exit;
+  logic [2:0]          at_face;
+  logic [T-1:0]        crossing;
+  logic [T-1:0]        advanced [3];
+  logic [3:0]          image_voxel [3];
+
+  // Smallest next crossing, ties to x, then y
+  logic x_below_y;
+  logic x_below_z;
+  logic y_below_z;
+
+  assign x_below_y = next_q[0] <= next_q[1];
+  assign x_below_z = next_q[0] <= next_q[2];
+  assign y_below_z = next_q[1] <= next_q[2];
+
+  assign choose[0] = x_below_y & x_below_z;
+  assign choose[1] = !choose[0] & y_below_z;
+  assign choose[2] = !choose[0] & !y_below_z;
+
+  // Candidates for every axis, formed beside the compares
+  for (genvar k = 0; k < 3; k++) begin : g_axis
+    logic [T:0] sum;
+
+    assign reaches_exit[k] = next_q[k] >= tout_q;
+    assign at_face[k]      = voxel_q[k] == 4'd15;
+    assign sum             = {1'b0, next_q[k]} + {1'b0, step_q[k]};
+    assign advanced[k]     = sum[T] ? TRACE_MAX : sum[T-1:0];
+    assign image_voxel[k]  = mirror_q[k] ? ~voxel_q[k] : voxel_q[k];
+  end
+
+  assign crossing = ({T{choose[0]}} & next_q[0])
+                  | ({T{choose[1]}} & next_q[1])
+                  | ({T{choose[2]}} & next_q[2]);
+
+  assign last = empty_q | (|(choose & (reaches_exit | at_face)));
+
+  // The whole tracer holds while its output queue is full
+  logic [COUNT_WIDTH-1:0] entry_count;
+
+  assign run        = entry_count != COUNT_WIDTH'(QUEUE_DEPTH);
+  assign load       = run & record_valid & (!active_q | last);
+  assign record_pop = load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q <= 1'b0;
+      empty_q  <= 1'b0;
+      t_q      <= '0;
+      tout_q   <= '0;
+      mirror_q <= '0;
+      factor_q <= '0;
+      for (int k = 0; k < 3; k++) begin
+        next_q[k]  <= '0;
+        step_q[k]  <= '0;
+        voxel_q[k] <= '0;
+      end
+    end else if (load) begin
+      active_q  <= 1'b1;
+      empty_q   <= record_data[REC_EMPTY];
+      t_q       <= '0;
+      tout_q    <= record_data[REC_TOUT +: T];
+      mirror_q  <= {record_data[REC_MZ], record_data[REC_MY], record_data[REC_MX]};
+      factor_q  <= record_data[REC_WF +: WF_WIDTH];
+      next_q[0] <= record_data[REC_NX +: T];
+      next_q[1] <= record_data[REC_NY +: T];
+      next_q[2] <= record_data[REC_NZ +: T];
+      step_q[0] <= record_data[REC_DX +: T];
+      step_q[1] <= record_data[REC_DY +: T];
+      step_q[2] <= record_data[REC_DZ +: T];
+      voxel_q[0] <= record_data[REC_IX +: 4];
+      voxel_q[1] <= record_data[REC_IY +: 4];
+      voxel_q[2] <= record_data[REC_IZ +: 4];
+    end else if (run && active_q && last) begin
+      active_q <= 1'b0;
+    end else if (run && active_q) begin
+      t_q <= crossing;
+      for (int k = 0; k < 3; k++) begin
+        if (choose[k]) begin
+          next_q[k]  <= advanced[k];
+          voxel_q[k] <= voxel_q[k] + 4'd1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Crossing pipeline
+  // ==========================================================================
+
+  // Stage 1: crossing bounds and image word
+  logic                s1_valid;
+  logic                s1_empty;
+  logic                s1_last;
+  logic [9:0]          s1_address;
+  logic [1:0]          s1_slot;
+  logic [T-1:0]        s1_end;
+  logic [T-1:0]        s1_start;
+  logic [WF_WIDTH-1:0] s1_factor;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid   <= 1'b0;
+      s1_empty   <= 1'b0;
+      s1_last    <= 1'b0;
+      s1_address <= '0;
+      s1_slot    <= '0;
+      s1_end     <= '0;
+      s1_start   <= '0;
+      s1_factor  <= '0;
+    end else if (run) begin
+      s1_valid   <= active_q;
+      s1_empty   <= empty_q;
+      s1_last    <= last;
+      s1_address <= {image_voxel[2], image_voxel[1], image_voxel[0][3:2]};
+      s1_slot    <= image_voxel[0][1:0];
+      s1_end     <= last ? tout_q : crossing;
+      s1_start   <= t_q;
+      s1_factor  <= factor_q;
+    end
+  end
+
+  // Stage 2: length
+  logic                s2_valid;
+  logic                s2_empty;
+  logic                s2_last;
+  logic [9:0]          s2_address;
+  logic [1:0]          s2_slot;
+  logic [15:0]         s2_length;
+  logic [WF_WIDTH-1:0] s2_factor;
+  logic [T-1:0]        length;
+
+  assign length = s1_end - s1_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid   <= 1'b0;
+      s2_empty   <= 1'b0;
+      s2_last    <= 1'b0;
+      s2_address <= '0;
+      s2_slot    <= '0;
+      s2_length  <= '0;
+      s2_factor  <= '0;
+    end else if (run) begin
+      s2_valid   <= s1_valid;
+      s2_empty   <= s1_empty;
+      s2_last    <= s1_last;
+      s2_address <= s1_address;
+      s2_slot    <= s1_slot;
+      s2_length  <= length[15:0];
+      s2_factor  <= s1_factor;
+    end
+  end
+
+  // Stage 3: partial products of length and weight factor
+  logic        s3_valid;
+  logic        s3_empty;
+  logic        s3_last;
+  logic [9:0]  s3_address;
+  logic [1:0]  s3_slot;
+  logic [23:0] s3_low;
+  logic [23:0] s3_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_valid   <= 1'b0;
+      s3_empty   <= 1'b0;
+      s3_last    <= 1'b0;
+      s3_address <= '0;
+      s3_slot    <= '0;
+      s3_low     <= '0;
+      s3_high    <= '0;
+    end else if (run) begin
+      s3_valid   <= s2_valid;
+      s3_empty   <= s2_empty;
+      s3_last    <= s2_last;
+      s3_address <= s2_address;
+      s3_slot    <= s2_slot;
+      s3_low     <= s2_length * s2_factor[7:0];
+      s3_high    <= s2_length * s2_factor[15:8];
+    end
+  end
+
+  // Stage 4: voxel weight q = (length * wf) >> 17
+  logic        s4_valid;
+  logic        s4_empty;
+  logic        s4_last;
+  logic [9:0]  s4_address;
+  logic [1:0]  s4_slot;
+  logic [15:0] s4_weight;
+  logic [14:0] weight;
+
+  assign weight = 15'(({8'd0, s3_low} + {s3_high, 8'd0}) >> 17);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_valid   <= 1'b0;
+      s4_empty   <= 1'b0;
+      s4_last    <= 1'b0;
+      s4_address <= '0;
+      s4_slot    <= '0;
+      s4_weight  <= '0;
+    end else if (run) begin
+      s4_valid   <= s3_valid;
+      s4_empty   <= s3_empty;
+      s4_last    <= s3_last;
+      s4_address <= s3_address;
+      s4_slot    <= s3_slot;
+      s4_weight  <= {1'b0, weight};
+    end
+  end
+
+  // ==========================================================================
+  // Word folding
+  // ==========================================================================
+
+  logic        open_valid_q;
+  logic        open_end_q;
+  logic        open_has_word_q;
+  logic [9:0]  open_address_q;
+  logic [63:0] open_weights_q;
+  logic        same_word;
+  logic        emit;
+  logic [63:0] placed_weight;
+
+  assign same_word = open_valid_q & !open_end_q & s4_valid & !s4_empty
+                   & (s4_address == open_address_q);
+  assign emit      = open_valid_q & (open_end_q | (s4_valid & !same_word));
+
+  for (genvar v = 0; v < 4; v++) begin : g_slot
+    assign placed_weight[16*v +: 16] = (s4_slot == 2'(v)) ? s4_weight : 16'd0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_valid_q    <= 1'b0;
+      open_end_q      <= 1'b0;
+      open_has_word_q <= 1'b0;
+      open_address_q  <= '0;
+      open_weights_q  <= '0;
+    end else if (run && s4_valid) begin
+      open_valid_q <= 1'b1;
+      open_end_q   <= s4_last;
+      if (same_word) begin
+        open_weights_q <= open_weights_q | placed_weight;
+      end else begin
+        open_has_word_q <= !s4_empty;
+        open_address_q  <= s4_address;
+        open_weights_q  <= placed_weight;
+      end
+    end else if (run && emit) begin
+      open_valid_q <= 1'b0;
+    end
+  end
+
+  // Output queue
+  logic [ENTRY_WIDTH-1:0] entry;
+
+  lane_fifo #(
+    .WIDTH (ENTRY_WIDTH),
+    .DEPTH (QUEUE_DEPTH)
+  ) u_output_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (run & emit),
+    .push_data  ({open_end_q, open_has_word_q, open_address_q, open_weights_q}),
+    .pop        (entry_pop),
+    .head_valid (entry_valid),
+    .head_data  (entry),
+    .count      (entry_count)
+  );
+
+  assign entry_end      = entry[75];
+  assign entry_has_word = entry[74];
+  assign entry_address  = entry[73:64];
+  assign entry_weights  = entry[63:0];
+
+  assign busy = active_q | s1_valid | s2_valid | s3_valid | s4_valid | open_valid_q | entry_valid;
+
+  // Every crossing length fits the 16-bit multiplier input
+  // verilator lint_off SYNCASYNCNET
+  length_fits : assert property (@(posedge clk) disable iff (!rst_n)
+    s1_valid && !s1_empty |-> s1_end >= s1_start && length < T'(1 << 16));
+  // verilator lint_on SYNCASYNCNET
+
+endmodule
