@@ -47,6 +47,7 @@ module kfp_lane
   logic [NSUB-1:0]         entry_end;
   logic [NSUB-1:0]         entry_has_word;
   logic [9:0]              entry_address [NSUB];
+  logic [5:0]              entry_key [NSUB];
   logic [63:0]             entry_weights [NSUB];
 
   logic                    read_valid;
@@ -115,6 +116,7 @@ module kfp_lane
       .entry_end      (entry_end[k]),
       .entry_has_word (entry_has_word[k]),
       .entry_address  (entry_address[k]),
+      .entry_key      (entry_key[k]),
       .entry_weights  (entry_weights[k]),
       .busy           (tracer_busy[k])
     );
@@ -130,6 +132,7 @@ module kfp_lane
     .entry_end      (entry_end),
     .entry_has_word (entry_has_word),
     .entry_address  (entry_address),
+    .entry_key      (entry_key),
     .entry_weights  (entry_weights),
     .entry_pop      (entry_pop),
     .memory_free    (memory_free),

@@ -13,6 +13,7 @@ module merge
   input  logic [NSUB-1:0]   entry_end,
   input  logic [NSUB-1:0]   entry_has_word,
   input  logic [9:0]        entry_address [NSUB],
+  input  logic [5:0]        entry_key [NSUB],
   input  logic [63:0]       entry_weights [NSUB],
   output logic [NSUB-1:0]   entry_pop,
 
@@ -48,13 +49,21 @@ module merge
   // Heads that still hold a word of the open segment
   assign pending = entry_valid & entry_has_word & ~taken_q;
 
-  // Oldest-tracer-first choice of the word to read
+  // Word of the head furthest behind
+  // The key is the sum of the record's voxel indices in the mirrored frame,
+  // which grows along every sub-ray. Reading the word of the tracer that
+  // lags lets the others reach the same word and join it later, where the
+  // first head's word would be read again for every tracer that follows.
   always_comb begin
-    first = '0;
-    for (int k = NSUB - 1; k >= 0; k--) begin
-      if (pending[k]) begin
-        first = '0;
-        first[k] = 1'b1;
+    for (int k = 0; k < NSUB; k++) begin
+      first[k] = pending[k];
+      for (int j = 0; j < NSUB; j++) begin
+        if (j < k && pending[j] && entry_key[j] <= entry_key[k]) begin
+          first[k] = 1'b0;
+        end
+        if (j > k && pending[j] && entry_key[j] < entry_key[k]) begin
+          first[k] = 1'b0;
+        end
       end
     end
   end
@@ -71,10 +80,12 @@ module merge
     end
   end
 
+  // Every head must be present, so a word is not read before a tracer
+  // that is still tracing can join it.
   // A segment starts only with a count slot reserved for it, so the memory
   // and MAC pipeline never waits on the count port.
   assign allowed = memory_free & (segment_open_q | credit_q != '0);
-  assign issue   = allowed & (|pending);
+  assign issue   = allowed & (|pending) & (&entry_valid);
 
   // Close once every head is an end marker with its word already read
   assign finished = entry_valid & entry_end & (~entry_has_word | taken_q | join_read);

@@ -16,6 +16,7 @@ module tracer
   output logic                    entry_end,
   output logic                    entry_has_word,
   output logic [9:0]              entry_address,
+  output logic [5:0]              entry_key,
   output logic [63:0]             entry_weights,
 
   output logic                    busy
@@ -23,7 +24,7 @@ module tracer
 
   localparam int                 T           = TRACE_WIDTH;
   localparam logic [T-1:0]       TRACE_MAX   = '1;
-  localparam int                 ENTRY_WIDTH = 76;
+  localparam int                 ENTRY_WIDTH = 82;
   localparam int                 QUEUE_DEPTH = 4;
   localparam int                 COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
 
@@ -140,6 +141,7 @@ module tracer
   logic                s1_last;
   logic [9:0]          s1_address;
   logic [1:0]          s1_slot;
+  logic [5:0]          s1_key;
   logic [T-1:0]        s1_end;
   logic [T-1:0]        s1_start;
   logic [WF_WIDTH-1:0] s1_factor;
@@ -151,6 +153,7 @@ module tracer
       s1_last    <= 1'b0;
       s1_address <= '0;
       s1_slot    <= '0;
+      s1_key     <= '0;
       s1_end     <= '0;
       s1_start   <= '0;
       s1_factor  <= '0;
@@ -160,6 +163,7 @@ module tracer
       s1_last    <= last;
       s1_address <= {image_voxel[2], image_voxel[1], image_voxel[0][3:2]};
       s1_slot    <= image_voxel[0][1:0];
+      s1_key     <= {2'd0, voxel_q[0]} + {2'd0, voxel_q[1]} + {2'd0, voxel_q[2]};
       s1_end     <= last ? tout_q : crossing;
       s1_start   <= t_q;
       s1_factor  <= factor_q;
@@ -172,6 +176,7 @@ module tracer
   logic                s2_last;
   logic [9:0]          s2_address;
   logic [1:0]          s2_slot;
+  logic [5:0]          s2_key;
   logic [15:0]         s2_length;
   logic [WF_WIDTH-1:0] s2_factor;
   logic [T-1:0]        length;
@@ -185,6 +190,7 @@ module tracer
       s2_last    <= 1'b0;
       s2_address <= '0;
       s2_slot    <= '0;
+      s2_key     <= '0;
       s2_length  <= '0;
       s2_factor  <= '0;
     end else if (run) begin
@@ -193,6 +199,7 @@ module tracer
       s2_last    <= s1_last;
       s2_address <= s1_address;
       s2_slot    <= s1_slot;
+      s2_key     <= s1_key;
       s2_length  <= length[15:0];
       s2_factor  <= s1_factor;
     end
@@ -204,6 +211,7 @@ module tracer
   logic        s3_last;
   logic [9:0]  s3_address;
   logic [1:0]  s3_slot;
+  logic [5:0]  s3_key;
   logic [23:0] s3_low;
   logic [23:0] s3_high;
 
@@ -214,6 +222,7 @@ module tracer
       s3_last    <= 1'b0;
       s3_address <= '0;
       s3_slot    <= '0;
+      s3_key     <= '0;
       s3_low     <= '0;
       s3_high    <= '0;
     end else if (run) begin
@@ -222,6 +231,7 @@ module tracer
       s3_last    <= s2_last;
       s3_address <= s2_address;
       s3_slot    <= s2_slot;
+      s3_key     <= s2_key;
       s3_low     <= s2_length * s2_factor[7:0];
       s3_high    <= s2_length * s2_factor[15:8];
     end
@@ -233,6 +243,7 @@ module tracer
   logic        s4_last;
   logic [9:0]  s4_address;
   logic [1:0]  s4_slot;
+  logic [5:0]  s4_key;
   logic [15:0] s4_weight;
   logic [14:0] weight;
 
@@ -245,6 +256,7 @@ module tracer
       s4_last    <= 1'b0;
       s4_address <= '0;
       s4_slot    <= '0;
+      s4_key     <= '0;
       s4_weight  <= '0;
     end else if (run) begin
       s4_valid   <= s3_valid;
@@ -252,6 +264,7 @@ module tracer
       s4_last    <= s3_last;
       s4_address <= s3_address;
       s4_slot    <= s3_slot;
+      s4_key     <= s3_key;
       s4_weight  <= {1'b0, weight};
     end
   end
@@ -264,6 +277,7 @@ module tracer
   logic        open_end_q;
   logic        open_has_word_q;
   logic [9:0]  open_address_q;
+  logic [5:0]  open_key_q;
   logic [63:0] open_weights_q;
   logic        same_word;
   logic        emit;
@@ -283,6 +297,7 @@ module tracer
       open_end_q      <= 1'b0;
       open_has_word_q <= 1'b0;
       open_address_q  <= '0;
+      open_key_q      <= '0;
       open_weights_q  <= '0;
     end else if (run && s4_valid) begin
       open_valid_q <= 1'b1;
@@ -292,6 +307,7 @@ module tracer
       end else begin
         open_has_word_q <= !s4_empty;
         open_address_q  <= s4_address;
+        open_key_q      <= s4_key;
         open_weights_q  <= placed_weight;
       end
     end else if (run && emit) begin
@@ -309,16 +325,17 @@ module tracer
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (run & emit),
-    .push_data  ({open_end_q, open_has_word_q, open_address_q, open_weights_q}),
+    .push_data  ({open_end_q, open_has_word_q, open_address_q, open_key_q, open_weights_q}),
     .pop        (entry_pop),
     .head_valid (entry_valid),
     .head_data  (entry),
     .count      (entry_count)
   );
 
-  assign entry_end      = entry[75];
-  assign entry_has_word = entry[74];
-  assign entry_address  = entry[73:64];
+  assign entry_end      = entry[81];
+  assign entry_has_word = entry[80];
+  assign entry_address  = entry[79:70];
+  assign entry_key      = entry[69:64];
   assign entry_weights  = entry[63:0];
 
   assign busy = active_q | s1_valid | s2_valid | s3_valid | s4_valid | open_valid_q | entry_valid;
