@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# eqcheck_job.py : eqcheck job for a layout netlist against RTL
+# ----------------------------------------------------------------------------
+import argparse
+import re
+import shutil
+import sys
+from pathlib import Path
+
+
+def drop_ports(text, top, ports):
+    """Turn the named outputs of the top module into inner wires."""
+    header = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
+    if not header:
+        sys.exit(f"eqcheck_job: no module {top} in the netlist")
+    names = [name.strip() for name in header.group(1).split(",")]
+    missing = [port for port in ports if port not in names]
+    if missing:
+        sys.exit(f"eqcheck_job: the netlist has no port {' '.join(missing)}")
+    kept = [name for name in names if name not in ports]
+    text = text[:header.start(1)] + ",\n    ".join(kept) + text[header.end(1):]
+    for port in ports:
+        declaration = re.compile(r"^(\s*)output(\s+(?:\[[^\]]+\]\s*)?)" + re.escape(port) + r"\s*;", re.M)
+        text, count = declaration.subn(r"\1wire\2" + port + ";", text, count=1)
+        if count != 1:
+            sys.exit(f"eqcheck_job: no output declaration of {port}")
+    return text
+
+
+def listed(files):
+    paths = []
+    for name in files:
+        paths += [line.strip() for line in Path(name).read_text().splitlines() if line.strip()]
+    return paths
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the eqcheck job and its inputs for a netlist against the RTL reference.")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", required=True, help="netlist written by the layout")
+    parser.add_argument("--reference", required=True, help="reference written from the RTL, inside OUT/in")
+    parser.add_argument("--hints", help="folder of synthesis stages")
+    parser.add_argument("--libs", nargs="+", required=True, help="files that list the Liberty views")
+    parser.add_argument("--remove-port", action="append", default=[], help="output that the reference lacks")
+    parser.add_argument("--constant", action="append", default=[], help="input held at a value, NAME=0|1")
+    parser.add_argument("--clock", action="append", default=["clk"])
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--wall", type=int, default=1800, help="time budget in seconds")
+    parser.add_argument("--out", required=True, help="working folder; inputs go one level below it")
+    arguments = parser.parse_args()
+
+    out = Path(arguments.out).resolve()
+    inputs = out / "in"
+    inputs.mkdir(parents=True, exist_ok=True)
+    reference = Path(arguments.reference).resolve()
+    if reference.parent != inputs:
+        sys.exit(f"eqcheck_job: the reference must lie in {inputs}")
+    boxes = reference.with_name(reference.name + ".boxes")
+
+    netlist = drop_ports(Path(arguments.netlist).read_text(), arguments.top, arguments.remove_port)
+    (inputs / "netlist.v").write_text(netlist)
+
+    hints = []
+    if arguments.hints:
+        shutil.copytree(arguments.hints, inputs / "hints", dirs_exist_ok=True)
+        hints = ["in/hints"]
+
+    constants = {}
+    for entry in arguments.constant:
+        name, _, value = entry.partition("=")
+        if value not in ("0", "1"):
+            sys.exit(f"eqcheck_job: constant {entry} is not NAME=0 or NAME=1")
+        constants[name] = value
+
+    libraries = [str(Path(path).resolve()) for path in listed(arguments.libs)]
+    design1 = ["in/" + reference.name] + (["in/" + boxes.name] if boxes.exists() else [])
+    design2 = ["in/netlist.v"] + (["in/" + boxes.name] if boxes.exists() else [])
+
+    def quoted(items):
+        return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+    lines = [
+        "input_paths:",
+        f"  - {quoted(design1)}",
+        f"  - {quoted(design2)}",
+        f"verilog_design1_top: '{arguments.top}'",
+        f"verilog_design2_top: '{arguments.top}'",
+        f"liberty_files: {quoted(libraries)}",
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        f"clock: {quoted(sorted(set(arguments.clock)))}",
+    ]
+    if constants:
+        lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}")
+    if hints:
+        lines.append(f"hints: {quoted(hints)}")
+    lines += [
+        f"threads: {arguments.threads}",
+        f"budget_wall_s: {arguments.wall}",
+        "report_json: 'report.json'",
+    ]
+    (out / "job.yaml").write_text("\n".join(lines) + "\n")
+    print(f"eqcheck_job: {out / 'job.yaml'}")
+
+
+if __name__ == "__main__":
+    main()

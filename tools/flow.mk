@@ -1,0 +1,115 @@
+# ----------------------------------------------------------------------------
+# flow.mk : gatesyn, laypnr and eqcheck steps of the flow
+# ----------------------------------------------------------------------------
+SYNTH_TOOL  := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL  := eqcheck
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage depends on its stamp alone. The stamp holds the hashes of the
+# stage's inputs and its settings, and is rewritten only when they change, so
+# a new date on an unchanged file reruns nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "settings: $(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Kit views read by a level, listed by the kit set-up
+kit_views = $(KIT)/kit.tcl $$(cat $(KIT)/cell_lib_slow.list $(KIT)/$(1).macro_lib_slow.list \
+            $(KIT)/tech_lef.list $(KIT)/cell_lef.list $(KIT)/$(1).macro_lef.list)
+
+# Run a tool with its log in the level's logs folder, and show the log's end
+# when it fails.
+define logged
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "$(1): $(2)"
+	@$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(BUILD)/%/1_synth.stamp: FORCE | $(KIT)/kit.tcl
+	$(call stamp,$(RTL_$*) $(SDC_$*) tools/synth.tcl $(call kit_views,$*),$(BLACKBOXES_$*) $(THREADS))
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
+	$(call logged,$*,1_synth,DESIGN_NAME=$* RESULTS_DIR=$(@D) REPORTS_DIR=$(@D)/reports \
+	  KIT_TCL=$(KIT)/kit.tcl VERILOG_FILES="$(RTL_$*)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" \
+	  SDC_FILE=$(SDC_$*) NUM_CORES=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl)
+	@cat $(@D)/cells.txt
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# Each stage starts from the database that the one before it saved.
+LAYOUT_ENV = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports \
+             KIT_TCL=$(KIT)/kit.tcl SDC_FILE=$(SDC_$(1)) NUM_CORES=$(THREADS) \
+             BLOCK_VIEWS="$(VIEWS_$(1))"
+
+layout_common = flow/lib/common.tcl flow/$(1)/setup.tcl $(SDC_$(1)) $(call kit_views,$(1)) $(VIEWS_$(1))
+
+define layout
+	$(call logged,$(1),$(2),$(call LAYOUT_ENV,$(1)) $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/lib/$(3).tcl)
+endef
+
+$(BUILD)/%/2_1_floorplan.stamp: FORCE | $(BUILD)/%/1_synth.v $$(VIEWS_$$*)
+	$(call stamp,$(@D)/1_synth.v $(call layout_common,$*) flow/lib/floorplan.tcl flow/$*/floorplan.tcl,$(THREADS))
+
+$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/2_1_floorplan.stamp
+	$(call layout,$*,2_1_floorplan,floorplan)
+
+$(BUILD)/%/2_2_scan.stamp: FORCE | $(BUILD)/%/2_1_floorplan.odb
+	$(call stamp,$(@D)/2_1_floorplan.odb $(call layout_common,$*) flow/lib/scan.tcl flow/lib/scan_insert.tcl,$(THREADS))
+
+$(BUILD)/%/2_2_scan.odb: $(BUILD)/%/2_2_scan.stamp
+	$(call layout,$*,2_2_scan,scan_insert)
+
+$(BUILD)/%/2_3_pdn.stamp: FORCE | $(BUILD)/%/2_2_scan.odb
+	$(call stamp,$(@D)/2_2_scan.odb $(call layout_common,$*) flow/lib/pdn.tcl flow/$*/pdn.tcl,$(THREADS))
+
+$(BUILD)/%/2_3_pdn.odb: $(BUILD)/%/2_3_pdn.stamp
+	$(call layout,$*,2_3_pdn,pdn)
+
+$(BUILD)/%/3_place.stamp: FORCE | $(BUILD)/%/2_3_pdn.odb
+	$(call stamp,$(@D)/2_3_pdn.odb $(call layout_common,$*) flow/lib/scan.tcl flow/lib/place.tcl \
+	  flow/$*/clock.tcl flow/$*/eco.tcl,$(THREADS))
+
+$(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def $(BUILD)/%/3_place.v: $(BUILD)/%/3_place.stamp
+	$(call layout,$*,3_place,place)
+
+# Abstract and timing view of the lane, from its placed database
+$(BUILD)/kfp_lane/views.stamp: FORCE | $(BUILD)/kfp_lane/3_place.odb
+	$(call stamp,$(@D)/3_place.odb $(call layout_common,kfp_lane) flow/lib/views.tcl,$(THREADS))
+
+$(BUILD)/kfp_lane/views/kfp_lane.lef $(BUILD)/kfp_lane/views/kfp_lane_slow.lib &: $(BUILD)/kfp_lane/views.stamp
+	$(call layout,kfp_lane,3_views,views)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the lane's placed netlist with its RTL
+# ----------------------------------------------------------------------------
+# eqcheck refuses paths through a link and inputs in its working folder, so
+# it runs in the real folder with its inputs one level below.
+EQ_DIR = $(abspath $(shell readlink -f $(BUILD)))/kfp_lane/eqcheck
+
+$(BUILD)/kfp_lane/eqcheck.stamp: FORCE | $(BUILD)/kfp_lane/3_place.v $(KIT)/kit.tcl
+	$(call stamp,$(RTL_kfp_lane) $(@D)/3_place.v tools/eqcheck_job.py $(call kit_views,kfp_lane),$(THREADS))
+
+$(BUILD)/kfp_lane/eqcheck/pass: $(BUILD)/kfp_lane/eqcheck.stamp
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(call logged,kfp_lane,eqcheck_ref,$(SYNTH_TOOL) ref --top kfp_lane \
+	  $$(sed 's/^/--lib /' $(KIT)/cell_lib_slow.list $(KIT)/kfp_lane.macro_lib_slow.list) \
+	  --remove-port scan_out --threads $(THREADS) -o $(EQ_DIR)/in/reference.v $(RTL_kfp_lane))
+	$(PYTHON) tools/eqcheck_job.py --top kfp_lane --netlist $(BUILD)/kfp_lane/3_place.v \
+	  --reference $(EQ_DIR)/in/reference.v --hints $(EQ_DIR)/../1_synth_stages \
+	  --libs $(KIT)/cell_lib_slow.list $(KIT)/kfp_lane.macro_lib_slow.list \
+	  --remove-port scan_out --constant scan_en=0 --constant test_mode=0 \
+	  --threads $(THREADS) --out $(EQ_DIR)
+	$(call logged,kfp_lane,eqcheck,(cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml))
+	@tail -3 $(BUILD)/kfp_lane/logs/eqcheck.log
+	@touch $@
