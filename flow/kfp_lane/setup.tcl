@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------------
+# setup.tcl : kfp_lane layout settings
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Core of 286 rows of 2780 sites, with one row and ten sites of margin
+set site         CoreSite
+set die_area     {0 0 1344.00 1088.64}
+set core_area    {4.80 3.78 1339.20 1084.86}
+
+# Banks at the west end, against the north and south edges of the core
+set bank_master  RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro_halo   {2.0 2.0}
+
+# Every port on the east edge, in the 150 um next to the channel
+set port_edge    right
+set port_span    {3.78 153.78}
+set pin_layers_h {Metal3 Metal5}
+set pin_layers_v {Metal2 Metal4}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set supply_layer      TopMetal1
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains      4
+set scan_enable_port scan_en
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set target_utilization 0.52
+set place_density      0.60
+set timing_driven      1

@@ -1,0 +1,232 @@
+# ----------------------------------------------------------------------------
+# common.tcl : views, stage databases and flow checks
+# ----------------------------------------------------------------------------
+set design  $::env(DESIGN_NAME)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+source $::env(KIT_TCL)
+source flow/$design/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# Hardened blocks come in as an abstract LEF and a slow Liberty view.
+proc read_lefs {} {
+  read_lef $::kit(tech_lef)
+  read_lef $::kit(cell_lef)
+  foreach lef $::kit($::design,macro_lef) {
+    read_lef $lef
+  }
+  foreach view $::env(BLOCK_VIEWS) {
+    if {[file extension $view] eq ".lef"} {
+      read_lef $view
+    }
+  }
+}
+
+proc read_libs {} {
+  read_liberty $::kit(cell_lib_slow)
+  foreach lib $::kit($::design,macro_lib_slow) {
+    read_liberty $lib
+  }
+  foreach view $::env(BLOCK_VIEWS) {
+    if {[file extension $view] eq ".lib"} {
+      read_liberty $view
+    }
+  }
+}
+
+# A constraint that matches nothing stops the run.
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::env(SDC_FILE)
+  set messages [utl::teeStringEnd]
+  set unmatched {}
+  foreach line [split $messages \n] {
+    if {[regexp {WARNING STA-[0-9]+\].* not found} $line]} {
+      lappend unmatched $line
+    }
+  }
+  if {[llength $unmatched] > 0} {
+    error "constraints that match nothing in $::env(SDC_FILE):\n[join $unmatched \n]"
+  }
+  source $::kit(platform_dir)/setRC.tcl
+}
+
+# ----------------------------------------------------------------------------
+# Stage databases
+# ----------------------------------------------------------------------------
+proc load_stage {name} {
+  read_db $::results/$name.odb
+  read_libs
+  read_constraints
+}
+
+proc save_stage {name} {
+  write_db $::results/$name.odb
+  write_def $::results/$name.def
+}
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+proc block_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Instances of one master, in the order of their names
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set ordered {}
+  foreach pair [lsort -dictionary -index 0 $found] {
+    lappend ordered [lindex $pair 1]
+  }
+  return $ordered
+}
+
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+  return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# ----------------------------------------------------------------------------
+# Checks that stop the flow
+# ----------------------------------------------------------------------------
+# Every macro and block lies inside the core, on the manufacturing grid, in
+# an orientation that its LEF allows, and clear of every other.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set faults {}
+  set macros [block_instances]
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isFixed]} {
+      lappend faults "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    set orient [$inst getOrient]
+    set master [$inst getMaster]
+    set turned [string match *R90* $orient]
+    if {$turned && ![$master getSymmetryR90]} {
+      lappend faults "$name is turned but its master has no R90 symmetry"
+    }
+    if {[string match M* $orient] && !([$master getSymmetryX] || [$master getSymmetryY])} {
+      lappend faults "$name is mirrored but its master has no X or Y symmetry"
+    }
+  }
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set b [[lindex $macros $j] getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]
+          && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        lappend faults "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "illegal macros:\n[join $faults \n]"
+  }
+  puts "check_macros: [llength $macros] macros legal"
+}
+
+# Every supply pin of every instance is on a supply net.
+proc check_supply_pins {} {
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] unconnected supply pins, such as [lrange $faults 0 9]"
+  }
+  puts "check_supply_pins: every supply pin is connected"
+}
+
+# No endpoint escapes the constraints.
+proc check_constrained {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks
+  set messages [string trim [utl::teeStringEnd]]
+  if {$messages ne ""} {
+    error "check_setup:\n$messages"
+  }
+  puts "check_constrained: every endpoint is constrained"
+}
+
+# ----------------------------------------------------------------------------
+# Placement helpers
+# ----------------------------------------------------------------------------
+# Put a cell on the row and site nearest to a point, in the row's
+# orientation, and hold it there.
+proc place_near {inst x y} {
+  set best ""
+  set best_distance 0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[um [$box xMin]] > $x || [um [$box xMax]] < $x} {
+      continue
+    }
+    set distance [expr {abs([um [$box yMin]] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no row near ($x, $y) for [$inst getName]"
+  }
+  set box [$best getBBox]
+  set site [$best getSpacing]
+  set width [[$inst getMaster] getWidth]
+  set column [expr {min(([dbu $x] - [$box xMin]) / $site, ([$box xMax] - $width - [$box xMin]) / $site)}]
+  $inst setOrient [$best getOrient]
+  $inst setLocation [expr {[$box xMin] + $column * $site}] [$box yMin]
+  $inst setPlacementStatus FIRM
+}
