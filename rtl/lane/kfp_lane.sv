@@ -41,6 +41,8 @@ module kfp_lane
   logic [NSUB-1:0]         record_pop;
   logic [NSUB-1:0]         record_valid;
   logic [RECORD_WIDTH-1:0] record_data [NSUB];
+  logic [NSUB-1:0]         following_valid;
+  logic [71:0]             following_start [NSUB];
 
   logic [NSUB-1:0]         entry_pop;
   logic [NSUB-1:0]         entry_valid;
@@ -48,7 +50,7 @@ module kfp_lane
   logic [NSUB-1:0]         entry_has_word;
   logic [9:0]              entry_address [NSUB];
   logic [5:0]              entry_key [NSUB];
-  logic [63:0]             entry_weights [NSUB];
+  logic [55:0]             entry_weights [NSUB];
 
   logic                    read_valid;
   logic [1:0]              read_enable;
@@ -100,6 +102,8 @@ module kfp_lane
     .record_pop   (record_pop),
     .record_valid (record_valid),
     .record_data  (record_data),
+    .following_valid (following_valid),
+    .following_start (following_start),
     .busy         (queue_busy)
   );
 
@@ -110,6 +114,8 @@ module kfp_lane
       .rst_n          (rst_n),
       .record_valid   (record_valid[k]),
       .record_data    (record_data[k]),
+      .following_valid (following_valid[k]),
+      .following_start (following_start[k]),
       .record_pop     (record_pop[k]),
       .entry_pop      (entry_pop[k]),
       .entry_valid    (entry_valid[k]),

@@ -14,7 +14,7 @@ module merge
   input  logic [NSUB-1:0]   entry_has_word,
   input  logic [9:0]        entry_address [NSUB],
   input  logic [5:0]        entry_key [NSUB],
-  input  logic [63:0]       entry_weights [NSUB],
+  input  logic [55:0]       entry_weights [NSUB],
   output logic [NSUB-1:0]   entry_pop,
 
   input  logic              memory_free,
@@ -108,7 +108,7 @@ module merge
     for (int v = 0; v < 4; v++) begin
       for (int k = 0; k < NSUB; k++) begin
         if (join_read[k]) begin
-          weights[16*v +: 16] = weights[16*v +: 16] + entry_weights[k][16*v +: 16];
+          weights[16*v +: 16] = weights[16*v +: 16] + {2'd0, entry_weights[k][14*v +: 14]};
         end
       end
     end

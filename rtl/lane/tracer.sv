@@ -9,6 +9,8 @@ module tracer
 
   input  logic                    record_valid,
   input  logic [RECORD_WIDTH-1:0] record_data,
+  input  logic                    following_valid,
+  input  logic [71:0]             following_start,
   output logic                    record_pop,
 
   input  logic                    entry_pop,
@@ -17,40 +19,70 @@ module tracer
   output logic                    entry_has_word,
   output logic [9:0]              entry_address,
   output logic [5:0]              entry_key,
-  output logic [63:0]             entry_weights,
+  output logic [55:0]             entry_weights,
 
   output logic                    busy
 );
 
-  localparam int                 T           = TRACE_WIDTH;
-  localparam logic [T-1:0]       TRACE_MAX   = '1;
-  localparam int                 ENTRY_WIDTH = 82;
-  localparam int                 QUEUE_DEPTH = 4;
-  localparam int                 COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
+  localparam int           T           = TRACE_WIDTH;
+  localparam logic [T-1:0] TRACE_MAX   = '1;
+  localparam int           ENTRY_WIDTH = 74;
+  localparam int           QUEUE_DEPTH = 4;
+  localparam int           COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
+
+  // ==========================================================================
+  // Record fields
+  // ==========================================================================
+
+  // Fixed fields are read from the queue head while it is traced
+  logic                empty;
+  logic [T-1:0]        tout;
+  logic [T-1:0]        step [3];
+  logic [2:0]          mirror;
+  logic [WF_WIDTH-1:0] factor;
+
+  assign empty   = record_data[REC_EMPTY];
+  assign tout    = record_data[REC_TOUT +: T];
+  assign step[0] = record_data[REC_DX +: T];
+  assign step[1] = record_data[REC_DY +: T];
+  assign step[2] = record_data[REC_DZ +: T];
+  assign mirror  = {record_data[REC_MZ], record_data[REC_MY], record_data[REC_MX]};
+  assign factor  = record_data[REC_WF +: WF_WIDTH];
+
+  // Start values come from the head, or from the second entry when the
+  // head's last crossing is taken in the same cycle
+  logic [T-1:0] start_next [3];
+  logic [3:0]   start_voxel [3];
+
+  assign start_next[0]  = active_q ? following_start[12 +: T] : record_data[REC_NX +: T];
+  assign start_next[1]  = active_q ? following_start[32 +: T] : record_data[REC_NY +: T];
+  assign start_next[2]  = active_q ? following_start[52 +: T] : record_data[REC_NZ +: T];
+  assign start_voxel[0] = active_q ? following_start[0 +: 4] : record_data[REC_IX +: 4];
+  assign start_voxel[1] = active_q ? following_start[4 +: 4] : record_data[REC_IY +: 4];
+  assign start_voxel[2] = active_q ? following_start[8 +: 4] : record_data[REC_IZ +: 4];
 
   // ==========================================================================
   // Siddon step
   // ==========================================================================
 
-  logic                active_q;
-  logic                empty_q;
-  logic [T-1:0]        t_q;
-  logic [T-1:0]        tout_q;
-  logic [T-1:0]        next_q [3];
-  logic [T-1:0]        step_q [3];
-  logic [3:0]          voxel_q [3];
-  logic [2:0]          mirror_q;
-  logic [WF_WIDTH-1:0] factor_q;
+  logic         active_q;
+  logic [T-1:0] t_q;
+  logic [T-1:0] next_q [3];
+  logic [3:0]   voxel_q [3];
 
-  logic                run;
-  logic                load;
-  logic                last;
-  logic [2:0]          choose;
-  logic [2:0]          reaches_exit;
-  logic [2:0]          at_face;
-  logic [T-1:0]        crossing;
-  logic [T-1:0]        advanced [3];
-  logic [3:0]          image_voxel [3];
+  logic         run;
+  logic         finish;
+  logic         load;
+  logic         last;
+  logic [2:0]   choose;
+  logic [2:0]   reaches_exit;
+  logic [2:0]   at_face;
+  logic [T-1:0] crossing;
+  logic [T-1:0] advanced [3];
+  logic [T-1:0] distance [3];
+  logic [T-1:0] exit_distance;
+  logic [T-1:0] length;
+  logic [3:0]   image_voxel [3];
 
   // Smallest next crossing, ties to x, then y
   logic x_below_y;
@@ -69,56 +101,51 @@ module tracer
   for (genvar k = 0; k < 3; k++) begin : g_axis
     logic [T:0] sum;
 
-    assign reaches_exit[k] = next_q[k] >= tout_q;
+    assign reaches_exit[k] = next_q[k] >= tout;
     assign at_face[k]      = voxel_q[k] == 4'd15;
-    assign sum             = {1'b0, next_q[k]} + {1'b0, step_q[k]};
+    assign sum             = {1'b0, next_q[k]} + {1'b0, step[k]};
     assign advanced[k]     = sum[T] ? TRACE_MAX : sum[T-1:0];
-    assign image_voxel[k]  = mirror_q[k] ? ~voxel_q[k] : voxel_q[k];
+    assign distance[k]     = next_q[k] - t_q;
+    assign image_voxel[k]  = mirror[k] ? ~voxel_q[k] : voxel_q[k];
   end
+
+  assign exit_distance = tout - t_q;
 
   assign crossing = ({T{choose[0]}} & next_q[0])
                   | ({T{choose[1]}} & next_q[1])
                   | ({T{choose[2]}} & next_q[2]);
 
-  assign last = empty_q | (|(choose & (reaches_exit | at_face)));
+  assign last = empty | (|(choose & (reaches_exit | at_face)));
+
+  assign length = last ? exit_distance
+                       : ({T{choose[0]}} & distance[0])
+                       | ({T{choose[1]}} & distance[1])
+                       | ({T{choose[2]}} & distance[2]);
 
   // The whole tracer holds while its output queue is full
   logic [COUNT_WIDTH-1:0] entry_count;
 
   assign run        = entry_count != COUNT_WIDTH'(QUEUE_DEPTH);
-  assign load       = run & record_valid & (!active_q | last);
-  assign record_pop = load;
+  assign finish     = run & active_q & last;
+  assign load       = run & (active_q ? last & following_valid : record_valid);
+  assign record_pop = finish;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_q <= 1'b0;
-      empty_q  <= 1'b0;
       t_q      <= '0;
-      tout_q   <= '0;
-      mirror_q <= '0;
-      factor_q <= '0;
       for (int k = 0; k < 3; k++) begin
         next_q[k]  <= '0;
-        step_q[k]  <= '0;
         voxel_q[k] <= '0;
       end
     end else if (load) begin
-      active_q  <= 1'b1;
-      empty_q   <= record_data[REC_EMPTY];
-      t_q       <= '0;
-      tout_q    <= record_data[REC_TOUT +: T];
-      mirror_q  <= {record_data[REC_MZ], record_data[REC_MY], record_data[REC_MX]};
-      factor_q  <= record_data[REC_WF +: WF_WIDTH];
-      next_q[0] <= record_data[REC_NX +: T];
-      next_q[1] <= record_data[REC_NY +: T];
-      next_q[2] <= record_data[REC_NZ +: T];
-      step_q[0] <= record_data[REC_DX +: T];
-      step_q[1] <= record_data[REC_DY +: T];
-      step_q[2] <= record_data[REC_DZ +: T];
-      voxel_q[0] <= record_data[REC_IX +: 4];
-      voxel_q[1] <= record_data[REC_IY +: 4];
-      voxel_q[2] <= record_data[REC_IZ +: 4];
-    end else if (run && active_q && last) begin
+      active_q <= 1'b1;
+      t_q      <= '0;
+      for (int k = 0; k < 3; k++) begin
+        next_q[k]  <= start_next[k];
+        voxel_q[k] <= start_voxel[k];
+      end
+    end else if (finish) begin
       active_q <= 1'b0;
     end else if (run && active_q) begin
       t_q <= crossing;
@@ -135,15 +162,14 @@ module tracer
   // Crossing pipeline
   // ==========================================================================
 
-  // Stage 1: crossing bounds and image word
+  // Stage 1: length and image word
   logic                s1_valid;
   logic                s1_empty;
   logic                s1_last;
   logic [9:0]          s1_address;
   logic [1:0]          s1_slot;
   logic [5:0]          s1_key;
-  logic [T-1:0]        s1_end;
-  logic [T-1:0]        s1_start;
+  logic [15:0]         s1_length;
   logic [WF_WIDTH-1:0] s1_factor;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -154,34 +180,29 @@ module tracer
       s1_address <= '0;
       s1_slot    <= '0;
       s1_key     <= '0;
-      s1_end     <= '0;
-      s1_start   <= '0;
+      s1_length  <= '0;
       s1_factor  <= '0;
     end else if (run) begin
       s1_valid   <= active_q;
-      s1_empty   <= empty_q;
+      s1_empty   <= empty;
       s1_last    <= last;
       s1_address <= {image_voxel[2], image_voxel[1], image_voxel[0][3:2]};
       s1_slot    <= image_voxel[0][1:0];
       s1_key     <= {2'd0, voxel_q[0]} + {2'd0, voxel_q[1]} + {2'd0, voxel_q[2]};
-      s1_end     <= last ? tout_q : crossing;
-      s1_start   <= t_q;
-      s1_factor  <= factor_q;
+      s1_length  <= length[15:0];
+      s1_factor  <= factor;
     end
   end
 
-  // Stage 2: length
-  logic                s2_valid;
-  logic                s2_empty;
-  logic                s2_last;
-  logic [9:0]          s2_address;
-  logic [1:0]          s2_slot;
-  logic [5:0]          s2_key;
-  logic [15:0]         s2_length;
-  logic [WF_WIDTH-1:0] s2_factor;
-  logic [T-1:0]        length;
-
-  assign length = s1_end - s1_start;
+  // Stage 2: partial products of length and weight factor
+  logic        s2_valid;
+  logic        s2_empty;
+  logic        s2_last;
+  logic [9:0]  s2_address;
+  logic [1:0]  s2_slot;
+  logic [5:0]  s2_key;
+  logic [23:0] s2_low;
+  logic [23:0] s2_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,8 +212,8 @@ module tracer
       s2_address <= '0;
       s2_slot    <= '0;
       s2_key     <= '0;
-      s2_length  <= '0;
-      s2_factor  <= '0;
+      s2_low     <= '0;
+      s2_high    <= '0;
     end else if (run) begin
       s2_valid   <= s1_valid;
       s2_empty   <= s1_empty;
@@ -200,20 +221,22 @@ module tracer
       s2_address <= s1_address;
       s2_slot    <= s1_slot;
       s2_key     <= s1_key;
-      s2_length  <= length[15:0];
-      s2_factor  <= s1_factor;
+      s2_low     <= s1_length * s1_factor[7:0];
+      s2_high    <= s1_length * s1_factor[15:8];
     end
   end
 
-  // Stage 3: partial products of length and weight factor
+  // Stage 3: voxel weight q = (length * wf) >> 17, at most 14 bits
   logic        s3_valid;
   logic        s3_empty;
   logic        s3_last;
   logic [9:0]  s3_address;
   logic [1:0]  s3_slot;
   logic [5:0]  s3_key;
-  logic [23:0] s3_low;
-  logic [23:0] s3_high;
+  logic [13:0] s3_weight;
+  logic [14:0] weight;
+
+  assign weight = 15'(({8'd0, s2_low} + {s2_high, 8'd0}) >> 17);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,8 +246,7 @@ module tracer
       s3_address <= '0;
       s3_slot    <= '0;
       s3_key     <= '0;
-      s3_low     <= '0;
-      s3_high    <= '0;
+      s3_weight  <= '0;
     end else if (run) begin
       s3_valid   <= s2_valid;
       s3_empty   <= s2_empty;
@@ -232,40 +254,7 @@ module tracer
       s3_address <= s2_address;
       s3_slot    <= s2_slot;
       s3_key     <= s2_key;
-      s3_low     <= s2_length * s2_factor[7:0];
-      s3_high    <= s2_length * s2_factor[15:8];
-    end
-  end
-
-  // Stage 4: voxel weight q = (length * wf) >> 17
-  logic        s4_valid;
-  logic        s4_empty;
-  logic        s4_last;
-  logic [9:0]  s4_address;
-  logic [1:0]  s4_slot;
-  logic [5:0]  s4_key;
-  logic [15:0] s4_weight;
-  logic [14:0] weight;
-
-  assign weight = 15'(({8'd0, s3_low} + {s3_high, 8'd0}) >> 17);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s4_valid   <= 1'b0;
-      s4_empty   <= 1'b0;
-      s4_last    <= 1'b0;
-      s4_address <= '0;
-      s4_slot    <= '0;
-      s4_key     <= '0;
-      s4_weight  <= '0;
-    end else if (run) begin
-      s4_valid   <= s3_valid;
-      s4_empty   <= s3_empty;
-      s4_last    <= s3_last;
-      s4_address <= s3_address;
-      s4_slot    <= s3_slot;
-      s4_key     <= s3_key;
-      s4_weight  <= {1'b0, weight};
+      s3_weight  <= weight[13:0];
     end
   end
 
@@ -278,17 +267,17 @@ module tracer
   logic        open_has_word_q;
   logic [9:0]  open_address_q;
   logic [5:0]  open_key_q;
-  logic [63:0] open_weights_q;
+  logic [55:0] open_weights_q;
   logic        same_word;
   logic        emit;
-  logic [63:0] placed_weight;
+  logic [55:0] placed_weight;
 
-  assign same_word = open_valid_q & !open_end_q & s4_valid & !s4_empty
-                   & (s4_address == open_address_q);
-  assign emit      = open_valid_q & (open_end_q | (s4_valid & !same_word));
+  assign same_word = open_valid_q & !open_end_q & s3_valid & !s3_empty
+                   & (s3_address == open_address_q);
+  assign emit      = open_valid_q & (open_end_q | (s3_valid & !same_word));
 
   for (genvar v = 0; v < 4; v++) begin : g_slot
-    assign placed_weight[16*v +: 16] = (s4_slot == 2'(v)) ? s4_weight : 16'd0;
+    assign placed_weight[14*v +: 14] = (s3_slot == 2'(v)) ? s3_weight : 14'd0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -299,15 +288,15 @@ module tracer
       open_address_q  <= '0;
       open_key_q      <= '0;
       open_weights_q  <= '0;
-    end else if (run && s4_valid) begin
+    end else if (run && s3_valid) begin
       open_valid_q <= 1'b1;
-      open_end_q   <= s4_last;
+      open_end_q   <= s3_last;
       if (same_word) begin
         open_weights_q <= open_weights_q | placed_weight;
       end else begin
-        open_has_word_q <= !s4_empty;
-        open_address_q  <= s4_address;
-        open_key_q      <= s4_key;
+        open_has_word_q <= !s3_empty;
+        open_address_q  <= s3_address;
+        open_key_q      <= s3_key;
         open_weights_q  <= placed_weight;
       end
     end else if (run && emit) begin
@@ -332,18 +321,21 @@ module tracer
     .count      (entry_count)
   );
 
-  assign entry_end      = entry[81];
-  assign entry_has_word = entry[80];
-  assign entry_address  = entry[79:70];
-  assign entry_key      = entry[69:64];
-  assign entry_weights  = entry[63:0];
+  assign entry_end      = entry[73];
+  assign entry_has_word = entry[72];
+  assign entry_address  = entry[71:62];
+  assign entry_key      = entry[61:56];
+  assign entry_weights  = entry[55:0];
 
-  assign busy = active_q | s1_valid | s2_valid | s3_valid | s4_valid | open_valid_q | entry_valid;
+  assign busy = active_q | s1_valid | s2_valid | s3_valid | open_valid_q | entry_valid;
 
-  // Every crossing length fits the 16-bit multiplier input
+  // Crossing lengths fit the multiplier and weights fit 14 bits
   // verilator lint_off SYNCASYNCNET
   length_fits : assert property (@(posedge clk) disable iff (!rst_n)
-    s1_valid && !s1_empty |-> s1_end >= s1_start && length < T'(1 << 16));
+    run && active_q && !empty |-> length < T'(1 << 16) && !(last && tout < t_q) && !(!last && crossing < t_q));
+
+  weight_fits : assert property (@(posedge clk) disable iff (!rst_n)
+    run && s2_valid |-> !weight[14]);
   // verilator lint_on SYNCASYNCNET
 
 endmodule
