@@ -40,10 +40,36 @@ lib  = { slow = "build/kfp_lane/views/kfp_lane_slow.lib", typical = "build/kfp_l
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.u_bus_side.request"]
+reason = "bus request level, taken into clk by u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.u_core_side.acknowledge"]
+reason = "core acknowledge level, taken into hclk by u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.u_bus_side.address_hold", "u_ahb_regs.u_bus_side.write_hold", "u_ahb_regs.u_bus_side.data_hold"]
+reason = "held from the address and data phases until the acknowledge, and read by the core only while the synchronised request is up"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.u_core_side.response_data", "u_ahb_regs.u_core_side.response_error"]
+reason = "loaded before the acknowledge rises and read by the bus side only after the synchronised acknowledge"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "hresetn"]
 modes  = ["func"]
 reason = "asserted asynchronously and released through kfp_reset_sync on clk and on hclk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.stage2"]
+modes  = ["func"]
+reason = "the core reset as released on clk is asserted at once on hclk and released there by u_core_reset_bus_sync"
 
 [[crossing]]
 scheme = "other"
