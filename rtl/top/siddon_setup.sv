@@ -126,8 +126,7 @@ module siddon_setup
   logic [15:0]          fe_mant_q   [3];
   logic signed [EW-1:0] fe_exp_q    [3];
   logic [19:0]          tout_q      [15:DEPTH];
-  logic [15:0]          u_mant_q    [3];
-  logic signed [EW-1:0] u_exp_q     [3];
+  logic [19:0]          u_magnitude_q [3];
   logic signed [54:0]   v0_q        [3];
   logic [3:0]           rough_q     [3];
 
@@ -180,8 +179,7 @@ module siddon_setup
   logic [15:0]          fe_mant_d   [3];
   logic signed [EW-1:0] fe_exp_d    [3];
   logic [19:0]          tout_d;
-  logic [15:0]          u_mant_d    [3];
-  logic signed [EW-1:0] u_exp_d     [3];
+  logic [19:0]          u_magnitude_d [3];
   logic signed [54:0]   v0_d        [3];
   logic [3:0]           rough_d     [3];
 
@@ -277,8 +275,7 @@ module siddon_setup
       for (int i = 0; i < 3; i++) begin
         fe_mant_q[i] <= '0;
         fe_exp_q[i]  <= '0;
-        u_mant_q[i]  <= '0;
-        u_exp_q[i]   <= '0;
+        u_magnitude_q[i] <= '0;
         v0_q[i]      <= '0;
         rough_q[i]   <= '0;
       end
@@ -382,8 +379,7 @@ module siddon_setup
       end
       if (load[16]) begin
         for (int i = 0; i < 3; i++) begin
-          u_mant_q[i] <= u_mant_d[i];
-          u_exp_q[i]  <= u_exp_d[i];
+          u_magnitude_q[i] <= u_magnitude_d[i];
         end
       end
 
@@ -791,44 +787,51 @@ module siddon_setup
       .mant  (fe_mant_d[i]),
       .exp   (fe_exp_d[i])
     );
+  end
 
-    setup_fmul #(.EW(EW)) u_mul_u (
-      .a_mant (ti_mant_q),
-      .a_exp  (ti_exp_q),
-      .b_mant (fe_mant_q[i]),
-      .b_exp  (fe_exp_q[i]),
-      .mant   (u_mant_d[i]),
-      .exp    (u_exp_d[i])
-    );
+  // U = M(TI, F(e)) as an integer. The product's top 17 bits with the last
+  // bit dropped when the product reaches 2^31 give the mantissa times 2^(e+1),
+  // so the shift depends only on the exponents and starts before the product.
+  logic [16:0]          u_top   [3];
+  logic [16:0]          u_bits  [3];
+  logic signed [EW-1:0] u_shift [3];
+  logic [20:0]          u_wide  [3];
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      u_top[i]   = 17'((32'(ti_mant_q) * 32'(fe_mant_q[i])) >> 15);
+      u_bits[i]  = {u_top[i][16:1], u_top[i][0] & ~u_top[i][16]};
+      u_shift[i] = EW'(4) - ti_exp_q - fe_exp_q[i] - EW'(15);
+      u_wide[i]  = 21'({u_bits[i], 4'b0} >> u_shift[i][4:0]);
+
+      // Clamp to 2^20 - 1
+      if (!(ti_mant_q[15] && fe_mant_q[i][15])) begin
+        u_magnitude_d[i] = '0;
+      end else if (u_shift[i][EW-1]) begin
+        u_magnitude_d[i] = LIMIT;
+      end else if (u_shift[i] > EW'(20)) begin
+        u_magnitude_d[i] = '0;
+      end else if (u_wide[i][20]) begin
+        u_magnitude_d[i] = LIMIT;
+      end else begin
+        u_magnitude_d[i] = u_wide[i][19:0];
+      end
+    end
   end
 
   // ==========================================================================
   // Stage 17: rough entry voxel and its first plane
   // ==========================================================================
 
-  logic [19:0]        u_magnitude [3];
   logic signed [21:0] rough_sum   [3];
   logic signed [16:0] rough_voxel [3];
-  logic signed [EW-1:0] u_shift   [3];
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      // Truncate U to an integer and clamp it to 2^20 - 1
-      u_shift[i] = EW'(4) - u_exp_q[i];
-      if (!u_mant_q[i][15]) begin
-        u_magnitude[i] = '0;
-      end else if (u_shift[i][EW-1]) begin
-        u_magnitude[i] = LIMIT;
-      end else if (u_shift[i] > EW'(19)) begin
-        u_magnitude[i] = '0;
-      end else begin
-        u_magnitude[i] = {u_mant_q[i], 4'b0} >> u_shift[i][4:0];
-      end
-
       if (negative_q[16]) begin
-        rough_sum[i] = 22'(start_q[16][i]) - 22'(u_magnitude[i]);
+        rough_sum[i] = 22'(start_q[16][i]) - 22'(u_magnitude_q[i]);
       end else begin
-        rough_sum[i] = 22'(start_q[16][i]) + 22'(u_magnitude[i]);
+        rough_sum[i] = 22'(start_q[16][i]) + 22'(u_magnitude_q[i]);
       end
       rough_voxel[i] = 17'(rough_sum[i] >>> 5);
 
