@@ -41,7 +41,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Core reset from the top's synchroniser
-set_input_delay  {*}$outside -max 5.100 [get_ports rst_n]
+# Both sides need a buffer tree for the reset, so it is split at half the
+# period rather than 60% to the top.
+set_input_delay  {*}$outside -max 4.250 [get_ports rst_n]
 set_input_delay  {*}$outside -min 0.000 [get_ports rst_n]
 
 # Sub-ray records from dispatch

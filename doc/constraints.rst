@@ -126,8 +126,13 @@ earlier than the registers' mean by the tree's insertion delay, estimated at
 one register and one lane per signal, is about 0.8 ns.
 
 ``rst_n`` comes from the top's reset synchroniser and is timed as a
-synchronous input with the stream budget. Its 3.15 ns inside the lane cover a
-reset tree of about five buffer levels (1.2 ns) and the recovery time.
+synchronous input, with recovery and removal checks at every lane register.
+Both sides of the boundary need a buffer tree for it, the top's to its own
+registers and four lanes, and the lane's to about 5,000 registers. In the
+flow's first placed lane the lane's tree took 2.49 ns at the slow corner with
+ideal clocks, which left 0.43 ns of recovery slack against a 5.1 ns budget.
+The reset is therefore split at half the period (4.25 ns), which gives that
+tree about 1.3 ns more.
 
 The following table gives the lane's budgets. Each is the external delay,
 counted from the mean clock arrival at the lane's registers.
@@ -145,7 +150,12 @@ counted from the mean clock arrival at the lane's registers.
      - 4.25 ns
      - 0 ns
      - 16 ns (40%)
-   * - rst_n, ray_data, img_first, img_data, cnt_ready
+   * - rst_n
+     - in
+     - 4.25 ns
+     - 0 ns
+     - 16 ns (40%)
+   * - ray_data, img_first, img_data, cnt_ready
      - in
      - 5.1 ns
      - 0 ns

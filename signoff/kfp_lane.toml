@@ -33,7 +33,12 @@ modes     = ["func"]
 input_ns  = [0.0, 4.25]                          # also the clock-gate enable, against the gate's early clock
 
 [[timing.port]]
-name      = ["rst_n", "ray_data*", "img_first", "img_data*", "cnt_ready"]
+name      = ["rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 4.25]                          # a reset tree on both sides of the boundary
+
+[[timing.port]]
+name      = ["ray_data*", "img_first", "img_data*", "cnt_ready"]
 modes     = ["func"]
 input_ns  = [0.0, 5.1]                           # the top's register and spine wire take 60%
 
