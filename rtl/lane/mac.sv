@@ -25,25 +25,28 @@ module mac #(
   // Weights delayed to meet the image word
   // ==========================================================================
 
+  // The merge delivers the weights one cycle after the address, so they
+  // need one stage less than valid and close.
   logic        valid_d [3];
   logic        close_d [3];
-  logic [63:0] weights_d [3];
+  logic [63:0] weights_d [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 3; i++) begin
-        valid_d[i]   <= 1'b0;
-        close_d[i]   <= 1'b0;
-        weights_d[i] <= '0;
+        valid_d[i] <= 1'b0;
+        close_d[i] <= 1'b0;
       end
+      weights_d[0] <= '0;
+      weights_d[1] <= '0;
     end else begin
       valid_d[0]   <= read_valid;
       close_d[0]   <= read_close;
       weights_d[0] <= read_weights;
+      weights_d[1] <= weights_d[0];
       for (int i = 1; i < 3; i++) begin
-        valid_d[i]   <= valid_d[i-1];
-        close_d[i]   <= close_d[i-1];
-        weights_d[i] <= weights_d[i-1];
+        valid_d[i] <= valid_d[i-1];
+        close_d[i] <= close_d[i-1];
       end
     end
   end
@@ -72,8 +75,8 @@ module mac #(
       p1_valid <= word_valid;
       p1_close <= close_d[2];
       for (int v = 0; v < 4; v++) begin
-        p1_low[v]  <= word[16*v +: 16] * weights_d[2][16*v +: 8];
-        p1_high[v] <= word[16*v +: 16] * weights_d[2][16*v+8 +: 8];
+        p1_low[v]  <= word[16*v +: 16] * weights_d[1][16*v +: 8];
+        p1_high[v] <= word[16*v +: 16] * weights_d[1][16*v+8 +: 8];
       end
     end
   end
@@ -107,7 +110,9 @@ module mac #(
   logic [35:0] accumulator_q;
   logic [35:0] total;
 
-  assign total = accumulator_q + {2'd0, p2_sum};
+  // The sum is masked when no word was read, so that a segment without
+  // reads counts 0 even while the unread capture registers are unknown.
+  assign total = accumulator_q + (p2_valid ? {2'd0, p2_sum} : 36'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -44,6 +44,7 @@ module merge
   logic                    close;
   logic                    opening;
   logic [9:0]              address;
+  logic [55:0]             parts_q [NSUB];
   logic [63:0]             weights;
 
   // Heads that still hold a word of the open segment
@@ -96,20 +97,12 @@ module merge
     assign entry_pop[k] = close | (join_read[k] & !entry_end[k]);
   end
 
-  // Address of the chosen head and the weights summed per voxel
+  // Address of the chosen head
   always_comb begin
     address = '0;
-    weights = '0;
     for (int k = 0; k < NSUB; k++) begin
       if (first[k]) begin
         address = address | entry_address[k];
-      end
-    end
-    for (int v = 0; v < 4; v++) begin
-      for (int k = 0; k < NSUB; k++) begin
-        if (join_read[k]) begin
-          weights[16*v +: 16] = weights[16*v +: 16] + {2'd0, entry_weights[k][14*v +: 14]};
-        end
       end
     end
   end
@@ -128,19 +121,43 @@ module merge
   end
 
   // Merged address register
+  // The weights of the joined heads are held beside it and summed in the
+  // next cycle, while the bank reads, to keep the adders off the choice.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid   <= 1'b0;
       read_enable  <= '0;
       read_address <= '0;
-      read_weights <= '0;
       read_close   <= 1'b0;
+      for (int k = 0; k < NSUB; k++) begin
+        parts_q[k] <= '0;
+      end
     end else begin
       read_valid   <= issue;
       read_enable  <= {issue & address[9], issue & !address[9]};
       read_address <= address;
-      read_weights <= weights;
       read_close   <= close;
+      for (int k = 0; k < NSUB; k++) begin
+        parts_q[k] <= join_read[k] ? entry_weights[k] : '0;
+      end
+    end
+  end
+
+  // Weights summed per voxel, one cycle after the address
+  always_comb begin
+    weights = '0;
+    for (int v = 0; v < 4; v++) begin
+      for (int k = 0; k < NSUB; k++) begin
+        weights[16*v +: 16] = weights[16*v +: 16] + {2'd0, parts_q[k][14*v +: 14]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_weights <= '0;
+    end else begin
+      read_weights <= weights;
     end
   end
 

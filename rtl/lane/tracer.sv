@@ -34,6 +34,11 @@ module tracer
   // Record fields
   // ==========================================================================
 
+  logic         active_q;
+  logic [T-1:0] t_q;
+  logic [T-1:0] next_q [3];
+  logic [3:0]   voxel_q [3];
+
   // Fixed fields are read from the queue head while it is traced
   logic                empty;
   logic [T-1:0]        tout;
@@ -64,11 +69,6 @@ module tracer
   // ==========================================================================
   // Siddon step
   // ==========================================================================
-
-  logic         active_q;
-  logic [T-1:0] t_q;
-  logic [T-1:0] next_q [3];
-  logic [3:0]   voxel_q [3];
 
   logic         run;
   logic         finish;
