@@ -24,6 +24,14 @@ sdc  = ["constraints/kfp_lane_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"         # image banks 0 and 1
 
+# The lane is tested where it stands, in the top's testbench, which also
+# instantiates the top's tables.
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
 # ----------------------------------------------------------------------------
 # Port budgets, derived from the top's floorplan in doc/constraints.rst
 # ----------------------------------------------------------------------------
