@@ -4,8 +4,7 @@
 module collect
   import kfp_pkg::*;
 #(
-  parameter int ORDER_BITS = 4,
-  parameter int COUNT_BITS = 1
+  parameter int ORDER_BITS = 4
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -31,7 +30,6 @@ module collect
 );
 
   localparam int ORDER_DEPTH = 1 << ORDER_BITS;
-  localparam int COUNT_DEPTH = 1 << COUNT_BITS;
   localparam int FLIGHT_BITS = ORDER_BITS + 1;
 
   // --------------------------------------------------------------------------
@@ -72,91 +70,60 @@ module collect
   end
 
   // --------------------------------------------------------------------------
-  // Count queues, one per lane
+  // Count slots, one per lane
   // --------------------------------------------------------------------------
-  logic [31:0]           queue_data  [LANES][COUNT_DEPTH];
-  logic [COUNT_BITS-1:0] queue_write [LANES];
-  logic [COUNT_BITS-1:0] queue_read  [LANES];
-  logic [COUNT_BITS:0]   queue_count [LANES];
-  logic [COUNT_BITS:0]   queue_count_next [LANES];
-  logic [LANES-1:0]      lane_take;
-  logic [LANES-1:0]      queue_pop;
-  logic [LANES-1:0]      queue_filled;
+  // One count per lane is enough, because a lane returns a count at most
+  // every few tens of cycles and keeps its own count queue.
+  logic [LANES-1:0][31:0] slot_data;
+  logic [LANES-1:0]       slot_valid;
+  logic [LANES-1:0]       slot_valid_next;
+  logic [LANES-1:0]       lane_take;
+  logic [LANES-1:0]       slot_pop;
 
   assign lane_take = lane_cnt_valid & lane_cnt_ready;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      queue_pop[k]        = order_pop & (order_head == 2'(k));
-      queue_filled[k]     = (queue_count[k] != '0);
-      queue_count_next[k] = queue_count[k] + (COUNT_BITS+1)'(lane_take[k])
-                          - (COUNT_BITS+1)'(queue_pop[k]);
+      slot_pop[k] = order_pop & (order_head == 2'(k));
     end
   end
 
+  assign slot_valid_next = (slot_valid & ~slot_pop) | lane_take;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < LANES; k++) begin
-        for (int i = 0; i < COUNT_DEPTH; i++) begin
-          queue_data[k][i] <= '0;
-        end
-        queue_write[k] <= '0;
-        queue_read[k]  <= '0;
-        queue_count[k] <= '0;
-      end
+      slot_data      <= '0;
+      slot_valid     <= '0;
       lane_cnt_ready <= '0;
     end else begin
       for (int k = 0; k < LANES; k++) begin
         if (lane_take[k]) begin
-          queue_data[k][queue_write[k]] <= lane_cnt_data[k];
-          queue_write[k]                <= queue_write[k] + 1'b1;
+          slot_data[k] <= lane_cnt_data[k];
         end
-        if (queue_pop[k]) begin
-          queue_read[k] <= queue_read[k] + 1'b1;
-        end
-        queue_count[k]    <= queue_count_next[k];
-        lane_cnt_ready[k] <= (queue_count_next[k] < (COUNT_BITS+1)'(COUNT_DEPTH));
       end
+      slot_valid     <= slot_valid_next;
+      lane_cnt_ready <= ~slot_valid_next;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Reorder
+  // Reorder and count output register
   // --------------------------------------------------------------------------
-  logic        skid_valid;
-  logic [31:0] skid_data;
-  logic [31:0] move_data;
-  logic        output_free;
+  logic output_free;
 
-  assign order_pop   = (order_count != '0) & queue_filled[order_head] & ~skid_valid;
-  assign move_data   = queue_data[order_head][queue_read[order_head]];
   assign output_free = ~cnt_valid | cnt_ready;
+  assign order_pop   = (order_count != '0) & slot_valid[order_head] & output_free;
 
-  // --------------------------------------------------------------------------
-  // Count output register and skid
-  // --------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cnt_valid  <= 1'b0;
-      cnt_data   <= '0;
-      skid_valid <= 1'b0;
-      skid_data  <= '0;
+      cnt_valid <= 1'b0;
+      cnt_data  <= '0;
     end else begin
       if (order_pop) begin
-        if (output_free) begin
-          cnt_valid <= 1'b1;
-          cnt_data  <= move_data;
-        end else begin
-          skid_valid <= 1'b1;
-          skid_data  <= move_data;
-        end
-      end else if (cnt_valid & cnt_ready) begin
-        if (skid_valid) begin
-          cnt_data   <= skid_data;
-          skid_valid <= 1'b0;
-        end else begin
-          cnt_valid <= 1'b0;
-        end
+        cnt_valid <= 1'b1;
+        cnt_data  <= slot_data[order_head];
+      end else if (cnt_ready) begin
+        cnt_valid <= 1'b0;
       end
     end
   end
@@ -164,6 +131,9 @@ module collect
   // --------------------------------------------------------------------------
   // Segments in flight and delivered counts
   // --------------------------------------------------------------------------
+  // The count port's ready reaches COUNTS through one register, to keep the
+  // adder off the port's input budget.
+  logic                   delivered;
   logic [FLIGHT_BITS-1:0] flight_count      [LANES];
   logic [FLIGHT_BITS-1:0] flight_count_next [LANES];
 
@@ -181,18 +151,20 @@ module collect
         flight_count[k] <= '0;
       end
       lane_in_flight   <= '0;
+      delivered        <= 1'b0;
       counts_delivered <= '0;
     end else begin
       for (int k = 0; k < LANES; k++) begin
         flight_count[k]   <= flight_count_next[k];
         lane_in_flight[k] <= (flight_count_next[k] != '0);
       end
-      if (cnt_valid & cnt_ready) begin
+      delivered <= cnt_valid & cnt_ready;
+      if (delivered) begin
         counts_delivered <= counts_delivered + 32'd1;
       end
     end
   end
 
-  assign busy = (order_count != '0) | cnt_valid | skid_valid;
+  assign busy = (order_count != '0) | cnt_valid | delivered;
 
 endmodule

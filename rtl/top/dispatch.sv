@@ -29,27 +29,6 @@ module dispatch
 );
 
   // --------------------------------------------------------------------------
-  // Skid register
-  // --------------------------------------------------------------------------
-  // record_ready comes straight from a register, so the stall never runs
-  // combinationally from the lanes back into siddon_setup.
-  logic                    skid_valid;
-  logic [RECORD_WIDTH-1:0] skid_data;
-  logic [LANES-1:0]        skid_lanes;
-  logic                    skid_last;
-
-  logic                    source_valid;
-  logic [RECORD_WIDTH-1:0] source_data;
-  logic [LANES-1:0]        source_lanes;
-  logic                    source_last;
-
-  assign record_ready = ~skid_valid;
-  assign source_valid = skid_valid | record_valid;
-  assign source_data  = skid_valid ? skid_data  : record_data;
-  assign source_lanes = skid_valid ? skid_lanes : record_lanes;
-  assign source_last  = skid_valid ? skid_last  : record_last;
-
-  // --------------------------------------------------------------------------
   // Lane choice
   // --------------------------------------------------------------------------
   logic             segment_open;
@@ -64,7 +43,7 @@ module dispatch
   logic             first_record;
 
   assign output_free  = ((ray_valid & ~ray_ready) == '0);
-  assign candidates   = source_lanes & ray_ready & {LANES{order_room}};
+  assign candidates   = record_lanes & ray_ready & {LANES{order_room}};
   assign first_record = ~segment_open;
 
   // Round-robin from the lane after the last one granted
@@ -79,18 +58,17 @@ module dispatch
     end
   end
 
-  assign load      = source_valid & output_free & (segment_open | grant_found);
-  assign load_lane = segment_open ? segment_lane : grant_lane;
+  // record_ready follows the lanes' ready within the cycle, so siddon_setup
+  // should use it only to pop its output queue.
+  assign record_ready = output_free & (segment_open | grant_found);
+  assign load         = record_valid & record_ready;
+  assign load_lane    = segment_open ? segment_lane : grant_lane;
 
   // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      skid_valid    <= 1'b0;
-      skid_data     <= '0;
-      skid_lanes    <= '0;
-      skid_last     <= 1'b0;
       ray_valid     <= '0;
       ray_data      <= '0;
       segment_open  <= 1'b0;
@@ -100,27 +78,17 @@ module dispatch
       release_lanes <= '0;
       release_lane  <= '0;
     end else begin
-      // Skid
-      if (skid_valid & load) begin
-        skid_valid <= 1'b0;
-      end else if (record_valid & ~skid_valid & ~load) begin
-        skid_valid <= 1'b1;
-        skid_data  <= record_data;
-        skid_lanes <= record_lanes;
-        skid_last  <= record_last;
-      end
-
       // Output register
       if (load) begin
         ray_valid <= LANES'(1) << load_lane;
-        ray_data  <= source_data;
+        ray_data  <= record_data;
       end else begin
         ray_valid <= ray_valid & ~ray_ready;
       end
 
       // Segment state
       if (load) begin
-        segment_open <= ~source_last;
+        segment_open <= ~record_last;
         segment_lane <= load_lane;
       end
       if (load & first_record) begin
@@ -130,12 +98,12 @@ module dispatch
       // Release, once per segment at its first record
       release_valid <= load & first_record;
       if (load & first_record) begin
-        release_lanes <= source_lanes;
+        release_lanes <= record_lanes;
         release_lane  <= grant_lane;
       end
     end
   end
 
-  assign busy = skid_valid | (|ray_valid) | release_valid;
+  assign busy = (|ray_valid) | release_valid;
 
 endmodule

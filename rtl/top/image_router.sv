@@ -92,13 +92,12 @@ module image_router
   phase_t           load_phase;
   logic [LANES-1:0] load_lanes;
   logic [9:0]       word_count;
-  logic             output_last;
+  logic [LANES-1:0] lane_taken;
 
   logic             head_valid;
   logic             head_first;
   logic [63:0]      head_data;
-  logic             output_empty;
-  logic             output_free;
+  logic             head_word;
   logic             lanes_free;
   logic             running;
   logic             take_header;
@@ -107,28 +106,32 @@ module image_router
   logic             send_word;
   logic             last_word;
   logic             abort;
-  logic             done;
 
   assign head_valid = (queue_count != 2'd0);
   assign head_first = queue_first[read_pointer];
   assign head_data  = queue_data[read_pointer];
+  assign head_word  = head_valid & ~head_first;
 
-  assign output_empty = (lane_img_valid == '0);
-  assign output_free  = ((lane_img_valid & ~lane_img_ready) == '0);
-  assign lanes_free   = ((load_lanes & (bin_lanes | lane_reserved | lane_in_flight)) == '0);
-  assign running      = load_active & (load_phase == PHASE_RUN);
-  assign last_word    = (word_count == 10'(WORDS - 1));
+  assign lanes_free = ((load_lanes & (bin_lanes | lane_reserved | lane_in_flight)) == '0);
+  assign running    = load_active & (load_phase == PHASE_RUN);
+  assign last_word  = (word_count == 10'(WORDS - 1));
 
-  // A header waits until the last word of the previous load has left, so
-  // that the end of one load and the start of the next reach the lane map
-  // in order.
-  assign take_header = head_valid & head_first & output_empty;
-  assign drop_stray  = head_valid & ~head_first & ~load_active;
-  assign drop_word   = head_valid & ~head_first & running & (load_lanes == '0);
-  assign send_word   = head_valid & ~head_first & running & (load_lanes != '0) & output_free;
+  // --------------------------------------------------------------------------
+  // Fan-out
+  // --------------------------------------------------------------------------
+  // The queue head drives every lane of the mask. It leaves the queue when
+  // the last of them has taken it, and lane_taken keeps those that have.
+  assign lane_img_valid = {LANES{head_word & running}} & load_lanes & ~lane_taken;
+  assign lane_img_first = (word_count == 10'd0);
+  assign lane_img_data  = head_data;
+
+  assign take_header = head_valid & head_first;
+  assign drop_stray  = head_word & ~load_active;
+  assign drop_word   = head_word & running & (load_lanes == '0);
+  assign send_word   = head_word & running & (load_lanes != '0)
+                     & ((lane_img_valid & ~lane_img_ready) == '0);
   assign pop         = take_header | drop_stray | drop_word | send_word;
   assign abort       = take_header & load_active;
-  assign done        = output_last & ~output_empty & output_free;
 
   // The free test starts one cycle after the map event, when lor_intake has
   // marked the lanes loading and any bin taken on the old map shows in
@@ -139,6 +142,7 @@ module image_router
       load_phase  <= PHASE_MAP;
       load_lanes  <= '0;
       word_count  <= '0;
+      lane_taken  <= '0;
     end else begin
       if (take_header) begin
         load_active <= 1'b1;
@@ -165,26 +169,11 @@ module image_router
           end
         endcase
       end
-    end
-  end
 
-  // --------------------------------------------------------------------------
-  // Output register
-  // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_img_valid <= '0;
-      lane_img_first <= 1'b0;
-      lane_img_data  <= '0;
-      output_last    <= 1'b0;
-    end else begin
       if (send_word) begin
-        lane_img_valid <= load_lanes;
-        lane_img_first <= (word_count == 10'd0);
-        lane_img_data  <= head_data;
-        output_last    <= last_word;
+        lane_taken <= '0;
       end else begin
-        lane_img_valid <= lane_img_valid & ~lane_img_ready;
+        lane_taken <= lane_taken | (lane_img_valid & lane_img_ready);
       end
     end
   end
@@ -203,21 +192,20 @@ module image_router
       error_frame      <= 1'b0;
     end else begin
       map_start     <= take_header;
-      map_end       <= abort | done;
-      map_end_holds <= done;
+      map_end       <= abort | (send_word & last_word);
+      map_end_holds <= ~abort;
       error_frame   <= drop_stray | abort;
       if (take_header) begin
         map_start_lanes  <= head_data[19:16];
         map_start_sector <= head_data[11:0];
       end
-      if (abort | done) begin
+      if (abort | send_word) begin
         map_end_lanes <= load_lanes;
       end
     end
   end
 
   assign img_wait = load_active & (load_phase != PHASE_RUN);
-  assign busy     = head_valid | ~img_ready | load_active | ~output_empty
-                  | map_start | map_end | error_frame;
+  assign busy     = head_valid | ~img_ready | load_active | map_start | map_end | error_frame;
 
 endmodule

@@ -4,7 +4,7 @@
 module lor_intake
   import kfp_pkg::*;
 #(
-  parameter int RESERVE_WIDTH = 6
+  parameter int RESERVE_WIDTH = 5
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -124,7 +124,6 @@ module lor_intake
   // Beat handling
   // --------------------------------------------------------------------------
   logic             have_crystal1;
-  logic [56:0]      crystal1;
   logic [11:0]      bin_sector;
   logic             take_bin;
   logic             take_close;
@@ -136,7 +135,7 @@ module lor_intake
   assign take_bin       = head_valid & head_header & ~head_close & (|sector_match);
   assign take_close     = head_valid & head_header & head_close;
   assign take_crystal   = head_valid & ~head_header & tables_valid
-                        & (~have_crystal1 | ~bin_open | pair_slot_free);
+                        & (have_crystal1 | pair_slot_free);
   assign form_pair      = take_crystal & have_crystal1 & bin_open;
   assign pop            = take_bin | take_close | take_crystal;
   assign lor_wait       = head_valid & head_header & ~head_close & ~(|sector_match);
@@ -147,7 +146,6 @@ module lor_intake
       bin_sector     <= '0;
       bin_lanes      <= '0;
       have_crystal1  <= 1'b0;
-      crystal1       <= '0;
       error_unpaired <= 1'b0;
       error_no_bin   <= 1'b0;
     end else begin
@@ -170,15 +168,14 @@ module lor_intake
       end else if (take_crystal) begin
         have_crystal1 <= ~have_crystal1;
       end
-      if (take_crystal & ~have_crystal1) begin
-        crystal1 <= head_crystal;
-      end
     end
   end
 
   // --------------------------------------------------------------------------
   // Pair register
   // --------------------------------------------------------------------------
+  // Crystal 1 is kept in the pair register itself. It is taken only when the
+  // register is free, so crystal 2 never waits for it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid    <= 1'b0;
@@ -187,9 +184,11 @@ module lor_intake
       pair_sector   <= '0;
       pair_lanes    <= '0;
     end else begin
+      if (take_crystal & ~have_crystal1) begin
+        pair_crystal1 <= head_crystal;
+      end
       if (form_pair) begin
         pair_valid    <= 1'b1;
-        pair_crystal1 <= crystal1;
         pair_crystal2 <= head_crystal;
         pair_sector   <= bin_sector;
         pair_lanes    <= bin_lanes;
