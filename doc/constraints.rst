@@ -199,7 +199,7 @@ table lists them.
      - top, func
      - the clocks are asynchronous. Each crossing is a synchroniser or a register
        qualified by one, and is bounded to one core period so that held address
-       and data lead the request
+       and data settle before the request is seen
    * - set_false_path -hold between hclk and clk
      - top, func
      - asynchronous clocks have no hold relation

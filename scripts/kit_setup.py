@@ -227,7 +227,7 @@ def main():
         if not folder.is_dir():
             sys.exit(f"kit_setup: missing {folder}")
 
-    # Resolved, because eqcheck refuses paths through a link
+    # Resolved, because the equivalence checker refuses paths through a link
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     out = out.resolve()
