@@ -79,7 +79,7 @@ module siddon_setup
   // ==========================================================================
 
   tag_t                 tag_q       [1:DEPTH];
-  logic signed [17:0]   start_q     [1:DEPTH][3];
+  logic signed [17:0]   start_q     [1:16][3];
   logic [16:0]          extent_q    [1:14][3];
   logic [15:0]          weight_q    [1:12];
   logic [33:0]          incr_x_q;
@@ -187,6 +187,8 @@ module siddon_setup
     if (!rst_n) begin
       for (int k = 1; k <= DEPTH; k++) begin
         tag_q[k] <= '0;
+      end
+      for (int k = 1; k <= 16; k++) begin
         for (int i = 0; i < 3; i++) begin
           start_q[k][i] <= '0;
         end
@@ -395,6 +397,10 @@ module siddon_setup
       for (int k = 2; k <= DEPTH; k++) begin
         if (load[k]) begin
           tag_q[k] <= tag_q[k-1];
+        end
+      end
+      for (int k = 2; k <= 16; k++) begin
+        if (load[k]) begin
           for (int i = 0; i < 3; i++) begin
             start_q[k][i] <= start_q[k-1][i];
           end
