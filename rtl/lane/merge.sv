@@ -51,10 +51,10 @@ module merge
   assign pending = entry_valid & entry_has_word & ~taken_q;
 
   // Word of the head furthest behind
-  // The key is the sum of the record's voxel indices in the mirrored frame,
-  // which grows along every sub-ray. Reading the word of the tracer that
-  // lags lets the others reach the same word and join it later, where the
-  // first head's word would be read again for every tracer that follows.
+  // The key, the sum of the record's voxel indices in the mirrored frame,
+  // grows along every sub-ray. Reading the lagging tracer's word first lets
+  // the others reach their shared words and join them, instead of reading a
+  // leading word once for each tracer that arrives at it later.
   always_comb begin
     for (int k = 0; k < NSUB; k++) begin
       first[k] = pending[k];
@@ -81,10 +81,9 @@ module merge
     end
   end
 
-  // Every head must be present, so a word is not read before a tracer
-  // that is still tracing can join it.
-  // A segment starts only with a count slot reserved for it, so the memory
-  // and MAC pipeline never waits on the count port.
+  // A read waits for every head, so that a tracer still tracing can join
+  // it. A segment starts only with a count slot reserved for it, so the
+  // memory and MAC pipeline never waits on the count port.
   assign allowed = memory_free & (segment_open_q | credit_q != '0);
   assign issue   = allowed & (|pending) & (&entry_valid);
 
