@@ -55,11 +55,11 @@ LAYOUT_ENV = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1
 layout_common = flow/lib/common.tcl flow/$(1)/setup.tcl $(SDC_$(1)) $(call kit_views,$(1)) $(VIEWS_$(1))
 
 define layout
-	$(call logged,$(1),$(2),$(call LAYOUT_ENV,$(1)) $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/lib/$(3).tcl)
+	$(call logged,$(1),$(2),$(call LAYOUT_ENV,$(1)) $(4) $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/lib/$(3).tcl)
 endef
 
 $(BUILD)/%/2_1_floorplan.stamp: FORCE | $(BUILD)/%/1_synth.v $$(VIEWS_$$*)
-	$(call stamp,$(@D)/1_synth.v $(call layout_common,$*) flow/lib/floorplan.tcl flow/$*/floorplan.tcl,$(THREADS))
+	$(call stamp,$(@D)/1_synth.v $(call layout_common,$*) flow/lib/floorplan.tcl flow/$*/floorplan.tcl flow/$*/clock.tcl,$(THREADS))
 
 $(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/2_1_floorplan.stamp
 	$(call layout,$*,2_1_floorplan,floorplan)
@@ -78,17 +78,24 @@ $(BUILD)/%/2_3_pdn.odb: $(BUILD)/%/2_3_pdn.stamp
 
 $(BUILD)/%/3_place.stamp: FORCE | $(BUILD)/%/2_3_pdn.odb
 	$(call stamp,$(@D)/2_3_pdn.odb $(call layout_common,$*) flow/lib/scan.tcl flow/lib/place.tcl \
-	  flow/$*/clock.tcl flow/$*/eco.tcl,$(THREADS))
+	  flow/$*/eco.tcl,$(THREADS))
 
 $(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def $(BUILD)/%/3_place.v: $(BUILD)/%/3_place.stamp
 	$(call layout,$*,3_place,place)
 
-# Abstract and timing view of the lane, from its placed database
-$(BUILD)/kfp_lane/views.stamp: FORCE | $(BUILD)/kfp_lane/3_place.odb
-	$(call stamp,$(@D)/3_place.odb $(call layout_common,kfp_lane) flow/lib/views.tcl,$(THREADS))
+# Abstract and timing views of the lane, from its placed database, one
+# corner a session
+LANE_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/kfp_lane/views/kfp_lane_$(corner).lib)
 
-$(BUILD)/kfp_lane/views/kfp_lane.lef $(BUILD)/kfp_lane/views/kfp_lane_slow.lib &: $(BUILD)/kfp_lane/views.stamp
-	$(call layout,kfp_lane,3_views,views)
+$(BUILD)/kfp_lane/views.stamp: FORCE | $(BUILD)/kfp_lane/3_place.odb
+	$(call stamp,$(@D)/3_place.odb $(call layout_common,kfp_lane) flow/lib/views.tcl \
+	  $$(cat $(KIT)/cell_lib_typ.list $(KIT)/cell_lib_fast.list $(KIT)/kfp_lane.macro_lib_typ.list \
+	  $(KIT)/kfp_lane.macro_lib_fast.list),$(THREADS))
+
+$(BUILD)/kfp_lane/views/kfp_lane.lef $(LANE_VIEWS) &: $(BUILD)/kfp_lane/views.stamp
+	$(call layout,kfp_lane,3_views_slow,views,VIEW_CORNER=slow)
+	$(call layout,kfp_lane,3_views_typ,views,VIEW_CORNER=typ)
+	$(call layout,kfp_lane,3_views_fast,views,VIEW_CORNER=fast)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the lane's placed netlist with its RTL
