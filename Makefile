@@ -41,7 +41,7 @@ $(KIT)/kit.tcl: scripts/kit_setup.py
 	$(PYTHON) scripts/kit_setup.py --out $(KIT)
 
 synth-lane: $(BUILD)/kfp_lane/1_synth.v
-place-lane: $(BUILD)/kfp_lane/3_place.def $(VIEWS_kfp_top)
+place-lane: $(BUILD)/kfp_lane/3_place.def $(BUILD)/kfp_lane/views/kfp_lane.lef $(LANE_VIEWS)
 synth-top:  $(BUILD)/kfp_top/1_synth.v
 place-top:  $(BUILD)/kfp_top/3_place.def
 

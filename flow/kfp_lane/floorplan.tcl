@@ -27,37 +27,24 @@ foreach bank $banks {
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
-# Rows are cut round each bank by the halo when the rows are cut. Any strip
-# between a bank and the core edge too narrow for a row also gets a hard
-# blockage, so no cell lands half on a sliver.
-lassign $macro_halo halo_x halo_y
-foreach bank $banks {
-  set box [$bank getBBox]
-  set left   [um [$box xMin]]
-  set bottom [um [$box yMin]]
-  set right  [um [$box xMax]]
-  set top    [um [$box yMax]]
-  if {$core_top - $top > 0 && $core_top - $top < 3.78} {
-    create_blockage -region [list $left $top $right $core_top]
-  }
-  if {$bottom - $core_bottom > 0 && $bottom - $core_bottom < 3.78} {
-    create_blockage -region [list $left $core_bottom $right $bottom]
-  }
-}
+# Each bank and its halo, and any strip under the sliver limit beside a
+# bank, get a hard blockage.
+block_keepouts $macro_halo $sliver_limit
 
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
 # All ports sit on the east edge in the span next to the channel, one group
-# for each interface, each in bit order.
+# for each interface, each in bit order. The clock port is placed with the
+# clock gate.
 set port_region "$port_edge:[join $port_span -]"
 set interfaces {
   {ray_valid ray_ready ray_data*}
   {img_valid img_ready img_first img_data*}
   {cnt_valid cnt_ready cnt_data*}
-  {clk rst_n test_mode scan_en scan_in* scan_out*}
+  {rst_n test_mode scan_en scan_in* scan_out*}
 }
-set placed {}
+set placed {clk}
 foreach patterns $interfaces {
   set names [ports_matching $patterns]
   set_io_pin_constraint -pin_names $names -region $port_region -group -order
@@ -72,4 +59,3 @@ foreach name [ports_matching *] {
 if {[llength $others] > 0} {
   error "ports outside every interface group: $others"
 }
-place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v

@@ -5,20 +5,22 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core of 286 rows of 2780 sites, with one row and ten sites of margin
+# Core of 312 rows of 2457 sites, with one row and ten sites of margin
 set site         CoreSite
-set die_area     {0 0 1344.00 1088.64}
-set core_area    {4.80 3.78 1339.20 1084.86}
+set die_area     {0 0 1188.96 1186.92}
+set core_area    {4.80 3.78 1184.16 1183.14}
 
 # Banks at the west end, against the north and south edges of the core
 set bank_master  RM_IHPSG13_1P_512x64_c2_bm_bist
 set macro_halo   {2.0 2.0}
+set sliver_limit 20.0
 
 # Every port on the east edge, in the 150 um next to the channel
 set port_edge    right
 set port_span    {3.78 153.78}
 set pin_layers_h {Metal3 Metal5}
 set pin_layers_v {Metal2 Metal4}
+set pin_options  {}
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -32,6 +34,7 @@ set supply_layer      TopMetal1
 # ----------------------------------------------------------------------------
 set scan_chains      4
 set scan_enable_port scan_en
+set test_ports       {test_mode scan_en}
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -24,9 +24,9 @@ proc read_lefs {} {
   }
 }
 
-proc read_libs {} {
-  read_liberty $::kit(cell_lib_slow)
-  foreach lib $::kit($::design,macro_lib_slow) {
+proc read_libs {{corner slow}} {
+  read_liberty $::kit(cell_lib_$corner)
+  foreach lib $::kit($::design,macro_lib_$corner) {
     read_liberty $lib
   }
   foreach view $::env(BLOCK_VIEWS) {
@@ -56,9 +56,9 @@ proc read_constraints {} {
 # ----------------------------------------------------------------------------
 # Stage databases
 # ----------------------------------------------------------------------------
-proc load_stage {name} {
+proc load_stage {name {corner slow}} {
   read_db $::results/$name.odb
-  read_libs
+  read_libs $corner
   read_constraints
 }
 
@@ -229,4 +229,61 @@ proc place_near {inst x y} {
   $inst setOrient [$best getOrient]
   $inst setLocation [expr {[$box xMin] + $column * $site}] [$box yMin]
   $inst setPlacementStatus FIRM
+}
+
+# Hard blockages over each macro and its halo, and over strips narrower than
+# the limit between a macro and the core edge or another macro, so that no
+# cell lands in a halo or a sliver. The halo blockage is kept beside the row
+# cutting, which has left one whole row under a bank.
+proc block_keepouts {halo limit} {
+  lassign $halo halo_x halo_y
+  lassign [core_box] core_left core_bottom core_right core_top
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros [block_instances]
+  set count 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    # Nearest obstacle on each side: the core edge, or a macro facing it
+    set west [$core xMin]
+    set east [$core xMax]
+    set south [$core yMin]
+    set north [$core yMax]
+    foreach other $macros {
+      if {$other eq $inst} {
+        continue
+      }
+      set o [$other getBBox]
+      if {[$o yMin] < $y1 && [$o yMax] > $y0} {
+        if {[$o xMax] <= $x0} { set west [expr {max($west, [$o xMax])}] }
+        if {[$o xMin] >= $x1} { set east [expr {min($east, [$o xMin])}] }
+      }
+      if {[$o xMin] < $x1 && [$o xMax] > $x0} {
+        if {[$o yMax] <= $y0} { set south [expr {max($south, [$o yMax])}] }
+        if {[$o yMin] >= $y1} { set north [expr {min($north, [$o yMin])}] }
+      }
+    }
+    create_blockage -region [list [expr {max([um $x0] - $halo_x, $core_left)}] [expr {max([um $y0] - $halo_y, $core_bottom)}] \
+      [expr {min([um $x1] + $halo_x, $core_right)}] [expr {min([um $y1] + $halo_y, $core_top)}]]
+    set strips {}
+    if {$x0 > $west && [um [expr {$x0 - $west}]] < $limit} { lappend strips [list $west $y0 $x0 $y1] }
+    if {$east > $x1 && [um [expr {$east - $x1}]] < $limit} { lappend strips [list $x1 $y0 $east $y1] }
+    if {$y0 > $south && [um [expr {$y0 - $south}]] < $limit} { lappend strips [list $x0 $south $x1 $y0] }
+    if {$north > $y1 && [um [expr {$north - $y1}]] < $limit} { lappend strips [list $x0 $y1 $x1 $north] }
+    foreach strip $strips {
+      lassign $strip a b c d
+      create_blockage -region [list [um $a] [um $b] [um $c] [um $d]]
+      incr count
+    }
+  }
+  puts "block_keepouts: [llength $macros] macro halos and $count strips under $limit um blocked"
+}
+
+proc core_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
 }

@@ -25,7 +25,12 @@ make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00
 # ----------------------------------------------------------------------------
 # Macros, blockages and pins
 # ----------------------------------------------------------------------------
+# The block's script places its macros and sets the port regions, its clock
+# script places the clock port and what sits at it, and the other ports
+# follow.
 source flow/$design/floorplan.tcl
+source flow/$design/clock.tcl
+place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v {*}$pin_options
 
 check_macros
 report_design_area

@@ -10,8 +10,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-source flow/$design/clock.tcl
-
 # The SRAMs' Liberty gives their outputs a capacitance limit of 6.4e-14 pF,
 # which no wire meets. Their nets are held as they are, so that no repair
 # puts a buffer between a macro and its capture register.
@@ -51,15 +49,28 @@ check_constrained
 # ----------------------------------------------------------------------------
 # Timing at the slow corner
 # ----------------------------------------------------------------------------
+# The first part times every path as the flow does, with the test pins free.
+# The second holds them at their functional values, as sign-off's
+# functional mode does.
+proc timing_section {report title} {
+  set stream [open $report a]
+  puts $stream "\n==== $title ====\n"
+  close $stream
+  report_worst_slack -max -digits 3 >> $report
+  report_tns -digits 3 >> $report
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+}
+
 estimate_parasitics -placement
 set timing_report $results/place_timing.rpt
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 3 > $timing_report
-report_worst_slack -max -digits 3 >> $timing_report
-report_tns -digits 3 >> $timing_report
-report_design_area >> $timing_report
+file delete $timing_report
+timing_section $timing_report "all paths, test pins free"
+set_case_analysis 0 [get_ports $test_ports]
+timing_section $timing_report "functional mode, [join $test_ports " and "] at 0"
 report_worst_slack -max -digits 3
 report_tns -digits 3
+unset_case_analysis [get_ports $test_ports]
+report_design_area >> $timing_report
 report_design_area
 
 save_stage 3_place

@@ -204,9 +204,42 @@ proc remove_dangling {nets} {
   return $removed
 }
 
+# Where chain k starts: the net that drives scan_out[k] when a hardened
+# block's chain already ends there, so the level's own flops follow it, or
+# else the scan_in[k] port. A block's chain fixes the domain of the chain.
+proc chain_head {index} {
+  set block [ord::get_db_block]
+  set out [$block findBTerm "scan_out\[$index\]"]
+  if {$out eq "NULL"} {
+    error "no port scan_out\[$index\]"
+  }
+  # Back through the buffers that synthesis put before the port
+  set net [$out getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return [list $net [clock_root [$inst findITerm clk]]]
+    }
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list [port_net "scan_in\[$index\]"] ""]
+}
+
 # Stitch the scan flops of each clock domain into chains of even length.
-# Chains are given to the domains by their share of the flops, one at least,
-# and take scan_in[k] and scan_out[k] in turn, the largest domain first.
+# Chains that continue a block's chain keep its domain. The others go to
+# the domains that still lack a chain, then by their share of the flops.
 proc scan_stitch {chain_count band} {
   set block [ord::get_db_block]
   set flop_count 0
@@ -223,6 +256,18 @@ proc scan_stitch {chain_count band} {
   if {$flop_count == 0} {
     error "no scan flops to stitch"
   }
+
+  # Chains to domains
+  set free {}
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set head($index) [chain_head $index]
+    set root [lindex $head($index) 1]
+    if {$root eq ""} {
+      lappend free $index
+    } else {
+      lappend owned($root) $index
+    }
+  }
   set sizes {}
   foreach root [array names domain] {
     lappend sizes [list [llength $domain($root)] $root]
@@ -231,38 +276,50 @@ proc scan_stitch {chain_count band} {
   foreach entry [lsort -integer -decreasing -index 0 $sizes] {
     lappend domains [lindex $entry 1]
   }
-  if {[llength $domains] > $chain_count} {
-    error "[llength $domains] clock domains for $chain_count scan chains"
+  foreach root $domains {
+    if {![info exists owned($root)]} {
+      if {[llength $free] == 0} {
+        error "no scan chain left for the flops on $root"
+      }
+      set owned($root) [list [lindex $free 0]]
+      set free [lrange $free 1 end]
+    }
+  }
+  while {[llength $free] > 0} {
+    set neediest [lindex $domains 0]
+    foreach root $domains {
+      if {[llength $domain($root)] / [llength $owned($root)]
+          > [llength $domain($neediest)] / [llength $owned($neediest)]} {
+        set neediest $root
+      }
+    }
+    lappend owned($neediest) [lindex $free 0]
+    set free [lrange $free 1 end]
   }
 
-  set left $chain_count
+  # Flops to chains, in order along the serpentine
   set chains {}
   foreach root $domains {
-    set later [expr {[llength $domains] - [lsearch -exact $domains $root] - 1}]
-    if {$later == 0} {
-      set share $left
-    } else {
-      set share [expr {max(1, round(double($chain_count) * [llength $domain($root)] / $flop_count))}]
-      set share [expr {min($share, $left - $later)}]
-    }
     set ordered [serpentine $domain($root) $band]
+    set share [llength $owned($root)]
     set length [expr {int(ceil(double([llength $ordered]) / $share))}]
-    for {set k 0} {$k < $share} {incr k} {
+    set k 0
+    foreach index [lsort -integer $owned($root)] {
       set chain [lrange $ordered [expr {$k * $length}] [expr {($k + 1) * $length - 1}]]
       # A chain never ends on a synchroniser's first stage.
-      while {[string match *stage1* [[lindex $chain end] getName]] && [llength $chain] > 1} {
+      while {[llength $chain] > 1 && [string match *stage1* [[lindex $chain end] getName]]} {
         set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
       }
-      lappend chains [list $root $chain]
+      set chain_of($index) [list $root $chain]
+      incr k
     }
-    incr left -$share
   }
 
+  # Wiring
   set dangling {}
-  set index 0
-  foreach entry $chains {
-    lassign $entry root chain
-    set previous [port_net "scan_in\[$index\]"]
+  for {set index 0} {$index < $chain_count} {incr index} {
+    lassign $chain_of($index) root chain
+    set previous [lindex $head($index) 0]
     foreach inst $chain {
       set scd [$inst findITerm SCD]
       $scd disconnect
@@ -270,18 +327,14 @@ proc scan_stitch {chain_count band} {
       set previous [output_net $inst]
     }
     set out [$block findBTerm "scan_out\[$index\]"]
-    if {$out eq "NULL"} {
-      error "no port scan_out\[$index\]"
-    }
     set old [$out getNet]
-    if {$old ne "NULL"} {
+    if {$old ne "NULL" && $old ne $previous} {
       $out disconnect
       lappend dangling $old
     }
     $out connect $previous
     puts [format "scan_stitch: chain %d on %s, %d flops" $index $root [llength $chain]]
-    incr index
   }
   set removed [remove_dangling $dangling]
-  puts "scan_stitch: $index chains, $flop_count flops, $removed cells freed from the scan outputs"
+  puts "scan_stitch: $chain_count chains, $flop_count flops, $removed cells freed from the scan outputs"
 }

@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : kfp_top repairs on the placed database
+# ----------------------------------------------------------------------------
+
+# Port buffers, so that every switching port has a cell of its own
+buffer_ports -inputs -outputs
+
+# Slew, capacitance and fan-out, which also builds the scan enable and reset trees
+repair_design
+
+# One tie cell for each constant pin, next to it
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI

@@ -1,0 +1,121 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl : kfp_top lanes, spine macros, keep-outs and ports
+# ----------------------------------------------------------------------------
+lassign $core_area core_left core_bottom core_right core_top
+set spine_left  [expr {$core_left + $lane_width}]
+set spine_right [expr {$spine_left + $spine_width}]
+set channel_bottom [expr {$core_bottom + $lane_height}]
+set channel_top    [expr {$channel_bottom + $channel}]
+set centre_y [expr {($channel_bottom + $channel_top) / 2.0}]
+
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+# Each lane's port edge faces the spine and its ports lie next to the
+# channel, so all four port groups meet at the centre of the spine.
+set lanes [instances_of $lane_master]
+if {[llength $lanes] != 4} {
+  error "expected four $lane_master blocks, found [llength $lanes]"
+}
+set master [[lindex $lanes 0] getMaster]
+if {abs([um [$master getWidth]] - $lane_width) > 0.001 || abs([um [$master getHeight]] - $lane_height) > 0.001} {
+  error "the $lane_master abstract is [um [$master getWidth]] x [um [$master getHeight]], the floorplan expects $lane_size"
+}
+
+set east_left [expr {$spine_right}]
+set slots [list \
+  [list $core_left $channel_top    R0] \
+  [list $core_left $core_bottom    MX] \
+  [list $east_left $channel_top    MY] \
+  [list $east_left $core_bottom    R180]]
+foreach lane $lanes slot $slots {
+  lassign $slot x y orientation
+  place_macro -macro_name [$lane getName] -location [list $x $y] -orientation $orientation -exact
+  $lane setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Response copies
+# ----------------------------------------------------------------------------
+# The copies are turned to stand upright against the north edge at the two
+# sides of the spine, copy A on the west with its pins facing east and copy
+# B on the east with its pins facing west, so both pin edges face the LOR
+# logic between them.
+set copies [instances_of $copy_master]
+if {[llength $copies] != 2} {
+  error "expected two $copy_master copies, found [llength $copies]"
+}
+lassign $copies copy_a copy_b
+set copy_width  [um [[$copy_a getMaster] getHeight]]
+set copy_height [um [[$copy_a getMaster] getWidth]]
+place_macro -macro_name [$copy_a getName] -orientation R90 -exact \
+  -location [list $spine_left [expr {$core_top - $copy_height}]]
+place_macro -macro_name [$copy_b getName] -orientation R270 -exact \
+  -location [list [expr {$spine_right - $copy_width}] [expr {$core_top - $copy_height}]]
+
+# ----------------------------------------------------------------------------
+# Reciprocal table
+# ----------------------------------------------------------------------------
+# South of the centre line against the west side of the spine, turned with
+# its pins facing east into siddon_setup
+set tables [instances_of $table_master]
+if {[llength $tables] != 1} {
+  error "expected one $table_master table, found [llength $tables]"
+}
+set table [lindex $tables 0]
+set table_height [um [[$table getMaster] getWidth]]
+set table_y [expr {$core_bottom + $table_centre * ($core_top - $core_bottom) - $table_height / 2.0}]
+set table_y [expr {$core_bottom + round(($table_y - $core_bottom) / 3.78) * 3.78}]
+place_macro -macro_name [$table getName] -orientation R90 -exact -location [list $spine_left $table_y]
+
+foreach inst [concat $copies $tables] {
+  $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+# The channels between the lanes of one side stay plain: a soft blockage
+# keeps logic out and leaves room for the buffers of long wires.
+foreach {left right} [list $core_left $spine_left $spine_right $core_right] {
+  create_blockage -soft -region [list $left $channel_bottom $right $channel_top]
+}
+block_keepouts $macro_halo $sliver_limit
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+# LOR, AHB-Lite and test ports on the north edge between the copies, image
+# load at the mouth of the east channel, counts on the south edge of the
+# spine. The clock port is placed with the clock. A group of pins keeps to
+# one layer, and the channel's mouth has room for 54 on each, so the image
+# port is split into two halves for Metal3 and Metal5.
+set copy_a_right [um [[$copy_a getBBox] xMax]]
+set copy_b_left  [um [[$copy_b getBBox] xMin]]
+set north_region "top:[expr {$copy_a_right + 10.0}]-[expr {$copy_b_left - 10.0}]"
+set east_region  "right:$channel_bottom-$channel_top"
+set south_region "bottom:[expr {$spine_left + 10.0}]-[expr {$spine_right - 10.0}]"
+set image_ports [ports_matching {img_valid img_ready img_first img_data*}]
+set half [expr {[llength $image_ports] / 2}]
+set groups [list \
+  [list $north_region [ports_matching {lor_valid lor_ready lor_data*}]] \
+  [list $north_region [ports_matching {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp}]] \
+  [list $north_region [ports_matching {rst_n test_mode scan_en scan_in* scan_out*}]] \
+  [list $east_region  [lrange $image_ports 0 [expr {$half - 1}]]] \
+  [list $east_region  [lrange $image_ports $half end]] \
+  [list $south_region [ports_matching {cnt_valid cnt_ready cnt_data*}]]]
+set placed {clk}
+foreach group $groups {
+  lassign $group region names
+  set_io_pin_constraint -pin_names $names -region $region -group -order
+  set placed [concat $placed $names]
+}
+set others {}
+foreach name [ports_matching *] {
+  if {[lsearch -exact $placed $name] < 0} {
+    lappend others $name
+  }
+}
+if {[llength $others] > 0} {
+  error "ports outside every interface group: $others"
+}

@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl : kfp_top grid up to TopMetal2
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Standard cells
+# ----------------------------------------------------------------------------
+# Metal1 rails, TopMetal1 straps upright and TopMetal2 straps across. The
+# TopMetal2 straps are the level's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60 -spacing 2.00
+add_pdn_stripe -grid core -layer TopMetal2 -width 2.20 -pitch 75.60 -offset 13.60 -spacing 2.00
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+# Each lane's supply pins are its TopMetal1 straps, joined from the
+# TopMetal2 straps that cross it.
+define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+# Turned, the SRAMs' Metal4 supply pins run across, so TopMetal1 straps
+# cross them every 20 um and meet the TopMetal2 straps above.
+define_pdn_grid -name srams -macro -cells [list $copy_master $table_master] -voltage_domains CORE \
+  -halo {0 0 0 0}
+add_pdn_stripe -grid srams -layer TopMetal1 -width 2.20 -pitch 20.00 -offset 4.00 -spacing 2.00
+add_pdn_connect -grid srams -layers {Metal4 TopMetal1}
+add_pdn_connect -grid srams -layers {TopMetal1 TopMetal2}

@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# setup.tcl : kfp_top layout settings
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Two lanes on each side of the spine, one above the other across the
+# channel, with the margin round the core. Every size is a whole number of
+# sites across and rows up, so lanes, channels and rows line up.
+set site         CoreSite
+set lane_master  kfp_lane
+set lane_size    {1188.96 1186.92}
+set spine_width  984.96
+set channel      22.68
+set margin       {9.60 7.56}
+
+lassign $lane_size lane_width lane_height
+lassign $margin margin_x margin_y
+set die_width  [expr {2 * $lane_width + $spine_width + 2 * $margin_x}]
+set die_height [expr {2 * $lane_height + $channel + 2 * $margin_y}]
+set die_area   [list 0 0 $die_width $die_height]
+set core_area  [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+
+# Response copies turned into the north half, reciprocal table south of the
+# centre line
+set copy_master  RM_IHPSG13_1P_512x32_c2_bm_bist
+set table_master RM_IHPSG13_1P_256x16_c2_bm_bist
+set table_centre 0.25
+set macro_halo   {2.0 2.0}
+set sliver_limit 20.0
+
+# Ports: buses on the north edge, image load at the east channel, counts on
+# the south edge, all within the spine
+set pin_layers_h {Metal3 Metal5}
+set pin_layers_v {Metal2 Metal4}
+set pin_options  {-min_distance 1 -min_distance_in_tracks}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set min_routing_layer Metal2
+set max_routing_layer TopMetal2
+set supply_layer      TopMetal2
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains      5
+set scan_enable_port scan_en
+set test_ports       {test_mode scan_en}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set target_utilization 0.52
+set place_density      0.60
+set timing_driven      1

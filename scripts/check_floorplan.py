@@ -1,0 +1,632 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_floorplan.py : placed levels against the floorplan and scan targets
+# ----------------------------------------------------------------------------
+import argparse
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+UTILIZATION = 0.52          # standard cells over the free core, each level
+UTILIZATION_BAND = 0.04     # allowed either side of it after placement
+REGION_LIMIT = 0.60         # any one region of a level
+CHANNEL_LIMIT = 25.0        # plain channel between the lanes of one side, um
+PORT_SPAN = 150.0           # lane ports next to the channel, um
+CLOCK_GATE_REACH = 30.0     # lane clock gate to its clock port, um
+PINS_FACE_ROOM = 100.0      # free room in front of a macro's pin edge, um
+CHAIN_BALANCE = 1.05        # longest over shortest chain of one clock domain
+
+LEVELS = {
+    "kfp_lane": {"max_layer": "Metal5", "supply_layer": "TopMetal1", "chains": 4},
+    "kfp_top": {"max_layer": "TopMetal2", "supply_layer": "TopMetal2", "chains": 5},
+}
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+# DEF orientation: rotation in degrees counterclockwise, then a mirror
+ORIENTS = {"N": "R0", "W": "R90", "S": "R180", "E": "R270",
+           "FN": "MY", "FW": "MYR90", "FS": "MX", "FE": "MXR90"}
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+def read_lef(paths):
+    """Class, size, symmetry and pin edges of every macro in the LEF files."""
+    macros = {}
+    for path in paths:
+        macro = pin = None
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = {"class": "", "size": (0.0, 0.0), "symmetry": set(), "pins": {}}
+                macros[words[1]] = macro
+            elif macro is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                macro["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif words[0] == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "SYMMETRY":
+                macro["symmetry"] = set(words[1:-1])
+            elif words[0] == "PIN":
+                pin = {"direction": "", "use": "SIGNAL", "rects": []}
+                macro["pins"][words[1]] = pin
+            elif pin is not None and words[0] == "DIRECTION":
+                pin["direction"] = words[1]
+            elif pin is not None and words[0] == "USE":
+                pin["use"] = words[1]
+            elif pin is not None and words[0] == "RECT":
+                pin["rects"].append(tuple(float(value) for value in words[1:5]))
+            elif words[0] == "END" and len(words) > 1 and pin is not None and words[1] in macro["pins"]:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] in macros:
+                macro = None
+    return macros
+
+
+def read_def(path):
+    """Die, components, pins, blockages, special-net layers and nets of a DEF."""
+    text = Path(path).read_text(errors="replace")
+    design = {"components": {}, "pins": {}, "blockages": [], "special_layers": set(), "nets": {}}
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(float(value) / scale for value in die.groups())
+
+    def section(name):
+        found = re.search(r"^%s \d+ ;\n(.*?)^END %s" % (name, name), text, re.S | re.M)
+        return found.group(1) if found else ""
+
+    for entry in section("COMPONENTS").split(";"):
+        found = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                          entry, re.S)
+        if found:
+            name, master, status, x, y, orient = found.groups()
+            design["components"][name.replace("\\", "")] = {
+                "master": master, "status": status, "x": int(x) / scale, "y": int(y) / scale, "orient": orient}
+        elif entry.strip():
+            name = entry.split()[1] if len(entry.split()) > 1 else entry.strip()
+            design["components"][name.replace("\\", "")] = {"master": entry.split()[2], "status": "UNPLACED"}
+
+    for entry in section("PINS").split(";"):
+        found = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", entry)
+        if not found or "+ SPECIAL" in entry:
+            continue
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        design["pins"][found.group(1)] = {
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None}
+
+    for entry in section("BLOCKAGES").split(";"):
+        if "PLACEMENT" not in entry:
+            continue
+        numbers = [int(value) / scale for value in re.findall(r"-?\d+", entry.split("RECT", 1)[1])]
+        design["blockages"].append({"soft": "SOFT" in entry, "rect": tuple(numbers[:4])})
+
+    for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", section("SPECIALNETS")):
+        design["special_layers"].add(layer)
+
+    for entry in section("NETS").split(";\n"):
+        found = re.search(r"-\s+(\S+)", entry)
+        if not found:
+            continue
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
+        design["nets"][found.group(1).replace("\\", "")] = [
+            (inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in pins]
+    return design
+
+
+def read_settings(path):
+    """The variables that a block's setup.tcl leaves, as tclsh computes them."""
+    script = ("source {%s}\n"
+              "foreach name [lsort [info globals]] {\n"
+              "  if {[array exists ::$name] || [string match tcl* $name] || $name in {env argv argc argv0 auto_path errorInfo errorCode}} continue\n"
+              "  puts \"$name\\t[set ::$name]\"\n"
+              "}\n") % path
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise RuntimeError(f"tclsh could not read {path}: {result.stderr.strip()}")
+    settings = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("\t")
+        settings[name] = value
+    return settings
+
+
+def numbers(value):
+    return [float(word) for word in value.split()]
+
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+def union_area(rects, clip):
+    """Area of the union of rectangles inside the clip rectangle."""
+    cx0, cy0, cx1, cy1 = clip
+    boxes = []
+    for x0, y0, x1, y1 in rects:
+        x0, y0, x1, y1 = max(x0, cx0), max(y0, cy0), min(x1, cx1), min(y1, cy1)
+        if x1 > x0 and y1 > y0:
+            boxes.append((x0, y0, x1, y1))
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered, top = 0.0, None
+        for bottom, upper in spans:
+            if top is None or bottom > top:
+                covered += upper - bottom
+                top = upper
+            elif upper > top:
+                covered += upper - top
+                top = upper
+        area += covered * (right - left)
+    return area
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def placed_box(component, macros):
+    width, height = macros[component["master"]]["size"]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def pin_edge(macro):
+    """Edge of the master (south, north, west or east) that holds its signal pins."""
+    width, height = macro["size"]
+    counts = {"south": 0, "north": 0, "west": 0, "east": 0}
+    for pin in macro["pins"].values():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for x0, y0, x1, y1 in pin["rects"]:
+            distances = {"south": y0, "north": height - y1, "west": x0, "east": width - x1}
+            counts[min(distances, key=distances.get)] += 1
+    return max(counts, key=counts.get)
+
+
+# Where a vector of the master points once the instance is placed
+TRANSFORMS = {
+    "N": lambda x, y: (x, y), "W": lambda x, y: (-y, x), "S": lambda x, y: (-x, -y), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (-y, -x), "FE": lambda x, y: (y, x),
+}
+DIRECTIONS = {"east": (1, 0), "north": (0, 1), "west": (-1, 0), "south": (0, -1)}
+
+
+def facing(edge, orient):
+    """Where a master's edge faces once the instance is placed in the orientation."""
+    vector = TRANSFORMS[orient](*DIRECTIONS[edge])
+    return next(name for name, value in DIRECTIONS.items() if value == vector)
+
+
+def room_in_front(box, direction, core, obstacles):
+    """Free distance in front of one edge of a box, to the core edge or an obstacle."""
+    x0, y0, x1, y1 = box
+    limit = {"east": core[2] - x1, "west": x0 - core[0], "north": core[3] - y1, "south": y0 - core[1]}[direction]
+    for other in obstacles:
+        if other == box:
+            continue
+        if direction in ("east", "west") and other[1] < y1 and other[3] > y0:
+            gap = other[0] - x1 if direction == "east" else x0 - other[2]
+        elif direction in ("north", "south") and other[0] < x1 and other[2] > x0:
+            gap = other[1] - y1 if direction == "north" else y0 - other[3]
+        else:
+            continue
+        if gap >= 0:
+            limit = min(limit, gap)
+    return limit
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+class Report:
+    def __init__(self, level):
+        self.level = level
+        self.rows = []
+
+    def check(self, name, passed, detail):
+        self.rows.append((name, bool(passed), detail))
+
+    def failed(self):
+        return [row for row in self.rows if not row[1]]
+
+    def print(self):
+        print(f"{self.level}")
+        for name, passed, detail in self.rows:
+            print(f"  {'PASS' if passed else 'FAIL'}  {name:<28} {detail}")
+
+
+def utilization(design, macros, core, blocked, regions, report):
+    """Standard-cell area over the free core, for the level and each region."""
+    cells = []
+    for name, component in design["components"].items():
+        master = macros.get(component["master"])
+        if master and master["class"].startswith("CORE") and component["status"] != "UNPLACED":
+            width, height = master["size"]
+            cells.append((component["x"] + width / 2, component["y"] + height / 2, width * height))
+
+    def measure(box):
+        free = (box[2] - box[0]) * (box[3] - box[1]) - union_area(blocked, box)
+        used = sum(area for x, y, area in cells if box[0] <= x < box[2] and box[1] <= y < box[3])
+        return used, free
+
+    used, free = measure(core)
+    ratio = used / free if free > 0 else float("inf")
+    report.check("utilization", abs(ratio - UTILIZATION) <= UTILIZATION_BAND,
+                 f"{100 * ratio:.1f}% of {free:.0f} um2 free, target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_BAND:.0f}")
+    for name, box in regions:
+        used, free = measure(box)
+        ratio = used / free if free > 0 else float("inf")
+        report.check(f"utilization {name}", ratio <= REGION_LIMIT,
+                     f"{100 * ratio:.1f}% of {free:.0f} um2 free, at most {100 * REGION_LIMIT:.0f}")
+
+
+def keep_outs(design, macros, core, halo, sliver_limit, report):
+    """Halos and slivers hold no cell, and every sliver has a hard blockage."""
+    blocks = [placed_box(component, macros) for component in design["components"].values()
+              if macros.get(component["master"], {}).get("class", "").startswith("BLOCK")]
+    keep = [(x0 - halo[0], y0 - halo[1], x1 + halo[0], y1 + halo[1]) for x0, y0, x1, y1 in blocks]
+    hard = [blockage["rect"] for blockage in design["blockages"] if not blockage["soft"]]
+
+    slivers = []
+    for box in blocks:
+        for direction in ("east", "west", "north", "south"):
+            gap = room_in_front(box, direction, core, blocks)
+            if 0.01 < gap < sliver_limit:
+                x0, y0, x1, y1 = box
+                strip = {"east": (x1, y0, x1 + gap, y1), "west": (x0 - gap, y0, x0, y1),
+                         "north": (x0, y1, x1, y1 + gap), "south": (x0, y0 - gap, x1, y0)}[direction]
+                slivers.append(strip)
+    unblocked = [strip for strip in slivers
+                 if union_area(hard, strip) < 0.99 * (strip[2] - strip[0]) * (strip[3] - strip[1])]
+    report.check("sliver blockages", not unblocked,
+                 f"{len(slivers)} slivers under {sliver_limit:g} um, {len(unblocked)} without a hard blockage")
+
+    intruders = []
+    for name, component in design["components"].items():
+        master = macros.get(component["master"])
+        if not master or not master["class"].startswith("CORE") or component["status"] == "UNPLACED":
+            continue
+        box = placed_box(component, macros)
+        if any(overlap(box, zone) for zone in keep + slivers):
+            intruders.append(name)
+    report.check("halos and slivers clear", not intruders,
+                 f"{len(intruders)} cells inside" + (f", such as {intruders[0]}" if intruders else ""))
+    return keep + hard
+
+
+def ports_on(design, names, edge, span, die, report, label):
+    """Each named port lies on the edge, within the span along it."""
+    misplaced = []
+    for name in names:
+        pin = design["pins"].get(name)
+        if pin is None or pin["x"] is None:
+            misplaced.append(name)
+            continue
+        on_edge = {"east": abs(pin["x"] - die[2]) < 1.0, "west": abs(pin["x"] - die[0]) < 1.0,
+                   "north": abs(pin["y"] - die[3]) < 1.0, "south": abs(pin["y"] - die[1]) < 1.0}[edge]
+        along = pin["y"] if edge in ("east", "west") else pin["x"]
+        if not on_edge or not span[0] - 0.5 <= along <= span[1] + 0.5:
+            misplaced.append(name)
+    report.check(f"ports {label}", names and not misplaced,
+                 f"{len(names)} on the {edge} edge within {span[0]:.1f}-{span[1]:.1f}"
+                 + (f", {len(misplaced)} off it such as {misplaced[0]}" if misplaced else ""))
+
+
+def matching(design, patterns):
+    return sorted(name for name in design["pins"] if any(re.fullmatch(pattern, name) for pattern in patterns))
+
+
+def macro_faces(design, macros, name, core, obstacles, report, label):
+    """The macro's pin edge faces open room for logic."""
+    component = design["components"][name]
+    master = macros[component["master"]]
+    box = placed_box(component, macros)
+    direction = facing(pin_edge(master), component["orient"])
+    room = room_in_front(box, direction, core, obstacles)
+    report.check(f"{label} pins face logic", room >= PINS_FACE_ROOM,
+                 f"{name} {ORIENTS.get(component['orient'], component['orient'])}, pins face {direction}, {room:.0f} um of room")
+    return direction
+
+
+def orientation(component, allowed, report, label, macros):
+    orient = component["orient"]
+    symmetry = macros[component["master"]]["symmetry"]
+    legal = orient == "N" or (orient in ("S", "FN", "FS") and {"X", "Y"} & symmetry) or ("R90" in symmetry)
+    report.check(f"{label} orientation", orient in allowed and legal,
+                 f"{ORIENTS.get(orient, orient)}, expected {' or '.join(ORIENTS[value] for value in allowed)}")
+
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+def scan(design, macros, chains_expected, report):
+    """Every flop is a scan flop on one chain from scan_in to scan_out, and no
+    chain mixes clock domains."""
+    components = design["components"]
+    plain = [name for name, component in components.items() if re.match(r"sg13g2_dfrbp", component["master"])]
+    flops = {name for name, component in components.items() if re.match(r"sg13g2_sdf", component["master"])}
+    report.check("scan flops", flops and not plain, f"{len(flops)} scan flops, {len(plain)} plain flops")
+
+    net_of = {}
+    driver_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+            if inst == "PIN":
+                if pin.startswith("scan_in") or pin in ("clk", "hclk"):
+                    driver_of[net] = (inst, pin)
+                continue
+            master = macros.get(components.get(inst, {}).get("master"), {})
+            if master.get("pins", {}).get(pin, {}).get("direction") == "OUTPUT":
+                driver_of[net] = (inst, pin)
+
+    def clock_of(flop):
+        net = net_of.get((flop, "CLK"))
+        for _ in range(64):
+            inst, pin = driver_of.get(net, (None, None))
+            if inst == "PIN":
+                return pin
+            master = components.get(inst, {}).get("master", "")
+            if re.match(r"sg13g2_(buf|inv)", master):
+                net = net_of.get((inst, "A"))
+            elif master.startswith("sg13g2_slgcp"):
+                net = net_of.get((inst, "CLK"))
+            else:
+                return None
+        return None
+
+    ports = [name for name in design["pins"] if re.fullmatch(r"scan_out\[\d+\]", name)]
+    seen = set()
+    lengths = {}
+    broken = []
+    for port in sorted(ports, key=lambda name: int(re.search(r"\d+", name).group())):
+        net = net_of.get(("PIN", port))
+        chain = []
+        domains = set()
+        blocks = 0
+        start = None
+        for _ in range(len(flops) + 1000):
+            inst, pin = driver_of.get(net, (None, None))
+            if inst == "PIN":
+                start = pin
+                break
+            master = components.get(inst, {}).get("master", "")
+            if inst in flops:
+                chain.append(inst)
+                domains.add(clock_of(inst))
+                net = net_of.get((inst, "SCD"))
+            elif re.match(r"sg13g2_(buf|inv)", master):
+                net = net_of.get((inst, "A"))
+            elif macros.get(master, {}).get("class", "").startswith("BLOCK") and pin.startswith("scan_out"):
+                blocks += 1
+                net = net_of.get((inst, pin.replace("scan_out", "scan_in")))
+            else:
+                break
+        if start is None:
+            broken.append(port)
+        seen.update(chain)
+        domain = ",".join(sorted(str(value) for value in domains)) or "-"
+        lengths.setdefault(domain, []).append(len(chain))
+        report.check(f"chain {port}", start is not None and len(domains) <= 1,
+                     f"from {start or 'nowhere'}, {len(chain)} flops on {domain}"
+                     + (f", through {blocks} blocks" if blocks else ""))
+    report.check("chain count", len(ports) == chains_expected,
+                 f"{len(ports)} chains, expected {chains_expected}")
+    report.check("every scan flop on a chain", flops and seen == flops,
+                 f"{len(seen)} of {len(flops)} scan flops on chains")
+    for domain, values in lengths.items():
+        values = [value for value in values if value > 0]
+        if len(values) > 1:
+            report.check(f"chain balance {domain}", max(values) <= CHAIN_BALANCE * min(values),
+                         f"chains of {min(values)} to {max(values)} flops")
+
+
+def layers(design, settings, level, report):
+    target = LEVELS[level]
+    report.check("routing layers", settings.get("max_routing_layer") == target["max_layer"]
+                 and settings.get("supply_layer") == target["supply_layer"],
+                 f"signals up to {settings.get('max_routing_layer')}, supply pins on {settings.get('supply_layer')}, "
+                 f"expected {target['max_layer']} and {target['supply_layer']}")
+    highest = LAYERS.index(target["max_layer"])
+    high_pins = [name for name, pin in design["pins"].items()
+                 if pin["layer"] in LAYERS and LAYERS.index(pin["layer"]) > highest]
+    report.check("port layers", not high_pins,
+                 f"{len(high_pins)} ports above {target['max_layer']}" + (f", such as {high_pins[0]}" if high_pins else ""))
+    supply = LAYERS.index(target["supply_layer"])
+    high_grid = sorted(layer for layer in design["special_layers"] if layer in LAYERS and LAYERS.index(layer) > supply)
+    report.check("grid layers", not high_grid,
+                 f"grid on {', '.join(sorted(design['special_layers']))}")
+
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+def check_lane(design, macros, settings, report):
+    core = tuple(numbers(settings["core_area"]))
+    die = design["die"]
+    report.check("die", max(abs(a - b) for a, b in zip(die, numbers(settings["die_area"]))) < 0.01,
+                 f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
+
+    # Banks
+    banks = sorted(name for name, component in design["components"].items()
+                   if component["master"] == settings["bank_master"])
+    report.check("banks", len(banks) == 2, f"{len(banks)} of {settings['bank_master']}")
+    if len(banks) != 2:
+        return
+    boxes = {name: placed_box(design["components"][name], macros) for name in banks}
+    north, south = banks
+    report.check("bank 0 north-west", abs(boxes[north][3] - core[3]) < 1.0 and abs(boxes[north][0] - core[0]) < 1.0,
+                 f"{north} at ({boxes[north][0]:.2f}, {boxes[north][1]:.2f})")
+    report.check("bank 1 south-west", abs(boxes[south][1] - core[1]) < 1.0 and abs(boxes[south][0] - core[0]) < 1.0,
+                 f"{south} at ({boxes[south][0]:.2f}, {boxes[south][1]:.2f})")
+    orientation(design["components"][north], ["N"], report, "bank 0", macros)
+    orientation(design["components"][south], ["FS"], report, "bank 1", macros)
+    obstacles = list(boxes.values())
+    faces = [macro_faces(design, macros, name, core, obstacles, report, f"bank {index}")
+             for index, name in enumerate(banks)]
+    report.check("bank pins face each other", faces == ["south", "north"], f"bank 0 {faces[0]}, bank 1 {faces[1]}")
+
+    # Keep-outs and utilization
+    halo = numbers(settings["macro_halo"])
+    blocked = keep_outs(design, macros, core, halo, float(settings["sliver_limit"]), report)
+    bank_right = max(box[2] for box in obstacles)
+    band = (core[0], boxes[south][3], bank_right, boxes[north][1])
+    strip = (bank_right, core[1], core[2], core[3])
+    utilization(design, macros, core, blocked, [("band", band), ("east strip", strip)], report)
+
+    # Ports
+    span = numbers(settings["port_span"])
+    report.check("port span", span[1] - span[0] <= PORT_SPAN + 0.01 and abs(span[0] - core[1]) < 1.0,
+                 f"{span[0]:.2f}-{span[1]:.2f} next to the channel, at most {PORT_SPAN:g} um")
+    ports_on(design, sorted(design["pins"]), "east", span, die, report, "all")
+
+    # Clock gate beside the clock port
+    clock = design["pins"].get("clk")
+    gates = [component for component in design["components"].values() if component["master"] == "sg13g2_slgcp_1"]
+    reach = min((abs(gate["x"] - clock["x"]) + abs(gate["y"] - clock["y"]) for gate in gates), default=float("inf"))
+    report.check("clock gate at clk", clock and len(gates) == 1 and reach <= CLOCK_GATE_REACH,
+                 f"{len(gates)} clock gates, {reach:.1f} um from the clock port")
+
+
+def check_top(design, macros, settings, lane_settings, report):
+    core = tuple(numbers(settings["core_area"]))
+    die = design["die"]
+    report.check("die", max(abs(a - b) for a, b in zip(die, numbers(settings["die_area"]))) < 0.01,
+                 f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {(die[2] - die[0]) / (die[3] - die[1]):.2f}:1")
+    components = design["components"]
+
+    # Lanes
+    lanes = sorted(name for name, component in components.items() if component["master"] == settings["lane_master"])
+    report.check("lanes", len(lanes) == 4, f"{len(lanes)} of {settings['lane_master']}")
+    if len(lanes) != 4:
+        return
+    boxes = {name: placed_box(components[name], macros) for name in lanes}
+    centre_x = (die[0] + die[2]) / 2
+    centre_y = (die[1] + die[3]) / 2
+    expected = {("west", "north"): "N", ("west", "south"): "FS", ("east", "north"): "FN", ("east", "south"): "S"}
+    for name in lanes:
+        box = boxes[name]
+        side = "west" if box[2] <= centre_x else "east"
+        half = "north" if box[1] >= centre_y else "south"
+        orientation(components[name], [expected[(side, half)]], report, f"{name} {half}-{side}", macros)
+        direction = facing(pin_edge(macros[components[name]["master"]]), components[name]["orient"])
+        report.check(f"{name} ports face spine", direction == ("east" if side == "west" else "west"),
+                     f"port edge faces {direction}")
+    west = sorted((box for box in boxes.values() if box[2] <= centre_x), key=lambda box: box[1])
+    east = sorted((box for box in boxes.values() if box[0] >= centre_x), key=lambda box: box[1])
+    channels = [(pair[0][3], pair[1][1], pair[0][0], pair[0][2]) for pair in (west, east) if len(pair) == 2]
+    widths = [top - bottom for bottom, top, left, right in channels]
+    report.check("channels", len(widths) == 2 and all(0 < width <= CHANNEL_LIMIT for width in widths),
+                 f"{', '.join(f'{width:.2f}' for width in widths)} um, at most {CHANNEL_LIMIT:g}")
+    spine = (max(box[2] for box in west), core[1], min(box[0] for box in east), core[3])
+    report.check("spine", spine[2] > spine[0], f"{spine[2] - spine[0]:.2f} um wide")
+    channel_bottom = min(bottom for bottom, top, left, right in channels)
+    channel_top = max(top for bottom, top, left, right in channels)
+
+    # Plain channels: only buffers and inverters of long wires
+    logic = []
+    for name, component in components.items():
+        master = macros.get(component["master"])
+        if not master or not master["class"].startswith("CORE") or re.match(r"sg13g2_(buf|inv)", component["master"]):
+            continue
+        box = placed_box(component, macros)
+        if any(overlap(box, (left, bottom, right, top)) for bottom, top, left, right in channels):
+            logic.append(name)
+    report.check("channels plain", not logic, f"{len(logic)} logic cells in the channels")
+
+    # SRAMs
+    copies = sorted(name for name, component in components.items() if component["master"] == settings["copy_master"])
+    tables = sorted(name for name, component in components.items() if component["master"] == settings["table_master"])
+    report.check("srams", len(copies) == 2 and len(tables) == 1, f"{len(copies)} copies, {len(tables)} table")
+    obstacles = [placed_box(component, macros) for component in components.values()
+                 if macros.get(component["master"], {}).get("class", "").startswith("BLOCK")]
+    for name in copies:
+        box = placed_box(components[name], macros)
+        orientation(components[name], ["W", "E", "FW", "FE"], report, f"copy {name.split('.')[-2]}", macros)
+        report.check(f"copy {name.split('.')[-2]} north half", box[1] >= channel_top and spine[0] <= box[0] and box[2] <= spine[2],
+                     f"({box[0]:.1f}, {box[1]:.1f}) to ({box[2]:.1f}, {box[3]:.1f})")
+        macro_faces(design, macros, name, core, obstacles, report, f"copy {name.split('.')[-2]}")
+    for name in tables:
+        box = placed_box(components[name], macros)
+        report.check("table south half", box[3] <= channel_bottom and spine[0] <= box[0] and box[2] <= spine[2],
+                     f"({box[0]:.1f}, {box[1]:.1f}) to ({box[2]:.1f}, {box[3]:.1f})")
+        macro_faces(design, macros, name, core, obstacles, report, "table")
+
+    # Keep-outs and utilization by spine region
+    halo = numbers(settings["macro_halo"])
+    blocked = keep_outs(design, macros, core, halo, float(settings["sliver_limit"]), report)
+    blocked += [blockage["rect"] for blockage in design["blockages"] if blockage["soft"]]
+    reach = float(numbers(lane_settings["port_span"])[1] - numbers(lane_settings["port_span"])[0])
+    centre = (spine[0], channel_bottom - reach, spine[2], channel_top + reach)
+    regions = [("north half", (spine[0], centre[3], spine[2], core[3])),
+               ("centre", centre),
+               ("south half", (spine[0], core[1], spine[2], centre[1]))]
+    utilization(design, macros, core, blocked, regions, report)
+
+    # Ports
+    north = matching(design, [r"lor_.*", r"h(clk|resetn|sel|addr.*|trans.*|write|size.*|wdata.*|ready|rdata.*|readyout|resp)"])
+    ports_on(design, north, "north", (spine[0], spine[2]), die, report, "LOR and AHB-Lite")
+    ports_on(design, matching(design, [r"img_.*"]), "east", (channel_bottom, channel_top), die, report, "image load")
+    ports_on(design, matching(design, [r"cnt_.*"]), "south", (spine[0], spine[2]), die, report, "counts")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold placed levels to the floorplan and scan targets.")
+    parser.add_argument("levels", nargs="+", choices=sorted(LEVELS))
+    parser.add_argument("--kit", default="build/kit", help="kit folder with kit.json")
+    parser.add_argument("--build", default="build", help="build folder with LEVEL/3_place.def")
+    parser.add_argument("--flow", default="flow", help="flow folder with LEVEL/setup.tcl")
+    parser.add_argument("--def", dest="def_file", help="a DEF in place of the build's, for one level")
+    arguments = parser.parse_args()
+    if arguments.def_file and len(arguments.levels) != 1:
+        parser.error("--def takes one level")
+
+    failures = 0
+    for level in arguments.levels:
+        report = Report(level)
+        try:
+            kit = json.loads((Path(arguments.kit) / "kit.json").read_text())
+            lefs = kit["tech_lef"] + kit["cell_lef"] + kit["levels"][level]["macro_lef"]
+            if level == "kfp_top":
+                lefs.append(str(Path(arguments.build) / "kfp_lane" / "views" / "kfp_lane.lef"))
+            macros = read_lef(lefs)
+            settings = read_settings(Path(arguments.flow) / level / "setup.tcl")
+            design = read_def(arguments.def_file or Path(arguments.build) / level / "3_place.def")
+            report.check("utilization target", abs(float(settings["target_utilization"]) - UTILIZATION) < 1e-6,
+                         f"flow setting {settings['target_utilization']}, target {UTILIZATION}")
+            if level == "kfp_lane":
+                check_lane(design, macros, settings, report)
+            else:
+                lane_settings = read_settings(Path(arguments.flow) / "kfp_lane" / "setup.tcl")
+                check_top(design, macros, settings, lane_settings, report)
+            layers(design, settings, level, report)
+            scan(design, macros, LEVELS[level]["chains"], report)
+            report.check("scan chain setting", int(settings["scan_chains"]) == LEVELS[level]["chains"],
+                         f"flow setting {settings['scan_chains']}")
+        except (OSError, KeyError, ValueError, RuntimeError, AttributeError) as error:
+            report.check("inputs readable", False, f"{type(error).__name__}: {error}")
+        report.print()
+        failures += len(report.failed())
+
+    if failures:
+        print(f"check_floorplan: FAIL, {failures} failed checks")
+        return 1
+    print("check_floorplan: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
