@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// lor_intake.sv : LOR beat queue, bin state and lane map
+// lor_intake.sv : LOR port, bin state and lane map
 // ----------------------------------------------------------------------------
 module lor_intake
   import kfp_pkg::*;
@@ -53,92 +53,69 @@ module lor_intake
   output logic                   busy
 );
 
-  localparam int QUEUE_DEPTH = 2;
-  localparam int BEAT_WIDTH  = 59;
-
   // --------------------------------------------------------------------------
-  // Beat queue
+  // Beat at the port
   // --------------------------------------------------------------------------
-  // Each entry keeps bits 63, 62 and 56:0 of a beat. The port writes straight
-  // into the entries, and lor_ready is registered from the next fill level.
-  logic [BEAT_WIDTH-1:0] queue_beat [QUEUE_DEPTH];
-  logic                  write_pointer;
-  logic                  read_pointer;
-  logic [1:0]            queue_count;
-  logic [1:0]            queue_count_next;
-  logic                  push;
-  logic                  pop;
+  // A beat is judged while the source holds it, and lor_ready rises in the
+  // next cycle only if the beat may be taken, so a bin header with no lane
+  // and crystal beats without tables wait at the port. After each transfer
+  // lor_ready is low for one cycle while the next beat is judged.
+  logic             beat_header;
+  logic             beat_close;
+  logic [11:0]      beat_sector;
+  logic [56:0]      beat_crystal;
+  logic [LANES-1:0] sector_match;
+  logic [LANES-1:0] header_lanes;
+  logic             transfer;
+  logic             have_crystal1;
+  logic [11:0]      bin_sector;
+  logic             pair_slot_free;
+  logic             acceptable;
 
-  assign push             = lor_valid & lor_ready;
-  assign queue_count_next = queue_count + 2'(push) - 2'(pop);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        queue_beat[i] <= '0;
-      end
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
-      queue_count   <= '0;
-      lor_ready     <= 1'b0;
-    end else begin
-      if (push) begin
-        queue_beat[write_pointer] <= {lor_data[63:62], lor_data[56:0]};
-        write_pointer             <= ~write_pointer;
-      end
-      if (pop) begin
-        read_pointer <= ~read_pointer;
-      end
-      queue_count <= queue_count_next;
-      lor_ready   <= (queue_count_next < 2'(QUEUE_DEPTH));
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Head decode
-  // --------------------------------------------------------------------------
-  logic [BEAT_WIDTH-1:0] head;
-  logic                  head_valid;
-  logic                  head_header;
-  logic                  head_close;
-  logic [11:0]           head_sector;
-  logic [56:0]           head_crystal;
-  logic [LANES-1:0]      sector_match;
-
-  assign head         = queue_beat[read_pointer];
-  assign head_valid   = (queue_count != 2'd0);
-  assign head_header  = head[58];
-  assign head_close   = head[57];
-  assign head_crystal = head[56:0];
-  assign head_sector  = head[11:0];
+  assign beat_header  = lor_data[63];
+  assign beat_close   = lor_data[62];
+  assign beat_sector  = lor_data[11:0];
+  assign beat_crystal = lor_data[56:0];
+  assign transfer     = lor_valid & lor_ready;
 
   // A lane that is loading never reads as holding, so holding alone is the
   // condition for a bin to map to it.
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      sector_match[k] = lane_holds[k] & (lane_sector[k] == head_sector);
+      sector_match[k] = lane_holds[k] & (lane_sector[k] == beat_sector);
+    end
+  end
+
+  // Crystal 1 needs the pair register free in the cycle that takes it
+  assign pair_slot_free = ~pair_valid | pair_ready;
+  assign acceptable     = beat_header ? (beat_close | (|sector_match))
+                                      : (tables_valid & (have_crystal1 | pair_slot_free));
+
+  // The lanes of a bin are those matched while its header was judged
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lor_ready    <= 1'b0;
+      lor_wait     <= 1'b0;
+      header_lanes <= '0;
+    end else begin
+      lor_ready    <= lor_valid & ~transfer & acceptable;
+      lor_wait     <= lor_valid & ~transfer & beat_header & ~beat_close & ~(|sector_match);
+      header_lanes <= sector_match;
     end
   end
 
   // --------------------------------------------------------------------------
   // Beat handling
   // --------------------------------------------------------------------------
-  logic             have_crystal1;
-  logic [11:0]      bin_sector;
-  logic             take_bin;
-  logic             take_close;
-  logic             take_crystal;
-  logic             form_pair;
-  logic             pair_slot_free;
+  logic take_bin;
+  logic take_close;
+  logic take_crystal;
+  logic form_pair;
 
-  assign pair_slot_free = ~pair_valid | pair_ready;
-  assign take_bin       = head_valid & head_header & ~head_close & (|sector_match);
-  assign take_close     = head_valid & head_header & head_close;
-  assign take_crystal   = head_valid & ~head_header & tables_valid
-                        & (have_crystal1 | pair_slot_free);
-  assign form_pair      = take_crystal & have_crystal1 & bin_open;
-  assign pop            = take_bin | take_close | take_crystal;
-  assign lor_wait       = head_valid & head_header & ~head_close & ~(|sector_match);
+  assign take_bin     = transfer & beat_header & ~beat_close;
+  assign take_close   = transfer & beat_header & beat_close;
+  assign take_crystal = transfer & ~beat_header;
+  assign form_pair    = take_crystal & have_crystal1 & bin_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -155,8 +132,8 @@ module lor_intake
       // Bin state
       if (take_bin) begin
         bin_open   <= 1'b1;
-        bin_sector <= head_sector;
-        bin_lanes  <= sector_match;
+        bin_sector <= beat_sector;
+        bin_lanes  <= header_lanes;
       end else if (take_close) begin
         bin_open  <= 1'b0;
         bin_lanes <= '0;
@@ -185,11 +162,11 @@ module lor_intake
       pair_lanes    <= '0;
     end else begin
       if (take_crystal & ~have_crystal1) begin
-        pair_crystal1 <= head_crystal;
+        pair_crystal1 <= beat_crystal;
       end
       if (form_pair) begin
         pair_valid    <= 1'b1;
-        pair_crystal2 <= head_crystal;
+        pair_crystal2 <= beat_crystal;
         pair_sector   <= bin_sector;
         pair_lanes    <= bin_lanes;
       end else if (pair_ready) begin
@@ -270,6 +247,6 @@ module lor_intake
     end
   end
 
-  assign busy = head_valid | pair_valid | ~lor_ready | error_unpaired | error_no_bin;
+  assign busy = pair_valid | lor_ready | error_unpaired | error_no_bin;
 
 endmodule
