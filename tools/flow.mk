@@ -36,7 +36,7 @@ endef
 # Synthesis
 # ----------------------------------------------------------------------------
 $(BUILD)/%/1_synth.stamp: FORCE | $(KIT)/kit.tcl
-	$(call stamp,$(RTL_$*) $(SDC_$*) tools/synth.tcl $(call kit_views,$*),$(BLACKBOXES_$*) $(THREADS))
+	$(call stamp,$(RTL_$*) $(SDC_$*) tools/synth.tcl tools/flow.mk $(call kit_views,$*),$(BLACKBOXES_$*) $(THREADS))
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	$(call logged,$*,1_synth,DESIGN_NAME=$* RESULTS_DIR=$(@D) REPORTS_DIR=$(@D)/reports \
@@ -52,7 +52,7 @@ LAYOUT_ENV = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1
              KIT_TCL=$(KIT)/kit.tcl SDC_FILE=$(SDC_$(1)) NUM_CORES=$(THREADS) \
              BLOCK_VIEWS="$(VIEWS_$(1))"
 
-layout_common = flow/lib/common.tcl flow/$(1)/setup.tcl $(SDC_$(1)) $(call kit_views,$(1)) $(VIEWS_$(1))
+layout_common = tools/flow.mk flow/lib/common.tcl flow/$(1)/setup.tcl $(SDC_$(1)) $(call kit_views,$(1)) $(VIEWS_$(1))
 
 define layout
 	$(call logged,$(1),$(2),$(call LAYOUT_ENV,$(1)) $(4) $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/lib/$(3).tcl)
@@ -80,7 +80,9 @@ $(BUILD)/%/3_place.stamp: FORCE | $(BUILD)/%/2_3_pdn.odb
 	$(call stamp,$(@D)/2_3_pdn.odb $(call layout_common,$*) flow/lib/scan.tcl flow/lib/place.tcl \
 	  flow/$*/eco.tcl,$(THREADS))
 
-$(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def $(BUILD)/%/3_place.v: $(BUILD)/%/3_place.stamp
+# The DEF and the netlist come with the database; later steps depend on the
+# database alone, so make weighs the stage once.
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.stamp
 	$(call layout,$*,3_place,place)
 
 # Abstract and timing views of the lane, from its placed database, one
@@ -104,7 +106,7 @@ $(BUILD)/kfp_lane/views/kfp_lane.lef $(LANE_VIEWS) &: $(BUILD)/kfp_lane/views.st
 # it runs in the real folder with its inputs one level below.
 EQ_DIR = $(abspath $(shell readlink -f $(BUILD)))/kfp_lane/eqcheck
 
-$(BUILD)/kfp_lane/eqcheck.stamp: FORCE | $(BUILD)/kfp_lane/3_place.v $(KIT)/kit.tcl
+$(BUILD)/kfp_lane/eqcheck.stamp: FORCE | $(BUILD)/kfp_lane/3_place.odb $(KIT)/kit.tcl
 	$(call stamp,$(RTL_kfp_lane) $(@D)/3_place.v tools/eqcheck_job.py $(call kit_views,kfp_lane),$(THREADS))
 
 $(BUILD)/kfp_lane/eqcheck/pass: $(BUILD)/kfp_lane/eqcheck.stamp
