@@ -41,9 +41,9 @@ $(KIT)/kit.tcl: scripts/kit_setup.py
 	$(PYTHON) scripts/kit_setup.py --out $(KIT)
 
 synth-lane: $(BUILD)/kfp_lane/1_synth.v
-place-lane: $(BUILD)/kfp_lane/3_place.def $(BUILD)/kfp_lane/views/kfp_lane.lef $(LANE_VIEWS)
+place-lane: $(BUILD)/kfp_lane/3_place.odb $(BUILD)/kfp_lane/views/kfp_lane.lef $(LANE_VIEWS)
 synth-top:  $(BUILD)/kfp_top/1_synth.v
-place-top:  $(BUILD)/kfp_top/3_place.def
+place-top:  $(BUILD)/kfp_top/3_place.odb
 
 check-floorplan: place-lane place-top
 	$(PYTHON) scripts/check_floorplan.py --kit $(KIT) kfp_lane kfp_top
