@@ -10,8 +10,8 @@
 # sites across and rows up, so lanes, channels and rows line up.
 set site         CoreSite
 set lane_master  kfp_lane
-set lane_size    {1188.96 1186.92}
-set spine_width  984.96
+set lane_size    {1216.80 1213.38}
+set spine_width  930.24
 set channel      22.68
 set margin       {9.60 7.56}
 
