@@ -113,7 +113,7 @@ while {[gets $netlist line] >= 0} {
       break
     }
   }
-  if {![info exists cell_area($master)]} {
+  if {![info exists cell_area($master)] || $cell_area($master) == 0.0} {
     lappend blocks [list $name $master]
     continue
   }
@@ -136,28 +136,28 @@ while {[gets $netlist line] >= 0} {
 close $netlist
 
 set out [open $results/cells.txt w]
-puts $out [format "%-32s %-20s %8s %10s %12s" unit module cells registers area_um2]
+puts $out [format "%-40s %-32s %8s %10s %12s" unit module cells registers area_um2]
 set total_cells 0
 set total_registers 0
 set total_area 0.0
 foreach unit [lsort $units] {
   set module [expr {[info exists unit_module($unit)] ? $unit_module($unit) : "-"}]
-  puts $out [format "%-32s %-20s %8d %10d %12.1f" $unit $module $cells($unit) $registers($unit) $area($unit)]
+  puts $out [format "%-40s %-32s %8d %10d %12.1f" $unit $module $cells($unit) $registers($unit) $area($unit)]
   incr total_cells $cells($unit)
   incr total_registers $registers($unit)
   set total_area [expr {$total_area + $area($unit)}]
 }
-puts $out [format "%-32s %-20s %8d %10d %12.1f" "total standard cells" $design $total_cells $total_registers $total_area]
+puts $out [format "%-40s %-32s %8d %10d %12.1f" "total standard cells" $design $total_cells $total_registers $total_area]
 if {[info exists macros]} {
   foreach macro [lsort -index 0 $macros] {
     lassign $macro name master
-    puts $out [format "%-32s %-20s %8s %10s %12.1f" $name $master macro - $cell_area($master)]
+    puts $out [format "%-40s %-32s %8s %10s %12.1f" $name $master macro - $cell_area($master)]
   }
 }
 if {[info exists blocks]} {
   foreach block [lsort -index 0 $blocks] {
     lassign $block name master
-    puts $out [format "%-32s %-20s %8s %10s %12s" $name $master block - -]
+    puts $out [format "%-40s %-32s %8s %10s %12s" $name $master block - -]
   }
 }
 close $out
