@@ -265,7 +265,8 @@ def utilization(design, macros, core, blocked, regions, report):
     used, free = measure(core)
     ratio = used / free if free > 0 else float("inf")
     report.check("utilization", abs(ratio - UTILIZATION) <= UTILIZATION_BAND,
-                 f"{100 * ratio:.1f}% of {free:.0f} um2 free, target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_BAND:.0f}")
+                 f"{100 * ratio:.1f}%, {len(cells)} cells of {used:.0f} um2 in {free:.0f} um2 free, "
+                 f"target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_BAND:.0f}")
     for name, box in regions:
         used, free = measure(box)
         ratio = used / free if free > 0 else float("inf")

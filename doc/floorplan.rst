@@ -1,0 +1,257 @@
+=================
+kakapo-fp floorplan
+=================
+
+kakapo-fp is laid out as one lane partition, hardened once and placed four
+times, and a top whose spine holds the LOR pipeline, the three top macros
+and the stream ports. Both levels are sized for 52% standard-cell
+utilization from the cell counts of the flow itself. The sizes below come
+from the RTL at commit ``2a743d3``. Utilization is the standard-cell area of
+the placed design over the core area that macros, blocks, their halos and
+placement blockages leave free.
+
+1 Lane
+======
+
+1.1 Arrangement
+---------------
+
+An image word is read in three cycles. The merged address register drives
+both banks' ``A_ADDR``, each bank's ``A_DOUT`` is captured along its pin
+edge, and the bank mux feeds the image-word register. The two 512x64 banks
+therefore sit at the west end with their pin edges facing each other across
+the band of logic between them. Bank 0 lies against the north edge in R0
+with its pins facing south, and bank 1 lies against the south edge in MX
+with its pins facing north. The tracers, record queue, merge and MAC are
+left to timing-driven placement in the band and the east strip, which the
+region limit of section 3 keeps from crowding.
+
+Every port is on the east edge, which faces the top's spine, within the
+150 um at the southern end, which lies next to the channel when the lane is
+placed in R0. The ports are placed in four groups, one for each interface,
+each in bit order. The clock port sits in the middle of that span, and the
+lane's one clock gate is held 12 um inside it, so the ungated part of the
+top's tree ends at the lane edge.
+
+1.2 Size
+--------
+
+The following table gives the cells of the lane after synthesis, by unit.
+
+=====================  ======  =========  ============
+Unit                   Cells   Registers  Area (um2)
+=====================  ======  =========  ============
+tracer (each of four)  4,242   611        63,276
+record_queue           5,222   1,387      101,022
+mac                    6,081   501        78,821
+merge                  1,405   309        26,019
+image_memory           512     208        12,650
+lane_ports             251     242        11,970
+lane level logic       1,584   0          14,261
+Total                  32,024  5,091      497,847
+=====================  ======  =========  ============
+
+The scan twin of each flop adds 14.5 um2 (``sg13g2_sdfrbpq_1`` against
+``sg13g2_dfrbpq_1``), or 73,900 um2 over 5,091 registers. Placement then
+takes out the synthesis buffers and adds its own, with port buffers, repair
+buffers and tie cells. The placed lane has 35,613 cells of 598,255 um2,
+which needs 1,150,500 um2 of free core at 52%. The banks and their 2 um
+halos take 304,100 um2, so the core needs 1,454,600 um2.
+
+A square core keeps the top near 1.4:1 (section 2.2). The core is 319 rows
+of 2515 sites, 1207.20 by 1205.82 um, and the die adds one row and ten
+sites on each side, which gives 1216.80 by 1213.38 um. The plan's
+1075 by 875 um was drawn for 17,000 cells of about 19 um2, 323,000 um2,
+and the placed lane has 1.85 times that area.
+
+1.3 Keep-outs
+-------------
+
+Each bank carries a hard placement blockage over its outline and a 2 um
+halo. Any strip under 20 um between a macro and the core edge or another
+macro also gets a hard blockage. The lane has none, because the banks lie
+flush with the core edges. The rows are cut round the banks as well, but
+the row cutting once left a whole row under a bank, which the blockage
+covers.
+
+1.4 Power grid
+--------------
+
+The lane's grid uses Metal5 and TopMetal1, and its supply pins are its
+TopMetal1 straps, which the top reaches from TopMetal2. The following table
+gives the straps.
+
+===========  ========  =========  ==========  ==========================
+Layer        Width     Pitch      Reach       Joins
+===========  ========  =========  ==========  ==========================
+Metal1       0.44 um   row        core        cell rails
+TopMetal1    2.20 um   75.60 um   core        rails, Metal5, supply pins
+Metal5       2.00 um   15.00 um   banks       banks' Metal4 supply pins
+===========  ========  =========  ==========  ==========================
+
+The banks' ``VDD!`` pins reach only 38.8 um into the pin edge, so the
+Metal5 pitch over the banks is 15 um, which puts at least two pairs of
+straps across them.
+
+1.5 Scan
+--------
+
+The flops are swapped for their scan twins after the floorplan, before the
+grid, and stitched after global placement into four chains of even length,
+in rows of 20 um taken east and west in turn. The lane holds one clock
+domain, so the chains are 1,273, 1,273, 1,273 and 1,272 flops long.
+
+2 Top
+=====
+
+2.1 Arrangement
+---------------
+
+A crystal pair enters on the north edge and becomes four sub-rays, which
+dispatch sends to a lane at the centre line. Image words enter on the east
+edge and run west through the channel between the eastern lanes to the
+image router, and counts leave on the south edge. The lanes are placed R0
+(north-west), MX (south-west), MY (north-east) and R180 (south-east), so
+every lane's port edge faces the spine and all four port groups lie next
+to the centre line. The lanes of one side are 22.68 um apart, six rows,
+and each channel carries a soft blockage that keeps logic out and lets
+buffers of long wires in.
+
+The two 512x32 response copies are turned to stand upright against the
+north edge at the two sides of the spine, copy A in R90 on the west with
+its pins facing east and copy B in R270 on the east with its pins facing
+west. The LOR and AHB-Lite logic lies between them, and the north lanes'
+port groups lie 640 um below them. The 256x16 reciprocal table is turned
+R90 against the west side of the spine at a quarter of the core height,
+south of the centre line, with its pins facing east into siddon_setup.
+
+The LOR, AHB-Lite and test ports are on the north edge between the copies,
+and the clock port is at the spine's axis on that edge. The image port
+sits at the mouth of the east channel in two groups, one on Metal3 and one
+on Metal5, because a group keeps to one layer and the 22.68 um mouth has
+54 tracks on each. The count ports are on the south edge of the spine.
+
+2.2 Size
+--------
+
+The following table gives the top's own cells after synthesis, by unit.
+
+=================  ======  =========  ============
+Unit               Cells   Registers  Area (um2)
+=================  ======  =========  ============
+siddon_setup       62,527  5,635      800,409
+response_lookup    1,019   372        23,569
+collect            1,092   272        20,747
+lor_intake         994     237        18,567
+subray_gen         1,307   130        17,646
+dispatch           799     188        14,547
+image_router       641     180        12,695
+ahb_regs           666     134        11,390
+top level logic    468     6          4,074
+Total              69,513  7,154      923,644
+=================  ======  =========  ============
+
+The placed top has 75,391 cells of 1,067,738 um2, which needs
+2,053,300 um2 of free core at 52%. The core is 2449.44 um high (648 rows),
+and the copies, the table and the halos take about 200,000 um2 of the
+spine, so the spine is 930.24 um wide (1938 sites). The die is
+2 x 1216.80 + 930.24 + 2 x 9.60 = 3383.04 um wide and
+2 x 1213.38 + 22.68 + 2 x 7.56 = 2464.56 um high, 1.37:1. Siddon setup is
+87% of the top's area, which makes the spine 2.7 times the plan's 350 um.
+A lane of the plan's 1.23:1 proportions with the measured area would make
+the top 1.68:1.
+
+2.3 Regions
+-----------
+
+The spine is measured in three regions. The centre region spans the four
+lane port groups, 150 um either side of the channel, and holds dispatch
+and the image router. The north half lies above it and the south half
+below it.
+
+2.4 Power grid
+--------------
+
+The top's grid reaches TopMetal2, and its supply pins are its TopMetal2
+straps. The following table gives the straps.
+
+===========  ========  =========  =============  ==============================
+Layer        Width     Pitch      Reach          Joins
+===========  ========  =========  =============  ==============================
+Metal1       0.44 um   row        spine          cell rails
+TopMetal1    2.20 um   75.60 um   spine          rails, TopMetal2
+TopMetal2    2.20 um   75.60 um   die            lanes' TopMetal1, supply pins
+TopMetal1    2.20 um   20.00 um   turned SRAMs   SRAMs' Metal4 supply pins
+===========  ========  =========  =============  ==============================
+
+Turned, the SRAMs' Metal4 supply pins run across, so TopMetal1 straps
+cross them. Over the lanes only TopMetal2 runs, and it joins each lane's
+TopMetal1 pins where it crosses them.
+
+2.5 Scan
+--------
+
+Chains 0 to 3 run through the four lanes' chains in turn, as the RTL
+connects them, and then through the top's flops on ``clk``. Chain 4 holds
+the top's flops on ``hclk``. The top's share of chains 0 to 3 is 1,766,
+1,766, 1,766 and 1,764 flops, and chain 4 has 92.
+
+3 Targets held by the check
+===========================
+
+``scripts/check_floorplan.py`` holds each placed level and its flow
+settings to the targets below, and ``make check-floorplan`` fails on any
+miss.
+
+================================  =========================================
+Target                            Value
+================================  =========================================
+Utilization of each level         52%, within 4 points
+Utilization of each region        at most 60%
+Halos and slivers                 2 um halo blocked, strips under 20 um
+                                  blocked, no cell in either
+Lane ports                        all on the east edge, within 150 um of
+                                  the channel end
+Lane banks                        bank 0 R0 at the north-west, bank 1 MX at
+                                  the south-west, pins facing each other
+Lane clock gate                   within 30 um of the clock port
+Top lanes                         R0, MX, MY, R180 from north-west, port
+                                  edges facing the spine
+Top channels                      at most 25 um, no logic cell
+Top SRAMs                         copies turned in the north half, table in
+                                  the south half, pins facing at least
+                                  100 um of room
+Top ports                         LOR and AHB-Lite north, image load at the
+                                  east channel, counts south, in the spine
+Scan                              no plain flop, every scan flop on a chain
+                                  from ``scan_in`` to ``scan_out``, one
+                                  clock domain a chain, 4 lane and 5 top
+                                  chains, lengths within 5%
+Routing layers                    lane signals to Metal5 with supply pins
+                                  on TopMetal1, top to TopMetal2
+================================  =========================================
+
+4 Placement results
+===================
+
+The following table gives both levels after global placement, detailed
+placement and repair, at commit ``2a743d3`` of the RTL, timed at
+slow_1p08V_125C with ideal clocks, 5% derates and 0.25 ns of setup
+uncertainty, on placement parasitics.
+
+===============================  ==============  ==============
+Figure                           kfp_lane        kfp_top
+===============================  ==============  ==============
+Die                              1216.8 x 1213.4  3383.0 x 2464.6
+Placed cells                     35,613          75,391
+Utilization                      52.0%           51.3%
+Worst region                     52.1% (band)    52.2% (north)
+Worst slack, functional mode     +0.895 ns       +0.133 ns
+Worst slack, test pins free      +0.895 ns       -0.252 ns
+===============================  ==============  ==============
+
+With the test pins free, the top's worst paths run from ``test_mode`` and
+``scan_en`` to the lanes' pins, which sign-off's functional mode holds
+constant. The top is timed with the lane's placed Liberty view, so paths
+inside the lanes are left out and the top's figures are estimates. Clock
+tree, routing and the later stages are not run by this flow.
