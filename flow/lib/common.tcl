@@ -34,6 +34,10 @@ proc read_libs {{corner slow}} {
       read_liberty $view
     }
   }
+
+  # Cells that repairs must not pick
+  set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
+    sg13g2_ebufn_* sg13g2_einvn_*}
 }
 
 # A constraint that matches nothing stops the run.
