@@ -345,7 +345,9 @@ def macro_faces(design, macros, name, core, obstacles, report, label):
 def orientation(component, allowed, report, label, macros):
     orient = component["orient"]
     symmetry = macros[component["master"]]["symmetry"]
-    legal = orient == "N" or (orient in ("S", "FN", "FS") and {"X", "Y"} & symmetry) or ("R90" in symmetry)
+    needs = {"N": set(), "FS": {"X"}, "FN": {"Y"}, "S": {"X", "Y"}, "W": {"R90"}, "E": {"R90"},
+             "FW": {"R90", "X", "Y"}, "FE": {"R90", "X", "Y"}}
+    legal = needs.get(orient, {"unknown"}) <= symmetry
     report.check(f"{label} orientation", orient in allowed and legal,
                  f"{ORIENTS.get(orient, orient)}, expected {' or '.join(ORIENTS[value] for value in allowed)}")
 
