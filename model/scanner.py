@@ -204,7 +204,7 @@ def plane_pair(rng, response, table, sector, category):
     axis_name, kind, side = category
     along = kfp.AXES.index(axis_name)
     low = sector_box(sector)
-    while True:
+    for _ in range(20000):
         face_axis = rng.choice([k for k in (0, 1) if k != along])
         third = 3 - face_axis - along
         first = rng.choice([p for p in sorted(PANELS) if PANELS[p][0] == face_axis])
@@ -253,3 +253,4 @@ def plane_pair(rng, response, table, sector, category):
         subrays = kfp.pair_subrays(crystal1, crystal2, response, response, sector, table)
         if category in plane_categories(subrays[j]["detail"]):
             return pair
+    raise AssertionError("no pair enters sector %03x near a plane as %s" % (sector, category))
