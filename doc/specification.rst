@@ -296,10 +296,33 @@ reads.
 4.7 Error against an exact trace
 --------------------------------
 
-The reference model also traces each sub-ray in double precision from the
-same sample points. Each length is then nonnegative, each sub-ray's lengths
-sum to its chord through the sector, and the count differs from the exact
-weighted sum by less than 0.1% plus one count unit for each crossing.
+The reference model also traces each sub-ray in double precision, as the
+line through the same two sample points clipped to the sector. Every length
+of both traces is nonnegative, and each sub-ray's lengths sum to its chord
+through the sector. The count differs from the exact weighted sum by less
+than 0.05% of that sum plus ``1 + (sum of v) / 16``, where the sum runs over
+the voxel values of the pair's crossings. The second term covers the
+truncation of ``q`` and of the count, and it dominates for short chords.
+
+The following table gives the figures measured by the model's tests. The
+geometry is that of the testbench's cases: flat panels facing x and y,
+24 voxels outside a 256-voxel image, crystals 3.5 voxels wide, samples 2 to
+7.5 voxels deep (6 voxels more in the deep set), response weights 128 to
+255, sectors drawn over the whole image and random 16-bit images.
+
+=================================  ==========================  ======================
+Figure                             Sample                      Measured
+=================================  ==========================  ======================
+count error, share of the bound    19,884 random pairs         at most 84%
+crossing length against exact      13,697 sub-rays             at most 0.0018 voxel
+chord against exact                13,697 sub-rays             at most 0.0013 voxel
+rough entry voxel off by one       13,697 sub-rays             79, never off by two
+=================================  ==========================  ======================
+
+The sub-rays are those of 3,000 random pairs, 96 pairs whose entry lies
+within ``2^-12`` voxel of a plane (each axis, each side, inner and face
+planes) and 500 pairs of deep samples. Within one deep pair the sub-ray
+lengths differ by up to 3.1%, which a single length per segment would miss.
 
 5 Unit interfaces of the top
 ============================

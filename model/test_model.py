@@ -49,6 +49,7 @@ def check_subray(subray):
         assert chord < 1e-9, "empty sub-ray with a chord of %g voxel" % chord
         return 0
     assert chord > 0, "sub-ray traced outside the sector"
+    tally("subrays_checked")
 
     # Entry voxel: rough within one, corrected equal to the exact one
     first = segments[0][0]
