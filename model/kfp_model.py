@@ -171,6 +171,21 @@ def sample_points(crystal1, crystal2, response_a, response_b, sector, j):
     return a, b, w12
 
 
+def encode_points(a, b, w12):
+    """Setup inputs {w12, b, a}, each point {z, y, x} of 18-bit fields."""
+    word = w12 << 108
+    for k in range(3):
+        word |= (a[k] & 0x3FFFF) << (18 * k)
+        word |= (b[k] & 0x3FFFF) << (54 + 18 * k)
+    return word
+
+
+def decode_points(word):
+    a = tuple(signed(word >> (18 * k), 18) for k in range(3))
+    b = tuple(signed(word >> (54 + 18 * k), 18) for k in range(3))
+    return a, b, (word >> 108) & 0xFFFF
+
+
 # ----------------------------------------------------------------------------
 # Float format (4.3)
 # ----------------------------------------------------------------------------

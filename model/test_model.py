@@ -139,6 +139,10 @@ def test_encodings(args):
         depth, fu, fv, weight = rng.randrange(256), rng.randrange(-128, 128), rng.randrange(-128, 128), rng.randrange(256)
         assert kfp.decode_response(kfp.response_entry(depth, fu, fv, weight)) == \
             {"depth": depth, "fu": fu, "fv": fv, "weight": weight}
+        a = tuple(rng.randrange(-(1 << 17), 1 << 17) for _ in range(3))
+        b = tuple(rng.randrange(-(1 << 17), 1 << 17) for _ in range(3))
+        w12 = rng.randrange(1 << 16)
+        assert kfp.decode_points(kfp.encode_points(a, b, w12)) == (a, b, w12)
     assert kfp.decode_beat(kfp.encode_close_header()) == {"kind": "close"}
     assert kfp.decode_beat(kfp.encode_crystal(0, 0, 0, 0, 3, 0) | 3 << 54)["axis"] == 2
     header = kfp.encode_image_header(0xABC, 0x5)
@@ -258,6 +262,9 @@ def test_cases(args):
         assert [r["reads"] for r in results] == files["reads"], "%s reads differ" % name
         records = [kfp.encode_record(s["record"]) for r in results for s in r["subrays"]]
         assert records == files["records"], "%s records differ" % name
+        for word, record in zip(files["points"], files["records"]):
+            a, b, w12 = kfp.decode_points(word)
+            assert kfp.encode_record(kfp.setup_subray(a, b, w12, files["rsqrt"])) == record
     axis = read_hex(os.path.join(CASES, "axis", "reads.hex"))
     assert axis and all(reads == 16 for reads in axis)
 
