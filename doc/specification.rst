@@ -288,6 +288,7 @@ every sub-ray, whichever reads the merge forms.
 ``q`` approximates ``2^12`` times the length in voxels times ``w12 / 2^16``,
 so one count unit is ``2^-8`` of voxel value times weight times length in
 voxels.
+
 The model counts one read for each distinct word among a segment's records,
 which is the fewest reads that the merge can form. A segment of four
 sub-rays parallel to x in four different rows of the sector then needs 16
@@ -299,10 +300,11 @@ reads.
 The reference model also traces each sub-ray in double precision, as the
 line through the same two sample points clipped to the sector. Every length
 of both traces is nonnegative, and each sub-ray's lengths sum to its chord
-through the sector. The count differs from the exact weighted sum by less
-than 0.05% of that sum plus ``1 + (sum of v) / 16``, where the sum runs over
-the voxel values of the pair's crossings. The second term covers the
-truncation of ``q`` and of the count, and it dominates for short chords.
+through the sector. Over the pairs measured below, the count stays within
+0.05% of the exact weighted sum plus ``1 + (sum of v) / 16``, where the sum
+runs over the voxel values of the pair's crossings, and the model's tests
+hold every pair to that bound. The second term covers the truncation of
+``q`` and of the count, and it dominates for short chords.
 
 The following table gives the figures measured by the model's tests. The
 geometry is that of the testbench's cases: flat panels facing x and y,
