@@ -9,7 +9,7 @@ count, the sum of voxel values weighted by each sub-ray's intersection length
 and its detector-response weight. It is built on IHP SG13G2 as the top
 ``kfp_top`` and the lane partition ``kfp_lane``, placed four times, with
 eleven SRAM macros, and runs at 117.6 MHz (8.5 ns) at the slow corner
-(1.08 V, 125 C). ``NSUB`` is 4. The ports, registers and stream formats are
+(1.08 V, 125 C). ``NSUB`` is 3, as section 6 derives. The ports, registers and stream formats are
 given in the interface reference.
 
 1 Data flow
@@ -31,7 +31,7 @@ loads from the east edge and writes them to the lanes of their mask.
 crosses to ``clk``.
 
 The LOR pipeline carries one sub-ray per cycle, so a pair occupies it for
-four cycles. Four lanes at about 32 cycles a segment need one segment every
+three cycles. Four lanes at about 32 cycles a segment need one segment every
 eight cycles.
 
 1.1 Units of the top
@@ -366,3 +366,28 @@ table port on ``response_lookup`` and on ``siddon_setup``: ``table_enable``
 ``table_enable`` until the next access. ``ahb_regs`` uses the port only while
 ``CTRL.TABLES_VALID`` is 0 and both units report ``busy`` low, so a table
 access never meets a pipeline read.
+
+6 Sizing
+========
+
+The number of sub-rays per pair, ``NSUB``, is the sizing parameter. It is
+accepted from 3 to 5 and is set to the value whose total of four lanes and
+the top's own cells comes nearest 81,000. The cells were counted at the first
+synthesis of the full RTL (slow corner, registers kept by name, before scan
+and placement). The following table gives the counts.
+
+=====  ===========  ================  ============  ===================
+NSUB   Lane cells   Top's own cells   Total         Source
+=====  ===========  ================  ============  ===================
+3      25,734       about 69,500      about 172,400  lane synthesized, top as at 4
+4      32,024       69,513            197,609       both synthesized
+5      38,432       about 69,500      about 223,200  lane synthesized, top as at 4
+=====  ===========  ================  ============  ===================
+
+``NSUB`` is therefore 3. Every total lies far above the 81,000 of the plan,
+because the plan counted about five multipliers for ``siddon_setup`` where
+the exact setup of section 4.4 needs 24 at one sub-ray per cycle, and because
+a lane's four 16x16 products, four tracer products and two segments of
+172-bit records cost about twice the planned 17,000 cells. The design review
+records this as a budget finding. The workload throughput at ``NSUB`` 4 was
+12.5 M segments/s, below the goal, since a segment needed 34.7 image reads.

@@ -164,13 +164,13 @@ def case_axis(table):
 
     def expect(results):
         for result in results:
-            assert result["reads"] == 16, "axis pair needs %d reads" % result["reads"]
+            assert result["reads"] == 4 * kfp.NSUB, "axis pair needs %d reads" % result["reads"]
             for subray in result["subrays"]:
                 assert len(subray["crossings"]) == 16 and len(subray["folded"]) == 4
 
     return {"response": response, "rsqrt": table, "sectors": [sector],
             "volumes": volumes_for(rng, [sector]), "beats": stream([(sector, pairs)]),
-            "expect": expect, "notes": ["// merged reads per segment: 16 (every count of this case)"]}
+            "expect": expect, "notes": ["// merged reads per segment: %d (every count of this case)" % (4 * kfp.NSUB)]}
 
 
 def near_surface(rng, sector):
@@ -185,7 +185,8 @@ def case_misses(table):
     rng = random.Random(0x4B46_0004)
     sector = kfp.sector_id(7, 8, 8)
     response = scanner.response_table(rng, spread=2.0)
-    found = {1: [], 2: [], 3: [], 4: []}
+    full = kfp.NSUB
+    found = {n: [] for n in range(1, full + 1)}
     while any(len(found[n]) < 8 for n in found):
         pair = scanner.pair_through(rng, sector, target=near_surface(rng, sector))
         misses = empty_subrays(response, table, sector, pair)
@@ -194,10 +195,10 @@ def case_misses(table):
     ordinary = [(0, crossing_pair(rng, response, table, sector)) for _ in range(32)]
 
     # Shuffled, with all-miss pairs back to back and at both bin edges
-    mixed = found[1] + found[2] + found[3] + found[4][:4] + ordinary
+    mixed = [entry for n in range(1, full) for entry in found[n]] + found[full][:4] + ordinary
     rng.shuffle(mixed)
-    sequence = [found[4][4], found[4][5]] + mixed[:30] + [found[4][6]]
-    sequence += [found[4][7]] + mixed[30:]
+    sequence = [found[full][4], found[full][5]] + mixed[:30] + [found[full][6]]
+    sequence += [found[full][7]] + mixed[30:]
     bins = [(sector, [pair for _, pair in sequence[:33]]),
             (sector, [pair for _, pair in sequence[33:]])]
     pattern = "".join(str(misses) for misses, _ in sequence)

@@ -162,7 +162,7 @@ def test_random_pairs(args):
     for _ in range(args.pairs):
         sector = kfp.sector_id(rng.randrange(16), rng.randrange(16), rng.randrange(16))
         traced += check_pairs([scanner.pair_through(rng, sector)], response, table, sector)
-    assert traced > 3 * args.pairs, "too few sub-rays traced"
+    assert traced > (kfp.NSUB - 1) * args.pairs, "too few sub-rays traced"
 
 
 def test_near_planes(args):
@@ -266,7 +266,7 @@ def test_cases(args):
             a, b, w12 = kfp.decode_points(word)
             assert kfp.encode_record(kfp.setup_subray(a, b, w12, files["rsqrt"])) == record
     axis = read_hex(os.path.join(CASES, "axis", "reads.hex"))
-    assert axis and all(reads == 16 for reads in axis)
+    assert axis and all(reads == 4 * kfp.NSUB for reads in axis)
 
 
 CHECKS = [test_float_format, test_encodings, test_random_pairs, test_near_planes,

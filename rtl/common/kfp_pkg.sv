@@ -4,7 +4,7 @@
 package kfp_pkg;
 
   // Sizing
-  localparam int NSUB         = 4;
+  localparam int NSUB         = 3;
   localparam int LANES        = 4;
   localparam int TRACE_WIDTH  = 20;
   localparam int WF_WIDTH     = 16;
