@@ -87,7 +87,11 @@ scan_out           out   4      scan chain outputs
 A lane takes the records of one segment as four consecutive transfers, sub-ray
 0 first, and record k goes to tracer k. The top never interleaves two
 segments on one lane. A lane returns one count for each segment, in the
-order of its segments.
+order of its segments. Because ``cnt_ready`` is registered at the lane's port, the
+lane learns of a transfer one cycle late. It therefore raises ``cnt_valid``
+for single cycles, never two in a row, and offers a count that was not taken
+again two cycles later with the same data. The top's ``collect`` takes the
+count in the cycle that it is offered or waits for the next offer.
 
 3 Stream formats
 ================
@@ -182,8 +186,8 @@ progress, beats with ``img_first`` low are taken and dropped, and
 
 One count leaves for every crystal pair that was traced, in LOR order. A pair
 whose sub-rays all miss the sector gives 0. ``cnt_data`` is the unsigned
-expected count in units of 1/16, as section 4.6 of the specification
-defines it. Headers and dropped beats give no count.
+expected count, in units of 2^-8 of voxel value times weight times length in
+voxels, as section 4.6 of the specification defines it. Headers and dropped beats give no count.
 
 3.4 Sub-ray records
 -------------------
