@@ -5,10 +5,10 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core of 319 rows of 2515 sites, with one row and ten sites of margin
+# Core of 293 rows of 2311 sites, with one row and ten sites of margin
 set site         CoreSite
-set die_area     {0 0 1216.80 1213.38}
-set core_area    {4.80 3.78 1212.00 1209.60}
+set die_area     {0 0 1118.88 1115.10}
+set core_area    {4.80 3.78 1114.08 1111.32}
 
 # Banks at the west end, against the north and south edges of the core
 set bank_master  RM_IHPSG13_1P_512x64_c2_bm_bist
