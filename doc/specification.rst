@@ -16,7 +16,8 @@ given in the interface reference.
 ===========
 
 A crystal pair enters on the north edge as two LOR beats. ``lor_intake``
-registers and queues the beats, decodes headers, keeps the open bin and its
+registers each beat, judges it while the source holds it (a beat that must
+wait stays at the port with ``lor_ready`` low), decodes headers, keeps the open bin and its
 lanes, and forms one pair from two crystal beats. ``response_lookup`` reads
 both response copies once for each sub-ray, copy A for crystal 1 and copy B
 for crystal 2. ``subray_gen`` forms the two sample points of each sub-ray and
@@ -42,7 +43,7 @@ The following table lists the top's units.
 ===============  ==========================================================
 Unit             Contents
 ===============  ==========================================================
-lor_intake       input register, beat FIFO, header decode, bin state, lane map
+lor_intake       input register, header decode, bin state, pair register, lane map
 response_lookup  two 512x32 response copies and their read registers
 subray_gen       sample points and weight product for each sub-ray
 siddon_setup     entry, crossings, increments, exit and weight factor, 256x16
