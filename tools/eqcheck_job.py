@@ -44,6 +44,8 @@ def main():
     parser.add_argument("--libs", nargs="+", required=True, help="files that list the Liberty views")
     parser.add_argument("--remove-port", action="append", default=[], help="output that the reference lacks")
     parser.add_argument("--constant", action="append", default=[], help="input held at a value, NAME=0|1")
+    parser.add_argument("--reset", action="append", default=[], help="reset input and its active value, NAME=0|1")
+    parser.add_argument("--reset-cycles", type=int, default=2, help="clock ticks for which the reset is held")
     parser.add_argument("--clock", action="append", default=["clk"])
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--wall", type=int, default=1800, help="time budget in seconds")
@@ -66,12 +68,17 @@ def main():
         shutil.copytree(arguments.hints, inputs / "hints", dirs_exist_ok=True)
         hints = ["in/hints"]
 
-    constants = {}
-    for entry in arguments.constant:
-        name, _, value = entry.partition("=")
-        if value not in ("0", "1"):
-            sys.exit(f"eqcheck_job: constant {entry} is not NAME=0 or NAME=1")
-        constants[name] = value
+    def levels(entries, kind):
+        held = {}
+        for entry in entries:
+            name, _, value = entry.partition("=")
+            if value not in ("0", "1"):
+                sys.exit(f"eqcheck_job: {kind} {entry} is not NAME=0 or NAME=1")
+            held[name] = value
+        return held
+
+    constants = levels(arguments.constant, "constant")
+    resets = levels(arguments.reset, "reset")
 
     libraries = [str(Path(path).resolve()) for path in listed(arguments.libs)]
     design1 = ["in/" + reference.name] + (["in/" + boxes.name] if boxes.exists() else [])
@@ -94,6 +101,9 @@ def main():
     ]
     if constants:
         lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}")
+    if resets:
+        lines.append("reset: {" + ", ".join(f"{name}: {value}" for name, value in resets.items()) + "}")
+        lines.append(f"reset_cycles: {arguments.reset_cycles}")
     if hints:
         lines.append(f"hints: {quoted(hints)}")
     lines += [

@@ -103,7 +103,10 @@ $(BUILD)/kfp_lane/views/kfp_lane.lef $(LANE_VIEWS) &: $(BUILD)/kfp_lane/views.st
 # Equivalence of the lane's placed netlist with its RTL
 # ----------------------------------------------------------------------------
 # eqcheck refuses paths through a link and inputs in its working folder, so
-# it runs in the real folder with its inputs one level below.
+# it runs in the real folder with its inputs one level below. The run starts
+# from the core reset. Without it the three-tracer lane gave no answer
+# (exit 2), since the netlist may power up in states that the RTL never
+# reaches.
 EQ_DIR = $(abspath $(shell readlink -f $(BUILD)))/kfp_lane/eqcheck
 
 $(BUILD)/kfp_lane/eqcheck.stamp: FORCE | $(BUILD)/kfp_lane/3_place.odb $(KIT)/kit.tcl
@@ -117,7 +120,7 @@ $(BUILD)/kfp_lane/eqcheck/pass: $(BUILD)/kfp_lane/eqcheck.stamp
 	$(PYTHON) tools/eqcheck_job.py --top kfp_lane --netlist $(BUILD)/kfp_lane/3_place.v \
 	  --reference $(EQ_DIR)/in/reference.v --hints $(EQ_DIR)/../1_synth_stages \
 	  --libs $(KIT)/cell_lib_slow.list $(KIT)/kfp_lane.macro_lib_slow.list \
-	  --remove-port scan_out --constant scan_en=0 --constant test_mode=0 \
+	  --remove-port scan_out --constant scan_en=0 --constant test_mode=0 --reset rst_n=0 \
 	  --threads $(THREADS) --out $(EQ_DIR)
 	$(call logged,kfp_lane,eqcheck,(cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml))
 	@tail -3 $(BUILD)/kfp_lane/logs/eqcheck.log
