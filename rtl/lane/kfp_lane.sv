@@ -26,7 +26,7 @@ module kfp_lane
   output logic [LANE_CHAINS-1:0]  scan_out
 );
 
-  localparam int COUNT_DEPTH = 2;
+  localparam int COUNT_SLOTS = 3;
 
   logic                    gated_clk;
   logic                    busy;
@@ -44,13 +44,21 @@ module kfp_lane
   logic [NSUB-1:0]         following_valid;
   logic [71:0]             following_start [NSUB];
 
-  logic [NSUB-1:0]         entry_pop;
-  logic [NSUB-1:0]         entry_valid;
-  logic [NSUB-1:0]         entry_end;
-  logic [NSUB-1:0]         entry_has_word;
-  logic [9:0]              entry_address [NSUB];
-  logic [5:0]              entry_key [NSUB];
-  logic [55:0]             entry_weights [NSUB];
+  logic [NSUB-1:0]         remove_head;
+  logic [NSUB-1:0]         remove_second;
+  logic [NSUB-1:0]         clear_head;
+  logic [NSUB-1:0]         clear_second;
+  logic [NSUB-1:0]         head_valid;
+  logic [NSUB-1:0]         head_end;
+  logic [NSUB-1:0]         head_word;
+  logic [9:0]              head_address [NSUB];
+  logic [5:0]              head_key [NSUB];
+  logic [55:0]             head_weights [NSUB];
+  logic [NSUB-1:0]         second_valid;
+  logic [NSUB-1:0]         second_end;
+  logic [NSUB-1:0]         second_word;
+  logic [9:0]              second_address [NSUB];
+  logic [55:0]             second_weights [NSUB];
 
   logic                    read_valid;
   logic [1:0]              read_enable;
@@ -117,30 +125,46 @@ module kfp_lane
       .following_valid (following_valid[k]),
       .following_start (following_start[k]),
       .record_pop     (record_pop[k]),
-      .entry_pop      (entry_pop[k]),
-      .entry_valid    (entry_valid[k]),
-      .entry_end      (entry_end[k]),
-      .entry_has_word (entry_has_word[k]),
-      .entry_address  (entry_address[k]),
-      .entry_key      (entry_key[k]),
-      .entry_weights  (entry_weights[k]),
+      .remove_head    (remove_head[k]),
+      .remove_second  (remove_second[k]),
+      .clear_head     (clear_head[k]),
+      .clear_second   (clear_second[k]),
+      .head_valid     (head_valid[k]),
+      .head_end       (head_end[k]),
+      .head_word      (head_word[k]),
+      .head_address   (head_address[k]),
+      .head_key       (head_key[k]),
+      .head_weights   (head_weights[k]),
+      .second_valid   (second_valid[k]),
+      .second_end     (second_end[k]),
+      .second_word    (second_word[k]),
+      .second_address (second_address[k]),
+      .second_weights (second_weights[k]),
       .busy           (tracer_busy[k])
     );
   end
 
   // Merge
   merge #(
-    .COUNT_SLOTS (COUNT_DEPTH + 1)
+    .COUNT_SLOTS (COUNT_SLOTS)
   ) u_merge (
     .clk            (gated_clk),
     .rst_n          (rst_n),
-    .entry_valid    (entry_valid),
-    .entry_end      (entry_end),
-    .entry_has_word (entry_has_word),
-    .entry_address  (entry_address),
-    .entry_key      (entry_key),
-    .entry_weights  (entry_weights),
-    .entry_pop      (entry_pop),
+    .head_valid     (head_valid),
+    .head_end       (head_end),
+    .head_word      (head_word),
+    .head_address   (head_address),
+    .head_key       (head_key),
+    .head_weights   (head_weights),
+    .second_valid   (second_valid),
+    .second_end     (second_end),
+    .second_word    (second_word),
+    .second_address (second_address),
+    .second_weights (second_weights),
+    .remove_head    (remove_head),
+    .remove_second  (remove_second),
+    .clear_head     (clear_head),
+    .clear_second   (clear_second),
     .memory_free    (memory_free),
     .count_returned (count_returned),
     .read_valid     (read_valid),
@@ -173,7 +197,7 @@ module kfp_lane
 
   // MAC and count port
   mac #(
-    .COUNT_DEPTH (COUNT_DEPTH)
+    .COUNT_SLOTS (COUNT_SLOTS)
   ) u_mac (
     .clk            (gated_clk),
     .rst_n          (rst_n),

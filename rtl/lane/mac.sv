@@ -2,7 +2,7 @@
 // mac.sv : four-voxel multiply-accumulate and segment count port
 // ----------------------------------------------------------------------------
 module mac #(
-  parameter int COUNT_DEPTH = 2
+  parameter int COUNT_SLOTS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -128,66 +128,68 @@ module mac #(
   // Count queue and port
   // ==========================================================================
 
-  localparam int COUNT_WIDTH = $clog2(COUNT_DEPTH + 1);
+  localparam int SLOT_WIDTH = $clog2(COUNT_SLOTS + 1);
 
-  logic                   queue_valid;
-  logic [31:0]            queue_data;
-  logic [COUNT_WIDTH-1:0] queue_count;
-  logic                   holding_q;
-  logic                   offered_q;
-  logic                   cnt_valid_q;
-  logic [31:0]            cnt_data_q;
-  logic                   taken;
-  logic                   refill;
-
-  lane_fifo #(
-    .WIDTH (32),
-    .DEPTH (COUNT_DEPTH)
-  ) u_count_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (p2_close),
-    .push_data  (total[35:4]),
-    .pop        (refill),
-    .head_valid (queue_valid),
-    .head_data  (queue_data),
-    .count      (queue_count)
-  );
+  logic [31:0]           counts_q [COUNT_SLOTS];
+  logic [SLOT_WIDTH-1:0] stored_q;
+  logic [SLOT_WIDTH-1:0] stored;
+  logic [SLOT_WIDTH-1:0] push_index;
+  logic                  offered_q;
+  logic                  cnt_valid_q;
+  logic                  taken;
 
   // Offer every other cycle
   // cnt_ready reaches the lane through its port register, so whether an
   // offer was taken is known only in the cycle after it. Valid is therefore
   // high for one cycle at a time and the count is offered again two cycles
-  // later if it was not taken. Data stays stable until it is taken.
-  assign taken  = offered_q & cnt_ready_seen;
-  assign refill = queue_valid & (!holding_q | taken);
+  // later if it was not taken. The head of the queue drives cnt_data, so
+  // data stays stable until it is taken.
+  assign taken      = offered_q & cnt_ready_seen;
+  assign stored     = stored_q + SLOT_WIDTH'(p2_close) - SLOT_WIDTH'(taken);
+  assign push_index = taken ? stored_q - 1'b1 : stored_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      holding_q   <= 1'b0;
-      offered_q   <= 1'b0;
-      cnt_valid_q <= 1'b0;
-      cnt_data_q  <= '0;
-    end else begin
-      holding_q   <= refill | (holding_q & !taken);
-      offered_q   <= cnt_valid_q;
-      cnt_valid_q <= !cnt_valid_q & (refill | (holding_q & !taken));
-      if (refill) begin
-        cnt_data_q <= queue_data;
+  for (genvar i = 0; i < COUNT_SLOTS; i++) begin : g_slot
+    logic [31:0] above;
+
+    if (i < COUNT_SLOTS - 1) begin : g_above
+      assign above = counts_q[i+1];
+    end else begin : g_top
+      assign above = counts_q[i];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        counts_q[i] <= '0;
+      end else if (p2_close && push_index == SLOT_WIDTH'(i)) begin
+        counts_q[i] <= total[35:4];
+      end else if (taken) begin
+        counts_q[i] <= above;
       end
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored_q    <= '0;
+      offered_q   <= 1'b0;
+      cnt_valid_q <= 1'b0;
+    end else begin
+      stored_q    <= stored;
+      offered_q   <= cnt_valid_q;
+      cnt_valid_q <= !cnt_valid_q && stored != '0;
+    end
+  end
+
   assign cnt_valid      = cnt_valid_q;
-  assign cnt_data       = cnt_data_q;
+  assign cnt_data       = counts_q[0];
   assign count_returned = taken;
 
   assign busy = valid_d[0] | valid_d[1] | valid_d[2] | close_d[0] | close_d[1] | close_d[2]
-              | p1_valid | p1_close | p2_valid | p2_close | queue_valid | holding_q;
+              | p1_valid | p1_close | p2_valid | p2_close | stored_q != '0;
 
   // verilator lint_off SYNCASYNCNET
   queue_room : assert property (@(posedge clk) disable iff (!rst_n)
-    p2_close |-> queue_count != COUNT_WIDTH'(COUNT_DEPTH) || refill);
+    p2_close |-> stored_q != SLOT_WIDTH'(COUNT_SLOTS) || taken);
   // verilator lint_on SYNCASYNCNET
 
 endmodule

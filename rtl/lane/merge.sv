@@ -9,13 +9,21 @@ module merge
   input  logic              clk,
   input  logic              rst_n,
 
-  input  logic [NSUB-1:0]   entry_valid,
-  input  logic [NSUB-1:0]   entry_end,
-  input  logic [NSUB-1:0]   entry_has_word,
-  input  logic [9:0]        entry_address [NSUB],
-  input  logic [5:0]        entry_key [NSUB],
-  input  logic [55:0]       entry_weights [NSUB],
-  output logic [NSUB-1:0]   entry_pop,
+  input  logic [NSUB-1:0]   head_valid,
+  input  logic [NSUB-1:0]   head_end,
+  input  logic [NSUB-1:0]   head_word,
+  input  logic [9:0]        head_address [NSUB],
+  input  logic [5:0]        head_key [NSUB],
+  input  logic [55:0]       head_weights [NSUB],
+  input  logic [NSUB-1:0]   second_valid,
+  input  logic [NSUB-1:0]   second_end,
+  input  logic [NSUB-1:0]   second_word,
+  input  logic [9:0]        second_address [NSUB],
+  input  logic [55:0]       second_weights [NSUB],
+  output logic [NSUB-1:0]   remove_head,
+  output logic [NSUB-1:0]   remove_second,
+  output logic [NSUB-1:0]   clear_head,
+  output logic [NSUB-1:0]   clear_second,
 
   input  logic              memory_free,
   input  logic              count_returned,
@@ -31,13 +39,14 @@ module merge
 
   localparam int CREDIT_WIDTH = $clog2(COUNT_SLOTS + 1);
 
-  logic [NSUB-1:0]         taken_q;
   logic                    segment_open_q;
   logic [CREDIT_WIDTH-1:0] credit_q;
 
   logic [NSUB-1:0]         pending;
+  logic [NSUB-1:0]         following;
   logic [NSUB-1:0]         first;
-  logic [NSUB-1:0]         join_read;
+  logic [NSUB-1:0]         join_head;
+  logic [NSUB-1:0]         join_second;
   logic [NSUB-1:0]         finished;
   logic                    allowed;
   logic                    issue;
@@ -47,8 +56,10 @@ module merge
   logic [55:0]             parts_q [NSUB];
   logic [63:0]             weights;
 
-  // Heads that still hold a word of the open segment
-  assign pending = entry_valid & entry_has_word & ~taken_q;
+  // Words of the open segment at the heads, and behind heads that are not
+  // end markers
+  assign pending   = head_valid & head_word;
+  assign following = head_valid & ~head_end & second_valid & second_word;
 
   // Word of the head furthest behind
   // The key, the sum of the record's voxel indices in the mirrored frame,
@@ -59,23 +70,30 @@ module merge
     for (int k = 0; k < NSUB; k++) begin
       first[k] = pending[k];
       for (int j = 0; j < NSUB; j++) begin
-        if (j < k && pending[j] && entry_key[j] <= entry_key[k]) begin
+        if (j < k && pending[j] && head_key[j] <= head_key[k]) begin
           first[k] = 1'b0;
         end
-        if (j > k && pending[j] && entry_key[j] < entry_key[k]) begin
+        if (j > k && pending[j] && head_key[j] < head_key[k]) begin
           first[k] = 1'b0;
         end
       end
     end
   end
 
-  // Address equality between heads, formed beside the choice
+  // Address equality with the chosen head, formed beside the choice
+  // A tracer that has just left the chosen word often holds it in its
+  // second entry, behind a word that the others have not reached yet.
+  // Joining it there saves the read that it would need later.
   always_comb begin
-    join_read = '0;
+    join_head   = '0;
+    join_second = '0;
     for (int k = 0; k < NSUB; k++) begin
       for (int j = 0; j < NSUB; j++) begin
-        if (first[j] && entry_address[j] == entry_address[k]) begin
-          join_read[k] = issue & pending[k];
+        if (first[j] && head_address[j] == head_address[k]) begin
+          join_head[k] = issue & pending[k];
+        end
+        if (first[j] && j != k && head_address[j] == second_address[k]) begin
+          join_second[k] = issue & following[k];
         end
       end
     end
@@ -85,23 +103,24 @@ module merge
   // it. A segment starts only with a count slot reserved for it, so the
   // memory and MAC pipeline never waits on the count port.
   assign allowed = memory_free & (segment_open_q | credit_q != '0);
-  assign issue   = allowed & (|pending) & (&entry_valid);
+  assign issue   = allowed & (|pending) & (&head_valid);
 
-  // Close once every head is an end marker with its word already read
-  assign finished = entry_valid & entry_end & (~entry_has_word | taken_q | join_read);
+  // Close once every head is an end marker with its word read
+  assign finished = head_valid & head_end & (~head_word | join_head);
   assign close    = allowed & (&finished);
   assign opening  = !segment_open_q & (issue | close);
 
-  for (genvar k = 0; k < NSUB; k++) begin : g_pop
-    assign entry_pop[k] = close | (join_read[k] & !entry_end[k]);
-  end
+  assign remove_head   = {NSUB{close}} | (join_head & ~head_end);
+  assign clear_head    = join_head & head_end;
+  assign remove_second = join_second & ~second_end;
+  assign clear_second  = join_second & second_end;
 
   // Address of the chosen head
   always_comb begin
     address = '0;
     for (int k = 0; k < NSUB; k++) begin
       if (first[k]) begin
-        address = address | entry_address[k];
+        address = address | head_address[k];
       end
     end
   end
@@ -109,11 +128,9 @@ module merge
   // Segment state and count credits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      taken_q        <= '0;
       segment_open_q <= 1'b0;
       credit_q       <= CREDIT_WIDTH'(COUNT_SLOTS);
     end else begin
-      taken_q        <= close ? '0 : taken_q | (join_read & entry_end);
       segment_open_q <= !close & (segment_open_q | issue);
       credit_q       <= credit_q - CREDIT_WIDTH'(opening) + CREDIT_WIDTH'(count_returned);
     end
@@ -137,7 +154,7 @@ module merge
       read_address <= address;
       read_close   <= close;
       for (int k = 0; k < NSUB; k++) begin
-        parts_q[k] <= join_read[k] ? entry_weights[k] : '0;
+        parts_q[k] <= join_head[k] ? head_weights[k] : join_second[k] ? second_weights[k] : '0;
       end
     end
   end
@@ -160,7 +177,7 @@ module merge
     end
   end
 
-  assign busy = (|entry_valid) | segment_open_q | read_valid | read_close;
+  assign busy = (|head_valid) | segment_open_q | read_valid | read_close;
 
   // verilator lint_off SYNCASYNCNET
   credit_bounds : assert property (@(posedge clk) disable iff (!rst_n)

@@ -13,20 +13,27 @@ module tracer
   input  logic [71:0]             following_start,
   output logic                    record_pop,
 
-  input  logic                    entry_pop,
-  output logic                    entry_valid,
-  output logic                    entry_end,
-  output logic                    entry_has_word,
-  output logic [9:0]              entry_address,
-  output logic [5:0]              entry_key,
-  output logic [55:0]             entry_weights,
+  input  logic                    remove_head,
+  input  logic                    remove_second,
+  input  logic                    clear_head,
+  input  logic                    clear_second,
+  output logic                    head_valid,
+  output logic                    head_end,
+  output logic                    head_word,
+  output logic [9:0]              head_address,
+  output logic [5:0]              head_key,
+  output logic [55:0]             head_weights,
+  output logic                    second_valid,
+  output logic                    second_end,
+  output logic                    second_word,
+  output logic [9:0]              second_address,
+  output logic [55:0]             second_weights,
 
   output logic                    busy
 );
 
   localparam int           T           = TRACE_WIDTH;
   localparam logic [T-1:0] TRACE_MAX   = '1;
-  localparam int           ENTRY_WIDTH = 74;
   localparam int           QUEUE_DEPTH = 4;
   localparam int           COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
 
@@ -305,29 +312,46 @@ module tracer
   end
 
   // Output queue
-  logic [ENTRY_WIDTH-1:0] entry;
+  localparam int ENTRY_WIDTH = 73;
+
+  logic [ENTRY_WIDTH-1:0] head;
+  logic [ENTRY_WIDTH-1:0] second;
+  logic [5:0]             unused_second_key;
 
   lane_fifo #(
     .WIDTH (ENTRY_WIDTH),
     .DEPTH (QUEUE_DEPTH)
   ) u_output_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (run & emit),
-    .push_data  ({open_end_q, open_has_word_q, open_address_q, open_key_q, open_weights_q}),
-    .pop        (entry_pop),
-    .head_valid (entry_valid),
-    .head_data  (entry),
-    .count      (entry_count)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .push          (run & emit),
+    .push_flag     (open_has_word_q),
+    .push_data     ({open_end_q, open_address_q, open_key_q, open_weights_q}),
+    .remove_head   (remove_head),
+    .remove_second (remove_second),
+    .clear_head    (clear_head),
+    .clear_second  (clear_second),
+    .head_valid    (head_valid),
+    .head_flag     (head_word),
+    .head_data     (head),
+    .second_valid  (second_valid),
+    .second_flag   (second_word),
+    .second_data   (second),
+    .count         (entry_count)
   );
 
-  assign entry_end      = entry[73];
-  assign entry_has_word = entry[72];
-  assign entry_address  = entry[71:62];
-  assign entry_key      = entry[61:56];
-  assign entry_weights  = entry[55:0];
+  assign head_end       = head[72];
+  assign head_address   = head[71:62];
+  assign head_key       = head[61:56];
+  assign head_weights   = head[55:0];
+  assign second_end     = second[72];
+  assign second_address = second[71:62];
+  assign second_weights = second[55:0];
 
-  assign busy = active_q | s1_valid | s2_valid | s3_valid | open_valid_q | entry_valid;
+  // The merge orders by head keys only
+  assign unused_second_key = second[61:56];
+
+  assign busy = active_q | s1_valid | s2_valid | s3_valid | open_valid_q | head_valid;
 
   // Crossing lengths fit the multiplier and weights fit 14 bits
   // verilator lint_off SYNCASYNCNET
