@@ -6,7 +6,6 @@ set spine_left  [expr {$core_left + $lane_width}]
 set spine_right [expr {$spine_left + $spine_width}]
 set channel_bottom [expr {$core_bottom + $lane_height}]
 set channel_top    [expr {$channel_bottom + $channel}]
-set centre_y [expr {($channel_bottom + $channel_top) / 2.0}]
 
 # ----------------------------------------------------------------------------
 # Lanes
@@ -22,12 +21,11 @@ if {abs([um [$master getWidth]] - $lane_width) > 0.001 || abs([um [$master getHe
   error "the $lane_master abstract is [um [$master getWidth]] x [um [$master getHeight]], the floorplan expects $lane_size"
 }
 
-set east_left [expr {$spine_right}]
 set slots [list \
-  [list $core_left $channel_top    R0] \
-  [list $core_left $core_bottom    MX] \
-  [list $east_left $channel_top    MY] \
-  [list $east_left $core_bottom    R180]]
+  [list $core_left   $channel_top R0] \
+  [list $core_left   $core_bottom MX] \
+  [list $spine_right $channel_top MY] \
+  [list $spine_right $core_bottom R180]]
 foreach lane $lanes slot $slots {
   lassign $slot x y orientation
   place_macro -macro_name [$lane getName] -location [list $x $y] -orientation $orientation -exact
@@ -75,8 +73,8 @@ foreach inst [concat $copies $tables] {
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
-# The channels between the lanes of one side stay plain: a soft blockage
-# keeps logic out and leaves room for the buffers of long wires.
+# The channels between the lanes of one side stay plain. A soft blockage
+# keeps logic out of them and leaves room for the buffers of long wires.
 foreach {left right} [list $core_left $spine_left $spine_right $core_right] {
   create_blockage -soft -region [list $left $channel_bottom $right $channel_top]
 }

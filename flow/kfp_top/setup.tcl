@@ -30,8 +30,8 @@ set table_centre 0.25
 set macro_halo   {2.0 2.0}
 set sliver_limit 20.0
 
-# Ports: buses on the north edge, image load at the east channel, counts on
-# the south edge, all within the spine
+# Port layers. Pins stand one track apart, so that each half of the image
+# port fits the channel's mouth on its own layer.
 set pin_layers_h {Metal3 Metal5}
 set pin_layers_v {Metal2 Metal4}
 set pin_options  {-min_distance 1 -min_distance_in_tracks}

@@ -252,7 +252,7 @@ proc block_keepouts {halo limit} {
     set y0 [$box yMin]
     set x1 [$box xMax]
     set y1 [$box yMax]
-    # Nearest obstacle on each side: the core edge, or a macro facing it
+    # Nearest obstacle on each side
     set west [$core xMin]
     set east [$core xMax]
     set south [$core yMin]

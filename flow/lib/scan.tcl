@@ -204,9 +204,9 @@ proc remove_dangling {nets} {
   return $removed
 }
 
-# Where chain k starts: the net that drives scan_out[k] when a hardened
-# block's chain already ends there, so the level's own flops follow it, or
-# else the scan_in[k] port. A block's chain fixes the domain of the chain.
+# Chain k starts at the net that drives scan_out[k] when a hardened block's
+# chain already ends there, so that the level's own flops follow it, and
+# else at the scan_in[k] port. A block's chain fixes the chain's domain.
 proc chain_head {index} {
   set block [ord::get_db_block]
   set out [$block findBTerm "scan_out\[$index\]"]
