@@ -41,8 +41,6 @@ module kfp_lane
   logic [NSUB-1:0]         record_pop;
   logic [NSUB-1:0]         record_valid;
   logic [RECORD_WIDTH-1:0] record_data [NSUB];
-  logic [NSUB-1:0]         following_valid;
-  logic [71:0]             following_start [NSUB];
 
   logic [NSUB-1:0]         remove_head;
   logic [NSUB-1:0]         remove_second;
@@ -110,8 +108,6 @@ module kfp_lane
     .record_pop   (record_pop),
     .record_valid (record_valid),
     .record_data  (record_data),
-    .following_valid (following_valid),
-    .following_start (following_start),
     .busy         (queue_busy)
   );
 
@@ -122,8 +118,6 @@ module kfp_lane
       .rst_n          (rst_n),
       .record_valid   (record_valid[k]),
       .record_data    (record_data[k]),
-      .following_valid (following_valid[k]),
-      .following_start (following_start[k]),
       .record_pop     (record_pop[k]),
       .remove_head    (remove_head[k]),
       .remove_second  (remove_second[k]),

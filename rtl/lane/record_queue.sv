@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// record_queue.sv : two segments of sub-ray records per tracer
+// record_queue.sv : one waiting sub-ray record per tracer
 // ----------------------------------------------------------------------------
 module record_queue
   import kfp_pkg::*;
@@ -12,13 +12,10 @@ module record_queue
   input  logic [NSUB-1:0]         record_pop,
   output logic [NSUB-1:0]         record_valid,
   output logic [RECORD_WIDTH-1:0] record_data [NSUB],
-  output logic [NSUB-1:0]         following_valid,
-  output logic [71:0]             following_start [NSUB],
   output logic                    busy
 );
 
   localparam int INDEX_WIDTH = $clog2(NSUB);
-  localparam int T           = TRACE_WIDTH;
 
   logic [INDEX_WIDTH-1:0] route_index_q;
   logic [INDEX_WIDTH-1:0] accept_index;
@@ -30,54 +27,40 @@ module record_queue
     next_index = (index == INDEX_WIDTH'(NSUB - 1)) ? '0 : index + 1'b1;
   endfunction
 
-  // One two-entry queue per tracer
-  // The tracer works on the head in place and takes its start values from
-  // the second entry when it finishes, so it keeps no copy of the record.
-  // Only the start values of the second entry are passed on.
-  for (genvar k = 0; k < NSUB; k++) begin : g_queue
+  // One waiting record per tracer
+  // The tracer copies what it needs when it starts the sub-ray, so the
+  // entry is free for the next segment's record while the tracer works.
+  for (genvar k = 0; k < NSUB; k++) begin : g_entry
     logic                    push;
-    logic                    pop;
-    logic [RECORD_WIDTH-1:0] head_q;
-    logic [RECORD_WIDTH-1:0] second_q;
-    logic                    head_valid_q;
-    logic                    second_valid_q;
+    logic                    waiting_q;
+    logic [RECORD_WIDTH-1:0] record_q;
 
     assign push = ray_take && route_index_q == INDEX_WIDTH'(k);
-    assign pop  = record_pop[k];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        head_q <= '0;
-      end else if (push && (!head_valid_q || (pop && !second_valid_q))) begin
-        head_q <= ray_record;
-      end else if (pop) begin
-        head_q <= second_q;
+        record_q <= '0;
+      end else if (push) begin
+        record_q <= ray_record;
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        second_q <= '0;
-      end else if (push && head_valid_q && (second_valid_q == pop)) begin
-        second_q <= ray_record;
-      end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        head_valid_q   <= 1'b0;
-        second_valid_q <= 1'b0;
+        waiting_q <= 1'b0;
       end else begin
-        head_valid_q   <= push | second_valid_q | (head_valid_q & !pop);
-        second_valid_q <= (push & head_valid_q & (second_valid_q | !pop)) | (second_valid_q & !pop);
+        waiting_q <= push | (waiting_q & !record_pop[k]);
       end
     end
 
-    assign record_valid[k]    = head_valid_q;
-    assign record_data[k]     = head_q;
-    assign following_valid[k] = second_valid_q;
-    assign following_start[k] = {second_q[REC_NZ + T - 1:REC_NX], second_q[REC_IZ + 3:REC_IX]};
-    assign queue_full[k]      = second_valid_q;
+    assign record_valid[k] = waiting_q;
+    assign record_data[k]  = record_q;
+    assign queue_full[k]   = waiting_q;
+
+    // verilator lint_off SYNCASYNCNET
+    no_overwrite : assert property (@(posedge clk) disable iff (!rst_n)
+      push |-> !waiting_q || record_pop[k]);
+    // verilator lint_on SYNCASYNCNET
   end
 
   // Record k of a segment goes to tracer k

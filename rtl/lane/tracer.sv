@@ -9,8 +9,6 @@ module tracer
 
   input  logic                    record_valid,
   input  logic [RECORD_WIDTH-1:0] record_data,
-  input  logic                    following_valid,
-  input  logic [71:0]             following_start,
   output logic                    record_pop,
 
   input  logic                    remove_head,
@@ -32,46 +30,25 @@ module tracer
   output logic                    busy
 );
 
-  localparam int           T           = TRACE_WIDTH;
-  localparam logic [T-1:0] TRACE_MAX   = '1;
-  localparam int           QUEUE_DEPTH = 4;
-  localparam int           COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
+  localparam int           T            = TRACE_WIDTH;
+  localparam logic [T-1:0] TRACE_MAX    = '1;
+  localparam int           LENGTH_WIDTH = 15;
+  localparam int           QUEUE_DEPTH  = 4;
+  localparam int           COUNT_WIDTH  = $clog2(QUEUE_DEPTH + 1);
 
   // ==========================================================================
-  // Record fields
+  // Sub-ray in hand
   // ==========================================================================
 
-  logic         active_q;
-  logic [T-1:0] t_q;
-  logic [T-1:0] next_q [3];
-  logic [3:0]   voxel_q [3];
-
-  // Fixed fields are read from the queue head while it is traced
-  logic                empty;
-  logic [T-1:0]        tout;
-  logic [T-1:0]        step [3];
-  logic [2:0]          mirror;
-  logic [WF_WIDTH-1:0] factor;
-
-  assign empty   = record_data[REC_EMPTY];
-  assign tout    = record_data[REC_TOUT +: T];
-  assign step[0] = record_data[REC_DX +: T];
-  assign step[1] = record_data[REC_DY +: T];
-  assign step[2] = record_data[REC_DZ +: T];
-  assign mirror  = {record_data[REC_MZ], record_data[REC_MY], record_data[REC_MX]};
-  assign factor  = record_data[REC_WF +: WF_WIDTH];
-
-  // Start values come from the head, or from the second entry when the
-  // head's last crossing is taken in the same cycle
-  logic [T-1:0] start_next [3];
-  logic [3:0]   start_voxel [3];
-
-  assign start_next[0]  = active_q ? following_start[12 +: T] : record_data[REC_NX +: T];
-  assign start_next[1]  = active_q ? following_start[32 +: T] : record_data[REC_NY +: T];
-  assign start_next[2]  = active_q ? following_start[52 +: T] : record_data[REC_NZ +: T];
-  assign start_voxel[0] = active_q ? following_start[0 +: 4] : record_data[REC_IX +: 4];
-  assign start_voxel[1] = active_q ? following_start[4 +: 4] : record_data[REC_IY +: 4];
-  assign start_voxel[2] = active_q ? following_start[8 +: 4] : record_data[REC_IZ +: 4];
+  logic                active_q;
+  logic                empty_q;
+  logic [2:0]          mirror_q;
+  logic [T-1:0]        tout_q;
+  logic [T-1:0]        step_q [3];
+  logic [WF_WIDTH-1:0] factor_q;
+  logic [T-1:0]        t_q;
+  logic [T-1:0]        next_q [3];
+  logic [3:0]          voxel_q [3];
 
   // ==========================================================================
   // Siddon step
@@ -86,8 +63,6 @@ module tracer
   logic [2:0]   at_face;
   logic [T-1:0] crossing;
   logic [T-1:0] advanced [3];
-  logic [T-1:0] distance [3];
-  logic [T-1:0] exit_distance;
   logic [T-1:0] length;
   logic [3:0]   image_voxel [3];
 
@@ -108,50 +83,60 @@ module tracer
   for (genvar k = 0; k < 3; k++) begin : g_axis
     logic [T:0] sum;
 
-    assign reaches_exit[k] = next_q[k] >= tout;
+    assign reaches_exit[k] = next_q[k] >= tout_q;
     assign at_face[k]      = voxel_q[k] == 4'd15;
-    assign sum             = {1'b0, next_q[k]} + {1'b0, step[k]};
+    assign sum             = {1'b0, next_q[k]} + {1'b0, step_q[k]};
     assign advanced[k]     = sum[T] ? TRACE_MAX : sum[T-1:0];
-    assign distance[k]     = next_q[k] - t_q;
-    assign image_voxel[k]  = mirror[k] ? ~voxel_q[k] : voxel_q[k];
+    assign image_voxel[k]  = mirror_q[k] ? ~voxel_q[k] : voxel_q[k];
   end
-
-  assign exit_distance = tout - t_q;
 
   assign crossing = ({T{choose[0]}} & next_q[0])
                   | ({T{choose[1]}} & next_q[1])
                   | ({T{choose[2]}} & next_q[2]);
 
-  assign last = empty | (|(choose & (reaches_exit | at_face)));
+  assign last = empty_q | (|(choose & (reaches_exit | at_face)));
 
-  assign length = last ? exit_distance
-                       : ({T{choose[0]}} & distance[0])
-                       | ({T{choose[1]}} & distance[1])
-                       | ({T{choose[2]}} & distance[2]);
+  // Length from the step's result, off the loop
+  assign length = (last ? tout_q : crossing) - t_q;
 
-  // The whole tracer holds while its output queue is full
+  // The whole tracer holds while its output queue is full. The next record
+  // is taken in the cycle of the last crossing, so sub-rays run back to back.
   logic [COUNT_WIDTH-1:0] entry_count;
 
   assign run        = entry_count != COUNT_WIDTH'(QUEUE_DEPTH);
   assign finish     = run & active_q & last;
-  assign load       = run & (active_q ? last & following_valid : record_valid);
-  assign record_pop = finish;
+  assign load       = run & record_valid & (!active_q | last);
+  assign record_pop = load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_q <= 1'b0;
+      empty_q  <= 1'b0;
+      mirror_q <= '0;
+      tout_q   <= '0;
+      factor_q <= '0;
       t_q      <= '0;
       for (int k = 0; k < 3; k++) begin
+        step_q[k]  <= '0;
         next_q[k]  <= '0;
         voxel_q[k] <= '0;
       end
     end else if (load) begin
-      active_q <= 1'b1;
-      t_q      <= '0;
-      for (int k = 0; k < 3; k++) begin
-        next_q[k]  <= start_next[k];
-        voxel_q[k] <= start_voxel[k];
-      end
+      active_q  <= 1'b1;
+      empty_q   <= record_data[REC_EMPTY];
+      mirror_q  <= {record_data[REC_MZ], record_data[REC_MY], record_data[REC_MX]};
+      tout_q    <= record_data[REC_TOUT +: T];
+      factor_q  <= record_data[REC_WF +: WF_WIDTH];
+      t_q       <= '0;
+      step_q[0] <= record_data[REC_DX +: T];
+      step_q[1] <= record_data[REC_DY +: T];
+      step_q[2] <= record_data[REC_DZ +: T];
+      next_q[0] <= record_data[REC_NX +: T];
+      next_q[1] <= record_data[REC_NY +: T];
+      next_q[2] <= record_data[REC_NZ +: T];
+      voxel_q[0] <= record_data[REC_IX +: 4];
+      voxel_q[1] <= record_data[REC_IY +: 4];
+      voxel_q[2] <= record_data[REC_IZ +: 4];
     end else if (finish) begin
       active_q <= 1'b0;
     end else if (run && active_q) begin
@@ -170,14 +155,14 @@ module tracer
   // ==========================================================================
 
   // Stage 1: length and image word
-  logic                s1_valid;
-  logic                s1_empty;
-  logic                s1_last;
-  logic [9:0]          s1_address;
-  logic [1:0]          s1_slot;
-  logic [5:0]          s1_key;
-  logic [15:0]         s1_length;
-  logic [WF_WIDTH-1:0] s1_factor;
+  logic                    s1_valid;
+  logic                    s1_empty;
+  logic                    s1_last;
+  logic [9:0]              s1_address;
+  logic [1:0]              s1_slot;
+  logic [5:0]              s1_key;
+  logic [LENGTH_WIDTH-1:0] s1_length;
+  logic [WF_WIDTH-1:0]     s1_factor;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,25 +176,29 @@ module tracer
       s1_factor  <= '0;
     end else if (run) begin
       s1_valid   <= active_q;
-      s1_empty   <= empty;
+      s1_empty   <= empty_q;
       s1_last    <= last;
       s1_address <= {image_voxel[2], image_voxel[1], image_voxel[0][3:2]};
       s1_slot    <= image_voxel[0][1:0];
       s1_key     <= {2'd0, voxel_q[0]} + {2'd0, voxel_q[1]} + {2'd0, voxel_q[2]};
-      s1_length  <= length[15:0];
-      s1_factor  <= factor;
+      s1_length  <= length[LENGTH_WIDTH-1:0];
+      s1_factor  <= factor_q;
     end
   end
 
-  // Stage 2: partial products of length and weight factor
+  // Stage 2: voxel weight q = (length * wf) >> 17
+  // A 15-bit length keeps q within 14 bits.
   logic        s2_valid;
   logic        s2_empty;
   logic        s2_last;
   logic [9:0]  s2_address;
   logic [1:0]  s2_slot;
   logic [5:0]  s2_key;
-  logic [23:0] s2_low;
-  logic [23:0] s2_high;
+  logic [13:0] s2_weight;
+  logic [13:0] weight;
+  logic [16:0] unused_fraction;
+
+  assign {weight, unused_fraction} = s1_length * s1_factor;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -219,8 +208,7 @@ module tracer
       s2_address <= '0;
       s2_slot    <= '0;
       s2_key     <= '0;
-      s2_low     <= '0;
-      s2_high    <= '0;
+      s2_weight  <= '0;
     end else if (run) begin
       s2_valid   <= s1_valid;
       s2_empty   <= s1_empty;
@@ -228,40 +216,7 @@ module tracer
       s2_address <= s1_address;
       s2_slot    <= s1_slot;
       s2_key     <= s1_key;
-      s2_low     <= s1_length * s1_factor[7:0];
-      s2_high    <= s1_length * s1_factor[15:8];
-    end
-  end
-
-  // Stage 3: voxel weight q = (length * wf) >> 17, at most 14 bits
-  logic        s3_valid;
-  logic        s3_empty;
-  logic        s3_last;
-  logic [9:0]  s3_address;
-  logic [1:0]  s3_slot;
-  logic [5:0]  s3_key;
-  logic [13:0] s3_weight;
-  logic [14:0] weight;
-
-  assign weight = 15'(({8'd0, s2_low} + {s2_high, 8'd0}) >> 17);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s3_valid   <= 1'b0;
-      s3_empty   <= 1'b0;
-      s3_last    <= 1'b0;
-      s3_address <= '0;
-      s3_slot    <= '0;
-      s3_key     <= '0;
-      s3_weight  <= '0;
-    end else if (run) begin
-      s3_valid   <= s2_valid;
-      s3_empty   <= s2_empty;
-      s3_last    <= s2_last;
-      s3_address <= s2_address;
-      s3_slot    <= s2_slot;
-      s3_key     <= s2_key;
-      s3_weight  <= weight[13:0];
+      s2_weight  <= weight;
     end
   end
 
@@ -269,45 +224,35 @@ module tracer
   // Word folding
   // ==========================================================================
 
+  // A crossing closes its record when it is the sub-ray's last or when the
+  // crossing behind it, always in stage 1 then, lies in another word.
   logic        open_valid_q;
-  logic        open_end_q;
-  logic        open_has_word_q;
-  logic [9:0]  open_address_q;
   logic [5:0]  open_key_q;
   logic [55:0] open_weights_q;
-  logic        same_word;
+  logic        word_done;
   logic        emit;
   logic [55:0] placed_weight;
+  logic [5:0]  record_key;
 
-  assign same_word = open_valid_q & !open_end_q & s3_valid & !s3_empty
-                   & (s3_address == open_address_q);
-  assign emit      = open_valid_q & (open_end_q | (s3_valid & !same_word));
+  assign word_done  = s2_last | (s1_address != s2_address);
+  assign emit       = run & s2_valid & word_done;
+  assign record_key = open_valid_q ? open_key_q : s2_key;
 
   for (genvar v = 0; v < 4; v++) begin : g_slot
-    assign placed_weight[14*v +: 14] = (s3_slot == 2'(v)) ? s3_weight : 14'd0;
+    assign placed_weight[14*v +: 14] = (s2_slot == 2'(v)) ? s2_weight : 14'd0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      open_valid_q    <= 1'b0;
-      open_end_q      <= 1'b0;
-      open_has_word_q <= 1'b0;
-      open_address_q  <= '0;
-      open_key_q      <= '0;
-      open_weights_q  <= '0;
-    end else if (run && s3_valid) begin
-      open_valid_q <= 1'b1;
-      open_end_q   <= s3_last;
-      if (same_word) begin
-        open_weights_q <= open_weights_q | placed_weight;
-      end else begin
-        open_has_word_q <= !s3_empty;
-        open_address_q  <= s3_address;
-        open_key_q      <= s3_key;
-        open_weights_q  <= placed_weight;
+      open_valid_q   <= 1'b0;
+      open_key_q     <= '0;
+      open_weights_q <= '0;
+    end else if (run && s2_valid) begin
+      open_valid_q   <= !word_done;
+      open_weights_q <= word_done ? '0 : open_weights_q | placed_weight;
+      if (!open_valid_q) begin
+        open_key_q <= s2_key;
       end
-    end else if (run && emit) begin
-      open_valid_q <= 1'b0;
     end
   end
 
@@ -324,9 +269,9 @@ module tracer
   ) u_output_queue (
     .clk           (clk),
     .rst_n         (rst_n),
-    .push          (run & emit),
-    .push_flag     (open_has_word_q),
-    .push_data     ({open_end_q, open_address_q, open_key_q, open_weights_q}),
+    .push          (emit),
+    .push_flag     (!s2_empty),
+    .push_data     ({s2_last, s2_address, record_key, open_weights_q | placed_weight}),
     .remove_head   (remove_head),
     .remove_second (remove_second),
     .clear_head    (clear_head),
@@ -351,15 +296,15 @@ module tracer
   // The merge orders by head keys only
   assign unused_second_key = second[61:56];
 
-  assign busy = active_q | s1_valid | s2_valid | s3_valid | open_valid_q | head_valid;
+  assign busy = active_q | s1_valid | s2_valid | head_valid;
 
-  // Crossing lengths fit the multiplier and weights fit 14 bits
+  // Crossing lengths fit 15 bits and are never negative
   // verilator lint_off SYNCASYNCNET
   length_fits : assert property (@(posedge clk) disable iff (!rst_n)
-    run && active_q && !empty |-> length < T'(1 << 16) && !(last && tout < t_q) && !(!last && crossing < t_q));
+    run && active_q && !empty_q |-> length < T'(1 << LENGTH_WIDTH) && !(last && tout_q < t_q) && !(!last && crossing < t_q));
 
-  weight_fits : assert property (@(posedge clk) disable iff (!rst_n)
-    run && s2_valid |-> !weight[14]);
+  crossings_follow : assert property (@(posedge clk) disable iff (!rst_n)
+    s2_valid && !s2_last |-> s1_valid);
   // verilator lint_on SYNCASYNCNET
 
 endmodule
