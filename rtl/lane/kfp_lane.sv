@@ -195,7 +195,6 @@ module kfp_lane
   ) u_mac (
     .clk            (gated_clk),
     .rst_n          (rst_n),
-    .read_valid     (read_valid),
     .read_weights   (read_weights),
     .read_close     (read_close),
     .word_valid     (word_valid),

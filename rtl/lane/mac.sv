@@ -7,7 +7,6 @@ module mac #(
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic        read_valid,
   input  logic [63:0] read_weights,
   input  logic        read_close,
   input  logic        word_valid,
@@ -25,28 +24,21 @@ module mac #(
   // Weights delayed to meet the image word
   // ==========================================================================
 
-  // The merge delivers the weights one cycle after the address, so they
-  // need one stage less than valid and close.
-  logic        valid_d [3];
   logic        close_d [3];
-  logic [63:0] weights_d [2];
+  logic [63:0] weights_d [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 3; i++) begin
-        valid_d[i] <= 1'b0;
-        close_d[i] <= 1'b0;
+        close_d[i]   <= 1'b0;
+        weights_d[i] <= '0;
       end
-      weights_d[0] <= '0;
-      weights_d[1] <= '0;
     end else begin
-      valid_d[0]   <= read_valid;
       close_d[0]   <= read_close;
       weights_d[0] <= read_weights;
-      weights_d[1] <= weights_d[0];
       for (int i = 1; i < 3; i++) begin
-        valid_d[i] <= valid_d[i-1];
-        close_d[i] <= close_d[i-1];
+        close_d[i]   <= close_d[i-1];
+        weights_d[i] <= weights_d[i-1];
       end
     end
   end
@@ -56,53 +48,29 @@ module mac #(
   // ==========================================================================
 
   // Weights are zero in cycles without a read, so no product needs gating.
-
-  // Partial products, weight split in bytes
-  logic        p1_valid;
-  logic        p1_close;
-  logic [23:0] p1_low [4];
-  logic [23:0] p1_high [4];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      p1_valid <= 1'b0;
-      p1_close <= 1'b0;
-      for (int v = 0; v < 4; v++) begin
-        p1_low[v]  <= '0;
-        p1_high[v] <= '0;
-      end
-    end else begin
-      p1_valid <= word_valid;
-      p1_close <= close_d[2];
-      for (int v = 0; v < 4; v++) begin
-        p1_low[v]  <= word[16*v +: 16] * weights_d[1][16*v +: 8];
-        p1_high[v] <= word[16*v +: 16] * weights_d[1][16*v+8 +: 8];
-      end
-    end
-  end
-
-  // Sum of the four products
-  logic        p2_valid;
-  logic        p2_close;
-  logic [33:0] p2_sum;
+  // The four products and their sum form one tree of partial products, which
+  // closes in one cycle at the slow corner, with registers on both sides.
+  logic        p_valid;
+  logic        p_close;
+  logic [33:0] p_sum;
   logic [33:0] sum;
 
   always_comb begin
     sum = '0;
     for (int v = 0; v < 4; v++) begin
-      sum = sum + {10'd0, p1_low[v]} + {2'd0, p1_high[v], 8'd0};
+      sum = sum + word[16*v +: 16] * weights_d[2][16*v +: 16];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p2_valid <= 1'b0;
-      p2_close <= 1'b0;
-      p2_sum   <= '0;
+      p_valid <= 1'b0;
+      p_close <= 1'b0;
+      p_sum   <= '0;
     end else begin
-      p2_valid <= p1_valid;
-      p2_close <= p1_close;
-      p2_sum   <= sum;
+      p_valid <= word_valid;
+      p_close <= close_d[2];
+      p_sum   <= sum;
     end
   end
 
@@ -112,14 +80,14 @@ module mac #(
 
   // The sum is masked when no word was read, so that a segment without
   // reads counts 0 even while the unread capture registers are unknown.
-  assign total = accumulator_q + (p2_valid ? {2'd0, p2_sum} : 36'd0);
+  assign total = accumulator_q + (p_valid ? {2'd0, p_sum} : 36'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator_q <= '0;
-    end else if (p2_close) begin
+    end else if (p_close) begin
       accumulator_q <= '0;
-    end else if (p2_valid) begin
+    end else if (p_valid) begin
       accumulator_q <= total;
     end
   end
@@ -145,7 +113,7 @@ module mac #(
   // later if it was not taken. The head of the queue drives cnt_data, so
   // data stays stable until it is taken.
   assign taken      = offered_q & cnt_ready_seen;
-  assign stored     = stored_q + SLOT_WIDTH'(p2_close) - SLOT_WIDTH'(taken);
+  assign stored     = stored_q + SLOT_WIDTH'(p_close) - SLOT_WIDTH'(taken);
   assign push_index = taken ? stored_q - 1'b1 : stored_q;
 
   for (genvar i = 0; i < COUNT_SLOTS; i++) begin : g_slot
@@ -160,7 +128,7 @@ module mac #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         counts_q[i] <= '0;
-      end else if (p2_close && push_index == SLOT_WIDTH'(i)) begin
+      end else if (p_close && push_index == SLOT_WIDTH'(i)) begin
         counts_q[i] <= total[35:4];
       end else if (taken) begin
         counts_q[i] <= above;
@@ -184,12 +152,11 @@ module mac #(
   assign cnt_data       = counts_q[0];
   assign count_returned = taken;
 
-  assign busy = valid_d[0] | valid_d[1] | valid_d[2] | close_d[0] | close_d[1] | close_d[2]
-              | p1_valid | p1_close | p2_valid | p2_close | stored_q != '0;
+  assign busy = close_d[0] | close_d[1] | close_d[2] | p_valid | p_close | stored_q != '0;
 
   // verilator lint_off SYNCASYNCNET
   queue_room : assert property (@(posedge clk) disable iff (!rst_n)
-    p2_close |-> stored_q != SLOT_WIDTH'(COUNT_SLOTS) || taken);
+    p_close |-> stored_q != SLOT_WIDTH'(COUNT_SLOTS) || taken);
   // verilator lint_on SYNCASYNCNET
 
 endmodule

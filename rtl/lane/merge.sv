@@ -53,7 +53,7 @@ module merge
   logic                    close;
   logic                    opening;
   logic [9:0]              address;
-  logic [55:0]             parts_q [NSUB];
+  logic [55:0]             parts [NSUB];
   logic [63:0]             weights;
 
   // Words of the open segment at the heads, and behind heads that are not
@@ -136,44 +136,33 @@ module merge
     end
   end
 
-  // Merged address register
-  // The weights of the joined heads are held beside it and summed in the
-  // next cycle, while the bank reads, to keep the adders off the choice.
+  // Weights of the joined records summed per voxel
+  always_comb begin
+    weights = '0;
+    for (int k = 0; k < NSUB; k++) begin
+      parts[k] = join_head[k] ? head_weights[k] : join_second[k] ? second_weights[k] : '0;
+    end
+    for (int v = 0; v < 4; v++) begin
+      for (int k = 0; k < NSUB; k++) begin
+        weights[16*v +: 16] = weights[16*v +: 16] + {2'd0, parts[k][14*v +: 14]};
+      end
+    end
+  end
+
+  // Merged address register and its weights
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid   <= 1'b0;
       read_enable  <= '0;
       read_address <= '0;
+      read_weights <= '0;
       read_close   <= 1'b0;
-      for (int k = 0; k < NSUB; k++) begin
-        parts_q[k] <= '0;
-      end
     end else begin
       read_valid   <= issue;
       read_enable  <= {issue & address[9], issue & !address[9]};
       read_address <= address;
-      read_close   <= close;
-      for (int k = 0; k < NSUB; k++) begin
-        parts_q[k] <= join_head[k] ? head_weights[k] : join_second[k] ? second_weights[k] : '0;
-      end
-    end
-  end
-
-  // Weights summed per voxel, one cycle after the address
-  always_comb begin
-    weights = '0;
-    for (int v = 0; v < 4; v++) begin
-      for (int k = 0; k < NSUB; k++) begin
-        weights[16*v +: 16] = weights[16*v +: 16] + {2'd0, parts_q[k][14*v +: 14]};
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_weights <= '0;
-    end else begin
       read_weights <= weights;
+      read_close   <= close;
     end
   end
 
@@ -182,6 +171,9 @@ module merge
   // verilator lint_off SYNCASYNCNET
   credit_bounds : assert property (@(posedge clk) disable iff (!rst_n)
     credit_q <= CREDIT_WIDTH'(COUNT_SLOTS) && !(opening && credit_q == '0));
+
+  one_join_per_tracer : assert property (@(posedge clk) disable iff (!rst_n)
+    (join_head & join_second) == '0);
   // verilator lint_on SYNCASYNCNET
 
 endmodule
