@@ -1,28 +1,19 @@
 // ----------------------------------------------------------------------------
-// setup_fmul.sv : float product M(a, b) of the setup arithmetic
+// setup_fmul.sv : float product M(a, b) from its mantissa product
 // ----------------------------------------------------------------------------
 module setup_fmul #(
-  parameter int EW = 10
+  parameter int EW = 9
 ) (
-  input  logic [15:0]          a_mant,
-  input  logic signed [EW-1:0] a_exp,
-  input  logic [15:0]          b_mant,
-  input  logic signed [EW-1:0] b_exp,
+  input  logic [16:0]          top,
+  input  logic signed [EW-1:0] exp_sum,
+  input  logic                 zero,
   output logic [15:0]          mant,
   output logic signed [EW-1:0] exp
 );
 
-  logic [16:0]          product;
-  logic                 zero;
-  logic signed [EW-1:0] exp_sum;
-
-  // Mantissas are 0 or normalized, so bit 15 alone tells zero
-  assign product = 17'((32'(a_mant) * 32'(b_mant)) >> 15);
-  assign zero    = ~(a_mant[15] & b_mant[15]);
-  assign exp_sum = a_exp + b_exp + EW'(15);
-
-  // Normalize by one bit at most
-  assign mant = product[16] ? product[16:1] : product[15:0];
-  assign exp  = zero ? '0 : exp_sum + EW'(product[16]);
+  // top holds product bits 31:15. Mantissas are 0 or normalized, so the
+  // product needs one bit of shift at most.
+  assign mant = top[16] ? top[16:1] : top[15:0];
+  assign exp  = zero ? '0 : exp_sum + EW'(15) + EW'(top[16]);
 
 endmodule

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 module setup_fnorm #(
   parameter int W  = 34,
-  parameter int EW = 10
+  parameter int EW = 9
 ) (
   input  logic [W-1:0]         value,
   output logic [15:0]          mant,

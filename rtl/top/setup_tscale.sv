@@ -2,47 +2,47 @@
 // setup_tscale.sv : tracer scaling T(v) with clamp to 20 bits
 // ----------------------------------------------------------------------------
 module setup_tscale #(
-  parameter int VW = 55
+  parameter int VW = 43,
+  parameter int EW = 9
 ) (
-  input  logic signed [VW-1:0] value,
-  input  logic [7:0]           amount,
-  input  logic                 saturate,
+  input  logic [VW-1:0]        value,
+  input  logic signed [EW-1:0] shift,
   output logic [19:0]          scaled
 );
 
+  localparam int          AW    = $clog2(VW + 21);
   localparam logic [19:0] LIMIT = 20'hFFFFF;
 
-  logic [VW-2:0]  magnitude;
-  logic [VW+18:0] widened;
-  logic [19:0]    shifted;
-  logic           overflow;
+  logic signed [EW:0] offset;
+  logic [AW-1:0]      amount;
+  logic [AW-1:0]      length;
+  logic [19:0]        shifted;
 
-  // amount is sh + 20, so the right shift of the value times 2^20 gives T(v)
-  assign magnitude = value[VW-2:0];
-  assign widened   = {magnitude, 20'b0};
-  assign shifted   = 20'(widened >> amount);
+  // amount = shift + 20, clamped to 0 .. VW + 20
+  assign offset = (EW + 1)'(shift) + (EW + 1)'(20);
 
-  // Any set bit at or above amount reaches 2^20 after the shift
   always_comb begin
-    overflow = 1'b0;
-    for (int i = 0; i < VW - 1; i++) begin
-      if (8'(i) >= amount) begin
-        overflow = overflow | magnitude[i];
+    if (offset < 0) begin
+      amount = '0;
+    end else if (offset > (EW + 1)'(VW + 20)) begin
+      amount = AW'(VW + 20);
+    end else begin
+      amount = AW'(offset);
+    end
+  end
+
+  // Bit length of the value
+  always_comb begin
+    length = '0;
+    for (int i = 0; i < VW; i++) begin
+      if (value[i]) begin
+        length = AW'(i + 1);
       end
     end
   end
 
-  // saturate marks sh below -20, where every positive value clamps
-  always_comb begin
-    if (value[VW-1]) begin
-      scaled = '0;
-    end else if (saturate) begin
-      scaled = (magnitude != '0) ? LIMIT : '0;
-    end else if (overflow) begin
-      scaled = LIMIT;
-    end else begin
-      scaled = shifted;
-    end
-  end
+  // A value of 2^amount or more reaches 2^20 after the shift
+  assign shifted = 20'({value, 20'b0} >> amount);
+  assign scaled  = (length > amount) ? LIMIT : shifted[19:0];
 
 endmodule

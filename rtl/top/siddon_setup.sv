@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// siddon_setup.sv : sub-ray to tracer record, one per cycle
+// siddon_setup.sv : sub-ray to tracer record, one every two cycles
 // ----------------------------------------------------------------------------
 module siddon_setup
   import kfp_pkg::*;
@@ -30,898 +30,713 @@ module siddon_setup
   output logic                    busy
 );
 
-  localparam int          EW    = 10;
-  localparam int          DEPTH = 17;
-  localparam logic [19:0] LIMIT = 20'hFFFFF;
-  localparam int          OUT_W = RECORD_WIDTH + LANES + 1;
+  // Sample points lie in [-40958, 33277] on every axis, the range that
+  // subray_gen forms from 16-bit positions. The widths below follow from it:
+  // |a'| < 2^16, e < 2^17, D < 2^33, |a' D| < 2^49 and a span below 2^42.
+  // Float exponents of a sub-ray that is not empty lie in -97 .. 118, and
+  // X.e + 15 reaches 133, so that sum alone takes nine bits.
+  localparam int          EW     = 8;
+  localparam int          STAGES = 5;
+  localparam int          OUT_W  = RECORD_WIDTH + LANES + 1;
+  localparam logic [19:0] LIMIT  = 20'hFFFFF;
+
+  typedef logic signed [EW-1:0] exp_t;
 
   typedef struct packed {
-    logic [2:0]       mirror;
+    logic [15:0] mant;
+    exp_t        exp;
+  } float_t;
+
+  // Sub-ray fields that ride along the float chain
+  typedef struct packed {
+    logic [2:0][16:0] start;
+    logic [2:0][32:0] incr;
     logic [2:0]       active;
-    logic             empty;
+    logic [2:0]       mirror;
+    logic             miss;
+    logic [15:0]      weight;
     logic [LANES-1:0] lanes;
     logic             last;
-  } tag_t;
+  } carry_t;
+
+  typedef struct packed {
+    carry_t      carry;
+    float_t      incr_x;
+    logic [16:0] factor_x;
+    logic [17:0] extent_sum;
+  } stage1_t;
+
+  typedef struct packed {
+    carry_t carry;
+    float_t square;
+    float_t length;
+  } stage2_t;
+
+  typedef struct packed {
+    carry_t      carry;
+    logic [15:0] x_mant;
+    logic        odd;
+    exp_t        half;
+    float_t      length;
+  } stage3_t;
+
+  typedef struct packed {
+    logic [1:0][16:0] start;
+    logic [3:0]       plane_z;
+    logic [49:0]      crossing_z;
+    logic [2:0][32:0] incr;
+    logic [2:0]       active;
+    logic [2:0]       mirror;
+    logic             miss;
+    logic [15:0]      weight;
+    logic [LANES-1:0] lanes;
+    logic             last;
+    logic [17:0]      newton;
+    logic [15:0]      seed;
+    exp_t             half;
+    float_t           length;
+  } stage4_t;
+
+  // The entry axis and the other two, in x, y, z order, as first and second
+  typedef struct packed {
+    logic [1:0][41:0] span;
+    logic [32:0]      incr_entry;
+    logic [1:0][32:0] incr;
+    logic [2:0]       entry;
+    logic [1:0]       other_active;
+    logic [2:0][3:0]  plane;
+    logic [2:0]       active;
+    logic [2:0]       mirror;
+    logic             empty;
+    logic [15:0]      weight;
+    logic [LANES-1:0] lanes;
+    logic             last;
+    float_t           lp;
+  } stage5_t;
 
   // ==========================================================================
-  // Stage control
+  // Step control
   // ==========================================================================
 
-  // Every stage holds on the output queue's registered full flag
-  logic           advance;
-  logic [DEPTH:1] valid;
-  logic [DEPTH:1] load;
-  logic           fifo_full;
-  logic           fifo_busy;
+  // A step takes two cycles, phase 0 then phase 1, and every stage register
+  // loads at the end of phase 1. Phase-0 results wait in registers that load
+  // every cycle, so a held step simply computes them again. Copies of the
+  // phase drive the operand selects of the shared multipliers, to keep their
+  // fan-out off the product paths.
+  //
+  // Stage 0 reads the points in both phases, so a sub-ray is taken only if
+  // valid was already high in phase 0, because the source then holds it
+  // through phase 1. Ready stays high while valid is low, because the sub-ray
+  // generator loads only on ready.
+  logic            phase;
+  logic [7:0]      select;
+  logic            go;
+  logic [STAGES:1] valid;
+  logic            fresh;
+  logic            seen;
+  logic            accept;
+  logic            out_valid;
+  logic            push;
 
-  assign advance         = ~fifo_full;
-  assign ray_point_ready = advance;
+  assign go              = phase & ~(out_valid & valid[STAGES]);
+  assign accept          = ray_point_valid & seen;
+  assign push            = go & valid[STAGES];
+  assign ray_point_ready = go & (seen | ~ray_point_valid);
+  assign busy            = (|valid) | out_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase  <= 1'b0;
+      select <= '0;
+      valid  <= '0;
+      fresh  <= 1'b0;
+      seen   <= 1'b0;
+    end else begin
+      phase  <= ~phase;
+      select <= ~select;
+      fresh  <= go;
+      seen   <= ray_point_valid;
+      if (go) begin
+        valid <= {valid[STAGES-1:1], accept};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  // Stage registers hold one sub-ray each and load only at a step
+  stage1_t s1_q;
+  stage2_t s2_q;
+  stage3_t s3_q;
+  stage4_t s4_q;
+  stage5_t s5_q;
+  stage1_t s1_d;
+  stage2_t s2_d;
+  stage3_t s3_d;
+  stage4_t s4_d;
+  stage5_t s5_d;
+
+  always_ff @(posedge clk) begin
+    if (go) begin
+      s1_q <= s1_d;
+      s2_q <= s2_d;
+      s3_q <= s3_d;
+      s4_q <= s4_d;
+      s5_q <= s5_d;
+    end
+  end
+
+  // Phase-0 results, read in phase 1
+  logic [2:0][16:0] factor_q;
+  logic [2:0]       active_q;
+  logic [17:0]      extent_sum_q;
+  float_t           p_q;
+  logic [33:0]      length_sq_q;
+  logic [15:0]      x_mant_q;
+  logic             odd_q;
+  exp_t             half_q;
+  logic [15:0]      q_q;
+  logic [16:0]      y1_q;
+  logic [1:0][49:0] crossing_q;
+  logic [2:0][19:0] step_q;
+  logic [1:0][39:0] rest_q;
+  logic [1:0][1:0]  quot_q;
+
+  logic [2:0][16:0] factor_d;
+  logic [2:0]       active_d;
+  logic [17:0]      extent_sum_d;
+  float_t           p_d;
+  logic [33:0]      length_sq_d;
+  logic [15:0]      x_mant_d;
+  logic             odd_d;
+  exp_t             half_d;
+  logic [15:0]      q_d;
+  logic [16:0]      y1_d;
+  logic [1:0][49:0] crossing_d;
+  logic [2:0][19:0] step_d;
+  logic [1:0][39:0] rest_d;
+  logic [1:0][1:0]  quot_d;
+
+  always_ff @(posedge clk) begin
+    factor_q     <= factor_d;
+    active_q     <= active_d;
+    extent_sum_q <= extent_sum_d;
+    p_q          <= p_d;
+    length_sq_q  <= length_sq_d;
+    x_mant_q     <= x_mant_d;
+    odd_q        <= odd_d;
+    half_q       <= half_d;
+    q_q          <= q_d;
+    y1_q         <= y1_d;
+    crossing_q   <= crossing_d;
+    step_q       <= step_d;
+    rest_q       <= rest_d;
+    quot_q       <= quot_d;
+  end
+
+  // ==========================================================================
+  // Shared multipliers
+  // ==========================================================================
+
+  // Five 18x17 products. In phase 0 four form the plane crossings a' D of x
+  // and y in halves of D, and one the square of ex + ey + ez; in phase 1
+  // three form the increments and two the crossing of z.
+  logic signed [17:0] half_a [5];
+  logic [16:0]        half_b [5];
+  logic signed [34:0] half_p [5];
 
   always_comb begin
-    load[1] = ray_point_valid & advance;
-    for (int k = 2; k <= DEPTH; k++) begin
-      load[k] = advance & valid[k-1];
+    for (int i = 0; i < 5; i++) begin
+      half_p[i] = half_a[i] * $signed({1'b0, half_b[i]});
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid <= '0;
-    end else if (advance) begin
-      valid <= {valid[DEPTH-1:1], ray_point_valid};
-    end
-  end
+  // Float chain: P and the Newton product fq, X and LP, y1 and the weight
+  // factor, and one squarer for q and P squared
+  logic [15:0] pf_a;
+  logic [15:0] pf_b;
+  logic [31:0] pf_p;
+  logic [15:0] xl_a;
+  logic [15:0] xl_b;
+  logic [31:0] xl_p;
+  logic [15:0] yw_a;
+  logic [17:0] yw_b;
+  logic [33:0] yw_p;
+  logic [15:0] square_a;
+  logic [31:0] square_p;
+  logic        unused_bits;
 
-  assign busy = (|valid) | fifo_busy;
-
-  // ==========================================================================
-  // Pipeline registers
-  // ==========================================================================
-
-  tag_t                 tag_q       [1:DEPTH];
-  logic signed [17:0]   start_q     [1:16][3];
-  logic [16:0]          extent_q    [1:14][3];
-  logic [15:0]          weight_q    [1:12];
-  logic [33:0]          incr_x_q;
-  logic [35:0]          length_sq_q;
-  logic [15:0]          fdx_mant_q;
-  logic signed [EW-1:0] fdx_exp_q;
-  logic [15:0]          fex_mant_q;
-  logic signed [EW-1:0] fex_exp_q;
-  logic [15:0]          fl2_mant_q  [3:11];
-  logic signed [EW-1:0] fl2_exp_q   [3:11];
-  logic [15:0]          p_mant_q    [4:13];
-  logic signed [EW-1:0] p_exp_q     [4:13];
-  logic [15:0]          pp_mant_q;
-  logic signed [EW-1:0] pp_exp_q;
-  logic [7:0]           index_q;
-  logic [16:0]          f_q         [6:9];
-  logic signed [EW-1:0] half_q      [6:10];
-  logic [15:0]          seed_q      [9:10];
-  logic [15:0]          q_q;
-  logic [17:0]          t_q;
-  logic [15:0]          r_mant_q    [11:12];
-  logic signed [EW-1:0] r_exp_q     [11:12];
-  logic signed [17:0]   origin_q    [3];
-  logic [33:0]          incr_q      [11:DEPTH][3];
-  logic [15:0]          lp_mant_q;
-  logic signed [EW-1:0] lp_exp_q;
-  logic signed [52:0]   cross_q     [12:13][3];
-  logic [15:0]          lr_mant_q;
-  logic signed [EW-1:0] lr_exp_q;
-  logic [15:0]          wf_q        [13:DEPTH];
-  logic [7:0]           amount_q    [13:DEPTH];
-  logic                 saturate_q  [13:DEPTH];
-  logic signed [52:0]   entry_q;
-  logic signed [52:0]   exit_q;
-  logic [15:0]          ip_mant_q;
-  logic signed [EW-1:0] ip_exp_q;
-  logic [15:0]          fsin_mant_q;
-  logic signed [EW-1:0] fsin_exp_q;
-  logic                 negative_q  [14:16];
-  logic signed [53:0]   offset_q    [14:16][3];
-  logic signed [53:0]   span_q;
-  logic [15:0]          ti_mant_q;
-  logic signed [EW-1:0] ti_exp_q;
-  logic [15:0]          fe_mant_q   [3];
-  logic signed [EW-1:0] fe_exp_q    [3];
-  logic [19:0]          tout_q      [15:DEPTH];
-  logic [19:0]          u_magnitude_q [3];
-  logic signed [54:0]   v0_q        [3];
-  logic [3:0]           rough_q     [3];
-
-  // Stage results, named after the register they load
-  tag_t                 tag_d;
-  logic signed [17:0]   start_d     [3];
-  logic [16:0]          extent_d    [3];
-  logic [33:0]          incr_x_d;
-  logic [35:0]          length_sq_d;
-  logic [15:0]          fdx_mant_d;
-  logic signed [EW-1:0] fdx_exp_d;
-  logic [15:0]          fex_mant_d;
-  logic signed [EW-1:0] fex_exp_d;
-  logic [15:0]          fl2_mant_d;
-  logic signed [EW-1:0] fl2_exp_d;
-  logic [15:0]          p_mant_d;
-  logic signed [EW-1:0] p_exp_d;
-  logic [15:0]          pp_mant_d;
-  logic signed [EW-1:0] pp_exp_d;
-  logic [7:0]           index_d;
-  logic [16:0]          f_d;
-  logic signed [EW-1:0] half_d;
-  logic [15:0]          seed_d;
-  logic [15:0]          q_d;
-  logic [17:0]          t_d;
-  logic [15:0]          r_mant_d;
-  logic signed [EW-1:0] r_exp_d;
-  logic signed [17:0]   origin_d    [3];
-  logic [33:0]          incr_d      [3];
-  logic [15:0]          lp_mant_d;
-  logic signed [EW-1:0] lp_exp_d;
-  logic signed [52:0]   cross_d     [3];
-  logic [15:0]          lr_mant_d;
-  logic signed [EW-1:0] lr_exp_d;
-  logic [15:0]          wf_d;
-  logic [7:0]           amount_d;
-  logic                 saturate_d;
-  logic signed [52:0]   entry_d;
-  logic signed [52:0]   exit_d;
-  logic [15:0]          ip_mant_d;
-  logic signed [EW-1:0] ip_exp_d;
-  logic [15:0]          fsin_mant_d;
-  logic signed [EW-1:0] fsin_exp_d;
-  logic                 negative_d;
-  logic signed [53:0]   offset_d    [3];
-  logic signed [53:0]   span_d;
-  logic                 empty_d;
-  logic [15:0]          ti_mant_d;
-  logic signed [EW-1:0] ti_exp_d;
-  logic [15:0]          fe_mant_d   [3];
-  logic signed [EW-1:0] fe_exp_d    [3];
-  logic [19:0]          tout_d;
-  logic [19:0]          u_magnitude_d [3];
-  logic signed [54:0]   v0_d        [3];
-  logic [3:0]           rough_d     [3];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 1; k <= DEPTH; k++) begin
-        tag_q[k] <= '0;
-      end
-      for (int k = 1; k <= 16; k++) begin
-        for (int i = 0; i < 3; i++) begin
-          start_q[k][i] <= '0;
-        end
-      end
-      for (int k = 1; k <= 14; k++) begin
-        for (int i = 0; i < 3; i++) begin
-          extent_q[k][i] <= '0;
-        end
-      end
-      for (int k = 1; k <= 12; k++) begin
-        weight_q[k] <= '0;
-      end
-      incr_x_q    <= '0;
-      length_sq_q <= '0;
-      fdx_mant_q  <= '0;
-      fdx_exp_q   <= '0;
-      fex_mant_q  <= '0;
-      fex_exp_q   <= '0;
-      for (int k = 3; k <= 11; k++) begin
-        fl2_mant_q[k] <= '0;
-        fl2_exp_q[k]  <= '0;
-      end
-      for (int k = 4; k <= 13; k++) begin
-        p_mant_q[k] <= '0;
-        p_exp_q[k]  <= '0;
-      end
-      pp_mant_q <= '0;
-      pp_exp_q  <= '0;
-      index_q   <= '0;
-      for (int k = 6; k <= 9; k++) begin
-        f_q[k] <= '0;
-      end
-      for (int k = 6; k <= 10; k++) begin
-        half_q[k] <= '0;
-      end
-      seed_q[9]  <= '0;
-      seed_q[10] <= '0;
-      q_q        <= '0;
-      t_q        <= '0;
-      for (int k = 11; k <= 12; k++) begin
-        r_mant_q[k] <= '0;
-        r_exp_q[k]  <= '0;
-      end
-      for (int i = 0; i < 3; i++) begin
-        origin_q[i] <= '0;
-      end
-      for (int k = 11; k <= DEPTH; k++) begin
-        for (int i = 0; i < 3; i++) begin
-          incr_q[k][i] <= '0;
-        end
-      end
-      lp_mant_q <= '0;
-      lp_exp_q  <= '0;
-      for (int k = 12; k <= 13; k++) begin
-        for (int i = 0; i < 3; i++) begin
-          cross_q[k][i] <= '0;
-        end
-      end
-      lr_mant_q <= '0;
-      lr_exp_q  <= '0;
-      for (int k = 13; k <= DEPTH; k++) begin
-        wf_q[k]       <= '0;
-        amount_q[k]   <= '0;
-        saturate_q[k] <= 1'b0;
-      end
-      entry_q     <= '0;
-      exit_q      <= '0;
-      ip_mant_q   <= '0;
-      ip_exp_q    <= '0;
-      fsin_mant_q <= '0;
-      fsin_exp_q  <= '0;
-      for (int k = 14; k <= 16; k++) begin
-        negative_q[k] <= 1'b0;
-      end
-      for (int k = 14; k <= 16; k++) begin
-        for (int i = 0; i < 3; i++) begin
-          offset_q[k][i] <= '0;
-        end
-      end
-      span_q    <= '0;
-      ti_mant_q <= '0;
-      ti_exp_q  <= '0;
-      for (int k = 15; k <= DEPTH; k++) begin
-        tout_q[k] <= '0;
-      end
-      for (int i = 0; i < 3; i++) begin
-        fe_mant_q[i] <= '0;
-        fe_exp_q[i]  <= '0;
-        u_magnitude_q[i] <= '0;
-        v0_q[i]      <= '0;
-        rough_q[i]   <= '0;
-      end
-    end else begin
-      // Stage 1: mirror and extents
-      if (load[1]) begin
-        tag_q[1]    <= tag_d;
-        weight_q[1] <= ray_point_weight;
-        for (int i = 0; i < 3; i++) begin
-          start_q[1][i]  <= start_d[i];
-          extent_q[1][i] <= extent_d[i];
-        end
-      end
-
-      // Stage 2: first increment and squared length
-      if (load[2]) begin
-        incr_x_q    <= incr_x_d;
-        length_sq_q <= length_sq_d;
-      end
-
-      // Stage 3: floats of the increment, extent and length
-      if (load[3]) begin
-        fdx_mant_q    <= fdx_mant_d;
-        fdx_exp_q     <= fdx_exp_d;
-        fex_mant_q    <= fex_mant_d;
-        fex_exp_q     <= fex_exp_d;
-        fl2_mant_q[3] <= fl2_mant_d;
-        fl2_exp_q[3]  <= fl2_exp_d;
-      end
-
-      // Stage 4 to 6: P, P squared, X and the seed index
-      if (load[4]) begin
-        p_mant_q[4] <= p_mant_d;
-        p_exp_q[4]  <= p_exp_d;
-      end
-      if (load[5]) begin
-        pp_mant_q <= pp_mant_d;
-        pp_exp_q  <= pp_exp_d;
-      end
-      if (load[6]) begin
-        index_q   <= index_d;
-        f_q[6]    <= f_d;
-        half_q[6] <= half_d;
-      end
-
-      // Stage 9 to 11: Newton-Raphson step and R
-      if (load[9]) begin
-        seed_q[9] <= seed_d;
-        q_q       <= q_d;
-      end
-      if (load[10]) begin
-        t_q <= t_d;
-      end
-      if (load[11]) begin
-        r_mant_q[11] <= r_mant_d;
-        r_exp_q[11]  <= r_exp_d;
-        for (int i = 0; i < 3; i++) begin
-          origin_q[i]  <= origin_d[i];
-          incr_q[11][i] <= incr_d[i];
-        end
-      end
-
-      // Stage 12 and 13: LP, plane crossings, entry and exit
-      if (load[12]) begin
-        lp_mant_q <= lp_mant_d;
-        lp_exp_q  <= lp_exp_d;
-        for (int i = 0; i < 3; i++) begin
-          cross_q[12][i] <= cross_d[i];
-        end
-      end
-      if (load[13]) begin
-        lr_mant_q     <= lr_mant_d;
-        lr_exp_q      <= lr_exp_d;
-        wf_q[13]      <= wf_d;
-        amount_q[13]  <= amount_d;
-        saturate_q[13] <= saturate_d;
-        entry_q       <= entry_d;
-        exit_q        <= exit_d;
-      end
-
-      // Stage 14 to 16: 1/P, rough entry value and per-axis offsets
-      if (load[14]) begin
-        ip_mant_q      <= ip_mant_d;
-        ip_exp_q       <= ip_exp_d;
-        fsin_mant_q    <= fsin_mant_d;
-        fsin_exp_q     <= fsin_exp_d;
-        negative_q[14] <= negative_d;
-        span_q         <= span_d;
-        for (int i = 0; i < 3; i++) begin
-          offset_q[14][i] <= offset_d[i];
-        end
-      end
-      if (load[15]) begin
-        ti_mant_q  <= ti_mant_d;
-        ti_exp_q   <= ti_exp_d;
-        tout_q[15] <= tout_d;
-        for (int i = 0; i < 3; i++) begin
-          fe_mant_q[i] <= fe_mant_d[i];
-          fe_exp_q[i]  <= fe_exp_d[i];
-        end
-      end
-      if (load[16]) begin
-        for (int i = 0; i < 3; i++) begin
-          u_magnitude_q[i] <= u_magnitude_d[i];
-        end
-      end
-
-      // Stage 17: rough entry voxel and its first plane
-      if (load[17]) begin
-        for (int i = 0; i < 3; i++) begin
-          v0_q[i]    <= v0_d[i];
-          rough_q[i] <= rough_d[i];
-        end
-      end
-
-      // Delay lines
-      for (int k = 2; k <= DEPTH; k++) begin
-        if (load[k]) begin
-          tag_q[k] <= tag_q[k-1];
-        end
-      end
-      for (int k = 2; k <= 16; k++) begin
-        if (load[k]) begin
-          for (int i = 0; i < 3; i++) begin
-            start_q[k][i] <= start_q[k-1][i];
-          end
-        end
-      end
-      if (load[14]) begin
-        tag_q[14].empty <= empty_d;
-      end
-      for (int k = 2; k <= 14; k++) begin
-        if (load[k]) begin
-          for (int i = 0; i < 3; i++) begin
-            extent_q[k][i] <= extent_q[k-1][i];
-          end
-        end
-      end
-      for (int k = 2; k <= 12; k++) begin
-        if (load[k]) begin
-          weight_q[k] <= weight_q[k-1];
-        end
-      end
-      for (int k = 4; k <= 11; k++) begin
-        if (load[k]) begin
-          fl2_mant_q[k] <= fl2_mant_q[k-1];
-          fl2_exp_q[k]  <= fl2_exp_q[k-1];
-        end
-      end
-      for (int k = 5; k <= 13; k++) begin
-        if (load[k]) begin
-          p_mant_q[k] <= p_mant_q[k-1];
-          p_exp_q[k]  <= p_exp_q[k-1];
-        end
-      end
-      for (int k = 7; k <= 9; k++) begin
-        if (load[k]) begin
-          f_q[k] <= f_q[k-1];
-        end
-      end
-      for (int k = 7; k <= 10; k++) begin
-        if (load[k]) begin
-          half_q[k] <= half_q[k-1];
-        end
-      end
-      if (load[10]) begin
-        seed_q[10] <= seed_q[9];
-      end
-      if (load[12]) begin
-        r_mant_q[12] <= r_mant_q[11];
-        r_exp_q[12]  <= r_exp_q[11];
-      end
-      for (int k = 12; k <= DEPTH; k++) begin
-        if (load[k]) begin
-          for (int i = 0; i < 3; i++) begin
-            incr_q[k][i] <= incr_q[k-1][i];
-          end
-        end
-      end
-      if (load[13]) begin
-        for (int i = 0; i < 3; i++) begin
-          cross_q[13][i] <= cross_q[12][i];
-        end
-      end
-      for (int k = 14; k <= DEPTH; k++) begin
-        if (load[k]) begin
-          wf_q[k]       <= wf_q[k-1];
-          amount_q[k]   <= amount_q[k-1];
-          saturate_q[k] <= saturate_q[k-1];
-        end
-      end
-      for (int k = 15; k <= 16; k++) begin
-        if (load[k]) begin
-          negative_q[k] <= negative_q[k-1];
-        end
-      end
-      for (int k = 15; k <= 16; k++) begin
-        if (load[k]) begin
-          for (int i = 0; i < 3; i++) begin
-            offset_q[k][i] <= offset_q[k-1][i];
-          end
-        end
-      end
-      for (int k = 16; k <= DEPTH; k++) begin
-        if (load[k]) begin
-          tout_q[k] <= tout_q[k-1];
-        end
-      end
-    end
-  end
+  assign pf_p     = pf_a * pf_b;
+  assign xl_p     = xl_a * xl_b;
+  assign yw_p     = yw_a * yw_b;
+  assign square_p = square_a * square_a;
 
   // ==========================================================================
-  // Stage 1: differences, mirror and extents
+  // Stage 0: factors, start points and the three increments
   // ==========================================================================
 
   logic signed [17:0] point_a  [3];
   logic signed [17:0] point_b  [3];
-  logic signed [17:0] forward  [3];
-  logic signed [17:0] backward [3];
-  logic [2:0]         outside;
+  logic signed [18:0] delta    [3];
+  logic [16:0]        extent   [3];
+  logic signed [17:0] start_0  [3];
+  logic [2:0]         mirror;
+  logic [2:0]         in_range;
+  logic [32:0]        incr_0   [3];
+  float_t             incr_x_f;
 
+  // Phase 0: extents, factors (an inactive axis counts as 1) and their sum
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       point_a[i]  = ray_point_a[18*i +: 18];
       point_b[i]  = ray_point_b[18*i +: 18];
-      forward[i]  = point_b[i] - point_a[i];
-      backward[i] = point_a[i] - point_b[i];
-
-      tag_d.mirror[i] = forward[i][17];
-      tag_d.active[i] = |forward[i];
-      extent_d[i]     = tag_d.mirror[i] ? backward[i][16:0] : forward[i][16:0];
-      start_d[i]      = tag_d.mirror[i] ? (18'sd512 - point_a[i]) : point_a[i];
-
-      // An inactive axis must lie inside [0, 512)
-      outside[i] = ~tag_d.active[i] & (point_a[i][17] | (|point_a[i][16:9]));
+      delta[i]    = 19'(point_b[i]) - 19'(point_a[i]);
+      mirror[i]   = delta[i][18];
+      extent[i]   = mirror[i] ? 17'(-delta[i]) : delta[i][16:0];
+      active_d[i] = |extent[i];
+      factor_d[i] = active_d[i] ? extent[i] : 17'd1;
+      start_0[i]  = mirror[i] ? (18'sd512 - point_a[i]) : point_a[i];
+      in_range[i] = ~point_a[i][17] & ~(|point_a[i][16:9]);
     end
-    tag_d.empty = (|outside) | ~(|tag_d.active);
-    tag_d.lanes = ray_point_lanes;
-    tag_d.last  = ray_point_last;
+  end
+
+  assign extent_sum_d = 18'(extent[0]) + 18'(extent[1]) + 18'(extent[2]);
+
+  // Phase 1: Dx = fy fz, Dy = fx fz, Dz = fx fy
+  assign incr_0[0] = half_p[0][32:0];
+  assign incr_0[1] = half_p[1][32:0];
+  assign incr_0[2] = half_p[2][32:0];
+
+  always_comb begin
+    s1_d.incr_x     = incr_x_f;
+    s1_d.factor_x   = factor_q[0];
+    s1_d.extent_sum = extent_sum_q;
+    for (int i = 0; i < 3; i++) begin
+      s1_d.carry.start[i] = start_0[i][16:0];
+      s1_d.carry.incr[i]  = incr_0[i];
+    end
+    s1_d.carry.active = active_q;
+    s1_d.carry.mirror = mirror;
+    s1_d.carry.miss   = (|(~active_q & ~in_range)) | ~(|active_q);
+    s1_d.carry.weight = ray_point_weight;
+    s1_d.carry.lanes  = ray_point_lanes;
+    s1_d.carry.last   = ray_point_last;
+  end
+
+  setup_fnorm #(.W(33), .EW(EW)) u_norm_incr_x (
+    .value (incr_0[0]),
+    .mant  (incr_x_f.mant),
+    .exp   (incr_x_f.exp)
+  );
+
+  // ==========================================================================
+  // Stage 1: P, then P squared, and the squared length
+  // ==========================================================================
+
+  float_t factor_x_f;
+  float_t square_f;
+  float_t length_f;
+
+  setup_fnorm #(.W(17), .EW(EW)) u_norm_factor_x (
+    .value (s1_q.factor_x),
+    .mant  (factor_x_f.mant),
+    .exp   (factor_x_f.exp)
+  );
+
+  setup_fmul #(.EW(EW)) u_fmul_p (
+    .top     (pf_p[31:15]),
+    .exp_sum (s1_q.incr_x.exp + factor_x_f.exp),
+    .zero    (1'b0),
+    .mant    (p_d.mant),
+    .exp     (p_d.exp)
+  );
+
+  setup_fmul #(.EW(EW)) u_fmul_square (
+    .top     (square_p[31:15]),
+    .exp_sum (p_q.exp + p_q.exp),
+    .zero    (1'b0),
+    .mant    (square_f.mant),
+    .exp     (square_f.exp)
+  );
+
+  // L2 = (ex + ey + ez)^2 - 2 (ex ey + ex ez + ey ez), where a pair product
+  // is the increment of the third axis when both are active. The 18-bit
+  // square is split at bit 17 to fit a 17-bit product.
+  logic [17:0] sum_1;
+  logic [35:0] sum_square;
+  logic [35:0] pairs;
+  logic [35:0] length_sq;
+  logic [2:0]  both;
+
+  always_comb begin
+    sum_1      = s1_q.extent_sum;
+    sum_square = 36'(half_p[4][33:0]) + (sum_1[17] ? ({1'b0, sum_1[16:0], 18'b0} + 36'h4_0000_0000) : 36'd0);
+    both[0]    = s1_q.carry.active[1] & s1_q.carry.active[2];
+    both[1]    = s1_q.carry.active[0] & s1_q.carry.active[2];
+    both[2]    = s1_q.carry.active[0] & s1_q.carry.active[1];
+    pairs      = 36'(both[0] ? s1_q.carry.incr[0] : 33'd0) + 36'(both[1] ? s1_q.carry.incr[1] : 33'd0)
+               + 36'(both[2] ? s1_q.carry.incr[2] : 33'd0);
+    length_sq  = sum_square - {pairs[34:0], 1'b0};
+  end
+
+  assign length_sq_d = length_sq[33:0];
+
+  setup_fnorm #(.W(34), .EW(EW)) u_norm_length (
+    .value (length_sq_q),
+    .mant  (length_f.mant),
+    .exp   (length_f.exp)
+  );
+
+  always_comb begin
+    s2_d.carry  = s1_q.carry;
+    s2_d.square = square_f;
+    s2_d.length = length_f;
   end
 
   // ==========================================================================
-  // Stage 2: increment of x and squared length
+  // Stage 2: X and the seed index, read of the reciprocal table
   // ==========================================================================
 
-  // An inactive extent counts as 1 in the increments
-  function automatic logic [16:0] unit_extent(input logic [16:0] extent, input logic active);
-    return extent | {16'b0, ~active};
-  endfunction
+  float_t             x_f;
+  logic signed [EW:0] x_scale;
 
-  assign incr_x_d    = unit_extent(extent_q[1][1], tag_q[1].active[1]) * unit_extent(extent_q[1][2], tag_q[1].active[2]);
-  assign length_sq_d = 36'(extent_q[1][0] * extent_q[1][0]) + 36'(extent_q[1][1] * extent_q[1][1]) + 36'(extent_q[1][2] * extent_q[1][2]);
-
-  // ==========================================================================
-  // Stage 3: floats
-  // ==========================================================================
-
-  setup_fnorm #(.W(34), .EW(EW)) u_norm_dx (
-    .value (incr_x_q),
-    .mant  (fdx_mant_d),
-    .exp   (fdx_exp_d)
-  );
-
-  setup_fnorm #(.W(17), .EW(EW)) u_norm_ex (
-    .value (unit_extent(extent_q[2][0], tag_q[2].active[0])),
-    .mant  (fex_mant_d),
-    .exp   (fex_exp_d)
-  );
-
-  setup_fnorm #(.W(36), .EW(EW)) u_norm_l2 (
-    .value (length_sq_q),
-    .mant  (fl2_mant_d),
-    .exp   (fl2_exp_d)
-  );
-
-  // ==========================================================================
-  // Stage 4 to 6: P, P squared, X and the seed index
-  // ==========================================================================
-
-  logic [15:0]          x_mant;
-  logic signed [EW-1:0] x_exp;
-  logic signed [EW-1:0] x_scale;
-
-  setup_fmul #(.EW(EW)) u_mul_p (
-    .a_mant (fdx_mant_q),
-    .a_exp  (fdx_exp_q),
-    .b_mant (fex_mant_q),
-    .b_exp  (fex_exp_q),
-    .mant   (p_mant_d),
-    .exp    (p_exp_d)
-  );
-
-  setup_fmul #(.EW(EW)) u_mul_pp (
-    .a_mant (p_mant_q[4]),
-    .a_exp  (p_exp_q[4]),
-    .b_mant (p_mant_q[4]),
-    .b_exp  (p_exp_q[4]),
-    .mant   (pp_mant_d),
-    .exp    (pp_exp_d)
-  );
-
-  setup_fmul #(.EW(EW)) u_mul_x (
-    .a_mant (pp_mant_q),
-    .a_exp  (pp_exp_q),
-    .b_mant (fl2_mant_q[5]),
-    .b_exp  (fl2_exp_q[5]),
-    .mant   (x_mant),
-    .exp    (x_exp)
+  setup_fmul #(.EW(EW)) u_fmul_x (
+    .top     (xl_p[31:15]),
+    .exp_sum (s2_q.square.exp + s2_q.length.exp),
+    .zero    (~s2_q.length.mant[15]),
+    .mant    (x_f.mant),
+    .exp     (x_f.exp)
   );
 
   // X = (f / 2^15) * 2^(2H) with E = e + 15
-  assign x_scale = x_exp + EW'(15);
-  assign half_d  = x_scale >>> 1;
-  assign f_d     = x_scale[0] ? {x_mant, 1'b0} : {1'b0, x_mant};
-  assign index_d = {x_scale[0], x_mant[14:8]};
+  assign x_scale  = (EW + 1)'(x_f.exp) + (EW + 1)'(15);
+  assign x_mant_d = x_f.mant;
+  assign odd_d    = x_scale[0];
+  assign half_d   = EW'(x_scale >>> 1);
 
-  // ==========================================================================
-  // Stage 7 and 8: reciprocal table read
-  // ==========================================================================
+  always_comb begin
+    s3_d.carry  = s2_q.carry;
+    s3_d.x_mant = x_mant_q;
+    s3_d.odd    = odd_q;
+    s3_d.half   = half_q;
+    s3_d.length = s2_q.length;
+  end
 
-  // The capture register loads every cycle with no logic in front, and the
-  // table holds its output until the next read. A read starts only when the
-  // pipeline advances, so while it holds, the shadow keeps stage 8's seed.
+  // The table is read at the end of phase 0 of stage 2, and a held step
+  // reads it again. The capture register takes the macro output with no
+  // logic in front; stage 3 reads it in its first cycle and keeps a copy for
+  // the rest of the step, because a held stage 2 may read the next seed.
   logic [15:0] table_dout;
   logic [15:0] capture_q;
-  logic [15:0] shadow_q;
-  logic        fresh_q;
+  logic [15:0] keep_q;
+  logic [15:0] seed;
 
   kfp_sram_256x16 u_rsqrt (
     .clk    (clk),
-    .enable (table_enable | load[7]),
+    .enable (table_enable | (~phase & valid[2])),
     .write  (table_enable & table_write),
-    .addr   (table_enable ? table_addr : index_q),
+    .addr   (table_enable ? table_addr : {x_scale[0], x_f.mant[14:8]}),
     .wdata  (table_wdata),
     .rdata  (table_dout)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture_q <= '0;
-      shadow_q  <= '0;
-      fresh_q   <= 1'b0;
-    end else begin
-      capture_q <= table_dout;
-      fresh_q   <= advance;
-      if (fresh_q) begin
-        shadow_q <= capture_q;
-      end
+  always_ff @(posedge clk) begin
+    capture_q <= table_dout;
+    if (fresh) begin
+      keep_q <= capture_q;
     end
   end
 
-  assign seed_d      = fresh_q ? capture_q : shadow_q;
+  assign seed        = fresh ? capture_q : keep_q;
   assign table_rdata = capture_q;
 
   // ==========================================================================
-  // Stage 9 to 11: Newton-Raphson step
+  // Stage 3: Newton-Raphson product, crossing of z
   // ==========================================================================
 
-  logic [17:0]          fq;
-  logic [16:0]          y1;
-  logic [15:0]          y1_mant;
-  logic signed [EW-1:0] y1_exp;
+  logic [17:0] fq;
 
-  assign q_d = 16'((32'(seed_d) * 32'(seed_d)) >> 16);
+  assign q_d = square_p[31:16];
+  assign fq  = s3_q.odd ? pf_p[31:14] : 18'(pf_p[31:15]);
 
-  assign fq  = 18'((33'(f_q[9]) * 33'(q_q)) >> 15);
-  assign t_d = (fq >= 18'h30000) ? 18'd0 : 18'h30000 - fq;
+  // The crossing of z, a'z Dz
+  assign s4_d.crossing_z = 50'(half_p[3]) + (50'(half_p[4]) <<< 17);
 
-  assign y1  = 17'((34'(seed_q[10]) * 34'(t_q)) >> 17);
+  always_comb begin
+    s4_d.start[0] = s3_q.carry.start[0];
+    s4_d.start[1] = s3_q.carry.start[1];
+    s4_d.plane_z  = s3_q.carry.start[2][8:5];
+    s4_d.incr     = s3_q.carry.incr;
+    s4_d.active   = s3_q.carry.active;
+    s4_d.mirror   = s3_q.carry.mirror;
+    s4_d.miss     = s3_q.carry.miss;
+    s4_d.weight   = s3_q.carry.weight;
+    s4_d.lanes    = s3_q.carry.lanes;
+    s4_d.last     = s3_q.carry.last;
+    s4_d.newton   = (fq >= 18'h30000) ? 18'd0 : 18'h30000 - fq;
+    s4_d.seed     = seed;
+    s4_d.half     = s3_q.half;
+    s4_d.length   = s3_q.length;
+  end
+
+  // ==========================================================================
+  // Stage 4: y1, plane crossings, R and LP, entry and spans
+  // ==========================================================================
+
+  assign y1_d = yw_p[33:17];
+
+  // The products a' D of x and y, which are -S0
+  assign crossing_d[0] = 50'(half_p[0]) + (50'(half_p[1]) <<< 17);
+  assign crossing_d[1] = 50'(half_p[2]) + (50'(half_p[3]) <<< 17);
+
+  float_t y1_f;
+  float_t r_f;
+  float_t lp_f;
 
   setup_fnorm #(.W(17), .EW(EW)) u_norm_y1 (
-    .value (y1),
-    .mant  (y1_mant),
-    .exp   (y1_exp)
+    .value (y1_q),
+    .mant  (y1_f.mant),
+    .exp   (y1_f.exp)
   );
 
-  assign r_mant_d = y1_mant;
-  assign r_exp_d  = y1_exp - EW'(16) - half_q[10];
+  assign r_f.mant = y1_f.mant;
+  assign r_f.exp  = (y1_q == '0) ? '0 : y1_f.exp - EW'(16) - s4_q.half;
 
-  // Increments, formed late so that only the extents travel
+  setup_fmul #(.EW(EW)) u_fmul_lp (
+    .top     (xl_p[31:15]),
+    .exp_sum (r_f.exp + s4_q.length.exp),
+    .zero    (~(r_f.mant[15] & s4_q.length.mant[15])),
+    .mant    (lp_f.mant),
+    .exp     (lp_f.exp)
+  );
+
+  // Entry value Sin: the largest first crossing over active axes, so the
+  // smallest a' D. The span of an axis is its last crossing less Sin,
+  // S16 - Sin = 512 D - a' D + a'w Dw.
+  logic signed [49:0] crossing [3];
+  logic [2:0]         pick;
+  logic signed [49:0] entry;
+  logic signed [49:0] crossing_other [2];
+  logic [32:0]        incr_other     [2];
+  logic               active_other   [2];
+  logic signed [51:0] span           [2];
+  logic [1:0]         closed;
+
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      origin_d[i] = -start_q[10][i];
+    crossing[0] = crossing_q[0];
+    crossing[1] = crossing_q[1];
+    crossing[2] = s4_q.crossing_z;
+
+    pick[0] = s4_q.active[0] & (~s4_q.active[1] | (crossing[0] <= crossing[1]))
+                             & (~s4_q.active[2] | (crossing[0] <= crossing[2]));
+    pick[1] = s4_q.active[1] & ~pick[0] & (~s4_q.active[2] | (crossing[1] <= crossing[2]));
+    pick[2] = ~pick[0] & ~pick[1];
+
+    // The other axes: y and z after an entry on x, else x, then z or y
+    entry = pick[0] ? crossing[0] : (pick[1] ? crossing[1] : crossing[2]);
+
+    crossing_other[0] = pick[0] ? crossing[1] : crossing[0];
+    crossing_other[1] = pick[2] ? crossing[1] : crossing[2];
+    incr_other[0]     = pick[0] ? s4_q.incr[1] : s4_q.incr[0];
+    incr_other[1]     = pick[2] ? s4_q.incr[1] : s4_q.incr[2];
+    active_other[0]   = pick[0] ? s4_q.active[1] : s4_q.active[0];
+    active_other[1]   = pick[2] ? s4_q.active[1] : s4_q.active[2];
+
+    for (int k = 0; k < 2; k++) begin
+      span[k]   = 52'({incr_other[k], 9'b0}) - 52'(crossing_other[k]) + 52'(entry);
+      closed[k] = active_other[k] & (span[k][51] | (span[k] == '0));
     end
-    incr_d[0] = unit_extent(extent_q[10][1], tag_q[10].active[1]) * unit_extent(extent_q[10][2], tag_q[10].active[2]);
-    incr_d[1] = unit_extent(extent_q[10][0], tag_q[10].active[0]) * unit_extent(extent_q[10][2], tag_q[10].active[2]);
-    incr_d[2] = unit_extent(extent_q[10][0], tag_q[10].active[0]) * unit_extent(extent_q[10][1], tag_q[10].active[1]);
+
+    s5_d.span[0]    = span[0][41:0];
+    s5_d.span[1]    = span[1][41:0];
+    s5_d.incr[0]    = incr_other[0];
+    s5_d.incr[1]    = incr_other[1];
+    s5_d.incr_entry = pick[0] ? s4_q.incr[0] : (pick[1] ? s4_q.incr[1] : s4_q.incr[2]);
+    s5_d.entry      = pick;
+    s5_d.other_active[0] = active_other[0];
+    s5_d.other_active[1] = active_other[1];
+    s5_d.plane[0] = s4_q.start[0][8:5];
+    s5_d.plane[1] = s4_q.start[1][8:5];
+    s5_d.plane[2] = s4_q.plane_z;
+    s5_d.active = s4_q.active;
+    s5_d.mirror = s4_q.mirror;
+    s5_d.empty  = s4_q.miss | (|closed);
+    s5_d.weight = s4_q.weight;
+    s5_d.lanes  = s4_q.lanes;
+    s5_d.last   = s4_q.last;
+    s5_d.lp     = lp_f;
   end
 
   // ==========================================================================
-  // Stage 12 and 13: LP, plane crossings, entry and exit
+  // Stage 5: tracer scaling, entry voxels and next crossings, record
   // ==========================================================================
 
-  setup_fmul #(.EW(EW)) u_mul_lp (
-    .a_mant (r_mant_q[11]),
-    .a_exp  (r_exp_q[11]),
-    .b_mant (fl2_mant_q[11]),
-    .b_exp  (fl2_exp_q[11]),
-    .mant   (lp_mant_d),
-    .exp    (lp_exp_d)
-  );
+  // Tracer scale sh = -LP.e - 24
+  exp_t shift;
+
+  assign shift = -s5_q.lp.exp - EW'(24);
+
+  // The span of an active axis is 32 D (15 - i) + n with 0 < n <= 32 D, so
+  // four steps of division with strict compares give 15 - i and the next
+  // crossing n. Two steps run in each phase.
+  logic [41:0] part      [2];
+  logic [42:0] diff      [2];
+  logic [1:0]  take      [2];
+  logic [39:0] last_part [2];
+  logic [40:0] last_diff [2];
+  logic [1:0]  last_take [2];
+  logic [37:0] next_span [2];
 
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      cross_d[i] = 53'(origin_q[i] * $signed({1'b0, incr_q[11][i]}));
+    for (int k = 0; k < 2; k++) begin
+      part[k] = s5_q.span[k];
+      for (int j = 3; j >= 2; j--) begin
+        diff[k]      = {1'b0, part[k]} - (43'({s5_q.incr[k], 5'b0}) << j);
+        take[k][j-2] = ~diff[k][42] & (diff[k] != '0);
+        if (take[k][j-2]) begin
+          part[k] = diff[k][41:0];
+        end
+      end
+      rest_d[k] = part[k][39:0];
+      quot_d[k] = take[k];
+
+      last_part[k] = rest_q[k];
+      for (int j = 1; j >= 0; j--) begin
+        last_diff[k]      = {1'b0, last_part[k]} - (41'({s5_q.incr[k], 5'b0}) << j);
+        last_take[k][j]   = ~last_diff[k][40] & (last_diff[k] != '0);
+        if (last_take[k][j]) begin
+          last_part[k] = last_diff[k][39:0];
+        end
+      end
+      next_span[k] = last_part[k][37:0];
     end
   end
 
-  setup_fmul #(.EW(EW)) u_mul_lr (
-    .a_mant (lp_mant_q),
-    .a_exp  (lp_exp_q),
-    .b_mant (r_mant_q[12]),
-    .b_exp  (r_exp_q[12]),
-    .mant   (lr_mant_d),
-    .exp    (lr_exp_d)
-  );
-
-  assign wf_d = 16'((32'(lp_mant_q) * 32'(weight_q[12])) >> 16);
-
-  // Tracer scale as sh + 20, with every shift below -20 saturating
-  logic signed [EW-1:0] scale_amount;
-
-  assign scale_amount = -lp_exp_q - EW'(4);
-  assign saturate_d   = scale_amount[EW-1];
-  assign amount_d     = scale_amount[7:0];
-
-  // Largest first crossing and smallest last crossing over active axes
-  localparam logic signed [52:0] LOWEST  = {1'b1, 52'b0};
-  localparam logic signed [52:0] HIGHEST = {1'b0, {52{1'b1}}};
-
-  logic signed [52:0] entry_candidate [3];
-  logic signed [52:0] exit_candidate  [3];
+  // Exit: the smallest span over active axes, 512 D on the entry axis
+  logic [41:0] exit_span;
 
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      entry_candidate[i] = tag_q[12].active[i] ? cross_q[12][i] : LOWEST;
-      exit_candidate[i]  = tag_q[12].active[i] ? (cross_q[12][i] + $signed({10'b0, incr_q[12][i], 9'b0})) : HIGHEST;
+    exit_span = {s5_q.incr_entry, 9'b0};
+    if (s5_q.other_active[0] && (s5_q.span[0] < exit_span)) begin
+      exit_span = s5_q.span[0];
     end
-
-    if ((entry_candidate[0] >= entry_candidate[1]) && (entry_candidate[0] >= entry_candidate[2])) begin
-      entry_d = entry_candidate[0];
-    end else if (entry_candidate[1] >= entry_candidate[2]) begin
-      entry_d = entry_candidate[1];
-    end else begin
-      entry_d = entry_candidate[2];
-    end
-
-    if ((exit_candidate[0] <= exit_candidate[1]) && (exit_candidate[0] <= exit_candidate[2])) begin
-      exit_d = exit_candidate[0];
-    end else if (exit_candidate[1] <= exit_candidate[2]) begin
-      exit_d = exit_candidate[1];
-    end else begin
-      exit_d = exit_candidate[2];
+    if (s5_q.other_active[1] && (s5_q.span[1] < exit_span)) begin
+      exit_span = s5_q.span[1];
     end
   end
 
-  // ==========================================================================
-  // Stage 14: 1/P, entry magnitude, offsets and span
-  // ==========================================================================
+  // Three scalers serve the increments in phase 0, and the exit and the next
+  // crossings in phase 1
+  logic [41:0] scale_entry;
+  logic [37:0] scale_in  [2];
+  logic [19:0] scale_out [3];
 
-  logic [52:0] entry_magnitude;
+  assign scale_entry = phase ? exit_span : {4'b0, s5_q.incr_entry, 5'b0};
+  assign scale_in[0] = phase ? next_span[0] : {s5_q.incr[0], 5'b0};
+  assign scale_in[1] = phase ? next_span[1] : {s5_q.incr[1], 5'b0};
 
-  setup_fmul #(.EW(EW)) u_mul_ip (
-    .a_mant (lr_mant_q),
-    .a_exp  (lr_exp_q),
-    .b_mant (p_mant_q[13]),
-    .b_exp  (p_exp_q[13]),
-    .mant   (ip_mant_d),
-    .exp    (ip_exp_d)
+  setup_tscale #(.VW(42), .EW(EW)) u_scale_entry (
+    .value  (scale_entry),
+    .shift  (shift),
+    .scaled (scale_out[0])
   );
 
-  assign negative_d      = entry_q[52];
-  assign entry_magnitude = negative_d ? 53'(-entry_q) : 53'(entry_q);
-
-  setup_fnorm #(.W(53), .EW(EW)) u_norm_sin (
-    .value (entry_magnitude),
-    .mant  (fsin_mant_d),
-    .exp   (fsin_exp_d)
-  );
-
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      offset_d[i] = 54'(cross_q[13][i]) - 54'(entry_q);
-    end
-  end
-
-  assign span_d  = 54'(exit_q) - 54'(entry_q);
-  assign empty_d = tag_q[13].empty | span_d[53] | (span_d == '0);
-
-  // ==========================================================================
-  // Stage 15 and 16: rough entry value along each axis
-  // ==========================================================================
-
-  setup_fmul #(.EW(EW)) u_mul_ti (
-    .a_mant (fsin_mant_q),
-    .a_exp  (fsin_exp_q),
-    .b_mant (ip_mant_q),
-    .b_exp  (ip_exp_q),
-    .mant   (ti_mant_d),
-    .exp    (ti_exp_d)
-  );
-
-  setup_tscale #(.VW(54)) u_scale_tout (
-    .value    (span_q),
-    .amount   (amount_q[14]),
-    .saturate (saturate_q[14]),
-    .scaled   (tout_d)
-  );
-
-  for (genvar i = 0; i < 3; i++) begin : g_axis
-    setup_fnorm #(.W(17), .EW(EW)) u_norm_e (
-      .value (extent_q[14][i]),
-      .mant  (fe_mant_d[i]),
-      .exp   (fe_exp_d[i])
+  for (genvar k = 0; k < 2; k++) begin : g_scale
+    setup_tscale #(.VW(38), .EW(EW)) u_scale (
+      .value  (scale_in[k]),
+      .shift  (shift),
+      .scaled (scale_out[k+1])
     );
   end
 
-  // U = M(TI, F(e)) as an integer. The product's top 17 bits with the last
-  // bit dropped when the product reaches 2^31 give the mantissa times 2^(e+1),
-  // so the shift depends only on the exponents and starts before the product.
-  logic [16:0]          u_top   [3];
-  logic [16:0]          u_bits  [3];
-  logic signed [EW-1:0] u_shift [3];
-  logic [20:0]          u_wide  [3];
+  assign step_d[0] = scale_out[0];
+  assign step_d[1] = scale_out[1];
+  assign step_d[2] = scale_out[2];
 
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      u_top[i]   = 17'((32'(ti_mant_q) * 32'(fe_mant_q[i])) >> 15);
-      u_bits[i]  = {u_top[i][16:1], u_top[i][0] & ~u_top[i][16]};
-      u_shift[i] = EW'(4) - ti_exp_q - fe_exp_q[i] - EW'(15);
-      u_wide[i]  = 21'({u_bits[i], 4'b0} >> u_shift[i][4:0]);
-
-      // Clamp to 2^20 - 1
-      if (!(ti_mant_q[15] && fe_mant_q[i][15])) begin
-        u_magnitude_d[i] = '0;
-      end else if (u_shift[i][EW-1]) begin
-        u_magnitude_d[i] = LIMIT;
-      end else if (u_shift[i] > EW'(20)) begin
-        u_magnitude_d[i] = '0;
-      end else if (u_wide[i][20]) begin
-        u_magnitude_d[i] = LIMIT;
-      end else begin
-        u_magnitude_d[i] = u_wide[i][19:0];
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Stage 17: rough entry voxel and its first plane
-  // ==========================================================================
-
-  logic signed [21:0] rough_sum   [3];
-  logic signed [16:0] rough_voxel [3];
-
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      if (negative_q[16]) begin
-        rough_sum[i] = 22'(start_q[16][i]) - 22'(u_magnitude_q[i]);
-      end else begin
-        rough_sum[i] = 22'(start_q[16][i]) + 22'(u_magnitude_q[i]);
-      end
-      rough_voxel[i] = 17'(rough_sum[i] >>> 5);
-
-      if (!tag_q[16].active[i]) begin
-        rough_d[i] = start_q[16][i][8:5];
-      end else if (rough_voxel[i] < 0) begin
-        rough_d[i] = 4'd0;
-      end else if (rough_voxel[i] > 15) begin
-        rough_d[i] = 4'd15;
-      end else begin
-        rough_d[i] = rough_voxel[i][3:0];
-      end
-
-      v0_d[i] = 55'(offset_q[16][i]) + $signed({12'b0, 38'(rough_d[i] * incr_q[16][i]), 5'b0});
-    end
-  end
-
-  // ==========================================================================
-  // Stage 18: exact correction, tracer scaling and record
-  // ==========================================================================
-
-  logic signed [54:0]      v1          [3];
-  logic signed [54:0]      v2          [3];
-  logic signed [54:0]      next_offset [3];
-  logic [3:0]              voxel       [3];
-  logic [19:0]             next_scaled [3];
-  logic [19:0]             incr_scaled [3];
+  // Record, with the roles put back on the axes
+  logic [2:0]              first_of;
+  logic [15:0]             weight_factor;
+  logic [3:0]              voxel     [3];
+  logic [19:0]             next      [3];
+  logic [19:0]             step      [3];
   logic [RECORD_WIDTH-1:0] record;
 
+  assign first_of      = s5_q.entry[0] ? 3'b010 : 3'b001;
+  assign weight_factor = yw_p[31:16];
+
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      v1[i] = v0_q[i] + $signed({16'b0, incr_q[DEPTH][i], 5'b0});
-      v2[i] = v0_q[i] + $signed({15'b0, incr_q[DEPTH][i], 6'b0});
-
-      // v0 is SA(i) - Sin, v1 is SA(i+1) - Sin and v2 is SA(i+2) - Sin
-      if (v0_q[i] > 0) begin
-        voxel[i]       = (rough_q[i] == 4'd0) ? 4'd0 : rough_q[i] - 4'd1;
-        next_offset[i] = (rough_q[i] == 4'd0) ? v1[i] : v0_q[i];
-      end else if (v1[i] <= 0) begin
-        voxel[i]       = (rough_q[i] == 4'd15) ? 4'd15 : rough_q[i] + 4'd1;
-        next_offset[i] = (rough_q[i] == 4'd15) ? v1[i] : v2[i];
+      if (!s5_q.active[i]) begin
+        voxel[i] = s5_q.plane[i];
+        next[i]  = LIMIT;
+        step[i]  = LIMIT;
+      end else if (s5_q.entry[i]) begin
+        voxel[i] = 4'd0;
+        next[i]  = step_q[0];
+        step[i]  = step_q[0];
+      end else if (first_of[i]) begin
+        voxel[i] = ~{quot_q[0], last_take[0]};
+        next[i]  = scale_out[1];
+        step[i]  = step_q[1];
       end else begin
-        voxel[i]       = rough_q[i];
-        next_offset[i] = v1[i];
+        voxel[i] = ~{quot_q[1], last_take[1]};
+        next[i]  = scale_out[2];
+        step[i]  = step_q[2];
       end
     end
-  end
 
-  for (genvar i = 0; i < 3; i++) begin : g_scale
-    setup_tscale #(.VW(55)) u_scale_next (
-      .value    (next_offset[i]),
-      .amount   (amount_q[DEPTH]),
-      .saturate (saturate_q[DEPTH]),
-      .scaled   (next_scaled[i])
-    );
-
-    setup_tscale #(.VW(40)) u_scale_incr (
-      .value    ({1'b0, incr_q[DEPTH][i], 5'b0}),
-      .amount   (amount_q[DEPTH]),
-      .saturate (saturate_q[DEPTH]),
-      .scaled   (incr_scaled[i])
-    );
-  end
-
-  always_comb begin
     record = '0;
-    if (tag_q[DEPTH].empty) begin
+    if (s5_q.empty) begin
       record[REC_EMPTY] = 1'b1;
     end else begin
-      record[REC_IX +: 4]             = tag_q[DEPTH].active[0] ? voxel[0] : rough_q[0];
-      record[REC_IY +: 4]             = tag_q[DEPTH].active[1] ? voxel[1] : rough_q[1];
-      record[REC_IZ +: 4]             = tag_q[DEPTH].active[2] ? voxel[2] : rough_q[2];
-      record[REC_MX]                  = tag_q[DEPTH].mirror[0];
-      record[REC_MY]                  = tag_q[DEPTH].mirror[1];
-      record[REC_MZ]                  = tag_q[DEPTH].mirror[2];
-      record[REC_NX +: TRACE_WIDTH]   = tag_q[DEPTH].active[0] ? next_scaled[0] : LIMIT;
-      record[REC_NY +: TRACE_WIDTH]   = tag_q[DEPTH].active[1] ? next_scaled[1] : LIMIT;
-      record[REC_NZ +: TRACE_WIDTH]   = tag_q[DEPTH].active[2] ? next_scaled[2] : LIMIT;
-      record[REC_DX +: TRACE_WIDTH]   = tag_q[DEPTH].active[0] ? incr_scaled[0] : LIMIT;
-      record[REC_DY +: TRACE_WIDTH]   = tag_q[DEPTH].active[1] ? incr_scaled[1] : LIMIT;
-      record[REC_DZ +: TRACE_WIDTH]   = tag_q[DEPTH].active[2] ? incr_scaled[2] : LIMIT;
-      record[REC_TOUT +: TRACE_WIDTH] = tout_q[DEPTH];
-      record[REC_WF +: WF_WIDTH]      = wf_q[DEPTH];
+      record[REC_IX +: 4]             = voxel[0];
+      record[REC_IY +: 4]             = voxel[1];
+      record[REC_IZ +: 4]             = voxel[2];
+      record[REC_MX]                  = s5_q.mirror[0];
+      record[REC_MY]                  = s5_q.mirror[1];
+      record[REC_MZ]                  = s5_q.mirror[2];
+      record[REC_NX +: TRACE_WIDTH]   = next[0];
+      record[REC_NY +: TRACE_WIDTH]   = next[1];
+      record[REC_NZ +: TRACE_WIDTH]   = next[2];
+      record[REC_DX +: TRACE_WIDTH]   = step[0];
+      record[REC_DY +: TRACE_WIDTH]   = step[1];
+      record[REC_DZ +: TRACE_WIDTH]   = step[2];
+      record[REC_TOUT +: TRACE_WIDTH] = scale_out[0];
+      record[REC_WF +: WF_WIDTH]      = weight_factor;
     end
+  end
+
+  // ==========================================================================
+  // Operands of the shared multipliers
+  // ==========================================================================
+
+  always_comb begin
+    // Crossings of x and y in phase 0, the increments of stage 0 in phase 1
+    half_a[0] = select[0] ? 18'(factor_q[1]) : 18'(signed'(s4_q.start[0]));
+    half_b[0] = select[0] ? factor_q[2] : s4_q.incr[0][16:0];
+    half_a[1] = select[1] ? 18'(factor_q[0]) : 18'(signed'(s4_q.start[0]));
+    half_b[1] = select[1] ? factor_q[2] : {1'b0, s4_q.incr[0][32:17]};
+    half_a[2] = select[2] ? 18'(factor_q[0]) : 18'(signed'(s4_q.start[1]));
+    half_b[2] = select[2] ? factor_q[1] : s4_q.incr[1][16:0];
+
+    // Crossing of y and the square of the extent sum of stage 1 in phase 0,
+    // the crossing of z of stage 3 in phase 1
+    half_a[3] = select[3] ? 18'(signed'(s3_q.carry.start[2])) : 18'(signed'(s4_q.start[1]));
+    half_b[3] = select[3] ? s3_q.carry.incr[2][16:0] : {1'b0, s4_q.incr[1][32:17]};
+    half_a[4] = select[4] ? 18'(signed'(s3_q.carry.start[2])) : 18'(s1_q.extent_sum[16:0]);
+    half_b[4] = select[4] ? {1'b0, s3_q.carry.incr[2][32:17]} : s1_q.extent_sum[16:0];
+
+    // P, X, y1 and q in phase 0; fq, LP, the weight factor and P squared in
+    // phase 1
+    pf_a     = select[6] ? s3_q.x_mant : s1_q.incr_x.mant;
+    pf_b     = select[6] ? q_q : factor_x_f.mant;
+    xl_a     = select[7] ? r_f.mant : s2_q.square.mant;
+    xl_b     = select[7] ? s4_q.length.mant : s2_q.length.mant;
+    yw_a     = select[6] ? s5_q.lp.mant : s4_q.seed;
+    yw_b     = select[6] ? 18'(s5_q.weight) : s4_q.newton;
+    square_a = select[7] ? p_q.mant : seed;
   end
 
   // ==========================================================================
@@ -933,17 +748,43 @@ module siddon_setup
   setup_fifo #(.W(OUT_W)) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (advance & valid[DEPTH]),
-    .push_data ({tag_q[DEPTH].last, tag_q[DEPTH].lanes, record}),
-    .full      (fifo_full),
-    .out_valid (record_valid),
+    .push      (push),
+    .push_data ({s5_q.last, s5_q.lanes, record}),
+    .out_valid (out_valid),
     .out_ready (record_ready),
-    .out_data  (out_data),
-    .busy      (fifo_busy)
+    .out_data  (out_data)
   );
 
+  assign record_valid = out_valid;
   assign record_data  = out_data[RECORD_WIDTH-1:0];
   assign record_lanes = out_data[RECORD_WIDTH +: LANES];
   assign record_last  = out_data[OUT_W-1];
+
+  // Product bits below the kept mantissas and above the reachable ranges
+  assign unused_bits = ^{pf_p[13:0], xl_p[14:0], yw_p[15:0], square_p[14:0], length_sq[35:34], pairs[35],
+                        half_p[0][34:33], half_p[1][34:33], half_p[2][34:33], half_p[4][34]};
+
+  // ==========================================================================
+  // Input range
+  // ==========================================================================
+
+  logic points_in_range;
+
+  always_comb begin
+    points_in_range = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      if ((point_a[i] < -18'sd40958) || (point_a[i] > 18'sd33277) ||
+          (point_b[i] < -18'sd40958) || (point_b[i] > 18'sd33277)) begin
+        points_in_range = 1'b0;
+      end
+    end
+  end
+
+  // verilator lint_off SYNCASYNCNET
+  point_range : assert property (@(posedge clk) disable iff (!rst_n)
+    ray_point_valid |-> points_in_range);
+  point_held : assert property (@(posedge clk) disable iff (!rst_n)
+    ray_point_valid & ~ray_point_ready |=> ray_point_valid & $stable({ray_point_a, ray_point_b}));
+  // verilator lint_on SYNCASYNCNET
 
 endmodule
