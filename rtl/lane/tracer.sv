@@ -186,8 +186,7 @@ module tracer
     end
   end
 
-  // Stage 2: voxel weight q = (length * wf) >> 17
-  // A 15-bit length keeps q within 14 bits.
+  // Stage 2: voxel weight q = (length * wf) >> 17, within 14 bits
   logic        s2_valid;
   logic        s2_empty;
   logic        s2_last;
@@ -256,7 +255,10 @@ module tracer
     end
   end
 
+  // ==========================================================================
   // Output queue
+  // ==========================================================================
+
   localparam int ENTRY_WIDTH = 73;
 
   logic [ENTRY_WIDTH-1:0] head;
@@ -298,7 +300,8 @@ module tracer
 
   assign busy = active_q | s1_valid | s2_valid | head_valid;
 
-  // Crossing lengths fit 15 bits and are never negative
+  // A voxel is at most 2^14 tracer units long, so a crossing, at most its
+  // diagonal, fits the 15 bits that the weight multiply takes
   // verilator lint_off SYNCASYNCNET
   length_fits : assert property (@(posedge clk) disable iff (!rst_n)
     run && active_q && !empty_q |-> length < T'(1 << LENGTH_WIDTH) && !(last && tout_q < t_q) && !(!last && crossing < t_q));
