@@ -126,10 +126,15 @@ module siddon_setup
   //
   // Stage 0 reads the points in both phases, so a sub-ray is taken only if
   // valid was already high in phase 0, because the source then holds it
-  // through phase 1. Ready stays high while valid is low, because the sub-ray
-  // generator loads only on ready.
+  // through phase 1. Ready is high whenever valid is low, because the LOR
+  // pipeline ahead moves only on ready. When a sub-ray was taken and the next
+  // is missing in phase 0, phase 0 lasts one more cycle, so that the gap
+  // left by the pair register between pairs costs one cycle, not a step.
   logic            phase;
-  logic [7:0]      select;
+  logic            phase_next;
+  logic            extend;
+  logic            extended;
+  logic [6:0]      select;
   logic            go;
   logic [STAGES:1] valid;
   logic            fresh;
@@ -141,21 +146,25 @@ module siddon_setup
   assign go              = phase & ~(out_valid & valid[STAGES]);
   assign accept          = ray_point_valid & seen;
   assign push            = go & valid[STAGES];
-  assign ray_point_ready = go & (seen | ~ray_point_valid);
+  assign extend          = ~phase & ~extended & valid[1] & ~ray_point_valid;
+  assign phase_next      = ~phase & ~extend;
+  assign ray_point_ready = phase ? (go & (seen | ~ray_point_valid)) : ~ray_point_valid;
   assign busy            = (|valid) | out_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase  <= 1'b0;
-      select <= '0;
-      valid  <= '0;
-      fresh  <= 1'b0;
-      seen   <= 1'b0;
+      phase    <= 1'b0;
+      extended <= 1'b0;
+      select   <= '0;
+      valid    <= '0;
+      fresh    <= 1'b0;
+      seen     <= 1'b0;
     end else begin
-      phase  <= ~phase;
-      select <= ~select;
-      fresh  <= go;
-      seen   <= ray_point_valid;
+      phase    <= phase_next;
+      extended <= extend;
+      select   <= {7{phase_next}};
+      fresh    <= go;
+      seen     <= ray_point_valid;
       if (go) begin
         valid <= {valid[STAGES-1:1], accept};
       end
@@ -730,13 +739,13 @@ module siddon_setup
 
     // P, X, y1 and q in phase 0; fq, LP, the weight factor and P squared in
     // phase 1
-    pf_a     = select[6] ? s3_q.x_mant : s1_q.incr_x.mant;
-    pf_b     = select[6] ? q_q : factor_x_f.mant;
-    xl_a     = select[7] ? r_f.mant : s2_q.square.mant;
-    xl_b     = select[7] ? s4_q.length.mant : s2_q.length.mant;
-    yw_a     = select[6] ? s5_q.lp.mant : s4_q.seed;
-    yw_b     = select[6] ? 18'(s5_q.weight) : s4_q.newton;
-    square_a = select[7] ? p_q.mant : seed;
+    pf_a     = select[5] ? s3_q.x_mant : s1_q.incr_x.mant;
+    pf_b     = select[5] ? q_q : factor_x_f.mant;
+    xl_a     = select[6] ? r_f.mant : s2_q.square.mant;
+    xl_b     = select[6] ? s4_q.length.mant : s2_q.length.mant;
+    yw_a     = select[5] ? s5_q.lp.mant : s4_q.seed;
+    yw_b     = select[5] ? 18'(s5_q.weight) : s4_q.newton;
+    square_a = select[6] ? p_q.mant : seed;
   end
 
   // ==========================================================================
