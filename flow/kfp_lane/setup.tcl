@@ -5,10 +5,10 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core of 293 rows of 2311 sites, with one row and ten sites of margin
+# Core of 261 rows of 2293 sites, with one row and ten sites of margin
 set site         CoreSite
-set die_area     {0 0 1118.88 1115.10}
-set core_area    {4.80 3.78 1114.08 1111.32}
+set die_area     {0 0 1110.24 994.14}
+set core_area    {4.80 3.78 1105.44 990.36}
 
 # Banks at the west end, against the north and south edges of the core
 set bank_master  RM_IHPSG13_1P_512x64_c2_bm_bist

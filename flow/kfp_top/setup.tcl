@@ -10,8 +10,8 @@
 # sites across and rows up, so lanes, channels and rows line up.
 set site         CoreSite
 set lane_master  kfp_lane
-set lane_size    {1118.88 1115.10}
-set spine_width  1000.32
+set lane_size    {1110.24 994.14}
+set spine_width  600.00
 set channel      22.68
 set margin       {9.60 7.56}
 
