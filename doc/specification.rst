@@ -31,9 +31,11 @@ loads from the east edge and writes them to the lanes of their mask.
 ``ahb_regs`` holds the registers and the table load path on ``hclk`` and
 crosses to ``clk``.
 
-The LOR pipeline carries one sub-ray per cycle, so a pair occupies it for
-three cycles. Four lanes at about 32 cycles a segment need one segment every
-eight cycles.
+``response_lookup`` and ``subray_gen`` carry one sub-ray per cycle.
+``siddon_setup`` shares each multiplier between two operations and takes one
+sub-ray every two cycles, so a pair of three sub-rays occupies it for six
+cycles. Four lanes at about 30 cycles a segment need one segment every seven
+to eight cycles.
 
 1.1 Units of the top
 --------------------
