@@ -41,9 +41,14 @@ module dispatch
   logic             output_free;
   logic             load;
   logic             first_record;
+  logic [LANES-1:0] ready_before;
 
+  // A segment starts only on a lane whose ready was also high in the cycle
+  // before. Such a lane has room for two records, where a ready that has
+  // just risen promises one, and a segment that stops after its first
+  // record holds the bus and every other lane with it.
   assign output_free  = ((ray_valid & ~ray_ready) == '0);
-  assign candidates   = record_lanes & ray_ready & {LANES{order_room}};
+  assign candidates   = record_lanes & ray_ready & ready_before & {LANES{order_room}};
   assign first_record = ~segment_open;
 
   // Round-robin from the lane after the last one granted
@@ -77,7 +82,10 @@ module dispatch
       release_valid <= 1'b0;
       release_lanes <= '0;
       release_lane  <= '0;
+      ready_before  <= '0;
     end else begin
+      ready_before <= ray_ready;
+
       // Output register
       if (load) begin
         ray_valid <= LANES'(1) << load_lane;
