@@ -85,7 +85,8 @@
       "+test=reset_combo +seed=1",
       "+test=load_order",
       "+test=registers",
-      "+test=backpressure +seed=1"
+      "+test=backpressure +seed=1",
+      "+test=one_lane +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
