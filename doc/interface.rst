@@ -141,7 +141,8 @@ count, and sets ``ERROR.UNPAIRED``. A pair that arrives with no open bin (after
 a reset or a close header) is dropped with no count and sets
 ``ERROR.NO_BIN``.
 
-A bin header closes the open bin and opens a bin for its sector. It waits at
+A bin header closes the open bin and opens a bin for its sector when it is
+taken. While it waits, the open bin stays open. It waits at
 the port (``lor_ready`` low, ``STATUS.LOR_WAIT`` high) until at least one lane
 holds the sector and is not loading. The bin's lanes are the lanes that hold
 the sector when the header is taken, and every pair of the bin is traced in
@@ -219,7 +220,8 @@ Bits        Field       Meaning
 ===========
 
 Registers are 32 bits wide at word addresses. ``hsize`` is ignored and every
-access acts on the whole word. An access to an address not listed reads 0
+access acts on the whole word. Reserved bits read 0. An access to an address
+not listed (0x1800 to 0x1FFC among them) reads 0
 and ignores writes, with an OKAY response. The following table lists the
 registers.
 
@@ -268,6 +270,9 @@ ERROR response. While it is 0, crystal beats are held at the port, and a table
 access waits until no pair remains between ``lor_intake`` and the reciprocal
 table read.
 
+A lane's LANEk register keeps the sector of its last load when it holds
+nothing, with bit 16 at 0, and shows the new sector while it loads.
+
 An access takes several ``hclk`` cycles (``hreadyout`` low) because it crosses
 to ``clk`` with a request and acknowledge handshake. An access that starts
 while the core is in reset, or during which ``rst_n`` is asserted, ends with
@@ -299,6 +304,11 @@ hresetn    Clears the AHB-Lite side only. An access that the core has already
            started completes in the core, and its response is lost. The core
            and its streams run on.
 =========  ===================================================================
+
+``hreadyout`` is low while ``hresetn`` is asserted and for up to four
+``hclk`` cycles after its release. An access whose core side completes in
+the cycle in which ``rst_n`` is asserted may end OKAY with its result. The
+functional ports are defined only with ``test_mode`` at 0.
 
 After either reset, each side of the handshake waits until the other side's
 synchronised handshake signal is idle before it starts or takes an access, so
