@@ -64,7 +64,7 @@ The following table lists the lane's units.
 Unit             Contents
 ===============  ==========================================================
 lane_ports       port registers and the lane clock gate
-record_queue     two segments of records, one queue per tracer
+record_queue     one waiting record per tracer, the tracer keeps its own copy
 tracer (x4)      Siddon step, length weighting, word folding, output queue
 merge            joins records of one image word, sums weights per voxel
 image_memory     two 512x64 banks, read capture, bank mux, image-word register
