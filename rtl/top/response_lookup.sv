@@ -48,16 +48,23 @@ module response_lookup
   // Issue, one sub-ray per cycle
   // ==========================================================================
 
-  logic       advance;
+  logic       sample_free;
+  logic       read_free;
+  logic       read_valid_q;
   logic       issue;
   logic [2:0] subray_q;
   logic       final_subray;
   sample_t    issued;
 
-  assign advance      = sample_ready;
-  assign issue        = advance & pair_valid;
+  // A stage loads when the stage after it is empty or moving on. Empty
+  // stages close up, so a pair's sub-rays issue ahead of the setup and the
+  // pair register is released early enough for the next pair to reach the
+  // setup without a gap.
+  assign sample_free  = ~sample_valid | sample_ready;
+  assign read_free    = ~read_valid_q | sample_free;
+  assign issue        = read_free & pair_valid;
   assign final_subray = subray_q == 3'(NSUB - 1);
-  assign pair_ready   = advance & final_subray;
+  assign pair_ready   = read_free & final_subray;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,15 +112,18 @@ module response_lookup
 
   sample_t read_q;
   sample_t sample_q;
-  logic    read_valid_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid_q <= 1'b0;
       sample_valid <= 1'b0;
-    end else if (advance) begin
-      read_valid_q <= pair_valid;
-      sample_valid <= read_valid_q;
+    end else begin
+      if (read_free) begin
+        read_valid_q <= pair_valid;
+      end
+      if (sample_free) begin
+        sample_valid <= read_valid_q;
+      end
     end
   end
 
@@ -125,15 +135,16 @@ module response_lookup
       if (issue) begin
         read_q <= issued;
       end
-      if (advance && read_valid_q) begin
+      if (sample_free && read_valid_q) begin
         sample_q <= read_q;
       end
     end
   end
 
   // The capture registers load every cycle with no logic in front, and the
-  // copies hold their output until the next read. Reads start only when the
-  // pipeline advances, so while it holds, the shadows keep the sample's entries.
+  // copies hold their output until the next read. A read starts only when the
+  // read stage moves on, so the captured entries belong to a sub-ray in its
+  // first cycle in the sample stage, and the shadows keep them while it waits.
   logic [31:0] capture_a_q;
   logic [31:0] capture_b_q;
   logic [31:0] shadow_a_q;
@@ -150,7 +161,7 @@ module response_lookup
     end else begin
       capture_a_q <= dout_a;
       capture_b_q <= dout_b;
-      fresh_q     <= advance;
+      fresh_q     <= sample_free;
       if (fresh_q) begin
         shadow_a_q <= capture_a_q;
         shadow_b_q <= capture_b_q;

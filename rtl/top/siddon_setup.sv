@@ -126,10 +126,9 @@ module siddon_setup
   //
   // Stage 0 reads the points in both phases, so a sub-ray is taken only if
   // valid was already high in phase 0, because the source then holds it
-  // through phase 1. Ready is high whenever valid is low, because the LOR
-  // pipeline ahead moves only on ready. When a sub-ray was taken and the next
-  // is missing in phase 0, phase 0 lasts one more cycle, so that the gap
-  // left by the pair register between pairs costs one cycle, not a step.
+  // through phase 1. Ready is high whenever valid is low. When a sub-ray was
+  // taken and the next is missing in phase 0, phase 0 lasts one more cycle,
+  // so that a late sub-ray costs one cycle, not a step.
   logic            phase;
   logic            phase_next;
   logic            extend;

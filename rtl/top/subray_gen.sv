@@ -62,7 +62,7 @@ module subray_gen
   logic advance;
   logic unused_fields;
 
-  assign advance       = ray_point_ready;
+  assign advance       = ~ray_point_valid | ray_point_ready;
   assign sample_ready  = advance;
   assign unused_fields = ^{sample_index, sample_crystal1[53:48], sample_crystal2[53:48]};
 
