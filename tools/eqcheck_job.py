@@ -41,6 +41,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist written by the layout")
     parser.add_argument("--reference", required=True, help="reference written from the RTL, inside OUT/in")
     parser.add_argument("--hints", help="folder of synthesis stages")
+    parser.add_argument("--findings", help="findings that the reference writer gave")
     parser.add_argument("--libs", nargs="+", required=True, help="files that list the Liberty views")
     parser.add_argument("--remove-port", action="append", default=[], help="output that the reference lacks")
     parser.add_argument("--constant", action="append", default=[], help="input held at a value, NAME=0|1")
@@ -80,6 +81,18 @@ def main():
     constants = levels(arguments.constant, "constant")
     resets = levels(arguments.reset, "reset")
 
+    # An x, an undriven net or a case without a default in the RTL lets the
+    # netlist take any value there, so the reference's x is then a don't care
+    # and the findings behind it are shown.
+    golden_x = "free"
+    if arguments.findings:
+        unknown = [line for line in Path(arguments.findings).read_text().splitlines()
+                   if line.split(" ", 1)[0] in ("x", "z", "undriven", "full_case", "parallel_case")]
+        if unknown:
+            golden_x = "dont_care"
+            for line in unknown:
+                print(f"eqcheck_job: reference finding, so golden_x is dont_care: {line}")
+
     libraries = [str(Path(path).resolve()) for path in listed(arguments.libs)]
     design1 = ["in/" + reference.name] + (["in/" + boxes.name] if boxes.exists() else [])
     design2 = ["in/netlist.v"] + (["in/" + boxes.name] if boxes.exists() else [])
@@ -95,7 +108,7 @@ def main():
         f"verilog_design2_top: '{arguments.top}'",
         f"liberty_files: {quoted(libraries)}",
         "mode: replace",
-        "golden_x: free",
+        f"golden_x: {golden_x}",
         "coarse_cells: true",
         f"clock: {quoted(sorted(set(arguments.clock)))}",
     ]

@@ -116,12 +116,14 @@ $(BUILD)/kfp_lane/eqcheck/pass: $(BUILD)/kfp_lane/eqcheck.stamp
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(call logged,kfp_lane,eqcheck_ref,$(SYNTH_TOOL) ref --top kfp_lane \
 	  $$(sed 's/^/--lib /' $(KIT)/cell_lib_slow.list $(KIT)/kfp_lane.macro_lib_slow.list) \
-	  --remove-port scan_out --threads $(THREADS) -o $(EQ_DIR)/in/reference.v $(RTL_kfp_lane))
+	  --remove-port scan_out --threads $(THREADS) --findings $(EQ_DIR)/in/reference.findings \
+	  -o $(EQ_DIR)/in/reference.v $(RTL_kfp_lane))
 	$(PYTHON) tools/eqcheck_job.py --top kfp_lane --netlist $(BUILD)/kfp_lane/3_place.v \
-	  --reference $(EQ_DIR)/in/reference.v --hints $(EQ_DIR)/../1_synth_stages \
+	  --reference $(EQ_DIR)/in/reference.v --findings $(EQ_DIR)/in/reference.findings \
+	  --hints $(EQ_DIR)/../1_synth_stages \
 	  --libs $(KIT)/cell_lib_slow.list $(KIT)/kfp_lane.macro_lib_slow.list \
 	  --remove-port scan_out --constant scan_en=0 --constant test_mode=0 --reset rst_n=0 \
-	  --threads $(THREADS) --out $(EQ_DIR)
+	  --threads $(THREADS) --wall 600 --out $(EQ_DIR)
 	$(call logged,kfp_lane,eqcheck,(cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml))
 	@tail -3 $(BUILD)/kfp_lane/logs/eqcheck.log
 	@touch $@
