@@ -1,14 +1,14 @@
-=================
+===================
 kakapo-fp floorplan
-=================
+===================
 
 kakapo-fp is laid out as one lane partition, hardened once and placed four
 times, and a top whose spine holds the LOR pipeline, the three top macros
 and the stream ports. Both levels are sized for 52% standard-cell
 utilization from the cell counts of the flow itself. The sizes below come
-from the RTL at commit ``2a743d3``. Utilization is the standard-cell area of
-the placed design over the core area that macros, blocks, their halos and
-placement blockages leave free.
+from the RTL at commit ``76927b6``, with three sub-rays. Utilization is the
+standard-cell area of the placed design over the core area that macros,
+blocks, their halos and placement blockages leave free.
 
 1 Lane
 ======
@@ -38,31 +38,32 @@ top's tree ends at the lane edge.
 
 The following table gives the cells of the lane after synthesis, by unit.
 
-=====================  ======  =========  ============
-Unit                   Cells   Registers  Area (um2)
-=====================  ======  =========  ============
-tracer (each of four)  4,242   611        63,276
-record_queue           5,222   1,387      101,022
-mac                    6,081   501        78,821
-merge                  1,405   309        26,019
-image_memory           512     208        12,650
-lane_ports             251     242        11,970
-lane level logic       1,584   0          14,261
-Total                  32,024  5,091      497,847
-=====================  ======  =========  ============
+======================  ======  =========  ============
+Unit                    Cells   Registers  Area (um2)
+======================  ======  =========  ============
+tracer (each of three)  4,037   637        62,072
+mac                     5,862   367        70,128
+record_queue            1,756   522        36,042
+image_memory            506     208        12,599
+lane_ports              248     242        11,952
+merge                   873     81         11,709
+lane level logic        1,139   0          10,612
+Total                   22,494  3,331      339,256
+======================  ======  =========  ============
 
 The scan twin of each flop adds 14.5 um2 (``sg13g2_sdfrbpq_1`` against
-``sg13g2_dfrbpq_1``), or 73,900 um2 over 5,091 registers. Placement then
+``sg13g2_dfrbpq_1``), or 48,300 um2 over 3,331 registers. Placement then
 takes out the synthesis buffers and adds its own, with port buffers, repair
-buffers and tie cells. The placed lane has 35,613 cells of 598,255 um2,
-which needs 1,150,500 um2 of free core at 52%. The banks and their 2 um
-halos take 304,100 um2, so the core needs 1,454,600 um2.
+buffers and tie cells. The placed lane has 25,209 cells of 407,144 um2,
+which needs 783,000 um2 of free core at 52%. The banks and their 2 um
+halos take 304,100 um2, so the core needs 1,087,100 um2.
 
-A square core keeps the top near 1.4:1 (section 2.2). The core is 319 rows
-of 2515 sites, 1207.20 by 1205.82 um, and the die adds one row and ten
-sites on each side, which gives 1216.80 by 1213.38 um. The plan's
-1075 by 875 um was drawn for 17,000 cells of about 19 um2, 323,000 um2,
-and the placed lane has 1.85 times that area.
+The lane's proportions are chosen for the top, which is to be about 1.4:1
+(section 2.2). The core is 261 rows of 2293 sites, 1100.64 by 986.58 um
+(1.12:1), and the die adds one row and ten sites on each side, which gives
+1110.24 by 994.14 um. The plan's 1075 by 875 um was drawn for 17,000 cells
+of about 19 um2, 323,000 um2, and the placed lane has 1.26 times that
+area.
 
 1.3 Keep-outs
 -------------
@@ -99,7 +100,7 @@ straps across them.
 The flops are swapped for their scan twins after the floorplan, before the
 grid, and stitched after global placement into four chains of even length,
 in rows of 20 um taken east and west in turn. The lane holds one clock
-domain, so the chains are 1,273, 1,273, 1,273 and 1,272 flops long.
+domain, so the chains are 833, 833, 833 and 832 flops long.
 
 2 Top
 =====
@@ -120,8 +121,8 @@ buffers of long wires in.
 The two 512x32 response copies are turned to stand upright against the
 north edge at the two sides of the spine, copy A in R90 on the west with
 its pins facing east and copy B in R270 on the east with its pins facing
-west. The LOR and AHB-Lite logic lies between them, and the north lanes'
-port groups lie 640 um below them. The 256x16 reciprocal table is turned
+west. The LOR and AHB-Lite logic lies in the 217 um between them, and the
+north lanes' port groups lie 424 um below them. The 256x16 reciprocal table is turned
 R90 against the west side of the spine at a quarter of the core height,
 south of the centre line, with its pins facing east into siddon_setup.
 
@@ -139,27 +140,27 @@ The following table gives the top's own cells after synthesis, by unit.
 =================  ======  =========  ============
 Unit               Cells   Registers  Area (um2)
 =================  ======  =========  ============
-siddon_setup       62,527  5,635      800,409
-response_lookup    1,019   372        23,569
-collect            1,092   272        20,747
-lor_intake         994     237        18,567
-subray_gen         1,307   130        17,646
-dispatch           799     188        14,547
-image_router       641     180        12,695
-ahb_regs           666     134        11,390
-top level logic    468     6          4,074
-Total              69,513  7,154      923,644
+siddon_setup       26,913  1,879      324,963
+response_lookup    1,024   372        23,763
+collect            1,088   272        20,590
+lor_intake         992     237        18,606
+subray_gen         1,291   130        17,554
+dispatch           637     192        13,014
+image_router       630     180        12,527
+ahb_regs           655     134        11,380
+top level logic    428     6          3,844
+Total              33,658  3,402      446,239
 =================  ======  =========  ============
 
-The placed top has 75,391 cells of 1,067,738 um2, which needs
-2,053,300 um2 of free core at 52%. The core is 2449.44 um high (648 rows),
+The placed top has 37,033 cells of 525,465 um2, which needs
+1,010,500 um2 of free core at 52%. The core is 2010.96 um high (532 rows),
 and the copies, the table and the halos take about 200,000 um2 of the
-spine, so the spine is 930.24 um wide (1938 sites). The die is
-2 x 1216.80 + 930.24 + 2 x 9.60 = 3383.04 um wide and
-2 x 1213.38 + 22.68 + 2 x 7.56 = 2464.56 um high, 1.37:1. Siddon setup is
-87% of the top's area, which makes the spine 2.7 times the plan's 350 um.
-A lane of the plan's 1.23:1 proportions with the measured area would make
-the top 1.68:1.
+spine, so the spine is 600.00 um wide (1250 sites). The die is
+2 x 1110.24 + 600.00 + 2 x 9.60 = 2839.68 um wide and
+2 x 994.14 + 22.68 + 2 x 7.56 = 2026.08 um high, 1.40:1. Siddon setup is
+73% of the top's area, which makes the spine 1.7 times the plan's 350 um.
+With lanes of the plan's 1.23:1 the top would be 1.54:1, and with square
+lanes 1.26:1.
 
 2.3 Regions
 -----------
@@ -193,8 +194,8 @@ TopMetal1 pins where it crosses them.
 
 Chains 0 to 3 run through the four lanes' chains in turn, as the RTL
 connects them, and then through the top's flops on ``clk``. Chain 4 holds
-the top's flops on ``hclk``. The top's share of chains 0 to 3 is 1,766,
-1,766, 1,766 and 1,764 flops, and chain 4 has 92.
+the top's flops on ``hclk``. The top's share of chains 0 to 3 is 828, 828,
+828 and 826 flops, and chain 4 has 92.
 
 3 Targets held by the check
 ===========================
@@ -235,23 +236,25 @@ Routing layers                    lane signals to Metal5 with supply pins
 ===================
 
 The following table gives both levels after global placement, detailed
-placement and repair, at commit ``2a743d3`` of the RTL, timed at
+placement and repair, at commit ``76927b6`` of the RTL, timed at
 slow_1p08V_125C with ideal clocks, 5% derates and 0.25 ns of setup
 uncertainty, on placement parasitics.
 
-===============================  ==============  ==============
-Figure                           kfp_lane        kfp_top
-===============================  ==============  ==============
-Die                              1216.8 x 1213.4  3383.0 x 2464.6
-Placed cells                     35,613          75,391
-Utilization                      52.0%           51.3%
-Worst region                     52.1% (band)    52.2% (north)
-Worst slack, functional mode     +0.895 ns       +0.133 ns
-Worst slack, test pins free      +0.895 ns       -0.252 ns
-===============================  ==============  ==============
+===============================  ================  ================
+Figure                           kfp_lane          kfp_top
+===============================  ================  ================
+Die (um)                         1110.2 x 994.1    2839.7 x 2026.1
+Placed cells                     25,209            37,033
+Utilization                      52.1%             52.0%
+Worst region                     52.4% (band)      52.8% (centre)
+Worst slack                      +0.698 ns         -0.241 ns
+Total negative slack             0                 -1.834 ns
+===============================  ================  ================
 
-With the test pins free, the top's worst paths run from ``test_mode`` and
-``scan_en`` to the lanes' pins, which sign-off's functional mode holds
-constant. The top is timed with the lane's placed Liberty view, so paths
-inside the lanes are left out and the top's figures are estimates. Clock
-tree, routing and the later stages are not run by this flow.
+The figures are the same with the test pins free and with them held at
+their functional values. The lane's worst path runs through the MAC's sum
+of products, and the top's through 43 cells of siddon_setup, from
+``s5_q`` to ``rest_q``. The top is timed with the lane's placed Liberty
+view, so paths inside the lanes are left out and the top's figures are
+estimates. Clock tree, routing and the later stages are not run by this
+flow.
