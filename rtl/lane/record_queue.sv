@@ -21,6 +21,7 @@ module record_queue
   logic [INDEX_WIDTH-1:0] accept_index;
   logic [INDEX_WIDTH-1:0] following_index;
   logic [NSUB-1:0]        queue_full;
+  logic [(1 << INDEX_WIDTH)-1:0] queue_full_all;
   logic                   ray_ready_q;
 
   function automatic logic [INDEX_WIDTH-1:0] next_index(input logic [INDEX_WIDTH-1:0] index);
@@ -79,11 +80,15 @@ module record_queue
   assign accept_index    = ray_take ? next_index(route_index_q) : route_index_q;
   assign following_index = next_index(accept_index);
 
+  // Indices beyond NSUB - 1 never occur, and read as not full so that the
+  // lookup is defined for every index value.
+  assign queue_full_all = (1 << INDEX_WIDTH)'(queue_full);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ray_ready_q <= 1'b0;
     end else begin
-      ray_ready_q <= !queue_full[accept_index] && !(ray_ready_q && queue_full[following_index]);
+      ray_ready_q <= !queue_full_all[accept_index] && !(ray_ready_q && queue_full_all[following_index]);
     end
   end
 
