@@ -1,0 +1,27 @@
+=============
+kakapo-fp runs
+=============
+
+Each run that decided something has a short record in this folder. The
+following table lists the runs, with the stage that each reached and its
+figures at the slow corner (slow_1p08V_125C, 5% derates, 0.25 ns setup
+uncertainty). A dash means the run did not reach the stage that gives the
+figure.
+
+==========================  =========  ==========  ===============  ===========  ===========  ========  ==========  ===================================
+Run                         Commit     Level       Stage reached    WNS (ns)     TNS (ns)     Hold      Overflow    Area (standard cells, um2)
+==========================  =========  ==========  ===============  ===========  ===========  ========  ==========  ===================================
+first_synthesis (NSUB 4)    741dcd5    kfp_lane    synthesis        -            -            -         -           497,847
+first_synthesis (NSUB 4)    3cb2039    kfp_top     synthesis        -            -            -         -           923,644
+setup_area                  b776952    kfp_top     synthesis        0.15 (est.)  -            -         -           344,825 (siddon_setup alone)
+placement                   3316471    kfp_lane    global place     +0.698       0            -         -           339,256 after synthesis
+placement                   3316471    kfp_top     global place     -0.241       -1.834       -         -           446,239 after synthesis
+==========================  =========  ==========  ===============  ===========  ===========  ========  ==========  ===================================
+
+No run has reached the clock tree, routing or a DRC count yet. The records:
+
+* ``first_synthesis.rst``: cell counts at the first synthesis and the choice
+  of three sub-rays per pair.
+* ``setup_area.rst``: the setup's multipliers shared over two-cycle steps.
+* ``throughput.rst``: the workload throughput from 12.5 to 15.4 M segments/s.
+* ``placement.rst``: both levels placed on the refined floorplan.
