@@ -18,34 +18,34 @@ The following table lists the findings of the first review.
 =====  ==================================================  ========  ===================================================  ==================================================  ===================
 ID     Failing case                                        Severity  Fix                                                  Covered by                                          Status
 =====  ==================================================  ========  ===================================================  ==================================================  ===================
-DR-01  Bins bound to one lane leave three lanes idle,      serious   Load mask puts a sector in several lanes, record     Bench runs workload (sector in four lanes) and      see 3
+DR-01  Bins bound to one lane leave three lanes idle,      serious   Load mask puts a sector in several lanes, record     Bench runs workload (sector in four lanes) and      see 4
        3.7 M segments/s against 14.7                                 queue per lane, dispatch to any lane of the bin      rotate (one-pair bins over four sectors)
                                                                      with room, collect restores LOR order
-DR-02  Merge joins queue heads only: axis-parallel         serious   Each tracer folds crossings of one word into one     Bench run directed, case axis, cycles per segment   see 3
+DR-02  Merge joins queue heads only: axis-parallel         serious   Each tracer folds crossings of one word into one     Bench run directed, case axis, cycles per segment   see 4
        sub-rays in four words give 64 reads a segment                record, the merge joins heads by word
-DR-03  A sub-ray that misses the sector never ends its     serious   Setup flags empty sub-rays, the tracer emits an end  Bench run directed, case misses, with a watchdog    see 3
+DR-03  A sub-ray that misses the sector never ends its     serious   Setup flags empty sub-rays, the tracer emits an end  Bench run directed, case misses, with a watchdog    see 4
        segment, so the lane and collect hang                         marker only, the MAC counts every segment            and one count per pair
-DR-04  Entry voxel from an approximate reciprocal gives a  serious   Rough entry from 1/P, then exact correction against  Model test against a double-precision trace, and    see 3
+DR-04  Entry voxel from an approximate reciprocal gives a  serious   Rough entry from 1/P, then exact correction against  Model test against a double-precision trace, and    see 4
        negative first length or an index of -1 or 16                 both bounding planes, clamped to 0 to 15             bench run directed, case planes
-DR-05  One square root per segment weights deep sub-rays   serious   One reciprocal square-root seed per sub-ray gives    Model test against a double-precision trace,        see 3
+DR-05  One square root per segment weights deep sub-rays   serious   One reciprocal square-root seed per sub-ray gives    Model test against a double-precision trace,        see 4
        6% wrong                                                      1/P and L/P                                          sub-ray by sub-ray
-DR-06  rst_n alone with an AHB read pending: every later   serious   Each side waits for the other's synchronised         Bench run reset handshake (rst_n start swept in     see 3
+DR-06  rst_n alone with an AHB read pending: every later   serious   Each side waits for the other's synchronised         Bench run reset handshake (rst_n start swept in     see 4
        read returns the previous one                                 handshake to be idle; minimum reset length 80 ns     1 ns steps over 40 ns, W1C register)
-DR-07  hresetn alone with a table write in flight writes   serious   Holding registers without reset, changed only when   Bench run AHB reset (hresetn swept 0 to 40 ns,      see 3
+DR-07  hresetn alone with a table write in flight writes   serious   Holding registers without reset, changed only when   Bench run AHB reset (hresetn swept 0 to 40 ns,      see 4
        entry 0 of both copies with zero                              a transfer starts; wait for idle acknowledge         both copies read back)
-DR-08  rst_n during a sector load leaves the router        serious   img_first marks the header, the router drops beats   Bench run core reset (words 0, 1, 500, 1023)        see 3
+DR-08  rst_n during a sector load leaves the router        serious   img_first marks the header, the router drops beats   Bench run core reset (words 0, 1, 500, 1023)        see 4
        misframed                                                     until it, LOR beats carry a header flag
-DR-09  A load inside an open bin overwrites a sector the   serious   Load waits until no open or queued bin maps to the   Bench run load ordering (load started in each       see 3
+DR-09  A load inside an open bin overwrites a sector the   serious   Load waits until no open or queued bin maps to the   Bench run load ordering (load started in each       see 4
        bin still needs                                               lane; the lane reads as loading from the header      cycle of a gap inside a bin)
 DR-10  Scan shift through reset synchronisers clears the   serious   Reset synchroniser wrappers pass the raw pin in      Scan shift simulation through every chain           not built (scan
        chains                                                        test mode                                                                                                stitching is later)
-DR-11  Lane clock gate behind its own port register loses  serious   Gate enable from the raw valid ports and the lane's  Bench runs idle and load ordering (single beats     see 3
+DR-11  Lane clock gate behind its own port register loses  serious   Gate enable from the raw valid ports and the lane's  Bench runs idle and load ordering (single beats     see 4
        a record                                                      busy state, timed against the gate's early clock     after long gaps); gate-level simulation later
-DR-12  The spine's north half is over-full                 serious   Spine budgeted by region, siddon_setup and the       Per-region utilization after global placement       see 3
+DR-12  The spine's north half is over-full                 serious   Spine budgeted by region, siddon_setup and the       Per-region utilization after global placement       see 4
                                                                      256x16 south of the centre line
-DR-13  The lane's east strip is over-full                  serious   Tracers, queue, merge and MAC in the band between    Per-region utilization and the lane's global-route  see 3
+DR-13  The lane's east strip is over-full                  serious   Tracers, queue, merge and MAC in the band between    Per-region utilization and the lane's global-route  see 4
                                                                      the banks; only port registers in the strip          overflow
-DR-14  Neither level reaches 52% utilization               serious   Lane about 1075 x 875 um, top about 2520 x 1795 um,  Floorplan check on both levels' placed DEF          see 3
+DR-14  Neither level reaches 52% utilization               serious   Lane about 1075 x 875 um, top about 2520 x 1795 um,  Floorplan check on both levels' placed DEF          see 4
                                                                      copies turned 90 degrees
 DR-15  North lanes' ports face the copies across a         serious   Ports packed into 150 um next to the channel,        Global route of the top floorplan with the lane     not built (global
        narrow sliver                                                 copies turned and kept clear, hard blockages         abstracts, no overflow around the copies            routing is later)
@@ -61,21 +61,73 @@ following table lists them.
 =====  ==================================================  ========  ===================================================  ==================================================  ===================
 ID     Failing case                                        Severity  Fix                                                  Covered by                                          Status
 =====  ==================================================  ========  ===================================================  ==================================================  ===================
-R2-1   One 64-bit beat cannot hold both crystals' full     serious   A pair is two beats, each with a full-precision      Model and bench cases with crystals facing x and    see 3
+R2-1   One 64-bit beat cannot hold both crystals' full     serious   A pair is two beats, each with a full-precision      Model and bench cases with crystals facing x and    see 4
        positions and face axes, so depth offsets move                position, angle bin and face axis and sign;          y, nonzero depth and face offsets
        samples along the wrong axis                                  subray_gen rotates the offsets
-R2-2   A load overwrites a sector whose beats are still    serious   Per-lane count of pairs taken but not dispatched;    Bench run load ordering (load arriving while the    see 3
+R2-2   A load overwrites a sector whose beats are still    serious   Per-lane count of pairs taken but not dispatched;    Bench run load ordering (load arriving while the    see 4
        between intake and dispatch                                   a load waits until it is zero                        last beats of a bin are in the pipeline)
-R2-3   An updated copy of the open bin's sector can never  serious   Close header that ends the open bin, names no        Bench run load ordering (close header, update, then  see 3
+R2-3   An updated copy of the open bin's sector can never  serious   Close header that ends the open bin, names no        Bench run load ordering (close header, update, then  see 4
        load, or the bin uses the old image                           sector and never waits; host order stated            the next bin)
-R2-4   A core reset during an AHB access hangs the bus     serious   Core reset synchronised into hclk ends the access    Bench run reset handshake                           see 3
+R2-4   A core reset during an AHB access hangs the bus     serious   Core reset synchronised into hclk ends the access    Bench run reset handshake                           see 4
                                                                      with ERROR; clk side request synchroniser resets
                                                                      busy
-R2-5   A core reset during a table access can corrupt a    serious   rst_n clears CTRL.TABLES_VALID and crystal beats     Bench run core reset (TABLES_VALID reads 0 and      see 3
+R2-5   A core reset during a table access can corrupt a    serious   rst_n clears CTRL.TABLES_VALID and crystal beats     Bench run core reset (TABLES_VALID reads 0 and      see 4
        table entry that nothing then marks                           wait until the host reloads and sets it              beats wait)
 =====  ==================================================  ========  ===================================================  ==================================================  ===================
 
-3 Status of the tests and runs
+3 Findings of later work
+========================
+
+Synthesis and the testbench showed two faults of the plan's budgets. The
+following table lists them.
+
+=====  ==================================================  ========  ===================================================  ==================================================  ===================
+ID     Failing case                                        Severity  Fix                                                  Covered by                                          Status
+=====  ==================================================  ========  ===================================================  ==================================================  ===================
+L-1    The exact setup needs 24 multipliers at one         serious   Three sub-rays per pair; setup multipliers shared    Cell counts per level and unit at synthesis and     see 4
+       sub-ray per cycle, 60,000 cells against a top of              over two-cycle steps; lane queue and MAC reduced;    placement, floorplan check at 52%
+       13,000; a lane is 32,000 cells against 17,000                 both floorplans sized from the measured counts
+L-2    At four sub-rays a workload segment needs 34.7      serious   Three sub-rays (29.5 reads), merge joins the word    Bench run workload, FIGURE msegments_per_s          see 4
+       image reads, so four lanes cannot reach 14.7 M                behind each head, dispatch and lookup stop starving
+       segments/s                                                    the lanes
+=====  ==================================================  ========  ===================================================  ==================================================  ===================
+
+4 Status of the tests and runs
 ==============================
 
-This section is filled from the runs recorded in the run log.
+The following table gives the result of each test or run named above. The
+testbench figures come from the twelve runs at ``76927b6`` and later, the
+model checks from ``python3 model/test_model.py``, and the layout figures
+from the placement run at ``3316471``.
+
+=========  ==========================================================================================
+ID         Result
+=========  ==========================================================================================
+DR-01      Runs workload (15.39 M segments/s) and rotate (13.65 M segments/s) pass
+DR-02      Run directed, case axis: 12 merged reads a segment in the model, 16 cycles a segment
+           (set by the 16 crossings of each sub-ray), held to 1.25 times the larger; passes
+DR-03      Run directed, case misses (one to three empty sub-rays, and all-miss pairs back to back
+           and at bin edges): passes with one count per pair
+DR-04      Model test: entry within 2^-12 voxel of a plane on each axis and side, against the exact
+           trace, entry voxel exact and lengths nonnegative; passes. Run directed, case planes: passes
+DR-05      Model test of deep samples, sub-ray by sub-ray against the exact trace: passes
+DR-06      Run handshake (rst_n start swept over 60 ns with a read, a W1C and a write pending): passes
+DR-07      Run ahb_reset (hresetn swept 0 to 60 ns after a table write, both copies read back): passes
+DR-08      Run core_reset (rst_n at words 0, 1, 500 and 1023 of a load): passes
+DR-09      Run load_order (load started in each of the 102 cycles of a gap inside a bin): passes
+DR-10      Not run yet: the scan shift simulation is being written
+DR-11      Runs idle and load_order pass on RTL. Gate-level simulation and the timing of the enable
+           path after the clock tree are not run yet
+DR-12      Top regions after placement: north 51.7%, centre 52.8%, south 51.8%. The spine was widened
+           to 600 um for the measured counts (L-1). Global-route congestion not run yet
+DR-13      Lane regions after placement: band 52.4%, east strip 51.6%. Global route not run yet
+DR-14      Utilization 52.1% (lane) and 52.0% (top) on the refined floorplan
+DR-15      Not run yet: needs the top's global route with the lane abstracts
+R2-1       Model and bench cases with crystals facing x and y and nonzero depth and face offsets pass
+R2-2       Run load_order (load 0 to 15 cycles after a bin's last beat): passes
+R2-3       Run load_order (close header, sector update, next bin): passes
+R2-4       Run handshake (accesses during and across a core reset end with ERROR or OKAY): passes
+R2-5       Run core_reset (TABLES_VALID reads 0, crystal beats wait until it is set): passes
+L-1        Lane 22,494 and top 33,658 cells after synthesis, 137,869 placed in all, at 52%
+L-2        Workload 15.39 M segments/s at three sub-rays
+=========  ==========================================================================================
