@@ -394,3 +394,24 @@ a lane's four 16x16 products, four tracer products and two segments of
 172-bit records cost about twice the planned 17,000 cells. The design review
 records this as a budget finding. The workload throughput at ``NSUB`` 4 was
 12.5 M segments/s, below the goal, since a segment needed 34.7 image reads.
+
+After the reductions recorded as finding L-1 of the design review (the
+setup's multipliers shared over two-cycle steps, one waiting record per
+tracer, a single-stage MAC), the lane has 22,494 cells and the top's own
+logic 33,658 after synthesis, and 25,209 and 37,033 after placement, so the
+placed total is 137,869. The following table gives the lane and the top by
+unit after synthesis.
+
+====================  =======  ====================  =======
+Lane unit             Cells    Top unit              Cells
+====================  =======  ====================  =======
+tracer (each of 3)    4,037    siddon_setup          26,913
+mac                   5,862    subray_gen            1,291
+record_queue          1,756    collect               1,088
+merge                 873      response_lookup       1,024
+image_memory          506      lor_intake            992
+lane_ports            248      ahb_regs              655
+lane-level logic      1,139    dispatch              637
+                               image_router          630
+                               top-level logic       428
+====================  =======  ====================  =======
