@@ -85,19 +85,56 @@ $(BUILD)/%/3_place.stamp: FORCE | $(BUILD)/%/2_3_pdn.odb
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.stamp
 	$(call layout,$*,3_place,place)
 
-# Abstract and timing views of the lane, from its placed database, one
-# corner a session
-LANE_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/kfp_lane/views/kfp_lane_$(corner).lib)
+# ----------------------------------------------------------------------------
+# Clock tree to routing
+# ----------------------------------------------------------------------------
+# These stages time the slow and the fast corner together, so they also
+# depend on the fast views.
+corner_views = $$(cat $(KIT)/cell_lib_fast.list $(KIT)/$(1).macro_lib_fast.list)
 
-$(BUILD)/kfp_lane/views.stamp: FORCE | $(BUILD)/kfp_lane/3_place.odb
-	$(call stamp,$(@D)/3_place.odb $(call layout_common,kfp_lane) flow/lib/views.tcl \
+$(BUILD)/%/4_cts.stamp: FORCE | $(BUILD)/%/3_place.odb
+	$(call stamp,$(@D)/3_place.odb $(call layout_common,$*) $(call corner_views,$*) flow/lib/cts.tcl,$(THREADS))
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp
+	$(call layout,$*,4_cts,cts)
+
+$(BUILD)/%/5_1_grt.stamp: FORCE | $(BUILD)/%/4_cts.odb
+	$(call stamp,$(@D)/4_cts.odb $(call layout_common,$*) $(call corner_views,$*) flow/lib/global_route.tcl \
+	  flow/$*/route.tcl,$(THREADS))
+
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.stamp
+	$(call layout,$*,5_1_grt,global_route)
+
+$(BUILD)/%/5_2_route.stamp: FORCE | $(BUILD)/%/5_1_grt.odb
+	$(call stamp,$(@D)/5_1_grt.odb $(call layout_common,$*) $(call corner_views,$*) flow/lib/detail_route.tcl \
+	  flow/$*/route.tcl,$(THREADS))
+
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.stamp
+	$(call layout,$*,5_2_route,detail_route)
+
+# The final database, DEF, netlist and constraints come together; later
+# steps depend on the database alone.
+$(BUILD)/%/final.stamp: FORCE | $(BUILD)/%/5_2_route.odb
+	$(call stamp,$(@D)/5_2_route.odb $(call layout_common,$*) $(call corner_views,$*) flow/lib/final.tcl,$(THREADS))
+
+$(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
+	$(call layout,$*,6_final,final)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the lane, from its final database, one corner a session
+# ----------------------------------------------------------------------------
+LANE_LIBS  := $(foreach corner,slow typ fast,$(BUILD)/kfp_lane/views/kfp_lane_$(corner).lib)
+LANE_VIEWS := $(BUILD)/kfp_lane/views/kfp_lane.lef $(LANE_LIBS)
+
+$(BUILD)/kfp_lane/views.stamp: FORCE | $(BUILD)/kfp_lane/final.odb
+	$(call stamp,$(@D)/final.odb $(call layout_common,kfp_lane) flow/lib/views.tcl \
 	  $$(cat $(KIT)/cell_lib_typ.list $(KIT)/cell_lib_fast.list $(KIT)/kfp_lane.macro_lib_typ.list \
 	  $(KIT)/kfp_lane.macro_lib_fast.list),$(THREADS))
 
-$(BUILD)/kfp_lane/views/kfp_lane.lef $(LANE_VIEWS) &: $(BUILD)/kfp_lane/views.stamp
-	$(call layout,kfp_lane,3_views_slow,views,VIEW_CORNER=slow)
-	$(call layout,kfp_lane,3_views_typ,views,VIEW_CORNER=typ)
-	$(call layout,kfp_lane,3_views_fast,views,VIEW_CORNER=fast)
+$(LANE_VIEWS) &: $(BUILD)/kfp_lane/views.stamp
+	$(call layout,kfp_lane,7_views_slow,views,VIEW_CORNER=slow)
+	$(call layout,kfp_lane,7_views_typ,views,VIEW_CORNER=typ)
+	$(call layout,kfp_lane,7_views_fast,views,VIEW_CORNER=fast)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the lane's placed netlist with its RTL
