@@ -25,7 +25,9 @@ SDC_kfp_top  := constraints/kfp_top_func.sdc
 
 # The top is built with the lane as a hardened block.
 BLACKBOXES_kfp_top := kfp_lane
-VIEWS_kfp_top      := $(BUILD)/kfp_lane/views/kfp_lane.lef $(BUILD)/kfp_lane/views/kfp_lane_slow.lib
+VIEWS_kfp_top      := $(BUILD)/kfp_lane/views/kfp_lane.lef \
+                      $(foreach corner,slow typ fast,$(BUILD)/kfp_lane/views/kfp_lane_$(corner).lib)
+GDS_VIEWS_kfp_top  := $(BUILD)/kfp_lane/views/kfp_lane.gds
 
 include tools/flow.mk
 
@@ -33,7 +35,8 @@ include tools/flow.mk
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: kit synth-lane place-lane synth-top place-top check-floorplan \
-        eqcheck-lane bench ci
+        eqcheck-lane bench ci route-lane gds-lane views-lane route-top gds-top \
+        gds views signoff
 
 kit: $(KIT)/kit.tcl
 
@@ -41,9 +44,18 @@ $(KIT)/kit.tcl: scripts/kit_setup.py
 	$(PYTHON) scripts/kit_setup.py --out $(KIT)
 
 synth-lane: $(BUILD)/kfp_lane/1_synth.v
-place-lane: $(BUILD)/kfp_lane/3_place.odb $(BUILD)/kfp_lane/views/kfp_lane.lef $(LANE_VIEWS)
+place-lane: $(BUILD)/kfp_lane/3_place.odb
 synth-top:  $(BUILD)/kfp_top/1_synth.v
 place-top:  $(BUILD)/kfp_top/3_place.odb
+
+route-lane: $(BUILD)/kfp_lane/final.odb
+gds-lane:   $(BUILD)/kfp_lane/final.gds $(BUILD)/kfp_lane/lane_routed.png
+views-lane: $(LANE_VIEWS) $(BUILD)/kfp_lane/views/kfp_lane.gds $(BUILD)/kfp_lane/views/kfp_lane.v
+route-top:  $(BUILD)/kfp_top/final.odb
+gds-top:    $(BUILD)/kfp_top/final.gds $(BUILD)/kfp_top/top_routed.png
+
+gds:   gds-lane gds-top
+views: views-lane
 
 check-floorplan: place-lane place-top
 	$(PYTHON) scripts/check_floorplan.py --kit $(KIT) kfp_lane kfp_top
@@ -52,6 +64,54 @@ eqcheck-lane: $(BUILD)/kfp_lane/eqcheck/pass
 
 bench:
 	$(MAKE) -f tools/sim.mk bench-verilator
+
+# ----------------------------------------------------------------------------
+# GDS and pictures
+# ----------------------------------------------------------------------------
+# KLayout merges the routed DEF with the cells' and macros' own layouts, and
+# with a hardened block's GDS. The kit's SRAM layouts leave some bit-cell
+# kit cells empty.
+LYT         := $(KIT)/platform/sg13g2.lyt
+EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+level_lefs  = $$(cat $(KIT)/tech_lef.list $(KIT)/cell_lef.list $(KIT)/$(1).macro_lef.list) $(filter %.lef,$(VIEWS_$(1)))
+level_gds   = $$(cat $(KIT)/cell_gds.list $(KIT)/$(1).macro_gds.list) $(GDS_VIEWS_$(1))
+
+$(BUILD)/%/gds.stamp: FORCE | $(BUILD)/%/final.odb $$(GDS_VIEWS_$$*)
+	$(call stamp,$(@D)/final.def $(call level_lefs,$*) $(call level_gds,$*) flow/lib/merge_gds.py,$(EMPTY_CELLS))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
+	@echo "$*: final.gds"
+	@klayout -zz -r flow/lib/merge_gds.py -rd design=$(@D)/final.def -rd top=$* -rd lyt=$(LYT) \
+	  -rd lefs="$(call level_lefs,$*)" -rd gds="$(call level_gds,$*)" -rd empty='$(EMPTY_CELLS)' \
+	  -rd out=$@ > $(@D)/logs/7_gds.log 2>&1 || { tail -20 $(@D)/logs/7_gds.log; exit 1; }
+	@tail -1 $(@D)/logs/7_gds.log
+
+# OpenROAD draws the routed DEF, since the layout tool draws no pictures.
+
+$(BUILD)/kfp_lane/lane_routed.png $(BUILD)/kfp_top/top_routed.png: $(BUILD)/%_routed.png: $(BUILD)/$$(dir $$*)gds.stamp
+	@echo "$(dir $*): $(@F)"
+	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(call level_lefs,$(patsubst %/,%,$(dir $*)))" \
+	  PICTURE_DEF=$(BUILD)/$(dir $*)final.def PICTURE_WIDTH=2000 PICTURE_PNG=$@ \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit flow/lib/picture.tcl \
+	  > $(BUILD)/$(dir $*)logs/7_picture.log 2>&1 || { tail -20 $(BUILD)/$(dir $*)logs/7_picture.log; exit 1; }
+
+# The lane's layout and netlist as handed to the top
+$(BUILD)/kfp_lane/views/kfp_lane.gds: $(BUILD)/kfp_lane/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD)/kfp_lane/views/kfp_lane.v: $(BUILD)/kfp_lane/final.odb
+	@mkdir -p $(@D)
+	cp $(<D)/final.v $@
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level is brought up to date to GDS, then each level is signed off in
+# a whole run of its own, the lane first, since the top reads its views.
+signoff: gds views
+	$(SIGNOFF) signoff/kfp_lane.toml --out $(BUILD)/signoff/kfp_lane
+	$(SIGNOFF) signoff/kfp_top.toml --out $(BUILD)/signoff/kfp_top
 
 # ----------------------------------------------------------------------------
 # Continuous integration

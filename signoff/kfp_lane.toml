@@ -32,6 +32,13 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# The 512x64 view limits each data output to 6.4e-14 pF (the other shapes
+# give 0.064 pF), which no wire meets. Each output drives its own capture
+# register.
+[[timing.macro_pin]]
+name   = ["u_image_memory.g_bank*.u_bank.u_macro/A_DOUT*"]
+reason = "the 512x64 Liberty limits A_DOUT to 6.4e-14 pF, against 0.064 pF for the other shapes, which no wire meets; each output drives one capture register"
+
 # ----------------------------------------------------------------------------
 # Port budgets, derived from the top's floorplan in doc/constraints.rst
 # ----------------------------------------------------------------------------

@@ -24,14 +24,25 @@ proc read_lefs {} {
   }
 }
 
-proc read_libs {{corner slow}} {
-  read_liberty $::kit(cell_lib_$corner)
-  foreach lib $::kit($::design,macro_lib_$corner) {
-    read_liberty $lib
+# With several corners each gets its own libraries. A block's view for a
+# corner lies beside its slow view, named after the corner.
+proc read_libs {{corners slow}} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach view $::env(BLOCK_VIEWS) {
-    if {[file extension $view] eq ".lib"} {
-      read_liberty $view
+  foreach corner $corners {
+    set options {}
+    if {[llength $corners] > 1} {
+      set options [list -corner $corner]
+    }
+    read_liberty {*}$options $::kit(cell_lib_$corner)
+    foreach lib $::kit($::design,macro_lib_$corner) {
+      read_liberty {*}$options $lib
+    }
+    foreach view $::env(BLOCK_VIEWS) {
+      if {[string match *_slow.lib $view]} {
+        read_liberty {*}$options [string map [list _slow.lib _$corner.lib] $view]
+      }
     }
   }
 
@@ -60,9 +71,12 @@ proc read_constraints {} {
 # ----------------------------------------------------------------------------
 # Stage databases
 # ----------------------------------------------------------------------------
-proc load_stage {name {corner slow}} {
+# Stages after the clock tree read the constraints with the tree built, so
+# that port delays count from the registers' mean clock arrival.
+proc load_stage {name {corners slow} {tree_built 0}} {
   read_db $::results/$name.odb
-  read_libs $corner
+  read_libs $corners
+  set ::clock_tree_built $tree_built
   read_constraints
 }
 
@@ -290,4 +304,53 @@ proc block_keepouts {halo limit} {
 proc core_box {} {
   set core [[ord::get_db_block] getCoreArea]
   return [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+}
+
+# ----------------------------------------------------------------------------
+# Timing reports
+# ----------------------------------------------------------------------------
+# Setup at the slow corner and hold at the fast one, each the worst slack
+# and the total negative slack of that scene, into the stage's report and
+# one summary line in the log
+proc scene_named {name} {
+  foreach scene [sta::scenes] {
+    if {[$scene name] eq $name} {
+      return $scene
+    }
+  }
+  error "no scene $name"
+}
+
+proc scene_slack {corner side} {
+  set scene [scene_named $corner]
+  return [list [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+}
+
+proc report_stage_timing {stage} {
+  set report $::reports/${stage}_timing.rpt
+  set stream [open $report w]
+  close $stream
+  report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+  report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+  report_clock_skew -digits 3 >> $report
+  report_clock_latency -digits 3 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 >> $report
+
+  # Clock-gate enables, timed against the gate's own clock pin
+  set gates [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*" *]
+  if {[llength $gates] > 0} {
+    set enables [get_pins -of_objects $gates -filter "name == GATE"]
+    report_checks -to $enables -path_delay max -scenes slow -format full_clock_expanded -digits 3 >> $report
+    report_checks -to $enables -path_delay min -scenes fast -format full_clock_expanded -digits 3 >> $report
+  }
+
+  lassign [scene_slack slow max] setup_worst setup_total
+  lassign [scene_slack fast min] hold_worst hold_total
+  set summary [format "%s: setup slow WNS %.3f TNS %.3f, hold fast WNS %.3f TNS %.3f" \
+    $stage $setup_worst $setup_total $hold_worst $hold_total]
+  set stream [open $report a]
+  puts $stream "\n$summary"
+  close $stream
+  puts $summary
 }

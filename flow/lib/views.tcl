@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# views.tcl : abstract and timing views of a placed block
+# views.tcl : abstract and timing views of a routed block
 # ----------------------------------------------------------------------------
 source flow/lib/common.tcl
 
@@ -9,7 +9,7 @@ source flow/lib/common.tcl
 # every arc.
 set corner $::env(VIEW_CORNER)
 set ::env(KFP_VIEWS) 1
-load_stage 3_place $corner
+load_stage final $corner 1
 file mkdir $results/views
 
 # ----------------------------------------------------------------------------
@@ -36,5 +36,5 @@ if {$corner eq "slow"} {
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::kit(platform_dir)/rcx_patterns.rules -for_timing
 write_timing_model -library_name ${design}_$corner $results/views/${design}_$corner.lib

@@ -1,0 +1,24 @@
+# ----------------------------------------------------------------------------
+# detail_route.tcl : detailed route on the global routes
+# ----------------------------------------------------------------------------
+source flow/lib/common.tcl
+
+load_stage 5_1_grt {slow fast} 1
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+source flow/$design/route.tcl
+global_route -congestion_report_file $reports/5_2_congestion.rpt
+
+detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -verbose 1
+
+# Hold into the SRAMs loses about 0.1 ns from the estimates to extraction,
+# so timing is repaired once more on extracted wires, and the changed nets
+# are routed again.
+set extraction [list -ext_model_file $::kit(platform_dir)/rcx_patterns.rules]
+repair_routed_timing -setup_margin 0 -hold_margin $routed_hold_margin -extract_args $extraction
+report_stage_timing 5_2_route
+
+detailed_route -check_only
+check_antennas -report_file $reports/5_2_antennas.rpt
+
+save_stage 5_2_route
