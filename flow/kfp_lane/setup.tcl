@@ -46,10 +46,10 @@ set timing_driven      1
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
-set cts_cluster_size 8
-set cts_max_skew     0.15
-set cts_options      {}
-set setup_margin     0.05
+set cts_cluster_size   8
+set cts_max_skew       0.15
+set cts_options        {}
+set setup_margin       0.05
 set hold_margin        0.10
 set routed_hold_margin 0.03
 

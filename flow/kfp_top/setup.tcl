@@ -56,3 +56,22 @@ set test_ports       {test_mode scan_en}
 set target_utilization 0.52
 set place_density      0.60
 set timing_driven      1
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# The tree is balanced against the lanes' own insertion delay, which their
+# timing views give, so no option turns that off here.
+set cts_cluster_size   8
+set cts_max_skew       0.15
+set cts_options        {}
+set setup_margin       0.05
+set hold_margin        0.10
+set routed_hold_margin 0.03
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+set diode_cell     sg13g2_antennanp
+set antenna_margin 10
+set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
