@@ -251,6 +251,78 @@ def case_small(table):
             "volumes": volumes_for(rng, sectors), "beats": stream(bins)}
 
 
+def case_exits(table):
+    rng = random.Random(0x4B46_0007)
+    sector = kfp.sector_id(9, 6, 8)
+    # The planes case's table, so the testbench has no entry to rewrite
+    response = scanner.response_table(random.Random(0x4B46_0005), deep_bins=True)
+    plan = [(axis, j) for axis in range(3) for j in range(kfp.NSUB) for _ in range(3)]
+    pairs = [scanner.exit_pair(rng, response, table, sector, axis, j) for axis, j in plan]
+
+    def expect(results):
+        for result, (axis, j) in zip(results, plan):
+            assert scanner.exit_margin(result["subrays"][j]["record"], axis) is not None
+
+    notes = ["// counts in threes for each axis (x, y, z) and sub-ray: the tracer steps over a plane "
+             "of the axis 1 to %d units before the exit, so the last crossing is that short" % scanner.EXIT_NEAR]
+    return {"response": response, "rsqrt": table, "sectors": [sector],
+            "volumes": volumes_for(rng, [sector]), "beats": stream([(sector, pairs)]),
+            "expect": expect, "notes": notes}
+
+
+def case_grazing(table):
+    rng = random.Random(0x4B46_0008)
+    sector = kfp.sector_id(6, 9, 8)
+    response = scanner.response_table(random.Random(0x4B46_0005), deep_bins=True)
+
+    # Steps of 1/32 voxel over the whole sub-ray: clamped increments, then near the clamp
+    ranges = ((1, 6), (13, 64), (64, 161))
+    plan = []
+    for axes in ((0,), (1,), (2,), (0, 2), (1, 2)):
+        for j in range(kfp.NSUB):
+            for low, high in ranges:
+                sizes = [rng.randrange(low, high)] + [rng.randrange(1, 64) for _ in axes[1:]]
+                plan.append((axes, j, low < 64, [rng.choice((-1, 1)) * size for size in sizes]))
+    pairs = [scanner.grazing_pair(rng, response, table, sector, axes, j, steps)
+             for axes, j, _, steps in plan]
+
+    def expect(results):
+        for result, (axes, j, clamped, _) in zip(results, plan):
+            record = result["subrays"][j]["record"]
+            assert not clamped or all(record["d" + kfp.AXES[k]] == kfp.TRACE_MAX for k in axes)
+
+    notes = ["// counts in nines for the axes x, y, z, x and z, y and z, three for each sub-ray: "
+             "that sub-ray moves 1/32 to 5/32, 13/32 to 63/32 and 2 to 5 voxels along those axes "
+             "over its whole length, so their increments are clamped in the first two pairs and "
+             "near the clamp in the third"]
+    return {"response": response, "rsqrt": table, "sectors": [sector],
+            "volumes": volumes_for(rng, [sector]), "beats": stream([(sector, pairs)]),
+            "expect": expect, "notes": notes}
+
+
+def case_leads(table):
+    rng = random.Random(0x4B46_0009)
+    sector = kfp.sector_id(7, 8, 8)
+    response = scanner.response_table(random.Random(0x4B46_0005), deep_bins=True)
+    pairs = []
+    for leader in range(kfp.NSUB):
+        for _ in range(12):
+            pairs.extend(scanner.lead_pairs(rng, response, table, sector, leader))
+
+    def expect(results):
+        for n in range(0, len(results), 2):
+            leader = n // 24
+            assert scanner.lead(results[n]["subrays"], leader) >= 5
+            assert len(scanner.record_words(results[n]["subrays"][leader]["record"])) == 4
+
+    notes = ["// counts in twos, 12 for each sub-ray in turn: in the first pair that sub-ray names four "
+             "words within five crossings, one of them five or more crossings before another sub-ray "
+             "does, and the second pair's lowest other sub-ray starts on its fourth word"]
+    return {"response": response, "rsqrt": table, "sectors": [sector],
+            "volumes": volumes_for(rng, [sector]), "beats": stream([(sector, pairs)]),
+            "expect": expect, "notes": notes}
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "rotate": case_rotate,
@@ -258,6 +330,9 @@ CASE_BUILDERS = {
     "misses": case_misses,
     "planes": case_planes,
     "small": case_small,
+    "exits": case_exits,
+    "grazing": case_grazing,
+    "leads": case_leads,
 }
 
 
