@@ -35,7 +35,7 @@ include tools/flow.mk
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: kit synth-lane place-lane synth-top place-top check-floorplan \
-        eqcheck-lane bench ci route-lane gds-lane views-lane route-top gds-top \
+        eqcheck-lane bench ci check-withdrawn route-lane gds-lane views-lane route-top gds-top \
         gds views signoff
 
 kit: $(KIT)/kit.tcl
@@ -135,4 +135,8 @@ ci:
 	$(MAKE) place-top
 	$(SIGNOFF) signoff/kfp_top.toml --early $(BUILD)/kfp_top/3_place.def --out $(BUILD)/ci/top_early
 	$(MAKE) check-floorplan
+	$(MAKE) check-withdrawn
+
+# A make of its own, so the kit's lists exist when the wildcard is read
+check-withdrawn: kit
 	$(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN_CHECKED)
