@@ -49,7 +49,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 # ----------------------------------------------------------------------------
 # Each stage starts from the database that the one before it saved.
 LAYOUT_ENV = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports \
-             KIT_TCL=$(KIT)/kit.tcl SDC_FILE=$(SDC_$(1)) NUM_CORES=$(THREADS) \
+             KIT_TCL=$(KIT)/kit.tcl SDC_FILE=$(SDC_$(1)) SHIFT_SDC_FILE=$(SHIFT_SDC_$(1)) NUM_CORES=$(THREADS) \
              BLOCK_VIEWS="$(VIEWS_$(1))"
 
 layout_common = tools/flow.mk flow/lib/common.tcl flow/$(1)/setup.tcl $(SDC_$(1)) $(call kit_views,$(1)) $(VIEWS_$(1))
@@ -88,9 +88,10 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.stamp
 # ----------------------------------------------------------------------------
 # Clock tree to routing
 # ----------------------------------------------------------------------------
-# These stages time the slow and the fast corner together, so they also
-# depend on the fast views.
-corner_views = $$(cat $(KIT)/cell_lib_fast.list $(KIT)/$(1).macro_lib_fast.list)
+# These stages time the slow and the fast corner together, in the
+# functional and the scan shift mode, so they also depend on the fast views
+# and the shift constraints.
+corner_views = $$(cat $(KIT)/cell_lib_fast.list $(KIT)/$(1).macro_lib_fast.list) $(SHIFT_SDC_$(1))
 
 $(BUILD)/%/4_cts.stamp: FORCE | $(BUILD)/%/3_place.odb
 	$(call stamp,$(@D)/3_place.odb $(call layout_common,$*) $(call corner_views,$*) flow/lib/cts.tcl,$(THREADS))
