@@ -23,6 +23,9 @@ RTL_kfp_top  := $(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv rtl/top/*.sv))
 SDC_kfp_lane := constraints/kfp_lane_func.sdc
 SDC_kfp_top  := constraints/kfp_top_func.sdc
 
+SHIFT_SDC_kfp_lane := constraints/kfp_lane_shift.sdc
+SHIFT_SDC_kfp_top  := constraints/kfp_top_shift.sdc
+
 # The top is built with the lane as a hardened block.
 BLACKBOXES_kfp_top := kfp_lane
 VIEWS_kfp_top      := $(BUILD)/kfp_lane/views/kfp_lane.lef \

@@ -40,6 +40,7 @@ set test_ports       {test_mode scan_en}
 # Placement
 # ----------------------------------------------------------------------------
 set target_utilization 0.52
+set held_output_masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
 set place_density      0.60
 set timing_driven      1
 
@@ -57,5 +58,6 @@ set routed_hold_margin 0.03
 # Routing and fill
 # ----------------------------------------------------------------------------
 set diode_cell     sg13g2_antennanp
+set antenna_blocks {}
 set antenna_margin 10
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,12 +1,13 @@
 # ----------------------------------------------------------------------------
 # route.tcl : kfp_top global-route capacity
 # ----------------------------------------------------------------------------
-# Metal2 is kept light, since crowding it slows the detailed route most,
-# though a little less than at the lane, for the columns beside the lanes'
-# port groups. The image port crosses the 22.68 um channel between the eastern lanes,
-# where Metal3 and Metal5 are the only horizontal layers under the lanes'
-# TopMetal1, so these two keep more of their tracks than at the lane.
-set_global_routing_layer_adjustment Metal2    0.55
+# Metal2 keeps more of its tracks than at the lane, for the columns beside
+# the lanes' port groups, where the lane edge halves a gcell and the inputs'
+# diodes stand. At 0.55 to 0.45 those columns overflowed by one to six
+# tracks. The image port crosses the 22.68 um channel between the eastern
+# lanes, where Metal3 and Metal5 are the only horizontal layers under the
+# lanes' TopMetal1, so these two keep more of their tracks too.
+set_global_routing_layer_adjustment Metal2    0.35
 set_global_routing_layer_adjustment Metal3    0.30
 set_global_routing_layer_adjustment Metal4    0.15
 set_global_routing_layer_adjustment Metal5    0.05

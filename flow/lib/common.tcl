@@ -35,15 +35,16 @@ proc read_libs {{corners slow}} {
     if {[llength $corners] > 1} {
       set options [list -corner $corner]
     }
-    read_liberty {*}$options $::kit(cell_lib_$corner)
-    foreach lib $::kit($::design,macro_lib_$corner) {
-      read_liberty {*}$options $lib
-    }
+    set libs [concat [list $::kit(cell_lib_$corner)] $::kit($::design,macro_lib_$corner)]
     foreach view $::env(BLOCK_VIEWS) {
       if {[string match *_slow.lib $view]} {
-        read_liberty {*}$options [string map [list _slow.lib _$corner.lib] $view]
+        lappend libs [string map [list _slow.lib _$corner.lib] $view]
       }
     }
+    foreach lib $libs {
+      read_liberty {*}$options $lib
+    }
+    set ::corner_libs($corner) $libs
   }
 
   # Cells that repairs must not pick
@@ -51,10 +52,23 @@ proc read_libs {{corners slow}} {
     sg13g2_ebufn_* sg13g2_einvn_*}
 }
 
-# A constraint that matches nothing stops the run.
+# A constraint that matches nothing stops the run. With several corners the
+# scan shift mode is timed beside the functional one, each corner in a
+# scene of its own, so that repairs also see shift paths between the clocks.
 proc read_constraints {} {
+  set corners [array names ::corner_libs]
+  set modes [expr {[llength $corners] > 1 && [info exists ::env(SHIFT_SDC_FILE)]}]
   utl::teeStringBegin
+  if {$modes} {
+    set_mode func
+  }
   read_sdc $::env(SDC_FILE)
+  if {$modes} {
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    foreach corner $corners {
+      define_scene shift_$corner -mode shift -liberty $::corner_libs($corner)
+    }
+  }
   set messages [utl::teeStringEnd]
   set unmatched {}
   foreach line [split $messages \n] {
@@ -349,6 +363,11 @@ proc report_stage_timing {stage} {
   lassign [scene_slack fast min] hold_worst hold_total
   set summary [format "%s: setup slow WNS %.3f TNS %.3f, hold fast WNS %.3f TNS %.3f" \
     $stage $setup_worst $setup_total $hold_worst $hold_total]
+  if {![catch {scene_named shift_slow}]} {
+    report_checks -path_delay min -scenes {shift_slow shift_fast} -group_path_count 5 -digits 3 >> $report
+    set shift_worst [expr {min([lindex [scene_slack shift_slow min] 0], [lindex [scene_slack shift_fast min] 0])}]
+    append summary [format ", shift hold WNS %.3f" $shift_worst]
+  }
   set stream [open $report a]
   puts $stream "\n$summary"
   close $stream

@@ -8,11 +8,51 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 source flow/$design/route.tcl
 
 # ----------------------------------------------------------------------------
+# Diodes at hardened blocks
+# ----------------------------------------------------------------------------
+# The router's antenna repair passed the nets into the lanes, but sign-off's
+# check found five of them over the limit at the lanes' input pins. Each
+# signal input of a hardened block therefore gets a diode of its own beside
+# the pin before routing.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set diodes 0
+foreach inst [block_instances] {
+  if {[lsearch -exact $antenna_blocks [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set diode [odb::dbInst_create $block $diode_master "block_diode_$diodes"]
+    [$diode findITerm A] connect $net
+    set pin [$iterm getBBox]
+    $diode setLocation [$pin xMin] [$pin yMin]
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+}
+if {$diodes > 0} {
+  global_connect
+  detailed_placement
+  check_placement
+}
+puts "global_route: $diodes diodes at block inputs"
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # Overflow stops the stage here, so no detailed route starts on a
-# congested design.
-global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+# congested design. The router lets an edge over its adjusted capacity pass
+# while real tracks are free, and that counts as overflow too.
+utl::teeStringBegin
+global_route -congestion_report_file $reports/5_1_congestion.rpt -congestion_iterations 100 -verbose
+set messages [utl::teeStringEnd]
+if {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed the adjusted capacity by ([0-9]+) tracks} $messages -> edges tracks]} {
+  error "global route overflow: $tracks tracks on $edges gcell edges over the adjusted capacity"
+}
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt_routed
 

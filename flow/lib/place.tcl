@@ -10,11 +10,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# The SRAMs' Liberty gives their outputs a capacitance limit of 6.4e-14 pF,
-# which no wire meets. Their nets are held as they are, so that no repair
-# puts a buffer between a macro and its capture register.
+# The 512x64 SRAM's Liberty gives its outputs a capacitance limit of
+# 6.4e-14 pF, which no wire meets. Their nets are held as they are, so that
+# no repair puts a buffer between a bank and its capture register. The
+# other shapes' limit of 0.064 pF is repaired like any other.
 foreach inst [block_instances] {
-  if {![string match RM_* [[$inst getMaster] getName]]} {
+  if {[lsearch -exact $held_output_masters [[$inst getMaster] getName]] < 0} {
     continue
   }
   foreach iterm [$inst getITerms] {
