@@ -130,8 +130,8 @@ ci:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
 	$(MAKE) -C tests/cases/withdrawn BUILD=$(abspath $(BUILD))/ci/withdrawn
-	$(SIGNOFF) signoff/kfp_lane.toml --only lock,design,bench,mutants --out $(BUILD)/ci/lane_bench
-	$(SIGNOFF) signoff/kfp_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/top_bench
+	$(SIGNOFF) signoff/kfp_lane.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/lane_bench
+	$(SIGNOFF) signoff/kfp_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top_bench
 	$(MAKE) place-lane
 	$(MAKE) eqcheck-lane
 	$(SIGNOFF) signoff/kfp_lane.toml --early $(BUILD)/kfp_lane/3_place.def --out $(BUILD)/ci/lane_early
