@@ -47,6 +47,8 @@ set timing_driven      1
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
+set clock_ports        {clk}
+set port_buffer        sg13g2_buf_2
 set cts_cluster_size   8
 set cts_max_skew       0.15
 set cts_options        {}

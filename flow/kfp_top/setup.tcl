@@ -63,6 +63,8 @@ set timing_driven      1
 # ----------------------------------------------------------------------------
 # The tree is balanced against the lanes' own insertion delay, which their
 # timing views give, so no option turns that off here.
+set clock_ports        {clk hclk}
+set port_buffer        sg13g2_buf_2
 set cts_cluster_size   8
 set cts_max_skew       0.15
 set cts_options        {}

@@ -221,6 +221,63 @@ proc check_supply_pins {} {
   puts "check_supply_pins: every supply pin is connected"
 }
 
+# Each signal port that is used meets exactly one buffer or delay cell,
+# besides antenna diodes. The clock ports are left out.
+proc check_port_buffers {skipped} {
+  set faults {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $skipped $name] >= 0} {
+      continue
+    }
+    set cells {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![string match sg13g2_antenna* [$master getName]]} {
+        lappend cells [$master getName]
+      }
+    }
+    if {[llength $cells] == 0} {
+      continue
+    }
+    if {[llength $cells] != 1 || ![regexp {^sg13g2_(buf|dlygate)} [lindex $cells 0]]} {
+      lappend faults "$name ([join $cells {, }])"
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] ports without a buffer of their own: [join [lrange $faults 0 9] {; }]"
+  }
+  puts "check_port_buffers: every signal port has a buffer of its own"
+}
+
+# A port that repair joined straight to logic gets its buffer back. After
+# the top's tree, repair had joined img_valid to a gate of the image router.
+# Keeping every port buffer instead slowed the top by 0.28 ns and crowded
+# the lane edges at the centre line.
+proc mend_port_buffers {skipped buffer} {
+  set mended 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"
+        || [lsearch -exact $skipped $name] >= 0} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        incr loads
+      }
+    }
+    if {$loads > 1} {
+      insert_buffer -net [$net getName] -buffer_cell $buffer -buffer_name port_buffer -net_name port_net
+      incr mended
+    }
+  }
+  puts "mend_port_buffers: $mended input ports given a buffer again"
+}
+
 # No endpoint escapes the constraints.
 proc check_constrained {} {
   utl::teeStringBegin

@@ -33,6 +33,7 @@ report_stage_timing 4_cts_tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+mend_port_buffers $clock_ports $port_buffer
 detailed_placement
 check_placement
 

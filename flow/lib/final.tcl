@@ -13,6 +13,7 @@ check_placement
 check_supply_pins
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_port_buffers $clock_ports
 set antennas [check_antennas -report_file $reports/6_final_antennas.rpt]
 if {$antennas > 0} {
   error "$antennas antenna violations left after routing"

@@ -13,7 +13,8 @@ source flow/$design/route.tcl
 # The router's antenna repair passed the nets into the lanes, but sign-off's
 # check found five of them over the limit at the lanes' input pins. Each
 # signal input of a hardened block therefore gets a diode of its own beside
-# the pin before routing.
+# the pin before routing. Diodes set 15 um away from the pins crowded
+# Metal2 in the column beside the west lanes' port groups more, not less.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $diode_cell]
 set diodes 0
