@@ -71,9 +71,9 @@ area.
 Each bank carries a hard placement blockage over its outline and a 2 um
 halo. Any strip under 20 um between a macro and the core edge or another
 macro also gets a hard blockage. The lane has none, because the banks lie
-flush with the core edges. The rows are cut round the banks as well, but
-the row cutting once left a whole row under a bank, which the blockage
-covers.
+flush with the core edges. The rows are cut round the banks as well, and
+any row that still crosses a bank is split round it and its halo, because
+a whole row once left under bank 1 put two Metal1 rails across the bank.
 
 1.4 Power grid
 --------------
@@ -256,5 +256,97 @@ their functional values. The lane's worst path runs through the MAC's sum
 of products, and the top's through 43 cells of siddon_setup, from
 ``s5_q`` to ``rest_q``. The top is timed with the lane's placed Liberty
 view, so paths inside the lanes are left out and the top's figures are
-estimates. Clock tree, routing and the later stages are not run by this
-flow.
+estimates.
+
+5 Clock tree and routing
+========================
+
+5.1 Clock tree
+--------------
+
+Each level gets one tree for ``clk``, and the top a second one for
+``hclk``. Leaf clusters hold at most 8 sinks, because the cells' fanout
+limit of 8 binds the tree too, and skew is bounded at 0.15 ns. The lane's
+clock gate is never copied, so it stays 12 um inside the clock port and
+drives the whole lane tree. The top's tree takes the lanes' insertion
+delay from their timing views, so each lane's clock pin is reached early
+by that much. After the tree the constraints are read again with the tree
+built, so the port delays count from the registers' mean clock arrival,
+and the enables of the clock gates are timed against the gate's own clock
+pin, which is the earliest point of the tree.
+
+Repairs time four scenes together: the functional and the scan shift
+constraints, each at slow_1p08V_125C and fast_1p32V_m40C. Setup is
+repaired with 0.05 ns in hand and hold with 0.1 ns, which the SRAM inputs
+need at the fast corner, since about 0.1 ns of hold is lost between the
+placement estimate and extraction. After detailed routing, timing is
+repaired once more on extracted wires with a hold margin of 0.03 ns.
+
+5.2 Routing
+-----------
+
+Signals route on Metal2 to Metal5 in the lane and on Metal2 to TopMetal2
+at the top, where only TopMetal2 crosses the lanes. The global router is
+given less capacity than the tracks hold, so that the detailed router
+finishes quickly, and the stage stops on any gcell edge over that reduced
+capacity. The following table gives the share of each layer's tracks that
+is held back.
+
+===========  ======  =====
+Layer        Lane    Top
+===========  ======  =====
+Metal2       0.60    0.35
+Metal3       0.50    0.30
+Metal4       0.15    0.15
+Metal5       0.15    0.05
+TopMetal1    --      0.15
+TopMetal2    --      0.15
+===========  ======  =====
+
+The top holds back less on Metal3 and Metal5, because the image port
+crosses the 22.68 um channel between the eastern lanes on those two
+layers, and less on Metal2, because the lane edge halves the gcells beside
+the western port groups. Every signal input of a lane gets an antenna
+diode beside its pin at the top, 988 in all, since the router's own check
+passed five nets at lane pins whose antenna ratio sign-off put at 219 to
+451 against the limit of 200. Filler cells without decap go in before the
+detailed route, and the GDS is merged by KLayout from the routed DEF and
+the cells', SRAMs' and lane's own layouts.
+
+6 Routed results
+================
+
+The following table gives both levels after routing, at commit
+``1b2e196`` of the RTL, timed on extracted wires with 5% derates and
+0.25 ns of setup uncertainty. Setup is at slow_1p08V_125C and hold at
+fast_1p32V_m40C, with the test pins free. Utilization here is the
+standard-cell area over the core that the macros and blocks leave free,
+without halos and blockages, so the placed figures differ slightly from
+section 4.
+
+=====================================  ================  ================
+Figure                                 kfp_lane          kfp_top
+=====================================  ================  ================
+Cells, without fill                    25,728            38,885
+Cell area                              428,251 um2       545,443 um2
+Utilization placed, routed             51.9%, 54.5%      49.2%, 51.0%
+Clock buffers                          505               605 and 15
+Setup WNS after the tree               +1.044 ns         +0.351 ns
+Hold WNS after the tree                +0.100 ns         +0.101 ns
+Setup WNS at global route              +1.045 ns         +0.408 ns
+Hold WNS at global route               +0.038 ns         +0.106 ns
+Setup WNS routed                       +1.122 ns         +0.439 ns
+Hold WNS routed                        +0.083 ns         +0.097 ns
+Total negative slack                   0                 0
+Global-route overflow                  0                 0
+Router violations                      0                 0
+Wire length                            1.31 m            2.20 m
+=====================================  ================  ================
+
+Before repair the tree left the lane's hold at -0.216 ns, into the SRAM
+data inputs, and the top's shift hold at -1.668 ns, on the crossings from
+``hclk`` registers to the response copies, whose clock arrives over 1 ns
+later. Repair took 231 hold buffers in the lane and 279 at the top. At
+the slow corner each lane's clock pin is reached at 1.25 ns with the
+lane's own tree included, and the top's registers between that and
+1.59 ns.
