@@ -264,7 +264,7 @@ def case_exits(table):
             assert scanner.exit_margin(result["subrays"][j]["record"], axis) is not None
 
     notes = ["// counts in threes for each axis (x, y, z) and sub-ray: the tracer steps over a plane "
-             "of the axis 1 to %d units before the exit, so the last crossing is that short" % scanner.EXIT_NEAR]
+             "of the axis 1 to %d tracer units before the exit, so the last crossing is that short" % scanner.EXIT_NEAR]
     return {"response": response, "rsqrt": table, "sectors": [sector],
             "volumes": volumes_for(rng, [sector]), "beats": stream([(sector, pairs)]),
             "expect": expect, "notes": notes}
