@@ -112,9 +112,12 @@ $(BUILD)/kfp_lane/views/kfp_lane.v: $(BUILD)/kfp_lane/final.odb
 # ----------------------------------------------------------------------------
 # Every level is brought up to date to GDS, then each level is signed off in
 # a whole run of its own, the lane first, since the top reads its views.
+# The top runs even when the lane fails, and the target fails if either did.
 signoff: gds views
-	$(SIGNOFF) signoff/kfp_lane.toml --out $(BUILD)/signoff/kfp_lane
-	$(SIGNOFF) signoff/kfp_top.toml --out $(BUILD)/signoff/kfp_top
+	status=0; \
+	$(SIGNOFF) signoff/kfp_lane.toml --out $(BUILD)/signoff/kfp_lane || status=1; \
+	$(SIGNOFF) signoff/kfp_top.toml --out $(BUILD)/signoff/kfp_top || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
