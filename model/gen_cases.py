@@ -323,6 +323,54 @@ def case_leads(table):
             "expect": expect, "notes": notes}
 
 
+def summed_weights(subrays):
+    """Per-voxel weights of a segment after the merge, {(word, k): weight}."""
+    sums = {}
+    for subray in subrays:
+        for word, weights in kfp.fold(kfp.trace(subray["record"])):
+            for k in range(4):
+                sums[(word, k)] = sums.get((word, k), 0) + weights[k]
+    return sums
+
+
+def case_heavy(table):
+    rng = random.Random(0x4B46_000A)
+    sector = kfp.sector_id(8, 7, 8)
+
+    # The planes case's table with angle bins 56 to 63 rewritten: every sample on the
+    # face centre at full weight, so the sub-rays of a pair coincide
+    response = scanner.response_table(random.Random(0x4B46_0005), deep_bins=True)
+    angles = list(range(56, 64))
+    for angle in angles:
+        for j in range(8):
+            response[kfp.response_address(angle, j)] = kfp.response_entry(40 + 8 * (angle & 7), 0, 0, 255)
+
+    # Four pairs for each voxel of a word whose summed weight reaches 2^14
+    pairs = []
+    for position in range(4):
+        found = 0
+        while found < 4:
+            start = scanner.pair_through(rng, sector)
+            pair = scanner.make_pair(start["panels"][0], start["centres"][0], start["panels"][1],
+                                     start["centres"][1], rng.choice(angles), rng.choice(angles))
+            subrays = kfp.pair_subrays(*scanner.crystals(pair), response, response, sector, table)
+            heavy = [key for key, weight in summed_weights(subrays).items() if weight >= 1 << 14]
+            if any(k == position for _, k in heavy):
+                pairs.append(pair)
+                found += 1
+
+    def expect(results):
+        for n, result in enumerate(results):
+            sums = summed_weights(result["subrays"])
+            assert any(k == n // 4 and weight >= 1 << 14 for (_, k), weight in sums.items())
+
+    notes = ["// counts in fours for voxels 0 to 3 of a word: the three sub-rays of each pair coincide "
+             "at full weight, and one voxel in that place of its word sums a weight of 2^14 or more"]
+    return {"response": response, "rsqrt": table, "sectors": [sector],
+            "volumes": volumes_for(rng, [sector]), "beats": stream([(sector, pairs)]),
+            "expect": expect, "notes": notes}
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "rotate": case_rotate,
@@ -333,6 +381,7 @@ CASE_BUILDERS = {
     "exits": case_exits,
     "grazing": case_grazing,
     "leads": case_leads,
+    "heavy": case_heavy,
 }
 
 
