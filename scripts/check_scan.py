@@ -472,7 +472,7 @@ def judge(arguments):
         elif re.search(r"\b(error|fatal)\b", line, re.I):
             errors.append(f"{log}:{number}: {line.strip()}")
     if status != "0":
-        errors.append(f"the simulation ended with status {status}")
+        errors.append(f"the simulation ended with status {status}" + (" (time-out)" if status == "124" else ""))
     if ended != info["cycles"] or len(samples) != info["cycles"]:
         errors.append(f"{len(samples)} of {info['cycles']} cycles printed"
                       + ("" if ended is not None else ", no end line (time-out or crash)"))
