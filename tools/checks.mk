@@ -1,0 +1,285 @@
+# ----------------------------------------------------------------------------
+# checks.mk : simulator and layout-tool steps of the project's checks
+# ----------------------------------------------------------------------------
+# Included from the project's Makefile, or run alone with make -f.
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+BUILD   ?= build
+KIT     ?= $(BUILD)/kit
+PYTHON  ?= python3
+THREADS ?= 8
+
+CHECK_SIM    := poppy
+CHECK_LAYOUT := laypnr
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# The checks read the routed netlists, or the placed ones with CHECK_STAGE=3_place.
+# Each check copies its inputs first, so that a layout run that ends meanwhile
+# cannot mix two versions.
+CHECKS             ?= $(BUILD)/checks
+CHECK_STAGE        ?= final
+CHECK_LANE_NETLIST ?= $(BUILD)/kfp_lane/$(CHECK_STAGE).v
+CHECK_TOP_NETLIST  ?= $(BUILD)/kfp_top/$(CHECK_STAGE).v
+CHECK_LANE_DEF     ?= $(CHECK_LANE_NETLIST:.v=.def)
+CHECK_TOP_DEF      ?= $(CHECK_TOP_NETLIST:.v=.def)
+CHECK_LANE_VIEWS   ?= $(BUILD)/kfp_lane/views
+CHECK_TREE_BUILT   ?= $(if $(filter 2_% 3_%,$(notdir $(basename $(CHECK_TOP_NETLIST)))),0,1)
+CHECK_LANES        := u_lane0 u_lane1 u_lane2 u_lane3
+CHECK_TIMEOUT      ?= 900
+CHECK_SETTINGS     ?=
+
+# SPEF of each level for the flat runs. Left empty, each level is extracted
+# when routed and estimated from its placement otherwise.
+CHECK_LANE_SPEF ?=
+CHECK_TOP_SPEF  ?=
+
+CHECK_DESIGN   := designs/kfp_top.json
+CHECK_JSON      = $(shell $(PYTHON) -c 'import json; design = json.load(open("$(CHECK_DESIGN)")); print($(1))')
+CHECK_RTL      ?= $(call CHECK_JSON," ".join(design["files"]))
+CHECK_BENCH    := $(call CHECK_JSON," ".join(design["bench"]["files"]))
+CHECK_PERIOD   := $(call CHECK_JSON,"%g" % design["clocks"][0]["period_ns"])
+CHECK_MODELS    = $$(cat $(KIT)/cell_verilog.list $(KIT)/kfp_top.macro_verilog.list)
+CHECK_SRAM_CORE = $$(cat $(KIT)/sram_behavioral.list)
+
+# Copy a file when its content differs, so that an unchanged input keeps its
+# date and rebuilds nothing.
+define check_copy
+	@test -f $(1) || { echo "check: FAIL, no file $(1)"; exit 1; }
+	@mkdir -p $(dir $(2))
+	@cmp -s $(1) $(2) || cp $(1) $(2)
+endef
+
+# Run a tool under the time-out and keep its exit status beside its log.
+define check_run
+	@echo "check: $(2)"
+	@status=0; timeout $(CHECK_TIMEOUT) $(1) > $(2) 2>&1 || status=$$?; echo $$status > $(basename $(2)).status
+endef
+
+.PHONY: check-scan check-reset check-power check-flat-timing check-channels check-planted \
+        check-scan-kfp_lane check-scan-kfp_top check-reset-rtl check-reset-netlist check-parasitics \
+        check-planted-scan check-planted-reset check-planted-power check-planted-flat-timing
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain (simulator, four states, kit cell models)
+# ----------------------------------------------------------------------------
+check-scan: check-scan-kfp_lane check-scan-kfp_top
+
+check-scan-kfp_lane: | $(KIT)/kit.tcl
+	$(call check_copy,$(CHECK_LANE_NETLIST),$(CHECKS)/scan/in/kfp_lane.v)
+	$(call scan_level,kfp_lane,$(CHECKS)/scan/in/kfp_lane.v)
+
+check-scan-kfp_top: | $(KIT)/kit.tcl
+	$(call check_copy,$(CHECK_LANE_NETLIST),$(CHECKS)/scan/in/kfp_lane.v)
+	$(call check_copy,$(CHECK_TOP_NETLIST),$(CHECKS)/scan/in/kfp_top.v)
+	$(call scan_level,kfp_top,$(CHECKS)/scan/in/kfp_top.v $(CHECKS)/scan/in/kfp_lane.v)
+
+# Chains from the netlist, a harness that shifts them, the run and its judge
+define scan_level
+	@rm -rf $(CHECKS)/scan/$(1) && mkdir -p $(CHECKS)/scan/$(1)
+	$(PYTHON) scripts/check_scan.py prepare --top $(1) $(addprefix --netlist ,$(2)) \
+	  $$(printf -- '--models %s ' $(CHECK_MODELS)) --out $(CHECKS)/scan/$(1)
+	@printf '%s\n' $(CHECK_MODELS) $(CHECK_SRAM_CORE) $(2) $(CHECKS)/scan/$(1)/harness.sv > $(CHECKS)/scan/$(1)/files.f
+	$(call check_run,$(CHECK_SIM) sim -f $(CHECKS)/scan/$(1)/files.f --top check_scan_harness \
+	  --timescale 1ns/1ps -DFUNCTIONAL -nospecify --threads 4,$(CHECKS)/scan/$(1)/sim.log)
+	$(PYTHON) scripts/check_scan.py judge --out $(CHECKS)/scan/$(1) --log $(CHECKS)/scan/$(1)/sim.log \
+	  --status $(CHECKS)/scan/$(1)/sim.status
+endef
+
+# ----------------------------------------------------------------------------
+# Four-state reset of the RTL and the netlists (simulator)
+# ----------------------------------------------------------------------------
+check-reset: check-reset-rtl check-reset-netlist
+
+check-reset-rtl:
+	@mkdir -p $(CHECKS)/reset
+	@printf '%s\n' tb/cells/sg13g2_slgcp_1.sv $$(cat $(KIT)/kfp_top.macro_verilog.list) $(CHECK_SRAM_CORE) \
+	  $(CHECK_RTL) scripts/check_reset.sv > $(CHECKS)/reset/rtl.f
+	$(call check_run,$(CHECK_SIM) sim -f $(CHECKS)/reset/rtl.f --top check_reset --timescale 1ns/1ps \
+	  -DFUNCTIONAL --threads 4,$(CHECKS)/reset/rtl.log)
+	$(PYTHON) scripts/check_reset.py --label "reset, RTL" --log $(CHECKS)/reset/rtl.log \
+	  --status $(CHECKS)/reset/rtl.status
+
+check-reset-netlist: | $(KIT)/kit.tcl
+	$(call check_copy,$(CHECK_LANE_NETLIST),$(CHECKS)/reset/in/kfp_lane.v)
+	$(call check_copy,$(CHECK_TOP_NETLIST),$(CHECKS)/reset/in/kfp_top.v)
+	@printf '%s\n' $(CHECK_MODELS) $(CHECK_SRAM_CORE) $(CHECKS)/reset/in/kfp_lane.v $(CHECKS)/reset/in/kfp_top.v \
+	  scripts/check_reset.sv > $(CHECKS)/reset/netlist.f
+	$(call check_run,$(CHECK_SIM) sim -f $(CHECKS)/reset/netlist.f --top check_reset --timescale 1ns/1ps \
+	  -DFUNCTIONAL -nospecify --threads 4,$(CHECKS)/reset/netlist.log)
+	$(PYTHON) scripts/check_reset.py --label "reset, $(notdir $(CHECK_TOP_NETLIST)) netlists" \
+	  --log $(CHECKS)/reset/netlist.log --status $(CHECKS)/reset/netlist.status
+
+# ----------------------------------------------------------------------------
+# Parasitics of both levels (layout tool)
+# ----------------------------------------------------------------------------
+PARASITICS = $(CHECKS)/parasitics
+
+check-parasitics: | $(KIT)/kit.tcl
+	$(call check_copy,$(CHECK_LANE_NETLIST),$(PARASITICS)/kfp_lane.v)
+	$(call check_copy,$(CHECK_TOP_NETLIST),$(PARASITICS)/kfp_top.v)
+ifeq ($(CHECK_LANE_SPEF)$(CHECK_TOP_SPEF),)
+	$(call check_copy,$(CHECK_LANE_DEF),$(PARASITICS)/kfp_lane.def)
+	$(call check_copy,$(CHECK_TOP_DEF),$(PARASITICS)/kfp_top.def)
+	$(call check_copy,$(CHECK_LANE_VIEWS)/kfp_lane.lef,$(PARASITICS)/kfp_lane.lef)
+	$(call check_copy,$(CHECK_LANE_VIEWS)/kfp_lane_typ.lib,$(PARASITICS)/kfp_lane_typ.lib)
+	$(call check_run,env KIT_TCL=$(KIT)/kit.tcl CHECK_LEVEL=kfp_lane CHECK_BLOCK_LEFS= CHECK_BLOCK_LIBS= \
+	  CHECK_DEF=$(PARASITICS)/kfp_lane.def CHECK_SPEF=$(PARASITICS)/kfp_lane.spef \
+	  $(CHECK_LAYOUT) -threads $(THREADS) -exit scripts/check_flat_timing_spef.tcl,$(PARASITICS)/kfp_lane.log)
+	$(call check_run,env KIT_TCL=$(KIT)/kit.tcl CHECK_LEVEL=kfp_top \
+	  CHECK_BLOCK_LEFS=$(PARASITICS)/kfp_lane.lef CHECK_BLOCK_LIBS=$(PARASITICS)/kfp_lane_typ.lib \
+	  CHECK_DEF=$(PARASITICS)/kfp_top.def CHECK_SPEF=$(PARASITICS)/kfp_top.spef \
+	  $(CHECK_LAYOUT) -threads $(THREADS) -exit scripts/check_flat_timing_spef.tcl,$(PARASITICS)/kfp_top.log)
+	@for level in kfp_lane kfp_top; do \
+	  if [ "$$(cat $(PARASITICS)/$$level.status)" != 0 ] || ! grep -q '^CHECK parasitics' $(PARASITICS)/$$level.log; then \
+	    echo "check: FAIL, no parasitics for $$level"; tail -5 $(PARASITICS)/$$level.log; exit 1; fi; \
+	  echo "$$level $$(sed -n 's/^CHECK parasitics //p' $(PARASITICS)/$$level.log)"; \
+	done | paste -sd ',' | sed 's/,/, /' | tee $(PARASITICS)/source.txt
+else
+	$(call check_copy,$(CHECK_LANE_SPEF),$(PARASITICS)/kfp_lane.spef)
+	$(call check_copy,$(CHECK_TOP_SPEF),$(PARASITICS)/kfp_top.spef)
+	@echo "kfp_lane from $(CHECK_LANE_SPEF), kfp_top from $(CHECK_TOP_SPEF)" | tee $(PARASITICS)/source.txt
+endif
+
+# What the parasitics are, for the reports
+PARASITICS_SOURCE = $$(cat $(PARASITICS)/source.txt)
+
+# Flat session of both netlists and their parasitics, at a corner, in a mode
+FLAT_ENV = env KIT_TCL=$(KIT)/kit.tcl CHECK_CORNER=$(1) CHECK_SDC=$(2) CHECK_TREE_BUILT=$(CHECK_TREE_BUILT) \
+           CHECK_NETLISTS="$(PARASITICS)/kfp_lane.v $(PARASITICS)/kfp_top.v" CHECK_LANES="$(CHECK_LANES)" \
+           CHECK_TOP_SPEF=$(PARASITICS)/kfp_top.spef CHECK_LANE_SPEF=$(PARASITICS)/kfp_lane.spef
+
+# ----------------------------------------------------------------------------
+# Flat timing across the hierarchy (layout tool)
+# ----------------------------------------------------------------------------
+CHECK_SDC_func  ?= constraints/kfp_top_func.sdc
+CHECK_SDC_shift ?= constraints/kfp_top_shift.sdc
+
+# The functional SDC holds the test pins at their functional values only
+# under SIGNOFF_MODE, as sign-off runs it.
+check-flat-timing: check-parasitics
+	@rm -rf $(CHECKS)/flat_timing && mkdir -p $(CHECKS)/flat_timing
+	$(call flat_run,slow,func)
+	$(call flat_run,slow,shift)
+	$(call flat_run,fast,func)
+	$(call flat_run,fast,shift)
+	$(PYTHON) scripts/check_flat_timing.py --runs $(CHECKS)/flat_timing --parasitics "$(PARASITICS_SOURCE)"
+
+define flat_run
+	$(call check_run,$(call FLAT_ENV,$(1),$(CHECK_SDC_$(2))) $(if $(filter func,$(2)),SIGNOFF_MODE=1) \
+	  $(CHECK_LAYOUT) -threads $(THREADS) -exit scripts/check_flat_timing.tcl,$(CHECKS)/flat_timing/$(1)_$(2).log)
+endef
+
+# ----------------------------------------------------------------------------
+# Idle-to-full standard-cell power (Verilator testbench, layout tool)
+# ----------------------------------------------------------------------------
+# The testbench runs on the netlists with cell models written from the
+# typical Liberty. A main of the check's own dumps a VCD over the window that
+# the same run printed in a first pass, so the bench itself writes no file.
+CHECK_POWER_FULL_RUN    ?= +test=workload
+CHECK_POWER_FULL_WINDOW ?= workload_start_ns workload_end_ns
+CHECK_POWER_IDLE_RUN    ?= +test=idle
+CHECK_POWER_IDLE_WINDOW ?= idle_start_ns idle_end_ns
+CHECK_POWER_LIMIT       ?= 0.15
+POWER_BENCH             := $(BUILD)/checks/power_bench/$(CHECK_STAGE)
+
+check-power: check-parasitics $(POWER_BENCH)/obj/bench
+	@rm -rf $(CHECKS)/power && mkdir -p $(CHECKS)/power
+	$(call power_run,full,$(CHECK_POWER_FULL_RUN),$(CHECK_POWER_FULL_WINDOW))
+	$(call power_run,idle,$(CHECK_POWER_IDLE_RUN),$(CHECK_POWER_IDLE_WINDOW))
+	$(PYTHON) scripts/check_power.py judge --folder $(CHECKS)/power --limit $(CHECK_POWER_LIMIT) \
+	  --parasitics "$(PARASITICS_SOURCE)"
+
+# A first run prints the window, a second dumps it, and the layout tool
+# prices the dump at the typical corner. Every register starts at 0, because
+# the cell models clear a flop only on a reset edge, and a reset that is low
+# from time zero gives none.
+define power_run
+	$(call check_run,$(POWER_BENCH)/obj/bench $(2) +period_ns=$(CHECK_PERIOD) +verilator+rand+reset+0,$(CHECKS)/power/$(1)_window.log)
+	$(PYTHON) scripts/check_power.py window --log $(CHECKS)/power/$(1)_window.log \
+	  --status $(CHECKS)/power/$(1)_window.status --figures $(3) > $(CHECKS)/power/$(1).window
+	$(call check_run,$(POWER_BENCH)/obj/bench $(2) +period_ns=$(CHECK_PERIOD) +verilator+rand+reset+0 \
+	  +activity_file=$(CHECKS)/power/$(1).vcd $$(cat $(CHECKS)/power/$(1).window),$(CHECKS)/power/$(1)_dump.log)
+	$(call check_run,$(call FLAT_ENV,typ,$(CHECK_SDC_func)) SIGNOFF_MODE=1 CHECK_SCOPE=TOP/kfp_tb/dut \
+	  CHECK_VCD=$(CHECKS)/power/$(1).vcd $(CHECK_LAYOUT) -threads $(THREADS) -exit scripts/check_power.tcl,$(CHECKS)/power/$(1)_power.log)
+	@rm -f $(CHECKS)/power/$(1).vcd
+endef
+
+# The testbench is rebuilt only when a netlist, the bench or the models change.
+$(POWER_BENCH)/cells.v: $(KIT)/cell_lib_typ.list | $(KIT)/kit.tcl
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $$(cat $(KIT)/cell_lib_typ.list); write_verilog -noattr $@"
+
+$(POWER_BENCH)/kfp_lane.v $(POWER_BENCH)/kfp_top.v: check-parasitics
+	$(call check_copy,$(PARASITICS)/$(notdir $@),$@)
+
+# Unpacked arrays stay out of the dump, because tracing the testbench's stops
+# Verilator 5.046 with an internal error in its localize pass.
+$(POWER_BENCH)/obj/bench: $(POWER_BENCH)/cells.v $(POWER_BENCH)/kfp_lane.v $(POWER_BENCH)/kfp_top.v \
+                          $(CHECK_BENCH) scripts/check_power.cpp tb/cells/sg13g2_slgcp_1.sv
+	@rm -rf $(@D)
+	@echo "check: building the testbench on the netlists"
+	verilator --cc --exe --build --timing --trace-vcd --trace-underscore --trace-max-array 1 --prefix Vbench \
+	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -DFUNCTIONAL -Itb --top-module kfp_tb \
+	  -j $(THREADS) --Mdir $(@D) -o bench -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+	  $(POWER_BENCH)/cells.v tb/cells/sg13g2_slgcp_1.sv $$(cat $(KIT)/kfp_top.macro_verilog.list) $(CHECK_SRAM_CORE) \
+	  $(POWER_BENCH)/kfp_lane.v $(POWER_BENCH)/kfp_top.v $(CHECK_BENCH) $(abspath scripts/check_power.cpp) \
+	  > $(POWER_BENCH)/build.log 2>&1 || { grep -m 5 '%Error' $(POWER_BENCH)/build.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Channels and spine regions of the top
+# ----------------------------------------------------------------------------
+# The floorplan check measures both already, so it runs here on the top's
+# placed DEF. Region utilization is defined at placement, before the tree and
+# the fill, and the check counts a routed DEF's fill and decap cells as logic.
+CHECK_CHANNELS_DEF ?= $(BUILD)/kfp_top/3_place.def
+
+check-channels: | $(KIT)/kit.tcl
+	$(PYTHON) scripts/check_floorplan.py --kit $(KIT) --def $(CHECK_CHANNELS_DEF) kfp_top
+
+# ----------------------------------------------------------------------------
+# Planted inputs: each check must fail on its own
+# ----------------------------------------------------------------------------
+PLANTED   := $(CHECKS)/planted
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+check-planted: check-planted-scan check-planted-reset check-planted-power check-planted-flat-timing
+
+# Run a check on a planted input, pass only when it fails with the line expected
+define planted
+	@mkdir -p $(PLANTED)
+	@if $(CHECK_MAKE) $(2) > $(PLANTED)/$(1).log 2>&1; then \
+	  echo "check-planted: FAIL, $(1) passed the check"; exit 1; fi
+	@grep -q -- "$(3)" $(PLANTED)/$(1).log || { echo "check-planted: FAIL, $(1) failed without '$(3)'"; \
+	  tail -20 $(PLANTED)/$(1).log; exit 1; }
+	@echo "check-planted: $(1) fails as it must"; grep -m 3 -- "$(3)" $(PLANTED)/$(1).log | sed 's/^/  /'
+endef
+
+check-planted-scan:
+	$(call check_copy,$(CHECK_LANE_NETLIST),$(PLANTED)/scan_broken_chain/kfp_lane.v)
+	sed -f tests/cases/scan_broken_chain/break_chain.sed $(PLANTED)/scan_broken_chain/kfp_lane.v \
+	  > $(PLANTED)/scan_broken_chain/broken.v
+	@! cmp -s $(PLANTED)/scan_broken_chain/kfp_lane.v $(PLANTED)/scan_broken_chain/broken.v
+	$(call planted,scan_broken_chain,check-scan-kfp_lane CHECKS=$(PLANTED)/scan_broken_chain \
+	  CHECK_LANE_NETLIST=$(PLANTED)/scan_broken_chain/broken.v,FAIL chain)
+
+check-planted-reset:
+	@mkdir -p $(PLANTED)/reset_unreset_count
+	sed -f tests/cases/reset_unreset_count/unreset_count.sed rtl/top/collect.sv > $(PLANTED)/reset_unreset_count/collect.sv
+	@! cmp -s rtl/top/collect.sv $(PLANTED)/reset_unreset_count/collect.sv
+	$(call planted,reset_unreset_count,check-reset-rtl CHECKS=$(PLANTED)/reset_unreset_count \
+	  CHECK_RTL="$(subst rtl/top/collect.sv,$(PLANTED)/reset_unreset_count/collect.sv,$(CHECK_RTL))",cnt_valid is unknown)
+
+check-planted-power:
+	$(call planted,power_busy_idle,check-power CHECKS=$(PLANTED)/power_busy_idle \
+	  CHECK_SETTINGS=tests/cases/power_busy_idle/settings.mk,above the limit)
+
+check-planted-flat-timing:
+	$(call planted,flat_timing_short_clock,check-flat-timing CHECKS=$(PLANTED)/flat_timing_short_clock \
+	  CHECK_SDC_func=tests/cases/flat_timing_short_clock/kfp_top_func.sdc,setup misses)
+
+ifneq ($(CHECK_SETTINGS),)
+include $(CHECK_SETTINGS)
+endif
