@@ -33,6 +33,7 @@ VIEWS_kfp_top      := $(BUILD)/kfp_lane/views/kfp_lane.lef \
 GDS_VIEWS_kfp_top  := $(BUILD)/kfp_lane/views/kfp_lane.gds
 
 include tools/flow.mk
+include tools/checks.mk
 
 # ----------------------------------------------------------------------------
 # Targets
