@@ -87,3 +87,10 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement; the RTL declares the scan ports with outputs tied low"
+
+# test_mode reaches the lane only for the top's reset bypass, which sits at
+# the top, so the lane's own logic never reads it.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "declared for the scan interface; the lane has no reset synchroniser to bypass"
