@@ -16,12 +16,16 @@ first_synthesis (NSUB 4)    3cb2039    kfp_top     synthesis        -           
 setup_area                  b776952    kfp_top     synthesis        0.15 (est.)  -            -         -           344,825 (siddon_setup alone)
 placement                   3316471    kfp_lane    global place     +0.698       0            -         -           339,256 after synthesis
 placement                   3316471    kfp_top     global place     -0.241       -1.834       -         -           446,239 after synthesis
+routing                     98c60a9    kfp_lane    GDS, DRC 0 (1)   +1.122       0            +0.083    0           428,251 routed
+routing                     98c60a9    kfp_top     GDS              +0.439       0            +0.097    0           545,443 routed
 ==========================  =========  ==========  ===============  ===========  ===========  ========  ==========  ===================================
 
-No run has reached the clock tree, routing or a DRC count yet. The records:
+(1) the router's count; the lane's KLayout DRC passed in its whole sign-off
+run, and the top's was stopped. The records:
 
 * ``first_synthesis.rst``: cell counts at the first synthesis and the choice
   of three sub-rays per pair.
 * ``setup_area.rst``: the setup's multipliers shared over two-cycle steps.
 * ``throughput.rst``: the workload throughput from 12.5 to 15.4 M segments/s.
 * ``placement.rst``: both levels placed on the refined floorplan.
+* ``routing.rst``: both levels routed to GDS, and the first whole sign-off runs.
