@@ -115,14 +115,16 @@ DR-06      Run handshake (rst_n start swept over 60 ns with a read, a W1C and a 
 DR-07      Run ahb_reset (hresetn swept 0 to 60 ns after a table write, both copies read back): passes
 DR-08      Run core_reset (rst_n at words 0, 1, 500 and 1023 of a load): passes
 DR-09      Run load_order (load started in each of the 102 cycles of a gap inside a bin): passes
-DR-10      Not run yet: the scan shift simulation is being written
-DR-11      Runs idle and load_order pass on RTL. Gate-level simulation and the timing of the enable
-           path after the clock tree are not run yet
+DR-10      Scan shift check on the routed netlists: every chain of both levels (four through the lanes)
+           shifts 0011 and a single 1 out after exactly its flop count; passes
+DR-11      Runs idle and load_order pass on RTL. The enable path is timed against the gate's clock
+           pin with 1.55 ns of setup slack at slow after the tree. Gate-level simulation not run yet
 DR-12      Top regions after placement: north 51.7%, centre 52.8%, south 51.8%. The spine was widened
-           to 600 um for the measured counts (L-1). Global-route congestion not run yet
-DR-13      Lane regions after placement: band 52.4%, east strip 51.6%. Global route not run yet
+           to 600 um for the measured counts (L-1). Top global route: no overflow
+DR-13      Lane regions after placement: band 52.4%, east strip 51.6%. Lane global route: no overflow
 DR-14      Utilization 52.1% (lane) and 52.0% (top) on the refined floorplan
-DR-15      Not run yet: needs the top's global route with the lane abstracts
+DR-15      Top global route with the lane abstracts: 260 tracks over in the image channel until the
+           layer capacities were set by region; then no overflow, and no router violation
 R2-1       Model and bench cases with crystals facing x and y and nonzero depth and face offsets pass
 R2-2       Run load_order (load 0 to 15 cycles after a bin's last beat): passes
 R2-3       Run load_order (close header, sector update, next bin): passes
