@@ -37,8 +37,8 @@ DR-08  rst_n during a sector load leaves the router        serious   img_first m
        misframed                                                     until it, LOR beats carry a header flag
 DR-09  A load inside an open bin overwrites a sector the   serious   Load waits until no open or queued bin maps to the   Bench run load ordering (load started in each       see 4
        bin still needs                                               lane; the lane reads as loading from the header      cycle of a gap inside a bin)
-DR-10  Scan shift through reset synchronisers clears the   serious   Reset synchroniser wrappers pass the raw pin in      Scan shift simulation through every chain           not built (scan
-       chains                                                        test mode                                                                                                stitching is later)
+DR-10  Scan shift through reset synchronisers clears the   serious   Reset synchroniser wrappers pass the raw pin in      Scan shift simulation through every chain           see 4           
+       chains                                                        test mode                                                                                                                  
 DR-11  Lane clock gate behind its own port register loses  serious   Gate enable from the raw valid ports and the lane's  Bench runs idle and load ordering (single beats     see 4
        a record                                                      busy state, timed against the gate's early clock     after long gaps); gate-level simulation later
 DR-12  The spine's north half is over-full                 serious   Spine budgeted by region, siddon_setup and the       Per-region utilization after global placement       see 4
@@ -47,8 +47,8 @@ DR-13  The lane's east strip is over-full                  serious   Tracers, qu
                                                                      the banks; only port registers in the strip          overflow
 DR-14  Neither level reaches 52% utilization               serious   Lane about 1075 x 875 um, top about 2520 x 1795 um,  Floorplan check on both levels' placed DEF          see 4
                                                                      copies turned 90 degrees
-DR-15  North lanes' ports face the copies across a         serious   Ports packed into 150 um next to the channel,        Global route of the top floorplan with the lane     not built (global
-       narrow sliver                                                 copies turned and kept clear, hard blockages         abstracts, no overflow around the copies            routing is later)
+DR-15  North lanes' ports face the copies across a         serious   Ports packed into 150 um next to the channel,        Global route of the top floorplan with the lane     see 4            
+       narrow sliver                                                 copies turned and kept clear, hard blockages         abstracts, no overflow around the copies                             
 =====  ==================================================  ========  ===================================================  ==================================================  ===================
 
 2 Cases of the second review
