@@ -29,3 +29,5 @@ run, and the top's was stopped. The records:
 * ``throughput.rst``: the workload throughput from 12.5 to 15.4 M segments/s.
 * ``placement.rst``: both levels placed on the refined floorplan.
 * ``routing.rst``: both levels routed to GDS, and the first whole sign-off runs.
+* ``signoff_kfp_lane.txt``: the lane's whole sign-off run, SIGNOFF PASS, and
+  ``signoff.csv`` with its recorded figures.
