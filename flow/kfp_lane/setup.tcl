@@ -61,5 +61,6 @@ set routed_hold_margin 0.03
 # ----------------------------------------------------------------------------
 set diode_cell     sg13g2_antennanp
 set antenna_blocks {}
+set port_diodes   1
 set antenna_margin 10
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -73,12 +73,24 @@ foreach inst [concat $copies $tables] {
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
-# The channels between the lanes of one side stay plain. A soft blockage
-# keeps logic out of them and leaves room for the buffers of long wires.
-foreach {left right} [list $core_left $spine_left $spine_right $core_right] {
-  create_blockage -soft -region [list $left $channel_bottom $right $channel_top]
-}
+# The channels between the lanes of one side stay plain. The image port's
+# 67 wires cross the east one on Metal3 and Metal5 with few tracks to
+# spare, and a wire of 1.1 mm needs no repeater (about 55 ps on Metal3), so
+# no cell is placed in either channel but the port buffers at the east end.
+create_blockage -region [list $core_left $channel_bottom $spine_left $channel_top]
+create_blockage -region [list $spine_right $channel_bottom [expr {$core_right - $port_buffer_depth}] $channel_top]
 block_keepouts $macro_halo $sliver_limit
+
+# The lanes' pins lie on the spine's edges within 160 um of the channels,
+# where the broadcast ray and image buses turn from the pins onto vertical
+# tracks. Cells there are held to half density, to leave those tracks free.
+# Beside the channels themselves, where every bus between the lanes above
+# and below crosses, they are kept free of cells.
+foreach {left right} [list $spine_left [expr {$spine_left + $mouth_width}] [expr {$spine_right - $mouth_width}] $spine_right] {
+  create_blockage -max_density 50 \
+    -region [list $left [expr {$channel_bottom - $mouth_height}] $right [expr {$channel_top + $mouth_height}]]
+  create_blockage -region [list $left $channel_bottom $right $channel_top]
+}
 
 # ----------------------------------------------------------------------------
 # Ports

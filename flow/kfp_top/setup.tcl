@@ -27,8 +27,18 @@ set core_area  [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {
 set copy_master  RM_IHPSG13_1P_512x32_c2_bm_bist
 set table_master RM_IHPSG13_1P_256x16_c2_bm_bist
 set table_centre 0.25
-set macro_halo   {2.0 2.0}
+# The turned macros' pin edges face east and west. Their n-well reaches
+# 0.225 um past that edge and must stand 1.8 um from the cells' wells, with
+# up to one site of rounding, so the halo across is 3.0 um.
+set macro_halo   {3.0 2.0}
 set sliver_limit 20.0
+
+# Port mouths of the lanes beside the channels
+set mouth_width  30.0
+set mouth_height 160.0
+
+# Room for the image port's buffers at the east end of its channel
+set port_buffer_depth 40.0
 
 # Port layers. Pins stand one track apart, so that each half of the image
 # port fits the channel's mouth on its own layer.
@@ -76,6 +86,7 @@ set routed_hold_margin 0.03
 # Routing and fill
 # ----------------------------------------------------------------------------
 set diode_cell     sg13g2_antennanp
-set antenna_blocks {kfp_lane}
+set antenna_blocks {}
+set port_diodes   0
 set antenna_margin 10
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

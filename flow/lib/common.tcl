@@ -251,8 +251,9 @@ proc check_port_buffers {skipped} {
   puts "check_port_buffers: every signal port has a buffer of its own"
 }
 
-# A port that repair joined straight to logic gets its buffer back. After
-# the top's tree, repair had joined img_valid to a gate of the image router.
+# A port that repair joined straight to logic, or to an inverter, gets its
+# buffer back. After the top's tree, repair had joined img_valid to a gate of
+# the image router, and in a later build to an inverter.
 # Keeping every port buffer instead slowed the top by 0.28 ns and crowded
 # the lane edges at the centre line.
 proc mend_port_buffers {skipped buffer} {
@@ -264,13 +265,14 @@ proc mend_port_buffers {skipped buffer} {
         || [lsearch -exact $skipped $name] >= 0} {
       continue
     }
-    set loads 0
+    set loads {}
     foreach iterm [$net getITerms] {
-      if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-        incr loads
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match sg13g2_antenna* $master]} {
+        lappend loads $master
       }
     }
-    if {$loads > 1} {
+    if {[llength $loads] > 1 || ([llength $loads] == 1 && ![regexp {^sg13g2_(buf|dlygate)} [lindex $loads 0]])} {
       insert_buffer -net [$net getName] -buffer_cell $buffer -buffer_name port_buffer -net_name port_net
       incr mended
     }

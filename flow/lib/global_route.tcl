@@ -8,13 +8,16 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 source flow/$design/route.tcl
 
 # ----------------------------------------------------------------------------
-# Diodes at hardened blocks
+# Diodes at block inputs
 # ----------------------------------------------------------------------------
 # The router's antenna repair passed the nets into the lanes, but sign-off's
-# check found five of them over the limit at the lanes' input pins. Each
-# signal input of a hardened block therefore gets a diode of its own beside
-# the pin before routing. Diodes set 15 um away from the pins crowded
-# Metal2 in the column beside the west lanes' port groups more, not less.
+# check found five of them over the limit at the lanes' input pins. A
+# partition therefore puts a diode beside each of its own signal inputs,
+# which its abstract then gives as diffusion area on the pin. Diodes beside
+# the pins on the top's side crowded the spine's edges, where the buses
+# broadcast to the lanes above and below each channel run upright. A level
+# that reads blocks without such diodes still gets them beside the blocks'
+# pins.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $diode_cell]
 set diodes 0
@@ -35,12 +38,29 @@ foreach inst [block_instances] {
     incr diodes
   }
 }
+if {$port_diodes} {
+  lassign [core_box] core_left core_bottom core_right core_top
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set diode [odb::dbInst_create $block $diode_master "port_diode_$diodes"]
+    [$diode findITerm A] connect $net
+    set pin [$bterm getBBox]
+    set x [expr {min(max([um [$pin xMin]], $core_left), $core_right - 2.0)}]
+    set y [expr {min(max([um [$pin yMin]], $core_bottom), $core_top - 4.0)}]
+    $diode setLocation [dbu $x] [dbu $y]
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+}
 if {$diodes > 0} {
   global_connect
   detailed_placement
   check_placement
 }
-puts "global_route: $diodes diodes at block inputs"
+puts "global_route: $diodes diodes at block and port inputs"
 
 # ----------------------------------------------------------------------------
 # Global route

@@ -32,7 +32,7 @@ if {$timing_driven} {
 global_placement -density $place_density {*}$placement_options
 
 # Chains are stitched by location once the flops have their places.
-scan_stitch $scan_chains 20.0
+scan_stitch $scan_chains 20.0 $scan_enable_port
 
 estimate_parasitics -placement
 source flow/$design/eco.tcl

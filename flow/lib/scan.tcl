@@ -240,8 +240,11 @@ proc chain_head {index} {
 # Stitch the scan flops of each clock domain into chains of even length.
 # Chains that continue a block's chain keep its domain. The others go to
 # the domains that still lack a chain, then by their share of the flops.
-proc scan_stitch {chain_count band} {
+proc scan_stitch {chain_count band scan_enable} {
   set block [ord::get_db_block]
+  set enable_net [port_net $scan_enable]
+  set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+  lassign [core_box] core_left core_bottom core_right core_top
   set flop_count 0
   foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL"} {
@@ -326,15 +329,33 @@ proc scan_stitch {chain_count band} {
       $scd connect $previous
       set previous [output_net $inst]
     }
+
+    # Scan output gate
+    # The port follows the chain only while the scan enable is high. In
+    # functional mode it stays at 0, as the RTL ties it, and no scan output
+    # is unknown after a reset, since most chains end on flops without one.
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $enable_net
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm X] connect $gated
     set out [$block findBTerm "scan_out\[$index\]"]
     set old [$out getNet]
-    if {$old ne "NULL" && $old ne $previous} {
+    if {$old ne "NULL"} {
       $out disconnect
       lappend dangling $old
     }
-    $out connect $previous
+    $out connect $gated
+
+    # Next to the port, inside the core
+    set pin [$out getBBox]
+    set x [expr {min(max([um [expr {([$pin xMin] + [$pin xMax]) / 2}]], $core_left), $core_right - 5.0)}]
+    set y [expr {min(max([um [expr {([$pin yMin] + [$pin yMax]) / 2}]], $core_bottom), $core_top - 5.0)}]
+    $gate setLocation [dbu $x] [dbu $y]
+    $gate setPlacementStatus PLACED
     puts [format "scan_stitch: chain %d on %s, %d flops" $index $root [llength $chain]]
   }
+  global_connect
   set removed [remove_dangling $dangling]
   puts "scan_stitch: $chain_count chains, $flop_count flops, $removed cells freed from the scan outputs"
 }
