@@ -369,7 +369,7 @@ def scan(design, macros, chains_expected, report):
         for inst, pin in connections:
             net_of[(inst, pin)] = net
             if inst == "PIN":
-                if pin.startswith("scan_in") or pin in ("clk", "hclk"):
+                if pin.startswith("scan_in") or pin in ("clk", "hclk", "scan_en"):
                     driver_of[net] = (inst, pin)
                 continue
             master = macros.get(components.get(inst, {}).get("master"), {})
@@ -390,6 +390,16 @@ def scan(design, macros, chains_expected, report):
             else:
                 return None
         return None
+
+    def from_scan_enable(net):
+        for _ in range(64):
+            inst, pin = driver_of.get(net, (None, None))
+            if inst == "PIN":
+                return pin == "scan_en"
+            if not re.match(r"sg13g2_(buf|inv)", components.get(inst, {}).get("master", "")):
+                return False
+            net = net_of.get((inst, "A"))
+        return False
 
     ports = [name for name in design["pins"] if re.fullmatch(r"scan_out\[\d+\]", name)]
     seen = set()
@@ -412,6 +422,8 @@ def scan(design, macros, chains_expected, report):
                 domains.add(clock_of(inst))
                 net = net_of.get((inst, "SCD"))
             elif re.match(r"sg13g2_(buf|inv)", master):
+                net = net_of.get((inst, "A"))
+            elif re.match(r"sg13g2_and2_", master) and from_scan_enable(net_of.get((inst, "B"))):
                 net = net_of.get((inst, "A"))
             elif macros.get(master, {}).get("class", "").startswith("BLOCK") and pin.startswith("scan_out"):
                 blocks += 1

@@ -13,6 +13,7 @@ CLOCK_PORTS = ("clk", "hclk")
 HIGH_PORTS = ("test_mode", "scan_en", "rst_n", "hresetn")
 BUFFER_CELL = re.compile(r"sg13g2_(buf|dlygate)\w*$")
 INVERTER_CELL = re.compile(r"sg13g2_inv_\d+$")
+AND_CELL = re.compile(r"sg13g2_and2_\d+$")
 
 
 class CheckError(Exception):
@@ -259,6 +260,27 @@ class Level:
             return len(expand(self.modules[cell], pin))
         return None
 
+    def from_port(self, net, port):
+        """Whether a net follows the port, through buffers and inverter pairs."""
+        inverted = 0
+        for _ in range(1000):
+            key = self.driver.get(net)
+            if key is None:
+                return False
+            owner, pin, bit = key
+            if owner == "PORT":
+                return pin == port and not inverted
+            if owner == "ASSIGN":
+                net = pin
+            elif BUFFER_CELL.match(self.cells[owner]):
+                net = self.pins.get((owner, "A", 0))
+            elif INVERTER_CELL.match(self.cells[owner]):
+                inverted ^= 1
+                net = self.pins.get((owner, "A", 0))
+            else:
+                return False
+        return False
+
     def trace(self, port, index, sublevels):
         """Walks back from an output bit through buffers, inverters, scan flops
         and sub-module chains to a scan input. Returns the start, the flops
@@ -298,6 +320,9 @@ class Level:
                 net = self.pins.get((owner, "A", 0))
             elif INVERTER_CELL.match(cell):
                 inverted ^= 1
+                net = self.pins.get((owner, "A", 0))
+            elif AND_CELL.match(cell) and self.from_port(self.pins.get((owner, "B", 0)), "scan_en"):
+                # Scan output gate, open while scan_en is high
                 net = self.pins.get((owner, "A", 0))
             else:
                 return None, flops, inverted, path + [f"{owner} ({cell}) drives the chain"]
