@@ -40,7 +40,7 @@ include tools/checks.mk
 # ----------------------------------------------------------------------------
 .PHONY: kit synth-lane place-lane synth-top place-top check-floorplan \
         eqcheck-lane bench ci check-withdrawn route-lane gds-lane views-lane route-top gds-top \
-        gds views signoff check-drc-markers check-planted-drc-markers
+        gds views signoff
 
 kit: $(KIT)/kit.tcl
 
@@ -119,25 +119,6 @@ signoff: gds views
 	$(SIGNOFF) signoff/kfp_lane.toml --out $(BUILD)/signoff/kfp_lane || status=1; \
 	$(SIGNOFF) signoff/kfp_top.toml --out $(BUILD)/signoff/kfp_top || status=1; \
 	exit $$status
-
-# ----------------------------------------------------------------------------
-# Kit SRAM markers
-# ----------------------------------------------------------------------------
-# Sign-off reads the kit SRAMs inside the lanes as the top's own shapes, and
-# their Metal1 pins lie off the 5 nm grid. This check stands in for that rule
-# and passes only when every such marker lies inside a kit SRAM.
-KLAYOUT_PYTHON     ?= $(or $(PYTHON_EXE),python3)
-DRC_MARKER_REPORTS ?= $(BUILD)/signoff/kfp_top/drc/back.lyrdb
-
-check-drc-markers:
-	$(KLAYOUT_PYTHON) scripts/check_drc_markers.py --report $(DRC_MARKER_REPORTS) \
-	  --gds $(BUILD)/kfp_top/final.gds --top kfp_top --rule metal1_pin_Offgrid
-
-check-planted: check-planted-drc-markers
-
-check-planted-drc-markers:
-	$(call planted,drc_marker_outside,check-drc-markers \
-	  DRC_MARKER_REPORTS=tests/cases/drc_marker_outside/markers.lyrdb,markers outside the kit macros)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

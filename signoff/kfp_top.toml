@@ -98,12 +98,3 @@ reason = "registers take word accesses only: hsize and the byte offset are ignor
 what   = "unread_input"
 names  = ["lor_data[57]", "lor_data[58]", "lor_data[59]", "lor_data[60]", "lor_data[61]"]
 reason = "reserved bits of the crystal beat, sent as 0 (kakapo-fp interface reference, section 3.1)"
-
-# ----------------------------------------------------------------------------
-# Decks
-# ----------------------------------------------------------------------------
-# The top has 39,000 cells and a 5.75 mm2 die, on which the extra rules ran
-# over an hour, so they are left out as at a release. The stopped run of the
-# earlier build had passed five of their six parts with no marker.
-[decks]
-extra_rules = false
