@@ -122,20 +122,27 @@ $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
 	$(call layout,$*,6_final,final)
 
 # ----------------------------------------------------------------------------
-# Hand-off views of the lane, from its final database, one corner a session
+# Hand-off views of each level, from its final database, one corner a session
 # ----------------------------------------------------------------------------
-LANE_LIBS  := $(foreach corner,slow typ fast,$(BUILD)/kfp_lane/views/kfp_lane_$(corner).lib)
-LANE_VIEWS := $(BUILD)/kfp_lane/views/kfp_lane.lef $(LANE_LIBS)
+# The abstract comes with the slow session and the parasitics with the
+# typical one, since the extraction rules are nominal.
+define level_views
+$(1)_VIEWS := $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).spef \
+              $(foreach corner,slow typ fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 
-$(BUILD)/kfp_lane/views.stamp: FORCE | $(BUILD)/kfp_lane/final.odb
-	$(call stamp,$(@D)/final.odb $(call layout_common,kfp_lane) flow/lib/views.tcl \
-	  $$(cat $(KIT)/cell_lib_typ.list $(KIT)/cell_lib_fast.list $(KIT)/kfp_lane.macro_lib_typ.list \
-	  $(KIT)/kfp_lane.macro_lib_fast.list),$(THREADS))
+$(BUILD)/$(1)/views.stamp: FORCE | $(BUILD)/$(1)/final.odb
+	$$(call stamp,$$(@D)/final.odb $$(call layout_common,$(1)) flow/lib/views.tcl \
+	  $$$$(cat $(KIT)/cell_lib_typ.list $(KIT)/cell_lib_fast.list $(KIT)/$(1).macro_lib_typ.list \
+	  $(KIT)/$(1).macro_lib_fast.list),$(THREADS))
 
-$(LANE_VIEWS) &: $(BUILD)/kfp_lane/views.stamp
-	$(call layout,kfp_lane,7_views_slow,views,VIEW_CORNER=slow)
-	$(call layout,kfp_lane,7_views_typ,views,VIEW_CORNER=typ)
-	$(call layout,kfp_lane,7_views_fast,views,VIEW_CORNER=fast)
+$$($(1)_VIEWS) &: $(BUILD)/$(1)/views.stamp
+	$$(call layout,$(1),7_views_slow,views,VIEW_CORNER=slow)
+	$$(call layout,$(1),7_views_typ,views,VIEW_CORNER=typ)
+	$$(call layout,$(1),7_views_fast,views,VIEW_CORNER=fast)
+endef
+
+$(foreach level,kfp_lane kfp_top,$(eval $(call level_views,$(level))))
+LANE_VIEWS := $(kfp_lane_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the lane's placed netlist with its RTL
