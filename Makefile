@@ -39,7 +39,7 @@ include tools/checks.mk
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: kit synth-lane place-lane synth-top place-top check-floorplan \
-        eqcheck-lane bench ci check-withdrawn route-lane gds-lane views-lane route-top gds-top \
+        eqcheck-lane bench ci check-withdrawn route-lane gds-lane views-lane route-top gds-top views-top \
         gds views signoff
 
 kit: $(KIT)/kit.tcl
@@ -54,12 +54,13 @@ place-top:  $(BUILD)/kfp_top/3_place.odb
 
 route-lane: $(BUILD)/kfp_lane/final.odb
 gds-lane:   $(BUILD)/kfp_lane/final.gds $(BUILD)/kfp_lane/lane_routed.png
-views-lane: $(LANE_VIEWS) $(BUILD)/kfp_lane/views/kfp_lane.gds $(BUILD)/kfp_lane/views/kfp_lane.v
+views-lane: $(kfp_lane_VIEWS) $(foreach view,gds v func.sdc shift.sdc,$(BUILD)/kfp_lane/views/kfp_lane.$(view))
+views-top:  $(kfp_top_VIEWS) $(foreach view,gds v func.sdc shift.sdc,$(BUILD)/kfp_top/views/kfp_top.$(view))
 route-top:  $(BUILD)/kfp_top/final.odb
 gds-top:    $(BUILD)/kfp_top/final.gds $(BUILD)/kfp_top/top_routed.png
 
 gds:   gds-lane gds-top
-views: views-lane
+views: views-lane views-top
 
 check-floorplan: place-lane place-top
 	$(PYTHON) scripts/check_floorplan.py --kit $(KIT) kfp_lane kfp_top
@@ -99,14 +100,23 @@ $(BUILD)/kfp_lane/lane_routed.png $(BUILD)/kfp_top/top_routed.png: $(BUILD)/%_ro
 	  openroad -no_splash -no_init -threads $(THREADS) -exit flow/lib/picture.tcl \
 	  > $(BUILD)/$(dir $*)logs/7_picture.log 2>&1 || { tail -20 $(BUILD)/$(dir $*)logs/7_picture.log; exit 1; }
 
-# The lane's layout and netlist as handed to the top
-$(BUILD)/kfp_lane/views/kfp_lane.gds: $(BUILD)/kfp_lane/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+# Layout, netlist and constraints of each level as handed on: the lane's to
+# the top, the top's to chip integration
+define level_handoff
+$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(BUILD)/kfp_lane/views/kfp_lane.v: $(BUILD)/kfp_lane/final.odb
-	@mkdir -p $(@D)
-	cp $(<D)/final.v $@
+$(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/final.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final.v $$@
+
+$(BUILD)/$(1)/views/$(1).%.sdc: constraints/$(1)_%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach level,kfp_lane kfp_top,$(eval $(call level_handoff,$(level))))
 
 # ----------------------------------------------------------------------------
 # Sign-off
