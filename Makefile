@@ -39,7 +39,7 @@ include tools/checks.mk
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: kit synth-lane place-lane synth-top place-top check-floorplan \
-        eqcheck-lane bench ci check-withdrawn route-lane gds-lane views-lane route-top gds-top views-top \
+        eqcheck-lane bench ci check-withdrawn route-lane gds-lane views-lane route-top gds-top views-top check-withdrawn-final \
         gds views signoff
 
 kit: $(KIT)/kit.tcl
@@ -122,12 +122,19 @@ $(foreach level,kfp_lane kfp_top,$(eval $(call level_handoff,$(level))))
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level is brought up to date to GDS, then each level is signed off in
-# a whole run of its own, the lane first, since the top reads its views.
-# The top runs even when the lane fails, and the target fails if either did.
+# a whole run of its own, the lane first, since the top reads its views, and
+# then the project's own checks run. Each step runs even when one before it
+# failed, and the target fails if any did.
+OWN_CHECKS := check-scan check-reset check-flat-timing check-power check-floorplan \
+              check-channels check-withdrawn-final
+
 signoff: gds views
 	status=0; \
 	$(SIGNOFF) signoff/kfp_lane.toml --out $(BUILD)/signoff/kfp_lane || status=1; \
 	$(SIGNOFF) signoff/kfp_top.toml --out $(BUILD)/signoff/kfp_top || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -157,3 +164,11 @@ ci:
 # A make of its own, so the kit's lists exist when the wildcard is read
 check-withdrawn: kit
 	$(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN_CHECKED)
+
+# The same on the routed netlists, DEFs and views, once they are built
+WITHDRAWN_FINAL = $(WITHDRAWN_CHECKED) \
+                  $(foreach level,kfp_lane kfp_top,$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.def \
+                    $(BUILD)/$(level)/views/$(level).lef $(BUILD)/$(level)/views/$(level).v)
+
+check-withdrawn-final: kit
+	$(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN_FINAL)
