@@ -98,7 +98,8 @@ L-2    At four sub-rays a workload segment needs 34.7      serious   Three sub-r
 The following table gives the result of each test or run named above. The
 testbench figures come from the twelve runs at ``76927b6`` and later, the
 model checks from ``python3 model/test_model.py``, and the layout figures
-from the placement run at ``3316471``.
+from the builds of flow ``73ddd28`` where a row names it, and from the
+placement run at ``3316471`` otherwise.
 
 =========  ==========================================================================================
 ID         Result
@@ -115,21 +116,26 @@ DR-06      Run handshake (rst_n start swept over 60 ns with a read, a W1C and a 
 DR-07      Run ahb_reset (hresetn swept 0 to 60 ns after a table write, both copies read back): passes
 DR-08      Run core_reset (rst_n at words 0, 1, 500 and 1023 of a load): passes
 DR-09      Run load_order (load started in each of the 102 cycles of a gap inside a bin): passes
-DR-10      Scan shift check on the routed netlists: every chain of both levels (four through the lanes)
-           shifts 0011 and a single 1 out after exactly its flop count; passes
-DR-11      Runs idle and load_order pass on RTL. The enable path is timed against the gate's clock
-           pin with 1.55 ns of setup slack at slow after the tree. Gate-level simulation not run yet
-DR-12      Top regions after placement: north 51.7%, centre 52.8%, south 51.8%. The spine was widened
-           to 600 um for the measured counts (L-1). Top global route: no overflow
-DR-13      Lane regions after placement: band 52.4%, east strip 51.6%. Lane global route: no overflow
-DR-14      Utilization 52.1% (lane) and 52.0% (top) on the refined floorplan
-DR-15      Top global route with the lane abstracts: 260 tracks over in the image channel until the
-           layer capacities were set by region; then no overflow, and no router violation
+DR-10      Scan shift check on the routed netlists of flow ``73ddd28``: every chain of both levels
+           (four through the lanes) shifts 0011 and a single 1 out after exactly its flop count; passes
+DR-11      Runs idle and load_order pass on RTL, and on the synthesised and routed netlists of both
+           levels from three random starts and from all ones (sign-off gatesim, lane at ``73ddd28``,
+           top at ``edae178``). The enable path is timed against the gate's clock pin in both whole
+           runs, with no negative slack
+DR-12      Top regions after placement: north 52.3%, centre 56.2%, south 52.0% (``73ddd28``). The
+           spine was widened to 600 um for the measured counts (L-1). Top global route: no overflow
+DR-13      Lane regions after placement: band 52.5%, east strip 51.7% (``73ddd28``). Lane global
+           route: no overflow
+DR-14      Utilization 52.2% (lane) and 52.9% (top) after placement (``73ddd28``)
+DR-15      Top global route with the lane abstracts: no overflow once the channels and the spine's
+           edges beside them were kept free of cells and the lanes took their own input diodes
+           (``runs/closure.rst``), and no router violation
 R2-1       Model and bench cases with crystals facing x and y and nonzero depth and face offsets pass
 R2-2       Run load_order (load 0 to 15 cycles after a bin's last beat): passes
 R2-3       Run load_order (close header, sector update, next bin): passes
 R2-4       Run handshake (accesses during and across a core reset end with ERROR or OKAY): passes
 R2-5       Run core_reset (TABLES_VALID reads 0, crystal beats wait until it is set): passes
-L-1        Lane 22,494 and top 33,658 cells after synthesis, 137,869 placed in all, at 52%
+L-1        Lane 22,494 and top 33,658 cells after synthesis, 141,383 routed in all (4 x 25,909 +
+           37,747, ``73ddd28``), at 52% placed
 L-2        Workload 15.39 M segments/s at three sub-rays
 =========  ==========================================================================================

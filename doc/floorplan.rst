@@ -114,9 +114,17 @@ edge and run west through the channel between the eastern lanes to the
 image router, and counts leave on the south edge. The lanes are placed R0
 (north-west), MX (south-west), MY (north-east) and R180 (south-east), so
 every lane's port edge faces the spine and all four port groups lie next
-to the centre line. The lanes of one side are 22.68 um apart, six rows,
-and each channel carries a soft blockage that keeps logic out and lets
-buffers of long wires in.
+to the centre line. The lanes of one side are 22.68 um apart, six rows.
+No cell is placed in either channel, except the image port's buffers in
+the last 40 um of the east one, because the image port's 67 wires take
+most of its Metal3 and Metal5 tracks and a 1.1 mm wire needs no repeater
+(about 55 ps on Metal3).
+
+The lanes' pins face each other across each channel, so every bus that is
+broadcast to the lanes above and below runs upright at the spine's edge
+through the channel's height. A 30 um strip of the spine's edge beside
+each channel end carries no cell, and the same strip is held to half
+density for 160 um above and below the channel.
 
 The two 512x32 response copies are turned to stand upright against the
 north edge at the two sides of the spine, copy A in R90 on the west with
@@ -209,7 +217,8 @@ Target                            Value
 ================================  =========================================
 Utilization of each level         52%, within 4 points
 Utilization of each region        at most 60%
-Halos and slivers                 2 um halo blocked, strips under 20 um
+Halos and slivers                 2 um halo blocked (3 um across at the
+                                  top's turned SRAMs), strips under 20 um
                                   blocked, no cell in either
 Lane ports                        all on the east edge, within 150 um of
                                   the channel end
@@ -295,7 +304,7 @@ is held back.
 ===========  ======  =====
 Layer        Lane    Top
 ===========  ======  =====
-Metal2       0.60    0.35
+Metal2       0.60    0.25
 Metal3       0.50    0.30
 Metal4       0.15    0.15
 Metal5       0.15    0.05
@@ -306,47 +315,47 @@ TopMetal2    --      0.15
 The top holds back less on Metal3 and Metal5, because the image port
 crosses the 22.68 um channel between the eastern lanes on those two
 layers, and less on Metal2, because the lane edge halves the gcells beside
-the western port groups. Every signal input of a lane gets an antenna
-diode beside its pin at the top, 988 in all, since the router's own check
-passed five nets at lane pins whose antenna ratio sign-off put at 219 to
-451 against the limit of 200. Filler cells without decap go in before the
+the port groups and the broadcast buses run upright there. Every signal
+input of the lane gets an antenna diode beside its pin inside the lane,
+247 in all, which the lane's abstract gives as diffusion area on the pin,
+since the router's own check had passed five nets at lane pins whose
+antenna ratio sign-off put at 219 to 451 against the limit of 200. Each
+scan chain reaches its port through an AND gate with ``scan_en``, so that
+the scan outputs are 0 in functional mode. Filler cells without decap go in before the
 detailed route, and the GDS is merged by KLayout from the routed DEF and
 the cells', SRAMs' and lane's own layouts.
 
 6 Routed results
 ================
 
-The following table gives both levels after routing, at commit
-``1b2e196`` of the RTL, timed on extracted wires with 5% derates and
-0.25 ns of setup uncertainty. Setup is at slow_1p08V_125C and hold at
-fast_1p32V_m40C, with the test pins free. Utilization here is the
-standard-cell area over the core that the macros and blocks leave free,
-without halos and blockages, so the placed figures differ slightly from
-section 4.
+The following table gives both levels as routed by flow ``73ddd28``, at
+commit ``1b2e196`` of the RTL, timed on extracted wires with 5% derates and
+0.25 ns of setup uncertainty. The flow's figures are at slow_1p08V_125C for
+setup and fast_1p32V_m40C for hold, with the test pins free. Sign-off's
+are from the whole runs of ``runs/closure.rst``.
 
 =====================================  ================  ================
 Figure                                 kfp_lane          kfp_top
 =====================================  ================  ================
-Cells, without fill                    25,728            38,885
-Cell area                              428,251 um2       545,443 um2
-Utilization placed, routed             51.9%, 54.5%      49.2%, 51.0%
-Clock buffers                          505               605 and 15
-Setup WNS after the tree               +1.044 ns         +0.351 ns
-Hold WNS after the tree                +0.100 ns         +0.101 ns
-Setup WNS at global route              +1.045 ns         +0.408 ns
-Hold WNS at global route               +0.038 ns         +0.106 ns
-Setup WNS routed                       +1.122 ns         +0.439 ns
-Hold WNS routed                        +0.083 ns         +0.097 ns
+Cells, without fill                    25,909            37,747
+Cell area                              429,100 um2       540,025 um2
+Utilization placed                     52.2%             52.9%
+Setup WNS after the tree               +0.656 ns         +0.197 ns
+Hold WNS after the tree                +0.100 ns         +0.103 ns
+Setup WNS at global route              +0.668 ns         +0.413 ns
+Hold WNS at global route               +0.038 ns         +0.124 ns
+Setup WNS routed                       +0.660 ns         +0.410 ns
+Hold WNS routed                        +0.086 ns         +0.118 ns
+Setup and hold WNS, sign-off           +0.969, +0.082    +0.357, +0.107
 Total negative slack                   0                 0
 Global-route overflow                  0                 0
 Router violations                      0                 0
-Wire length                            1.31 m            2.20 m
+Wire length                            1.31 m            2.17 m
 =====================================  ================  ================
 
-Before repair the tree left the lane's hold at -0.216 ns, into the SRAM
-data inputs, and the top's shift hold at -1.668 ns, on the crossings from
-``hclk`` registers to the response copies, whose clock arrives over 1 ns
-later. Repair took 231 hold buffers in the lane and 279 at the top. At
-the slow corner each lane's clock pin is reached at 1.25 ns with the
-lane's own tree included, and the top's registers between that and
-1.59 ns.
+The lane's worst path in the flow's figures runs from ``scan_en`` through
+a scan output gate to ``scan_out``, which the functional mode holds at 0;
+its worst register path has +0.97 ns. Before repair the tree left the
+lane's hold at -0.221 ns, into the SRAM data inputs, and the top's setup
+at -1.080 ns and shift hold at -1.961 ns, on the crossings from ``hclk``
+registers to the response copies, whose clock arrives over 1 ns later.

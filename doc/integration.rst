@@ -17,18 +17,20 @@ from a clean checkout.
 ======================  ===========================================  ===============
 View                    File                                         Target
 ======================  ===========================================  ===============
-GDS                     build/kfp_top/final.gds                      ``make gds``
+GDS                     build/kfp_top/views/kfp_top.gds              ``make views``
 LEF abstract            build/kfp_top/views/kfp_top.lef              ``make views``
 Liberty, per corner     build/kfp_top/views/kfp_top_CORNER.lib       ``make views``
-Netlist                 build/kfp_top/final.v                        ``make views``
-Parasitics, per corner  build/kfp_top/views/kfp_top_CORNER.spef      ``make views``
-Constraints             constraints/kfp_top_func.sdc, _shift.sdc     committed
+Netlist                 build/kfp_top/views/kfp_top.v                ``make views``
+Parasitics              build/kfp_top/views/kfp_top.spef             ``make views``
+Constraints, per mode   build/kfp_top/views/kfp_top.MODE.sdc         ``make views``
 ======================  ===========================================  ===============
 
-The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. Each
-Liberty view is written in a session of its own, with one corner loaded. The
-state of each view (built, estimated or not yet built) is given in the
-README's results table.
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the
+modes ``func`` and ``shift``. Each Liberty view is written in a session of
+its own, with one corner loaded. The parasitics are extracted with the
+kit's nominal rules, which sign-off scales by 1.12 and 0.88 for its maximum
+and minimum corners. The lane's views are built the same way under
+build/kfp_lane/views.
 
 2 Clocks and resets
 ===================
@@ -72,7 +74,10 @@ back-pressures the LOR stream but never loses a count.
 6 Scan
 ======
 
-The block has five scan chains. Chains 0 to 3 are on ``clk`` and pass
-through the top's own registers and then through lanes 0 to 3 in order.
+The block has five scan chains. Chains 0 to 3 are on ``clk`` and pass from
+``scan_in`` through lanes 0 to 3 in order and then through the top's own
+registers.
 Chain 4 is on ``hclk``. Reset synchronisers pass the raw reset pins in test
 mode, so a shift never clears a chain. Clock gates are opened by ``scan_en``.
+Each chain reaches its ``scan_out`` port through an AND gate with
+``scan_en``, so the scan outputs are 0 whenever ``scan_en`` is low.

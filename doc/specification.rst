@@ -415,3 +415,12 @@ lane-level logic      1,139    dispatch              637
                                image_router          630
                                top-level logic       428
 ====================  =======  ====================  =======
+
+7 RTL freeze
+============
+
+The RTL is frozen at commit ``1b2e196``, on which both levels were routed
+to GDS and passed their whole sign-off runs. A later change of the RTL needs
+a reason from a sign-off report, a review finding or a failing test, and its
+commit names that reason. From the freeze on, ``make ci`` holds the
+testbench's coverage of lines and branches at 90%.

@@ -18,10 +18,15 @@ placement                   3316471    kfp_lane    global place     +0.698      
 placement                   3316471    kfp_top     global place     -0.241       -1.834       -         -           446,239 after synthesis
 routing                     98c60a9    kfp_lane    GDS, DRC 0 (1)   +1.122       0            +0.083    0           428,251 routed
 routing                     98c60a9    kfp_top     GDS              +0.439       0            +0.097    0           545,443 routed
+closure, builds 1 to 13     73ddd28    kfp_top     global route     -            -            -         0 to 277    -
+closure                     73ddd28    kfp_lane    sign-off, DRC 0  +0.969 (2)   0            +0.082    0           429,100 routed
+closure                     73ddd28    kfp_top     sign-off, DRC 0  +0.357 (2)   0            +0.107    0           540,025 routed
 ==========================  =========  ==========  ===============  ===========  ===========  ========  ==========  ===================================
 
 (1) the router's count; the lane's KLayout DRC passed in its whole sign-off
-run, and the top's was stopped. The records:
+run, and the top's was stopped. (2) sign-off's figures from the whole runs,
+in which both levels give SIGNOFF PASS; the flow's own are +0.660 and
++0.410 ns. The records:
 
 * ``first_synthesis.rst``: cell counts at the first synthesis and the choice
   of three sub-rays per pair.
@@ -30,4 +35,7 @@ run, and the top's was stopped. The records:
 * ``placement.rst``: both levels placed on the refined floorplan.
 * ``routing.rst``: both levels routed to GDS, and the first whole sign-off runs.
 * ``signoff_kfp_lane.txt``: the lane's whole sign-off run, SIGNOFF PASS, and
-  ``signoff.csv`` with its recorded figures.
+  ``signoff.csv`` with the recorded figures of both levels.
+* ``closure.rst``: the top's DRC findings, the gated scan outputs, the
+  series of top global routes, and both levels signed off.
+* ``signoff_kfp_top.txt``: the top's whole sign-off run, SIGNOFF PASS.
