@@ -8,25 +8,25 @@ figures at the slow corner (slow_1p08V_125C, 5% derates, 0.25 ns setup
 uncertainty). A dash means the run did not reach the stage that gives the
 figure.
 
-==========================  =========  ==========  ===============  ===========  ===========  ========  ==========  ===================================
-Run                         Commit     Level       Stage reached    WNS (ns)     TNS (ns)     Hold      Overflow    Area (standard cells, um2)
-==========================  =========  ==========  ===============  ===========  ===========  ========  ==========  ===================================
-first_synthesis (NSUB 4)    741dcd5    kfp_lane    synthesis        -            -            -         -           497,847
-first_synthesis (NSUB 4)    3cb2039    kfp_top     synthesis        -            -            -         -           923,644
-setup_area                  b776952    kfp_top     synthesis        0.15 (est.)  -            -         -           344,825 (siddon_setup alone)
-placement                   3316471    kfp_lane    global place     +0.698       0            -         -           339,256 after synthesis
-placement                   3316471    kfp_top     global place     -0.241       -1.834       -         -           446,239 after synthesis
-routing                     98c60a9    kfp_lane    GDS, DRC 0 (1)   +1.122       0            +0.083    0           428,251 routed
-routing                     98c60a9    kfp_top     GDS              +0.439       0            +0.097    0           545,443 routed
-closure, builds 1 to 13     73ddd28    kfp_top     global route     -            -            -         0 to 277    -
-closure                     73ddd28    kfp_lane    sign-off, DRC 0  +0.969 (2)   0            +0.082    0           429,100 routed
-closure                     73ddd28    kfp_top     sign-off, DRC 0  +0.357 (2)   0            +0.107    0           540,025 routed
-==========================  =========  ==========  ===============  ===========  ===========  ========  ==========  ===================================
+==========================  =========  ==========  ===============  ===========  ===========  ========  ==========  ============  ===================================
+Run                         Commit     Level       Stage reached    WNS (ns)     TNS (ns)     Hold      Overflow    DRC markers   Area (standard cells, um2)
+==========================  =========  ==========  ===============  ===========  ===========  ========  ==========  ============  ===================================
+first_synthesis (NSUB 4)    741dcd5    kfp_lane    synthesis        -            -            -         -           -             497,847
+first_synthesis (NSUB 4)    3cb2039    kfp_top     synthesis        -            -            -         -           -             923,644
+setup_area                  b776952    kfp_top     synthesis        0.15 (est.)  -            -         -           -             344,825 (siddon_setup alone)
+placement                   3316471    kfp_lane    global place     +0.698       0            -         -           -             339,256 after synthesis
+placement                   3316471    kfp_top     global place     -0.241       -1.834       -         -           -             446,239 after synthesis
+routing                     98c60a9    kfp_lane    sign-off         +1.122       0            +0.083    0           0             428,251 routed
+routing                     98c60a9    kfp_top     DRC, stopped     +0.439       0            +0.097    0           8,334 (1)     545,443 routed
+closure, builds 1 to 13     73ddd28    kfp_top     global route     -            -            -         0 to 277    -             -
+closure                     73ddd28    kfp_lane    sign-off         +0.969 (2)   0            +0.082    0           0             429,100 routed
+closure                     73ddd28    kfp_top     sign-off         +0.357 (2)   0            +0.107    0           0             540,025 routed
+==========================  =========  ==========  ===============  ===========  ===========  ========  ==========  ============  ===================================
 
-(1) the router's count; the lane's KLayout DRC passed in its whole sign-off
-run, and the top's was stopped. (2) sign-off's figures from the whole runs,
-in which both levels give SIGNOFF PASS; the flow's own are +0.660 and
-+0.410 ns. The records:
+(1) 142 NW.b1 and 8,192 metal1_pin_Offgrid markers when the whole run was
+stopped in DRC, both traced in ``closure.rst``. (2) sign-off's figures from
+the whole runs, in which both levels give SIGNOFF PASS; the flow's own are
++0.660 and +0.410 ns. The records:
 
 * ``first_synthesis.rst``: cell counts at the first synthesis and the choice
   of three sub-rays per pair.
