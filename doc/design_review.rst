@@ -119,9 +119,10 @@ DR-09      Run load_order (load started in each of the 102 cycles of a gap insid
 DR-10      Scan shift check on the routed netlists of flow ``73ddd28``: every chain of both levels
            (four through the lanes) shifts 0011 and a single 1 out after exactly its flop count; passes
 DR-11      Runs idle and load_order pass on RTL, and on the synthesised and routed netlists of both
-           levels from three random starts and from all ones (sign-off gatesim, lane at ``73ddd28``,
-           top at ``edae178``). The enable path is timed against the gate's clock pin in both whole
-           runs, with no negative slack
+           levels from three random starts and from all ones (sign-off gatesim in the whole runs at
+           ``07352bf``). Run idle also sends a lone pair to each lane after a drain and requires
+           equal latency on all four. The enable path is timed against the gate's clock pin in both
+           whole runs, with no negative slack
 DR-12      Top regions after placement: north 52.3%, centre 56.2%, south 52.0% (``73ddd28``). The
            spine was widened to 600 um for the measured counts (L-1). Top global route: no overflow
 DR-13      Lane regions after placement: band 52.5%, east strip 51.7% (``73ddd28``). Lane global

@@ -113,9 +113,12 @@ functional mode holds at 0; the lane's worst register path has +0.97 ns.
 The lane's whole run gave SIGNOFF PASS, 28 checks, at ``73ddd28``
 (``signoff_kfp_lane.txt``). The top's whole run at ``837553d``, without
 the kit's extra DRC rules, gave SIGNOFF PASS with 30 checks, DRC in
-585 s. The recorded run at ``edae178`` ran the extra rules as well and
+585 s. The run at ``edae178`` ran the extra rules as well and
 gave SIGNOFF PASS with 30 checks, DRC in 1,124 s and the whole run in
-about 25 minutes (``signoff_kfp_top.txt``). Both runs took the lane and the
+about 25 minutes. After the bench was sharpened (``mutants.rst``), both
+levels were run whole again at ``07352bf`` on the same layouts, with the
+figures recorded in ``signoff.csv`` (``signoff_kfp_lane.txt``,
+``signoff_kfp_top.txt``). Both runs took the lane and the
 kit's SRAMs as black boxes in DRC and LVS, the lane on the strength of its
 own passing run on the same GDS.
 
@@ -126,3 +129,16 @@ RTL and on both routed netlists, flat timing (setup +0.398 ns, hold
 1.738 mW idle against 148.263 mW at full load), the floorplan and channels
 (22.68 um), and the withdrawn-shape check. Each still fails on its planted
 input (``make check-planted``).
+
+5 Rebuild from a clean checkout
+===============================
+
+``make signoff THREADS=8`` was run on a fresh clone of ``a3ec5d7`` with an
+empty home folder. It built both levels from synthesis to GDS and views in
+the clone's own build folder, ran both whole sign-offs and then the own
+checks, and took 52 min 42 s. Both levels gave SIGNOFF PASS, with every
+figure within 2% of ``signoff.csv`` (record: 23 of 23 items at the lane,
+24 of 24 at the top), and every own check passed. The netlists, DEFs,
+abstracts and timing views were bit for bit those of the working build.
+The top's GDS had the same content by KLayout's layout comparison, and
+differed only in the dates written into its records.
