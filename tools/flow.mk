@@ -50,9 +50,9 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 # Each stage starts from the database that the one before it saved.
 LAYOUT_ENV = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports \
              KIT_TCL=$(KIT)/kit.tcl SDC_FILE=$(SDC_$(1)) SHIFT_SDC_FILE=$(SHIFT_SDC_$(1)) NUM_CORES=$(THREADS) \
-             BLOCK_VIEWS="$(VIEWS_$(1))"
+             BLOCK_VIEWS="$(VIEWS_$(1))" LAYOUT_HOOKS=tools/layout_hooks.tcl
 
-layout_common = tools/flow.mk flow/lib/common.tcl flow/$(1)/setup.tcl $(SDC_$(1)) $(call kit_views,$(1)) $(VIEWS_$(1))
+layout_common = tools/flow.mk tools/layout_hooks.tcl flow/lib/common.tcl flow/$(1)/setup.tcl $(SDC_$(1)) $(call kit_views,$(1)) $(VIEWS_$(1))
 
 define layout
 	$(call logged,$(1),$(2),$(call LAYOUT_ENV,$(1)) $(4) $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/lib/$(3).tcl)
@@ -152,12 +152,12 @@ LANE_VIEWS := $(kfp_lane_VIEWS)
 # from the core reset. Without it the three-tracer lane gave no answer
 # (exit 2), since the netlist may power up in states that the RTL never
 # reaches.
-EQ_DIR = $(abspath $(shell readlink -f $(BUILD)))/kfp_lane/eqcheck
+EQ_DIR = $(abspath $(shell readlink -f $(BUILD)))/kfp_lane/equivalence
 
-$(BUILD)/kfp_lane/eqcheck.stamp: FORCE | $(BUILD)/kfp_lane/3_place.odb $(KIT)/kit.tcl
+$(BUILD)/kfp_lane/equivalence.stamp: FORCE | $(BUILD)/kfp_lane/3_place.odb $(KIT)/kit.tcl
 	$(call stamp,$(RTL_kfp_lane) $(@D)/3_place.v tools/eqcheck_job.py $(call kit_views,kfp_lane),$(THREADS))
 
-$(BUILD)/kfp_lane/eqcheck/pass: $(BUILD)/kfp_lane/eqcheck.stamp
+$(BUILD)/kfp_lane/equivalence/pass: $(BUILD)/kfp_lane/equivalence.stamp
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(call logged,kfp_lane,eqcheck_ref,$(SYNTH_TOOL) ref --top kfp_lane \
 	  $$(sed 's/^/--lib /' $(KIT)/cell_lib_slow.list $(KIT)/kfp_lane.macro_lib_slow.list) \
