@@ -39,7 +39,7 @@ include tools/checks.mk
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: kit synth-lane place-lane synth-top place-top check-floorplan \
-        eqcheck-lane bench ci check-withdrawn route-lane gds-lane views-lane route-top gds-top views-top check-withdrawn-final \
+        equivalence-lane bench ci check-withdrawn route-lane gds-lane views-lane route-top gds-top views-top check-withdrawn-final \
         gds views signoff
 
 kit: $(KIT)/kit.tcl
@@ -65,7 +65,7 @@ views: views-lane views-top
 check-floorplan: place-lane place-top
 	$(PYTHON) scripts/check_floorplan.py --kit $(KIT) kfp_lane kfp_top
 
-eqcheck-lane: $(BUILD)/kfp_lane/eqcheck/pass
+equivalence-lane: $(BUILD)/kfp_lane/equivalence/pass
 
 bench:
 	$(MAKE) -f tools/sim.mk bench-verilator
@@ -154,7 +154,7 @@ ci:
 	$(SIGNOFF) signoff/kfp_lane.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/lane_bench
 	$(SIGNOFF) signoff/kfp_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top_bench
 	$(MAKE) place-lane
-	$(MAKE) eqcheck-lane
+	$(MAKE) equivalence-lane
 	$(SIGNOFF) signoff/kfp_lane.toml --early $(BUILD)/kfp_lane/3_place.def --out $(BUILD)/ci/lane_early
 	$(MAKE) place-top
 	$(SIGNOFF) signoff/kfp_top.toml --early $(BUILD)/kfp_top/3_place.def --out $(BUILD)/ci/top_early

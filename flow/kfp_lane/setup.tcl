@@ -52,9 +52,15 @@ set port_buffer        sg13g2_buf_2
 set cts_cluster_size   8
 set cts_max_skew       0.15
 set cts_options        {}
-set setup_margin       0.05
-set hold_margin        0.10
-set routed_hold_margin 0.03
+set setup_margin        0.05
+set hold_margin         0.10
+
+# The routed repair reads the layout tool's nominal extraction, while
+# sign-off scales its own by 1.12 at the slow and 0.88 at the fast corner.
+# On the layouts of flow 73ddd28 sign-off read 0.050 ns of setup and 0.004 ns of hold less than this flow
+# on the same endpoints, so both margins cover that gap.
+set routed_setup_margin 0.06
+set routed_hold_margin  0.03
 
 # ----------------------------------------------------------------------------
 # Routing and fill

@@ -5,6 +5,7 @@ set design  $::env(DESIGN_NAME)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 source $::env(KIT_TCL)
+source $::env(LAYOUT_HOOKS)
 source flow/$design/setup.tcl
 
 # ----------------------------------------------------------------------------

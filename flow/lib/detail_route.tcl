@@ -14,8 +14,7 @@ detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer $min
 # Hold into the SRAMs loses about 0.1 ns from the estimates to extraction,
 # so timing is repaired once more on extracted wires, and the changed nets
 # are routed again.
-set extraction [list -ext_model_file $::kit(platform_dir)/rcx_patterns.rules]
-repair_routed_timing -setup_margin 0 -hold_margin $routed_hold_margin -extract_args $extraction
+repair_on_extraction $routed_setup_margin $routed_hold_margin
 report_stage_timing 5_2_route
 
 detailed_route -check_only

@@ -32,5 +32,5 @@ write_sdc $results/final.sdc
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::kit(platform_dir)/rcx_patterns.rules -for_timing
+extract_for_timing
 report_stage_timing 6_final

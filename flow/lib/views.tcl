@@ -36,7 +36,7 @@ if {$corner eq "slow"} {
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::kit(platform_dir)/rcx_patterns.rules -for_timing
+extract_for_timing
 write_timing_model -library_name ${design}_$corner $results/views/${design}_$corner.lib
 if {$corner eq "typ"} {
   write_spef $results/views/$design.spef
