@@ -10,7 +10,7 @@ voxel and its correction on every sub-ray the model accepts), and the wide
 plane crossings are formed late from carried ``a'`` and ``D``.
 
 ===============================  ==========  ===========
-Figure (synthesis, slow corner) Before      After
+Figure (synthesis, slow corner)  Before      After
 ===============================  ==========  ===========
 Cells                            60,225      25,124
 Registers                        5,635       1,879
