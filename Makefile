@@ -40,7 +40,7 @@ include tools/checks.mk
 # ----------------------------------------------------------------------------
 .PHONY: kit synth-lane place-lane synth-top place-top check-floorplan \
         equivalence-lane bench ci check-withdrawn route-lane gds-lane views-lane route-top gds-top views-top check-withdrawn-final \
-        gds views signoff
+        gds views signoff paths check-planted-paths pin-map check-planted-pin-map
 
 kit: $(KIT)/kit.tcl
 
@@ -136,6 +136,38 @@ signoff: gds views
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Worst paths and pin maps
+# ----------------------------------------------------------------------------
+# The path excerpts must be written from a finished sign-off run, because a
+# run empties its folder when it starts.
+SIGNOFF_RUNS ?= $(BUILD)/signoff
+PLANTED_OUT  := $(BUILD)/checks/planted
+
+paths:
+	$(PYTHON) scripts/path_excerpt.py $(SIGNOFF_RUNS)/kfp_lane --out runs/paths_kfp_lane.txt
+	$(PYTHON) scripts/path_excerpt.py $(SIGNOFF_RUNS)/kfp_top --out runs/paths_kfp_top.txt
+
+pin-map:
+	$(PYTHON) scripts/pin_map.py $(BUILD)/kfp_top/views/kfp_top.lef --out doc/pin_map.rst
+	$(PYTHON) scripts/pin_map.py $(BUILD)/kfp_lane/views/kfp_lane.lef --out doc/pin_map_lane.rst
+
+# Pass only when the planted input fails with the message expected
+define planted_input
+	@mkdir -p $(PLANTED_OUT)
+	@if $(1) --out $(PLANTED_OUT)/$(2).out > $(PLANTED_OUT)/$(2).log 2>&1; then \
+	  echo "$@: FAIL, $(2) passed"; exit 1; fi
+	@grep -q -- "$(3)" $(PLANTED_OUT)/$(2).log || { echo "$@: FAIL, $(2) failed without '$(3)'"; \
+	  cat $(PLANTED_OUT)/$(2).log; exit 1; }
+	@echo "$@: $(2) fails as it must"; sed 's/^/  /' $(PLANTED_OUT)/$(2).log
+endef
+
+check-planted-paths:
+	$(call planted_input,$(PYTHON) scripts/path_excerpt.py tests/cases/path_excerpt_bad,path_excerpt_bad,hold.rpt:75: .* ends before its arrival time)
+
+check-planted-pin-map:
+	$(call planted_input,$(PYTHON) scripts/pin_map.py tests/cases/pin_map_off_edge/off_edge.lef,pin_map_off_edge,pin lor_ready cannot be placed on one edge)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
