@@ -111,9 +111,13 @@ $(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/final.odb
 	@mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/final.v $$@
 
-$(BUILD)/$(1)/views/$(1).%.sdc: constraints/$(1)_%.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
+# Plain SDC of each mode, with the reference pins of the port budgets found
+# on the routed netlist and parasitics
+$(BUILD)/$(1)/views/$(1).%.sdc: constraints/$(1)_%.sdc scripts/view_sdc.tcl $(BUILD)/$(1)/views/$(1).v \
+                                $(BUILD)/$(1)/views/$(1).spef $(VIEWS_$(1)) $(KIT)/kit.tcl $(wildcard $(KIT)/*.list)
+	$$(call logged,$(1),7_view_sdc_$$*,KIT_TCL=$(KIT)/kit.tcl VIEW_LEVEL=$(1) VIEW_MODE=$$* VIEW_SDC=$$< \
+	  VIEW_NETLIST=$(BUILD)/$(1)/views/$(1).v VIEW_SPEF=$(BUILD)/$(1)/views/$(1).spef VIEW_BLOCKS="$(VIEWS_$(1))" \
+	  VIEW_OUT=$$@ openroad -no_splash -no_init -threads 1 -exit scripts/view_sdc.tcl)
 endef
 
 $(foreach level,kfp_lane kfp_top,$(eval $(call level_handoff,$(level))))
