@@ -130,7 +130,7 @@ $(foreach level,kfp_lane kfp_top,$(eval $(call level_handoff,$(level))))
 # then the project's own checks run. Each step runs even when one before it
 # failed, and the target fails if any did.
 OWN_CHECKS := check-scan check-reset check-flat-timing check-power check-floorplan \
-              check-channels check-withdrawn-final
+              check-channels check-withdrawn-final check-view-sdc
 
 signoff: gds views
 	status=0; \
@@ -140,6 +140,34 @@ signoff: gds views
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off SDC on the views alone
+# ----------------------------------------------------------------------------
+# Each level, mode and corner is timed in a session of its own that reads
+# only the level's hand-off views and the kit's Liberty, and its worst slacks
+# are held to sign-off's figures in the report folder.
+CHECK_VIEW_SDC_REPORTS ?= $(BUILD)/signoff
+CHECK_VIEW_SDC_OUT     ?= $(BUILD)/checks/view_sdc
+CHECK_VIEW_SDC_ARGS    ?=
+VIEW_SDC_FILES         := $(foreach level,kfp_lane kfp_top,$(foreach mode,func shift,$(BUILD)/$(level)/views/$(level).$(mode).sdc))
+
+.PHONY: check-view-sdc check-planted-view-sdc
+
+check-view-sdc: $(VIEW_SDC_FILES)
+	$(PYTHON) scripts/check_view_sdc.py --build $(BUILD) --reports $(CHECK_VIEW_SDC_REPORTS) \
+	  --out $(CHECK_VIEW_SDC_OUT) --threads $(THREADS) $(CHECK_VIEW_SDC_ARGS)
+
+# The lane's functional view with a port that matches nothing and the count
+# outputs without budgets
+check-planted: check-planted-view-sdc
+
+check-planted-view-sdc: $(BUILD)/kfp_lane/views/kfp_lane.func.sdc
+	@mkdir -p $(PLANTED)/view_sdc_bad
+	sed -f tests/cases/view_sdc_bad/bad_counts.sed $< > $(PLANTED)/view_sdc_bad/kfp_lane.func.sdc
+	@! cmp -s $< $(PLANTED)/view_sdc_bad/kfp_lane.func.sdc
+	$(call planted,view_sdc_bad,check-view-sdc CHECK_VIEW_SDC_OUT=$(PLANTED)/view_sdc_bad/runs \
+	  CHECK_VIEW_SDC_ARGS="--sdc $(PLANTED)/view_sdc_bad --levels kfp_lane --modes func",not found)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
