@@ -111,9 +111,13 @@ $(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/final.odb
 	@mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/final.v $$@
 
-$(BUILD)/$(1)/views/$(1).%.sdc: constraints/$(1)_%.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
+# Plain SDC of each mode, with the reference pins of the port budgets found
+# on the routed netlist and parasitics
+$(BUILD)/$(1)/views/$(1).%.sdc: constraints/$(1)_%.sdc scripts/view_sdc.tcl $(BUILD)/$(1)/views/$(1).v \
+                                $(BUILD)/$(1)/views/$(1).spef $(VIEWS_$(1)) $(KIT)/kit.tcl $(wildcard $(KIT)/*.list)
+	$$(call logged,$(1),7_view_sdc_$$*,KIT_TCL=$(KIT)/kit.tcl VIEW_LEVEL=$(1) VIEW_MODE=$$* VIEW_SDC=$$< \
+	  VIEW_NETLIST=$(BUILD)/$(1)/views/$(1).v VIEW_SPEF=$(BUILD)/$(1)/views/$(1).spef VIEW_BLOCKS="$(VIEWS_$(1))" \
+	  VIEW_OUT=$$@ openroad -no_splash -no_init -threads 1 -exit scripts/view_sdc.tcl)
 endef
 
 $(foreach level,kfp_lane kfp_top,$(eval $(call level_handoff,$(level))))
@@ -126,7 +130,7 @@ $(foreach level,kfp_lane kfp_top,$(eval $(call level_handoff,$(level))))
 # then the project's own checks run. Each step runs even when one before it
 # failed, and the target fails if any did.
 OWN_CHECKS := check-scan check-reset check-flat-timing check-power check-floorplan \
-              check-channels check-withdrawn-final
+              check-channels check-withdrawn-final check-view-sdc
 
 signoff: gds views
 	status=0; \
@@ -168,6 +172,36 @@ check-planted-paths:
 
 check-planted-pin-map:
 	$(call planted_input,$(PYTHON) scripts/pin_map.py tests/cases/pin_map_off_edge/off_edge.lef,pin_map_off_edge,pin lor_ready cannot be placed on one edge)
+
+check-planted: check-planted-paths check-planted-pin-map
+
+# ----------------------------------------------------------------------------
+# Hand-off SDC on the views alone
+# ----------------------------------------------------------------------------
+# Each level, mode and corner is timed in a session of its own that reads
+# only the level's hand-off views and the kit's Liberty, and its worst slacks
+# are held to sign-off's figures in the report folder.
+CHECK_VIEW_SDC_REPORTS ?= $(BUILD)/signoff
+CHECK_VIEW_SDC_OUT     ?= $(BUILD)/checks/view_sdc
+CHECK_VIEW_SDC_ARGS    ?=
+VIEW_SDC_FILES         := $(foreach level,kfp_lane kfp_top,$(foreach mode,func shift,$(BUILD)/$(level)/views/$(level).$(mode).sdc))
+
+.PHONY: check-view-sdc check-planted-view-sdc
+
+check-view-sdc: $(VIEW_SDC_FILES)
+	$(PYTHON) scripts/check_view_sdc.py --build $(BUILD) --reports $(CHECK_VIEW_SDC_REPORTS) \
+	  --out $(CHECK_VIEW_SDC_OUT) --threads $(THREADS) $(CHECK_VIEW_SDC_ARGS)
+
+# The lane's functional view with a port that matches nothing and the count
+# outputs without budgets
+check-planted: check-planted-view-sdc
+
+check-planted-view-sdc: $(BUILD)/kfp_lane/views/kfp_lane.func.sdc
+	@mkdir -p $(PLANTED)/view_sdc_bad
+	sed -f tests/cases/view_sdc_bad/bad_counts.sed $< > $(PLANTED)/view_sdc_bad/kfp_lane.func.sdc
+	@! cmp -s $< $(PLANTED)/view_sdc_bad/kfp_lane.func.sdc
+	$(call planted,view_sdc_bad,check-view-sdc CHECK_VIEW_SDC_OUT=$(PLANTED)/view_sdc_bad/runs \
+	  CHECK_VIEW_SDC_ARGS="--sdc $(PLANTED)/view_sdc_bad --levels kfp_lane --modes func",not found)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
