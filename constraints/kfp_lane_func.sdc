@@ -35,7 +35,7 @@ if {![info exists ::env(KFP_VIEWS)]} {
 set_load 0.010 [all_outputs]
 
 # ----------------------------------------------------------------------------
-# Port budgets on clk (doc/constraints.rst, section 3)
+# Port budgets on clk (timing constraints, section 3)
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -70,7 +70,7 @@ set_input_delay  {*}$outside -min 0.000 [get_ports cnt_ready]
 set_output_delay {*}$outside -max 5.100 [get_ports {cnt_valid cnt_data*}]
 set_output_delay {*}$outside -min 0.000 [get_ports {cnt_valid cnt_data*}]
 
-# Test pins, free in the flow
+# Test pins
 set_input_delay  {*}$outside -max 3.400 [get_ports {test_mode scan_en scan_in*}]
 set_input_delay  {*}$outside -min 0.000 [get_ports {test_mode scan_en scan_in*}]
 set_output_delay {*}$outside -max 3.400 [get_ports scan_out*]
