@@ -18,36 +18,36 @@ The following table lists the findings of the first review.
 =====  ==================================================  ========  ===================================================  ==================================================  ===================
 ID     Failing case                                        Severity  Fix                                                  Covered by                                          Status
 =====  ==================================================  ========  ===================================================  ==================================================  ===================
-DR-01  Bins bound to one lane leave three lanes idle,      serious   Load mask puts a sector in several lanes, record     Bench runs workload (sector in four lanes) and      see 4
+DR-01  Bins bound to one lane leave three lanes idle,      serious   Load mask puts a sector in several lanes, record     Bench runs workload (sector in four lanes) and      see 5
        3.7 M segments/s against 14.7                                 queue per lane, dispatch to any lane of the bin      rotate (one-pair bins over four sectors)
                                                                      with room, collect restores LOR order
-DR-02  Merge joins queue heads only: axis-parallel         serious   Each tracer folds crossings of one word into one     Bench run directed, case axis, cycles per segment   see 4
+DR-02  Merge joins queue heads only: axis-parallel         serious   Each tracer folds crossings of one word into one     Bench run directed, case axis, cycles per segment   see 5
        sub-rays in four words give 64 reads a segment                record, the merge joins heads by word
-DR-03  A sub-ray that misses the sector never ends its     serious   Setup flags empty sub-rays, the tracer emits an end  Bench run directed, case misses, with a watchdog    see 4
+DR-03  A sub-ray that misses the sector never ends its     serious   Setup flags empty sub-rays, the tracer emits an end  Bench run directed, case misses, with a watchdog    see 5
        segment, so the lane and collect hang                         marker only, the MAC counts every segment            and one count per pair
-DR-04  Entry voxel from an approximate reciprocal gives a  serious   Rough entry from 1/P, then exact correction against  Model test against a double-precision trace, and    see 4
+DR-04  Entry voxel from an approximate reciprocal gives a  serious   Rough entry from 1/P, then exact correction against  Model test against a double-precision trace, and    see 5
        negative first length or an index of -1 or 16                 both bounding planes, clamped to 0 to 15             bench run directed, case planes
-DR-05  One square root per segment weights deep sub-rays   serious   One reciprocal square-root seed per sub-ray gives    Model test against a double-precision trace,        see 4
+DR-05  One square root per segment weights deep sub-rays   serious   One reciprocal square-root seed per sub-ray gives    Model test against a double-precision trace,        see 5
        6% wrong                                                      1/P and L/P                                          sub-ray by sub-ray
-DR-06  rst_n alone with an AHB read pending: every later   serious   Each side waits for the other's synchronised         Bench run reset handshake (rst_n start swept in     see 4
+DR-06  rst_n alone with an AHB read pending: every later   serious   Each side waits for the other's synchronised         Bench run reset handshake (rst_n start swept in     see 5
        read returns the previous one                                 handshake to be idle; minimum reset length 80 ns     1 ns steps over 40 ns, W1C register)
-DR-07  hresetn alone with a table write in flight writes   serious   Holding registers without reset, changed only when   Bench run AHB reset (hresetn swept 0 to 40 ns,      see 4
+DR-07  hresetn alone with a table write in flight writes   serious   Holding registers without reset, changed only when   Bench run AHB reset (hresetn swept 0 to 40 ns,      see 5
        entry 0 of both copies with zero                              a transfer starts; wait for idle acknowledge         both copies read back)
-DR-08  rst_n during a sector load leaves the router        serious   img_first marks the header, the router drops beats   Bench run core reset (words 0, 1, 500, 1023)        see 4
+DR-08  rst_n during a sector load leaves the router        serious   img_first marks the header, the router drops beats   Bench run core reset (words 0, 1, 500, 1023)        see 5
        misframed                                                     until it, LOR beats carry a header flag
-DR-09  A load inside an open bin overwrites a sector the   serious   Load waits until no open or queued bin maps to the   Bench run load ordering (load started in each       see 4
+DR-09  A load inside an open bin overwrites a sector the   serious   Load waits until no open or queued bin maps to the   Bench run load ordering (load started in each       see 5
        bin still needs                                               lane; the lane reads as loading from the header      cycle of a gap inside a bin)
-DR-10  Scan shift through reset synchronisers clears the   serious   Reset synchroniser wrappers pass the raw pin in      Scan shift simulation through every chain           see 4           
+DR-10  Scan shift through reset synchronisers clears the   serious   Reset synchroniser wrappers pass the raw pin in      Scan shift simulation through every chain           see 5           
        chains                                                        test mode                                                                                                                  
-DR-11  Lane clock gate behind its own port register loses  serious   Gate enable from the raw valid ports and the lane's  Bench runs idle and load ordering (single beats     see 4
+DR-11  Lane clock gate behind its own port register loses  serious   Gate enable from the raw valid ports and the lane's  Bench runs idle and load ordering (single beats     see 5
        a record                                                      busy state, timed against the gate's early clock     after long gaps); gate-level simulation later
-DR-12  The spine's north half is over-full                 serious   Spine budgeted by region, siddon_setup and the       Per-region utilization after global placement       see 4
+DR-12  The spine's north half is over-full                 serious   Spine budgeted by region, siddon_setup and the       Per-region utilization after global placement       see 5
                                                                      256x16 south of the centre line
-DR-13  The lane's east strip is over-full                  serious   Tracers, queue, merge and MAC in the band between    Per-region utilization and the lane's global-route  see 4
+DR-13  The lane's east strip is over-full                  serious   Tracers, queue, merge and MAC in the band between    Per-region utilization and the lane's global-route  see 5
                                                                      the banks; only port registers in the strip          overflow
-DR-14  Neither level reaches 52% utilization               serious   Lane about 1075 x 875 um, top about 2520 x 1795 um,  Floorplan check on both levels' placed DEF          see 4
+DR-14  Neither level reaches 52% utilization               serious   Lane about 1075 x 875 um, top about 2520 x 1795 um,  Floorplan check on both levels' placed DEF          see 5
                                                                      copies turned 90 degrees
-DR-15  North lanes' ports face the copies across a         serious   Ports packed into 150 um next to the channel,        Global route of the top floorplan with the lane     see 4            
+DR-15  North lanes' ports face the copies across a         serious   Ports packed into 150 um next to the channel,        Global route of the top floorplan with the lane     see 5            
        narrow sliver                                                 copies turned and kept clear, hard blockages         abstracts, no overflow around the copies                             
 =====  ==================================================  ========  ===================================================  ==================================================  ===================
 
@@ -61,17 +61,17 @@ following table lists them.
 =====  ==================================================  ========  ===================================================  ==================================================  ===================
 ID     Failing case                                        Severity  Fix                                                  Covered by                                          Status
 =====  ==================================================  ========  ===================================================  ==================================================  ===================
-R2-1   One 64-bit beat cannot hold both crystals' full     serious   A pair is two beats, each with a full-precision      Model and bench cases with crystals facing x and    see 4
+R2-1   One 64-bit beat cannot hold both crystals' full     serious   A pair is two beats, each with a full-precision      Model and bench cases with crystals facing x and    see 5
        positions and face axes, so depth offsets move                position, angle bin and face axis and sign;          y, nonzero depth and face offsets
        samples along the wrong axis                                  subray_gen rotates the offsets
-R2-2   A load overwrites a sector whose beats are still    serious   Per-lane count of pairs taken but not dispatched;    Bench run load ordering (load arriving while the    see 4
+R2-2   A load overwrites a sector whose beats are still    serious   Per-lane count of pairs taken but not dispatched;    Bench run load ordering (load arriving while the    see 5
        between intake and dispatch                                   a load waits until it is zero                        last beats of a bin are in the pipeline)
-R2-3   An updated copy of the open bin's sector can never  serious   Close header that ends the open bin, names no        Bench run load ordering (close header, update, then  see 4
-       load, or the bin uses the old image                           sector and never waits; host order stated            the next bin)
-R2-4   A core reset during an AHB access hangs the bus     serious   Core reset synchronised into hclk ends the access    Bench run reset handshake                           see 4
+R2-3   An updated copy of the open bin's sector can never  serious   Close header that ends the open bin, names no        Bench run load ordering (close header, update,      see 5
+       load, or the bin uses the old image                           sector and never waits; host order stated            then the next bin)
+R2-4   A core reset during an AHB access hangs the bus     serious   Core reset synchronised into hclk ends the access    Bench run reset handshake                           see 5
                                                                      with ERROR; clk side request synchroniser resets
                                                                      busy
-R2-5   A core reset during a table access can corrupt a    serious   rst_n clears CTRL.TABLES_VALID and crystal beats     Bench run core reset (TABLES_VALID reads 0 and      see 4
+R2-5   A core reset during a table access can corrupt a    serious   rst_n clears CTRL.TABLES_VALID and crystal beats     Bench run core reset (TABLES_VALID reads 0 and      see 5
        table entry that nothing then marks                           wait until the host reloads and sets it              beats wait)
 =====  ==================================================  ========  ===================================================  ==================================================  ===================
 
@@ -84,15 +84,50 @@ following table lists them.
 =====  ==================================================  ========  ===================================================  ==================================================  ===================
 ID     Failing case                                        Severity  Fix                                                  Covered by                                          Status
 =====  ==================================================  ========  ===================================================  ==================================================  ===================
-L-1    The exact setup needs 24 multipliers at one         serious   Three sub-rays per pair; setup multipliers shared    Cell counts per level and unit at synthesis and     see 4
+L-1    The exact setup needs 24 multipliers at one         serious   Three sub-rays per pair; setup multipliers shared    Cell counts per level and unit at synthesis and     see 5
        sub-ray per cycle, 60,000 cells against a top of              over two-cycle steps; lane queue and MAC reduced;    placement, floorplan check at 52%
        13,000; a lane is 32,000 cells against 17,000                 both floorplans sized from the measured counts
-L-2    At four sub-rays a workload segment needs 34.7      serious   Three sub-rays (29.5 reads), merge joins the word    Bench run workload, FIGURE msegments_per_s          see 4
+L-2    At four sub-rays a workload segment needs 34.7      serious   Three sub-rays (29.5 reads), merge joins the word    Bench run workload, FIGURE msegments_per_s          see 5
        image reads, so four lanes cannot reach 14.7 M                behind each head, dispatch and lookup stop starving
        segments/s                                                    the lanes
 =====  ==================================================  ========  ===================================================  ==================================================  ===================
 
-4 Status of the tests and runs
+4 Findings of the review of the repository
+==========================================
+
+A review of the repository and its records at the first signed-off state
+found seven faults in what is handed on and recorded. The following table
+lists them.
+
+=====  ==================================================  ========  ===================================================  ==================================================  ===================
+ID     Failing case                                        Severity  Fix                                                  Covered by                                          Status
+=====  ==================================================  ========  ===================================================  ==================================================  ===================
+R3-1   Hand-off SDC sources a file of the sign-off         serious   View SDC written as plain SDC by a script:           make check-view-sdc: a fresh OpenSTA session per    see 5
+       installation and sets case analysis only when                 unconditional case analysis, numeric budgets         level, mode and corner on the views alone, slack
+       SIGNOFF_MODE is set, so a plain timer stops at the            against a named reference pin, every exception       within 2% of the period of sign-off's; planted
+       source line or times scan_en and test_mode free               with its reason                                      case view_sdc_bad
+R3-2   The Makefile target eqcheck-lane, a record heading  minor     Target equivalence-lane, synthesis in the record,    Search of the tree for the four tool names and      see 5
+       and the flow's routed repair name or call a tool              routed repair and extraction through a hook file     the layout tool's own commands outside tools/
+       outside tools/                                                in tools/
+R3-3   No worst static IR drop per supply net is           minor     README and integration notes give each net's drop    ir check of the whole sign-off runs                 see 5
+       reported against the shares of 1.5% (lane) and                at each level and their sum per rail
+       1.0% (top)
+R3-4   Sign-off's 47.8 mW and the idle check's 148.3 mW    minor     Each figure is given with its window, corner and     power check of the whole runs and make              see 5
+       are both called full-load power                               parts; the flat figure over the workload window      check-power
+                                                                     is the block's full-load power
+R3-5   Only WNS is recorded, so nothing shows what sets    minor     Excerpts of the worst paths from each whole run      make paths on the whole runs; planted case          see 5
+       the top's +0.357 ns or the lane's +0.082 ns hold              (make paths), and the next step for each level       path_excerpt_bad
+                                                                     in the closure record
+R3-6   The flow repairs on nominal extraction while        moderate  Gap measured on the same endpoints and carried       Flow rebuild and whole runs at the commits in       see 5
+       sign-off scales its own by 1.12 and 0.88, so the              as the routed repair's margins (0.06 ns setup,       the run table
+       top's flow slack reads 53 ps better                           0.03 ns hold); the run table gives flow and
+                                                                     sign-off figures per level
+R3-7   The layout picture leaves the reciprocal table      minor     The top's picture labels every macro, and a          make pictures on the routed DEFs                    see 5
+       unlabelled and no picture of the lane is                      picture of the routed lane shows its banks
+       committed
+=====  ==================================================  ========  ===================================================  ==================================================  ===================
+
+5 Status of the tests and runs
 ==============================
 
 The following table gives the result of each test or run named above. The

@@ -1,6 +1,6 @@
-===========================
+=============================
 kakapo-fp block specification
-===========================
+=============================
 
 kakapo-fp is the multi-ray detector-response forward projector of a
 preclinical PET reconstruction accelerator. For each crystal pair it traces
@@ -379,13 +379,13 @@ the top's own cells comes nearest 81,000. The cells were counted at the first
 synthesis of the full RTL (slow corner, registers kept by name, before scan
 and placement). The following table gives the counts.
 
-=====  ===========  ================  ============  ===================
-NSUB   Lane cells   Top's own cells   Total         Source
-=====  ===========  ================  ============  ===================
-3      25,734       about 69,500      about 172,400  lane synthesized, top as at 4
-4      32,024       69,513            197,609       both synthesized
-5      38,432       about 69,500      about 223,200  lane synthesized, top as at 4
-=====  ===========  ================  ============  ===================
+=====  ===========  ================  ==============  ==============================
+NSUB   Lane cells   Top's own cells   Total           Source
+=====  ===========  ================  ==============  ==============================
+3      25,734       about 69,500      about 172,400   lane synthesized, top as at 4
+4      32,024       69,513            197,609         both synthesized
+5      38,432       about 69,500      about 223,200   lane synthesized, top as at 4
+=====  ===========  ================  ==============  ==============================
 
 ``NSUB`` is therefore 3. Every total lies far above the 81,000 of the plan,
 because the plan counted about five multipliers for ``siddon_setup`` where

@@ -1,6 +1,6 @@
-=============
+==============
 kakapo-fp runs
-=============
+==============
 
 Each run that decided something has a short record in this folder. The
 following table lists the runs, with the stage that each reached and its

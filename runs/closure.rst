@@ -49,7 +49,7 @@ followed, each judged at global route, in order.
 No.   Change                                                 Over capacity       Where
 ====  =====================================================  ==================  =============================
 1     3.0 um halo across the turned SRAMs, scan gates        4 on 4 edges        east spine edge, upright
-2     spine edges held to half density beside port groups   0                   (img_valid lost its buffer)
+2     spine edges held to half density beside port groups    0                   (img_valid lost its buffer)
 3     port nets held, to keep the port buffers               36 on 14 edges      east channel, Metal3
 4     instead, a buffer restored after an inverter too       42 on 21 edges      east channel mouth, Metal3
 5     no cell in the first 40 um of each channel             12 on 12 edges      spine edges, upright
