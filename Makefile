@@ -53,11 +53,11 @@ synth-top:  $(BUILD)/kfp_top/1_synth.v
 place-top:  $(BUILD)/kfp_top/3_place.odb
 
 route-lane: $(BUILD)/kfp_lane/final.odb
-gds-lane:   $(BUILD)/kfp_lane/final.gds $(BUILD)/kfp_lane/lane_routed.png
+gds-lane:   $(BUILD)/kfp_lane/final.gds
 views-lane: $(kfp_lane_VIEWS) $(foreach view,gds v func.sdc shift.sdc,$(BUILD)/kfp_lane/views/kfp_lane.$(view))
 views-top:  $(kfp_top_VIEWS) $(foreach view,gds v func.sdc shift.sdc,$(BUILD)/kfp_top/views/kfp_top.$(view))
 route-top:  $(BUILD)/kfp_top/final.odb
-gds-top:    $(BUILD)/kfp_top/final.gds $(BUILD)/kfp_top/top_routed.png
+gds-top:    $(BUILD)/kfp_top/final.gds
 
 gds:   gds-lane gds-top
 views: views-lane views-top
@@ -71,7 +71,7 @@ bench:
 	$(MAKE) -f tools/sim.mk bench-verilator
 
 # ----------------------------------------------------------------------------
-# GDS and pictures
+# GDS
 # ----------------------------------------------------------------------------
 # KLayout merges the routed DEF with the cells' and macros' own layouts, and
 # with a hardened block's GDS. The kit's SRAM layouts leave some bit-cell
@@ -91,14 +91,27 @@ $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
 	  -rd out=$@ > $(@D)/logs/7_gds.log 2>&1 || { tail -20 $(@D)/logs/7_gds.log; exit 1; }
 	@tail -1 $(@D)/logs/7_gds.log
 
-# OpenROAD draws the routed DEF, since the layout tool draws no pictures.
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# OpenROAD draws each level's routed DEF, since the layout tool draws no
+# pictures. The pictures are committed, so they are drawn from the DEF
+# already built and never start the flow. The widths keep each file near
+# 300 kB.
+PICTURE_WIDTH_kfp_top  := 900
+PICTURE_WIDTH_kfp_lane := 480
 
-$(BUILD)/kfp_lane/lane_routed.png $(BUILD)/kfp_top/top_routed.png: $(BUILD)/%_routed.png: $(BUILD)/$$(dir $$*)gds.stamp
-	@echo "$(dir $*): $(@F)"
-	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(call level_lefs,$(patsubst %/,%,$(dir $*)))" \
-	  PICTURE_DEF=$(BUILD)/$(dir $*)final.def PICTURE_WIDTH=2000 PICTURE_PNG=$@ \
-	  openroad -no_splash -no_init -threads $(THREADS) -exit flow/lib/picture.tcl \
-	  > $(BUILD)/$(dir $*)logs/7_picture.log 2>&1 || { tail -20 $(BUILD)/$(dir $*)logs/7_picture.log; exit 1; }
+.PHONY: pictures
+pictures: doc/layout_top.png doc/layout_lane.png
+
+doc/layout_%.png: $(BUILD)/kfp_%/final.def flow/lib/picture.tcl
+	@echo "kfp_$*: $@"
+	@mkdir -p $(BUILD)/kfp_$*/logs
+	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(call level_lefs,kfp_$*)" PICTURE_DEF=$< \
+	  PICTURE_WIDTH=$(PICTURE_WIDTH_kfp_$*) PICTURE_PNG=$@ \
+	  openroad -no_splash -no_init -threads $(THREADS) -gui -exit flow/lib/picture.tcl \
+	  > $(BUILD)/kfp_$*/logs/7_picture.log 2>&1 || { tail -20 $(BUILD)/kfp_$*/logs/7_picture.log; exit 1; }
+	@grep '^picture:' $(BUILD)/kfp_$*/logs/7_picture.log
 
 # Layout, netlist and constraints of each level as handed on: the lane's to
 # the top, the top's to chip integration
