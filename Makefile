@@ -40,7 +40,7 @@ include tools/checks.mk
 # ----------------------------------------------------------------------------
 .PHONY: kit synth-lane place-lane synth-top place-top check-floorplan \
         equivalence-lane bench ci check-withdrawn route-lane gds-lane views-lane route-top gds-top views-top check-withdrawn-final \
-        gds views signoff paths check-planted-paths pin-map check-planted-pin-map
+        gds views signoff signoff-release paths check-planted-paths pin-map check-planted-pin-map pictures
 
 kit: $(KIT)/kit.tcl
 
@@ -154,6 +154,11 @@ signoff: gds views
 	done; \
 	exit $$status
 
+# The release bars on the levels as built, the lane first
+signoff-release:
+	$(SIGNOFF) --release signoff/kfp_lane.toml --out $(BUILD)/signoff/kfp_lane
+	$(SIGNOFF) --release signoff/kfp_top.toml --out $(BUILD)/signoff/kfp_top
+
 # ----------------------------------------------------------------------------
 # Worst paths and pin maps
 # ----------------------------------------------------------------------------
@@ -167,7 +172,7 @@ paths:
 	$(PYTHON) scripts/path_excerpt.py $(SIGNOFF_RUNS)/kfp_top --out runs/paths_kfp_top.txt
 
 pin-map:
-	$(PYTHON) scripts/pin_map.py $(BUILD)/kfp_top/views/kfp_top.lef --out doc/pin_map.rst
+	$(PYTHON) scripts/pin_map.py $(BUILD)/kfp_top/views/kfp_top.lef --out doc/integration.rst --region 'top pin map'
 	$(PYTHON) scripts/pin_map.py $(BUILD)/kfp_lane/views/kfp_lane.lef --out doc/pin_map_lane.rst
 
 # Pass only when the planted input fails with the message expected
