@@ -106,9 +106,9 @@ R3-1   Hand-off SDC sources a file of the sign-off         serious   View SDC wr
        installation and sets case analysis only when                 unconditional case analysis, numeric budgets         level, mode and corner on the views alone, slack
        SIGNOFF_MODE is set, so a plain timer stops at the            against a named reference pin, every exception       within 2% of the period of sign-off's; planted
        source line or times scan_en and test_mode free               with its reason                                      case view_sdc_bad
-R3-2   The Makefile target eqcheck-lane, a record heading  minor     Target equivalence-lane, synthesis in the record,    Search of the tree for the four tool names and      see 5
-       and the flow's routed repair name or call a tool              routed repair and extraction through a hook file     the layout tool's own commands outside tools/
-       outside tools/                                                in tools/
+R3-2   The Makefile's equivalence target, a record         minor     Target equivalence-lane, synthesis in the record,    Search of the tree for the four tool names and      see 5
+       heading and the flow's routed repair name or call             routed repair and extraction through a hook file     the layout tool's own commands outside tools/
+       a tool outside tools/                                         in tools/
 R3-3   No worst static IR drop per supply net is           minor     README and integration notes give each net's drop    ir check of the whole sign-off runs                 see 5
        reported against the shares of 1.5% (lane) and                at each level and their sum per rail
        1.0% (top)
@@ -172,6 +172,22 @@ R2-3       Run load_order (close header, sector update, next bin): passes
 R2-4       Run handshake (accesses during and across a core reset end with ERROR or OKAY): passes
 R2-5       Run core_reset (TABLES_VALID reads 0, crystal beats wait until it is set): passes
 L-1        Lane 22,494 and top 33,658 cells after synthesis, 141,383 routed in all (4 x 25,909 +
-           37,747, ``73ddd28``), at 52% placed
+           37,747, ``73ddd28``), at 52% placed; the plan's size is corrected to these counts and
+           the outline frozen as a goal, met at both levels in the runs at ``0f4d0cd``
 L-2        Workload 15.39 M segments/s at three sub-rays
+R3-1       make check-view-sdc on the views of flow ``73ddd28``: 16 of 16 level, mode, corner and
+           check rows within 2% of the period of the whole runs at ``0f4d0cd`` (largest 0.173 ns
+           of 0.8 in shift); the planted view fails on its misnamed port; passes
+R3-2       git grep for the four tool names and the layout tool's own commands outside tools/:
+           none; passes
+R3-3       Worst drop 0.022% / 0.021% (lane VDD / VSS) and 0.090% / 0.083% (top), 0.112% and
+           0.103% per rail, in the whole runs at ``0f4d0cd``; passes
+R3-4       README and integration notes, section 4: full load 183.6 mW over the workload window,
+           sign-off's 47.8 mW over the whole run; done
+R3-5       runs/paths_kfp_lane.txt and paths_kfp_top.txt from the whole runs at ``0f4d0cd``, next
+           steps in runs/release.rst; the truncated report fails; done
+R3-6       Gap 0.050 / 0.057 ns setup and 0.004 / 0.011 ns hold (lane / top), carried as margins;
+           the flow rebuilt bit for bit, and the run table gives both figures; done
+R3-7       doc/layout_top.png with all seven macros labelled and doc/layout_lane.png with both
+           banks, drawn by make pictures; done
 =========  ==========================================================================================

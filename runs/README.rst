@@ -21,12 +21,33 @@ routing                     98c60a9    kfp_top     DRC, stopped     +0.439      
 closure, builds 1 to 13     73ddd28    kfp_top     global route     -            -            -         0 to 277    -             -
 closure                     73ddd28    kfp_lane    sign-off         +0.969 (2)   0            +0.082    0           0             429,100 routed
 closure                     73ddd28    kfp_top     sign-off         +0.357 (2)   0            +0.107    0           0             540,025 routed
+release, record runs        0f4d0cd    kfp_lane    sign-off         +0.969       0            +0.082    0           0             429,100 routed
+release, record runs        0f4d0cd    kfp_top     sign-off         +0.357       0            +0.107    0           0             540,025 routed
 ==========================  =========  ==========  ===============  ===========  ===========  ========  ==========  ============  ===================================
 
 (1) 142 NW.b1 and 8,192 metal1_pin_Offgrid markers when the whole run was
 stopped in DRC, both traced in ``closure.rst``. (2) sign-off's figures from
 the whole runs, in which both levels give SIGNOFF PASS; the flow's own are
-+0.660 and +0.410 ns. The records:
++0.660 and +0.410 ns.
+
+The flow times its routed database on the layout tool's nominal extraction,
+while sign-off extracts afresh and scales the capacitance by 1.12 at the slow
+and 0.88 at the fast corner. The following table gives both on the layouts
+of flow ``73ddd28``, in ns. The lane's flow figure is the scan_en to
+scan_out path, which the flow leaves free and sign-off's functional mode
+holds at 0, so its difference is taken on sign-off's worst endpoint. The
+flow's routed repair carries 0.06 ns of setup and 0.03 ns of hold margin to
+cover these differences.
+
+========  ===========  =============  ==============  ==================  ===========  =============  =============
+Level     Flow setup   Flow setup on  Sign-off setup  Setup difference    Flow hold    Sign-off hold  Hold
+                       that endpoint                                                                  difference
+========  ===========  =============  ==============  ==================  ===========  =============  =============
+kfp_lane  +0.660       +1.019         +0.969          0.050               +0.086       +0.082         0.004
+kfp_top   +0.410       +0.414         +0.357          0.057               +0.118       +0.107         0.011
+========  ===========  =============  ==============  ==================  ===========  =============  =============
+
+The records:
 
 * ``first_synthesis.rst``: cell counts at the first synthesis and the choice
   of three sub-rays per pair.
@@ -39,3 +60,7 @@ the whole runs, in which both levels give SIGNOFF PASS; the flow's own are
 * ``closure.rst``: the top's DRC findings, the gated scan outputs, the
   series of top global routes, and both levels signed off.
 * ``signoff_kfp_top.txt``: the top's whole sign-off run, SIGNOFF PASS.
+* ``paths_kfp_lane.txt``, ``paths_kfp_top.txt``: the five worst setup and
+  hold paths of each mode from the whole runs (``make paths``).
+* ``release.rst``: whole runs with the frozen outline, release runs, the
+  clean build of release 1.0 and the next steps on the worst paths.
