@@ -2,6 +2,8 @@
 kakapo-fp block specification
 =============================
 
+Revision 1.0, for release 1.0 of the block.
+
 kakapo-fp is the multi-ray detector-response forward projector of a
 preclinical PET reconstruction accelerator. For each crystal pair it traces
 ``NSUB`` sub-rays through one 16x16x16 image sector and returns the expected
@@ -415,6 +417,12 @@ lane-level logic      1,139    dispatch              637
                                image_router          630
                                top-level logic       428
 ====================  =======  ====================  =======
+
+The planned size is corrected to these counts: about 26,000 placed cells a
+lane and 38,000 of the top's own, about 141,000 placed in all. Both outlines
+are sized from them for 52% utilization and frozen with the RTL, the lane at
+1110.24 by 994.14 um (at most 1,104,000 um2) and the top at 2839.68 by
+2026.08 um (at most 5,754,000 um2, 1.40:1).
 
 7 RTL freeze
 ============
