@@ -23,6 +23,8 @@ closure                     73ddd28    kfp_lane    sign-off         +0.969 (2)  
 closure                     73ddd28    kfp_top     sign-off         +0.357 (2)   0            +0.107    0           0             540,025 routed
 release, record runs        0f4d0cd    kfp_lane    sign-off         +0.969       0            +0.082    0           0             429,100 routed
 release, record runs        0f4d0cd    kfp_top     sign-off         +0.357       0            +0.107    0           0             540,025 routed
+release runs                d21a5ac    kfp_lane    release          +0.969       0            +0.082    0           0             429,100 routed
+release runs                d21a5ac    kfp_top     release          +0.357       0            +0.107    0           0             540,025 routed
 ==========================  =========  ==========  ===============  ===========  ===========  ========  ==========  ============  ===================================
 
 (1) 142 NW.b1 and 8,192 metal1_pin_Offgrid markers when the whole run was
