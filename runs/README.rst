@@ -25,6 +25,8 @@ release, record runs        0f4d0cd    kfp_lane    sign-off         +0.969      
 release, record runs        0f4d0cd    kfp_top     sign-off         +0.357       0            +0.107    0           0             540,025 routed
 release runs                d21a5ac    kfp_lane    release          +0.969       0            +0.082    0           0             429,100 routed
 release runs                d21a5ac    kfp_top     release          +0.357       0            +0.107    0           0             540,025 routed
+release 1.0, clean build    f8333d7    kfp_lane    release          +0.969       0            +0.082    0           0             429,100 routed
+release 1.0, clean build    f8333d7    kfp_top     release          +0.357       0            +0.107    0           0             540,025 routed
 ==========================  =========  ==========  ===============  ===========  ===========  ========  ==========  ============  ===================================
 
 (1) 142 NW.b1 and 8,192 metal1_pin_Offgrid markers when the whole run was
@@ -65,4 +67,5 @@ The records:
 * ``paths_kfp_lane.txt``, ``paths_kfp_top.txt``: the five worst setup and
   hold paths of each mode from the whole runs (``make paths``).
 * ``release.rst``: whole runs with the frozen outline, release runs, the
-  clean build of release 1.0 and the next steps on the worst paths.
+  clean build of release 1.0 and the next steps on the worst paths, with
+  ``release_kfp_lane.txt``, ``release_kfp_top.txt`` and ``release_build.txt``.

@@ -100,3 +100,38 @@ The lane's worst setup path, +0.969 ns, is a tracer's step from
 ``next_q`` to ``s1_length`` through 43 stages, the three-way minimum and the
 length select. The launching flop's clock-to-output of 0.44 ns is its
 largest stage. Nothing needs to be done there at 8.5 ns.
+
+6 Release 1.0 build
+===================
+
+Release 1.0 is commit ``f8333d7``. ``make signoff`` ran once on a fresh
+clone of it, with an empty build folder and an empty home folder, at 8
+threads (``THREADS=8``), and ``make signoff-release`` followed on the same
+build. ``release_build.txt`` holds the lines of both. The following table
+gives what they did.
+
+====================================  ==========  ==============================================
+Step                                  Time        Result
+====================================  ==========  ==============================================
+``make signoff``: both levels to      48 min 19   SIGNOFF PASS at both levels, every own check
+GDS and all views, whole sign-off     s           passes
+of both, the project's own checks
+``make signoff-release``              18 min 7 s  SIGNOFF PASS at both levels
+====================================  ==========  ==============================================
+
+The clone lay outside the folder that holds the specification's limits, so
+the whole runs gave the lock check as not applicable. For the release runs
+that folder was linked beside the clone, and the lock check passed at both
+levels.
+
+The build was compared with the working build of section 2. The
+synthesized and routed netlists, DEFs, abstracts, Liberty views of every
+corner, SPEF and view SDC of both levels are identical byte for byte. The
+GDS files differ only in their time stamps, and KLayout's layout comparison
+found them identical. Every one of the 43 figures that both runs and
+``signoff.csv`` hold is equal to the recorded one within its six digits,
+and the record check passed at both levels (23 and 24 figures). The own
+checks gave the same figures as before: flat timing +0.398 ns setup and
++0.102 ns hold, idle power 1.2% of full load (1.742 of 183.576 mW in all,
+1.738 of 148.263 mW of standard cells), 4 lane and 5 top chains shifted,
+and all 16 view SDC rows within 2% of the period.
