@@ -5,7 +5,7 @@
 # ----------------------------------------------------------------------------
 # Clock clk
 # ----------------------------------------------------------------------------
-create_clock -name clk -period 8.500 [get_ports clk]
+create_clock -name clk -period 8.000 [get_ports clk]
 set_clock_uncertainty -setup 0.250 [get_clocks clk]
 set_clock_uncertainty -hold  0.050 [get_clocks clk]
 
@@ -43,31 +43,31 @@ set outside [at_mean_arrival clk]
 # Core reset from the top's synchroniser
 # Both sides need a buffer tree for the reset, so it is split at half the
 # period rather than 60% to the top.
-set_input_delay  {*}$outside -max 4.250 [get_ports rst_n]
+set_input_delay  {*}$outside -max 4.000 [get_ports rst_n]
 set_input_delay  {*}$outside -min 0.000 [get_ports rst_n]
 
 # Sub-ray records from dispatch
-set_input_delay  {*}$outside -max 5.100 [get_ports ray_data*]
+set_input_delay  {*}$outside -max 4.800 [get_ports ray_data*]
 set_input_delay  {*}$outside -min 0.000 [get_ports ray_data*]
-set_output_delay {*}$outside -max 5.100 [get_ports ray_ready]
+set_output_delay {*}$outside -max 4.800 [get_ports ray_ready]
 set_output_delay {*}$outside -min 0.000 [get_ports ray_ready]
 
 # Image words from image_router
-set_input_delay  {*}$outside -max 5.100 [get_ports {img_first img_data*}]
+set_input_delay  {*}$outside -max 4.800 [get_ports {img_first img_data*}]
 set_input_delay  {*}$outside -min 0.000 [get_ports {img_first img_data*}]
-set_output_delay {*}$outside -max 5.100 [get_ports img_ready]
+set_output_delay {*}$outside -max 4.800 [get_ports img_ready]
 set_output_delay {*}$outside -min 0.000 [get_ports img_ready]
 
 # Clock-gate enable from raw ray_valid and img_valid
 # These two also feed the lane clock gate, whose clock arrives ahead of the
 # registers' mean, so they get an earlier budget than the rest of the stream.
-set_input_delay  {*}$outside -max 4.250 [get_ports {ray_valid img_valid}]
+set_input_delay  {*}$outside -max 4.000 [get_ports {ray_valid img_valid}]
 set_input_delay  {*}$outside -min 0.000 [get_ports {ray_valid img_valid}]
 
 # Counts to collect
-set_input_delay  {*}$outside -max 5.100 [get_ports cnt_ready]
+set_input_delay  {*}$outside -max 4.800 [get_ports cnt_ready]
 set_input_delay  {*}$outside -min 0.000 [get_ports cnt_ready]
-set_output_delay {*}$outside -max 5.100 [get_ports {cnt_valid cnt_data*}]
+set_output_delay {*}$outside -max 4.800 [get_ports {cnt_valid cnt_data*}]
 set_output_delay {*}$outside -min 0.000 [get_ports {cnt_valid cnt_data*}]
 
 # Test pins

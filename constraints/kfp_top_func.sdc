@@ -5,7 +5,7 @@
 # ----------------------------------------------------------------------------
 # Clocks clk and hclk
 # ----------------------------------------------------------------------------
-create_clock -name clk  -period 8.500  [get_ports clk]
+create_clock -name clk  -period 8.000  [get_ports clk]
 create_clock -name hclk -period 20.000 [get_ports hclk]
 set_clock_uncertainty -setup 0.250 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold  0.050 [get_clocks {clk hclk}]
@@ -42,9 +42,9 @@ set_load 0.010 [all_outputs]
 # or a holding register that a synchronised request qualifies, so its delay
 # is bounded by one core period, latency aside, to keep the held address and
 # data ahead of the request. Hold has no meaning between the two clocks.
-set_max_delay -ignore_clock_latency 8.500 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 8.000 -from [get_clocks hclk] -to [get_clocks clk]
 # Acknowledge and read data back to the bus side, bounded in the same way
-set_max_delay -ignore_clock_latency 8.500 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency 8.000 -from [get_clocks clk] -to [get_clocks hclk]
 # No hold check from the bus clock into the core clock
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # No hold check from the core clock into the bus clock
@@ -55,7 +55,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # ----------------------------------------------------------------------------
 # rst_n and hresetn are asserted asynchronously and released through the
 # synchronisers, so only their delay to the synchroniser registers is bounded.
-set_max_delay -ignore_clock_latency 8.500 -from [get_ports {rst_n hresetn}]
+set_max_delay -ignore_clock_latency 8.000 -from [get_ports {rst_n hresetn}]
 # No hold check on the asynchronous reset pins
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 

@@ -35,7 +35,7 @@ set_load 0.010 [all_outputs]
 # ----------------------------------------------------------------------------
 # With test_mode at 1 the raw pins drive every register's reset, so their
 # delay is bounded as in functional mode.
-set_max_delay -ignore_clock_latency 8.500 -from [get_ports {rst_n hresetn}]
+set_max_delay -ignore_clock_latency 8.000 -from [get_ports {rst_n hresetn}]
 # No hold check on the asynchronous reset pins
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 

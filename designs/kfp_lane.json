@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.5,
-      "target_ns": 8.5
+      "period_ns": 8.0,
+      "target_ns": 8.0
     }
   ],
   "reset": {
@@ -68,14 +68,14 @@
       "+test=rotate",
       "+test=idle",
       "+test=directed",
-      "+test=core_reset",
-      "+test=ahb_reset",
-      "+test=handshake",
-      "+test=reset_combo +seed=1",
+      "+test=core_reset +period_ns=7.96",
+      "+test=ahb_reset +period_ns=7.96",
+      "+test=handshake +period_ns=7.96",
+      "+test=reset_combo +seed=1 +period_ns=7.96",
       "+test=load_order",
-      "+test=registers",
+      "+test=registers +period_ns=7.96",
       "+test=backpressure +seed=1",
-      "+test=one_lane +seed=2"
+      "+test=one_lane +seed=2 +period_ns=7.96"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 module check_reset;
 
-  localparam realtime CLK_PERIOD  = 8.5;
+  // Core period off the 8.0 ns grid, so that its phase drifts against hclk
+  localparam realtime CLK_PERIOD  = 7.96;
   localparam realtime HCLK_PERIOD = 20.0;
   localparam realtime RESET_START = 60.0;
   localparam realtime RESET_NS    = 80.0;

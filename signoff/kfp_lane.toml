@@ -45,22 +45,22 @@ reason = "the 512x64 Liberty limits A_DOUT to 6.4e-14 pF, against 0.064 pF for t
 [[timing.port]]
 name      = ["ray_valid", "img_valid"]
 modes     = ["func"]
-input_ns  = [0.0, 4.25]                          # also the clock-gate enable, against the gate's early clock
+input_ns  = [0.0, 4.0]                           # also the clock-gate enable, against the gate's early clock
 
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["func"]
-input_ns  = [0.0, 4.25]                          # a reset tree on both sides of the boundary
+input_ns  = [0.0, 4.0]                           # a reset tree on both sides of the boundary
 
 [[timing.port]]
 name      = ["ray_data*", "img_first", "img_data*", "cnt_ready"]
 modes     = ["func"]
-input_ns  = [0.0, 5.1]                           # the top's register and spine wire take 60%
+input_ns  = [0.0, 4.8]                           # the top's register and spine wire take 60%
 
 [[timing.port]]
 name      = ["ray_ready", "img_ready", "cnt_valid", "cnt_data*"]
 modes     = ["func"]
-output_ns = [0.0, 5.1]                           # port registers leave early for the top's logic
+output_ns = [0.0, 4.8]                           # port registers leave early for the top's logic
 
 [[timing.port]]
 name       = ["test_mode", "scan_*"]
@@ -94,3 +94,14 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 what = "unread_input"
 names = ["test_mode"]
 reason = "declared for the scan interface; the lane has no reset synchroniser to bypass"
+
+# ----------------------------------------------------------------------------
+# Power and static IR drop at full load
+# ----------------------------------------------------------------------------
+# Power is taken over the sustained workload alone, from the first beat of
+# the measured bins to the last count, so that the drop is judged at full
+# load rather than averaged with the bring-up and drain of the run.
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"

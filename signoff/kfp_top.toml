@@ -98,3 +98,14 @@ reason = "registers take word accesses only: hsize and the byte offset are ignor
 what   = "unread_input"
 names  = ["lor_data[57]", "lor_data[58]", "lor_data[59]", "lor_data[60]", "lor_data[61]"]
 reason = "reserved bits of the crystal beat, sent as 0 (kakapo-fp interface reference, section 3.1)"
+
+# ----------------------------------------------------------------------------
+# Power and static IR drop at full load
+# ----------------------------------------------------------------------------
+# Power is taken over the sustained workload alone, from the first beat of
+# the measured bins to the last count, so that the drop is judged at full
+# load rather than averaged with the bring-up and drain of the run.
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
