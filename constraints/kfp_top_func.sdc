@@ -84,9 +84,9 @@ set_output_delay {*}$outside -max 3.800 [get_ports {cnt_valid cnt_data*}]
 set_output_delay {*}$outside -min 0.000 [get_ports {cnt_valid cnt_data*}]
 
 # Test pins
-set_input_delay  {*}$outside -max 3.400 [get_ports {test_mode scan_en scan_in*}]
+set_input_delay  {*}$outside -max 3.200 [get_ports {test_mode scan_en scan_in*}]
 set_input_delay  {*}$outside -min 0.000 [get_ports {test_mode scan_en scan_in*}]
-set_output_delay {*}$outside -max 3.400 [get_ports scan_out*]
+set_output_delay {*}$outside -max 3.200 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.000 [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------

@@ -41,8 +41,9 @@ set test_ports       {test_mode scan_en}
 # ----------------------------------------------------------------------------
 set target_utilization 0.52
 set held_output_masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
-set place_density      0.60
+set place_density      0.56
 set timing_driven      1
+set routability_driven 1
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
@@ -54,6 +55,7 @@ set cts_max_skew       0.15
 set cts_options        {}
 set setup_margin        0.05
 set hold_margin         0.10
+set hold_shared_pins   {}
 
 # The routed repair reads the layout tool's nominal extraction, while
 # sign-off scales its own by 1.12 at the slow and 0.88 at the fast corner.

@@ -67,6 +67,7 @@ set target_utilization 0.52
 set held_output_masters {}
 set place_density      0.60
 set timing_driven      1
+set routability_driven 0
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
@@ -80,6 +81,12 @@ set cts_max_skew       0.15
 set cts_options        {}
 set setup_margin        0.05
 set hold_margin         0.10
+
+# The reciprocal table's address is a select between the setup's datapath
+# and the AHB table address. Only the AHB branch needs hold delay, in shift
+# mode where hclk and clk are timed together, so the shared nets after the
+# select take none.
+set hold_shared_pins   {u_siddon_setup.u_rsqrt.u_macro/A_ADDR*}
 
 # The routed repair reads the layout tool's nominal extraction, while
 # sign-off scales its own by 1.12 at the slow and 0.88 at the fast corner.

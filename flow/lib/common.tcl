@@ -142,6 +142,56 @@ proc ports_matching {patterns} {
   return [lsort -dictionary $names]
 }
 
+# Nets from each macro pin back to the first gate with more than one
+# input, each with that pin as its only load. Marked dont-touch, they take
+# no repair buffer, so hold delay for one branch of a select in front of
+# the pin goes on that branch and not on the path that the branches share.
+proc hold_shared_segments {patterns} {
+  set block [ord::get_db_block]
+  set held 0
+  foreach pattern $patterns {
+    lassign [split $pattern /] inst_name pin_pattern
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "hold_shared_segments: no instance $inst_name"
+    }
+    foreach iterm [$inst getITerms] {
+      if {![string match $pin_pattern [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      while {1} {
+        set loads 0
+        set driver NULL
+        foreach term [$net getITerms] {
+          if {[$term isOutputSignal]} {
+            set driver $term
+          } elseif {[$term isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads != 1 || $driver eq "NULL"} {
+          break
+        }
+        $net setDoNotTouch 1
+        incr held
+        set inputs {}
+        foreach term [[$driver getInst] getITerms] {
+          if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+            lappend inputs $term
+          }
+        }
+        if {[llength $inputs] != 1} {
+          break
+        }
+        set net [[lindex $inputs 0] getNet]
+      }
+    }
+  }
+  puts "hold_shared_segments: $held nets held"
+  return $held
+}
+
 proc um {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

@@ -32,6 +32,9 @@ report_stage_timing 4_cts_tree
 # SRAMs' inputs need at the fast corner.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {[llength $hold_shared_pins] > 0} {
+  hold_shared_segments $hold_shared_pins
+}
 repair_timing -hold -hold_margin $hold_margin
 mend_port_buffers $clock_ports $port_buffer
 detailed_placement

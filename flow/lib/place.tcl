@@ -29,6 +29,9 @@ set placement_options {}
 if {$timing_driven} {
   lappend placement_options -timing_driven
 }
+if {$routability_driven} {
+  lappend placement_options -routability_driven
+}
 global_placement -density $place_density {*}$placement_options
 
 # Chains are stitched by location once the flops have their places.
