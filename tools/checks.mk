@@ -58,7 +58,7 @@ define check_run
 	@status=0; timeout $(CHECK_TIMEOUT) $(1) > $(2) 2>&1 || status=$$?; echo $$status > $(basename $(2)).status
 endef
 
-.PHONY: check-scan check-reset check-power check-flat-timing check-channels check-planted \
+.PHONY: check-scan check-reset check-power check-flat-timing check-channels check-planted boundary-timing \
         check-scan-kfp_lane check-scan-kfp_top check-reset-rtl check-reset-netlist check-parasitics \
         check-planted-scan check-planted-reset check-planted-power check-planted-flat-timing
 
@@ -170,6 +170,39 @@ check-flat-timing: check-parasitics
 define flat_run
 	$(call check_run,$(call FLAT_ENV,$(1),$(CHECK_SDC_$(2))) $(if $(filter func,$(2)),SIGNOFF_MODE=1) \
 	  $(CHECK_LAYOUT) -threads $(THREADS) -exit scripts/check_flat_timing.tcl,$(CHECKS)/flat_timing/$(1)_$(2).log)
+endef
+
+# ----------------------------------------------------------------------------
+# Each side's share of the lane port paths (layout tool)
+# ----------------------------------------------------------------------------
+# Not a check: it prints the figures that the lane's port budgets are derived
+# from. The lane is timed alone with its own SDC and the top with its lanes
+# flat, on sign-off's parasitics of each level, at the slow corner for setup
+# and the fast one for hold.
+BOUNDARY_SIGNOFF     ?= $(BUILD)/signoff
+BOUNDARY_LANE_SDC    ?= constraints/kfp_lane_func.sdc
+BOUNDARY_TOP_SDC     ?= constraints/kfp_top_func.sdc
+BOUNDARY_CORNER_slow := slow_1p08V_125C
+BOUNDARY_CORNER_fast := fast_1p32V_m40C
+
+boundary-timing: | $(KIT)/kit.tcl
+	@rm -rf $(CHECKS)/boundary && mkdir -p $(CHECKS)/boundary
+	$(call boundary_run,lane,slow,max)
+	$(call boundary_run,flat,slow,max)
+	$(call boundary_run,lane,fast,min)
+	$(call boundary_run,flat,fast,min)
+	@grep -h '^BOUNDARY' $(CHECKS)/boundary/lane_slow.log $(CHECKS)/boundary/flat_slow.log \
+	  $(CHECKS)/boundary/lane_fast.log $(CHECKS)/boundary/flat_fast.log
+
+define boundary_run
+	$(call check_run,env KIT_TCL=$(KIT)/kit.tcl BOUNDARY_VIEW=$(1) BOUNDARY_SIDE=$(3) CHECK_CORNER=$(2) \
+	  CHECK_SDC=$(if $(filter lane,$(1)),$(BOUNDARY_LANE_SDC),$(BOUNDARY_TOP_SDC)) CHECK_TREE_BUILT=1 \
+	  CHECK_NETLISTS="$(CHECK_LANE_NETLIST)$(if $(filter flat,$(1)), $(CHECK_TOP_NETLIST))" CHECK_LANES="$(CHECK_LANES)" \
+	  CHECK_LANE_SPEF=$(BOUNDARY_SIGNOFF)/kfp_lane/parasitics/$(BOUNDARY_CORNER_$(2)).spef \
+	  CHECK_TOP_SPEF=$(BOUNDARY_SIGNOFF)/kfp_top/parasitics/$(BOUNDARY_CORNER_$(2)).spef SIGNOFF_MODE=func \
+	  $(CHECK_LAYOUT) -threads $(THREADS) -exit scripts/boundary_timing.tcl,$(CHECKS)/boundary/$(1)_$(2).log)
+	@test "$$(cat $(CHECKS)/boundary/$(1)_$(2).status)" = 0 || \
+	  { echo "boundary-timing: FAIL, $(1) at $(2)"; tail -5 $(CHECKS)/boundary/$(1)_$(2).log; exit 1; }
 endef
 
 # ----------------------------------------------------------------------------
