@@ -41,33 +41,36 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Core reset from the top's synchroniser
-# Both sides need a buffer tree for the reset, so it is split at half the
-# period rather than 60% to the top.
-set_input_delay  {*}$outside -max 4.000 [get_ports rst_n]
+set_input_delay  {*}$outside -max 3.000 [get_ports rst_n]
 set_input_delay  {*}$outside -min 0.000 [get_ports rst_n]
 
+# The stream inputs hold against data up to 0.1 ns ahead of the mean clock
+# edge. In release 1.0 the top's launch registers were clocked 0.08 ns ahead
+# of the lanes' mean and their data reached a lane 0.09 ns after it, and the
+# top's tree is rebuilt for 8.0 ns.
+
 # Sub-ray records from dispatch
-set_input_delay  {*}$outside -max 4.800 [get_ports ray_data*]
-set_input_delay  {*}$outside -min 0.000 [get_ports ray_data*]
-set_output_delay {*}$outside -max 4.800 [get_ports ray_ready]
+set_input_delay  {*}$outside -max 5.250 [get_ports ray_data*]
+set_input_delay  {*}$outside -min -0.100 [get_ports ray_data*]
+set_output_delay {*}$outside -max 5.650 [get_ports ray_ready]
 set_output_delay {*}$outside -min 0.000 [get_ports ray_ready]
 
 # Image words from image_router
-set_input_delay  {*}$outside -max 4.800 [get_ports {img_first img_data*}]
-set_input_delay  {*}$outside -min 0.000 [get_ports {img_first img_data*}]
-set_output_delay {*}$outside -max 4.800 [get_ports img_ready]
+set_input_delay  {*}$outside -max 5.250 [get_ports {img_first img_data*}]
+set_input_delay  {*}$outside -min -0.100 [get_ports {img_first img_data*}]
+set_output_delay {*}$outside -max 4.650 [get_ports img_ready]
 set_output_delay {*}$outside -min 0.000 [get_ports img_ready]
 
 # Clock-gate enable from raw ray_valid and img_valid
 # These two also feed the lane clock gate, whose clock arrives ahead of the
 # registers' mean, so they get an earlier budget than the rest of the stream.
-set_input_delay  {*}$outside -max 4.000 [get_ports {ray_valid img_valid}]
-set_input_delay  {*}$outside -min 0.000 [get_ports {ray_valid img_valid}]
+set_input_delay  {*}$outside -max 4.250 [get_ports {ray_valid img_valid}]
+set_input_delay  {*}$outside -min -0.100 [get_ports {ray_valid img_valid}]
 
 # Counts to collect
-set_input_delay  {*}$outside -max 4.800 [get_ports cnt_ready]
-set_input_delay  {*}$outside -min 0.000 [get_ports cnt_ready]
-set_output_delay {*}$outside -max 4.800 [get_ports {cnt_valid cnt_data*}]
+set_input_delay  {*}$outside -max 5.250 [get_ports cnt_ready]
+set_input_delay  {*}$outside -min -0.100 [get_ports cnt_ready]
+set_output_delay {*}$outside -max 5.200 [get_ports {cnt_valid cnt_data*}]
 set_output_delay {*}$outside -min 0.000 [get_ports {cnt_valid cnt_data*}]
 
 # Test pins

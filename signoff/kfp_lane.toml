@@ -40,27 +40,38 @@ name   = ["u_image_memory.g_bank*.u_bank.u_macro/A_DOUT*"]
 reason = "the 512x64 Liberty limits A_DOUT to 6.4e-14 pF, against 0.064 pF for the other shapes, which no wire meets; each output drives one capture register"
 
 # ----------------------------------------------------------------------------
-# Port budgets, derived from the top's floorplan in doc/constraints.rst
+# Port budgets, derived from the routed 1.0 design in doc/constraints.rst
 # ----------------------------------------------------------------------------
+# The stream inputs hold against data 0.1 ns ahead of the mean edge.
 [[timing.port]]
 name      = ["ray_valid", "img_valid"]
 modes     = ["func"]
-input_ns  = [0.0, 4.0]                           # also the clock-gate enable, against the gate's early clock
+input_ns  = [-0.1, 4.25]                         # also the clock-gate enable, against the gate's early clock
 
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["func"]
-input_ns  = [0.0, 4.0]                           # a reset tree on both sides of the boundary
+input_ns  = [0.0, 3.0]                           # a reset tree on both sides of the boundary
 
 [[timing.port]]
 name      = ["ray_data*", "img_first", "img_data*", "cnt_ready"]
 modes     = ["func"]
-input_ns  = [0.0, 4.8]                           # the top's register and spine wire take 60%
+input_ns  = [-0.1, 5.25]                         # img_data from the image queue is the top's longest
 
 [[timing.port]]
-name      = ["ray_ready", "img_ready", "cnt_valid", "cnt_data*"]
+name      = ["ray_ready"]
 modes     = ["func"]
-output_ns = [0.0, 4.8]                           # port registers leave early for the top's logic
+output_ns = [0.0, 5.65]                          # the top's dispatch enables read it
+
+[[timing.port]]
+name      = ["img_ready"]
+modes     = ["func"]
+output_ns = [0.0, 4.65]
+
+[[timing.port]]
+name      = ["cnt_valid", "cnt_data*"]
+modes     = ["func"]
+output_ns = [0.0, 5.2]
 
 [[timing.port]]
 name       = ["test_mode", "scan_*"]
