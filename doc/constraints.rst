@@ -18,7 +18,7 @@ table lists the clocks in each mode.
 =====  ======  ===========  ============  ========================================
 Clock  Level   func period  shift period  Notes
 =====  ======  ===========  ============  ========================================
-clk    both    8.5 ns       40 ns         core clock, gated once in each lane
+clk    both    8.0 ns       40 ns         core clock, gated once in each lane
 hclk   top     20 ns        40 ns         AHB-Lite clock, asynchronous to clk in func
 =====  ======  ===========  ============  ========================================
 
@@ -41,9 +41,13 @@ with no exception between them.
 
 The top's budgets are the customer's. Each is the external delay on the
 port, counted from the mean clock arrival at the registers (``at_mean_arrival``
-of ``/opt/signoff/sdc.tcl``), and applies to inputs and outputs alike. Every
-input is driven by ``sg13g2_buf_4`` and every output carries 10 fF. The
-following table lists them.
+of ``/opt/signoff/sdc.tcl``), and applies to inputs and outputs alike. The
+budgets stay in nanoseconds from release 1.0, because they are the senders'
+and receivers' own clock-to-output, wire and setup, which do not shrink with
+this block's clock. The block's own share of each stream is therefore 0.5 ns
+shorter than at 8.5 ns. Every input is driven by ``sg13g2_buf_4`` and every
+output carries 10 fF. The following table lists the budgets of the 8.0 ns
+period.
 
 =============  ===================================================  =====  ===========
 Interface      Ports                                                Clock  func budget
@@ -56,10 +60,12 @@ AHB-Lite       hsel, haddr, htrans, hwrite, hsize, hwdata, hready,  hclk   8.0 n
 test           test_mode, scan_en, scan_in, scan_out                clk    3.4 ns
 =============  ===================================================  =====  ===========
 
-The test ports have 40% of the period in both modes, and in shift mode every
-other port but the clocks has it too (16 ns). A chain that ends on an
-``hclk`` register reaches its ``scan_out`` through the bound between the
-clocks (section 4). The minimum delay of every port is 0 ns.
+The test ports keep the 3.4 ns of release 1.0 in func mode, which is 42.5%
+of the period and so no easier than the 40% that the sign-off configurations
+ask for. In shift mode every port but the clocks has 40% of the period
+(16 ns). A chain that ends on an ``hclk`` register reaches its ``scan_out``
+through the bound between the clocks (section 4). The minimum delay of every
+port is 0 ns.
 
 3 Lane port budgets
 ===================
@@ -67,74 +73,114 @@ clocks (section 4). The minimum delay of every port is 0 ns.
 3.1 Floorplan of the boundary
 -----------------------------
 
-Each lane faces the top's 350 um spine with its ports packed into the 150 um
-of that edge next to the channel between the lanes. The registers of
-``dispatch`` and ``image_router`` sit in the spine at the centre line, so a
-lane port lies at most about 175 um across and 150 um along the spine from
-them. ``collect`` sits in the south half of the spine, and the count path is
-the longest at about 1,100 um. Inside the lane, the port registers and the
-clock gate stay in the east strip within about 150 um of the ports.
+Each lane's ports lie on the edge that faces the top's 600 um spine, within
+150 um of the channel between the lanes. ``dispatch`` and ``image_router``
+sit in the spine's centre region, which spans the four port groups and
+150 um either side of the channel. ``collect`` sits in the south half of the
+spine. Image words enter at the mouth of the east channel and reach the
+lanes through ``image_router``. Inside the lane, the port registers and the
+clock gate stay in the east strip, and every port has a buffer of its own.
 
 Every path across the boundary runs from a register of the top through the
-spine wire to a port register of the lane, or back, in one 8.5 ns cycle. The
-cycle leaves 8.25 ns after the setup uncertainty, and is split at the lane
-port.
+spine wire to a port register of the lane, or back, in one 8.0 ns cycle. The
+cycle leaves 7.75 ns after the setup uncertainty, and is split at the lane's
+port buffer, at its input for a lane input and at its output for a lane
+output. Every time below counts from the mean clock arrival at the lane's
+registers, as the budgets do.
 
-3.2 Path estimates
-------------------
+3.2 Paths of release 1.0
+------------------------
 
-The figures below come from the slow Liberty (slow_1p08V_125C) with the
-platform's signal wire RC of 2.07 ohm and 0.173 fF per um. They are estimates
-made before placement, from a register, two ``sg13g2_buf_4`` and a scan
-register at 36 fF loads.
+The budgets of release 1.0 were estimated before placement for a spine of
+350 um. They are derived again from the routed 1.0 design (commit
+``f8333d7``) and the parasitics of its sign-off runs, by ``make
+boundary-timing`` (``scripts/boundary_timing.tcl``, commit ``c7e01b7``). The
+lane is timed alone with its 1.0 SDC, and the top is timed with its four
+lanes read flat and the top's 1.0 SDC, with the test pins at their
+functional values.
 
-================================  ========
-Element at the slow corner        Delay
-================================  ========
-register clock to output          0.43 ns
-sg13g2_buf_4 with its wire        0.19 to 0.26 ns
-scan register setup               0.34 ns
-sg13g2_slgcp_1 enable setup       0.21 ns
-sg13g2_or4_1                      0.28 ns
-================================  ========
+The top's side of a lane input is its arrival at the lane's port buffer,
+which holds the top's clock latency, its register's clock to output, its
+logic and the spine wire. The lane's side is what the lane needs of the
+7.75 ns from there to its register's setup, recovery or gate check. For a
+lane output, the lane's side runs to the output of its port buffer and the
+top's side from there to the top's capture register. The lane's side is
+given alone, as its own sign-off sees it with an ``sg13g2_buf_4`` driver and
+a 10 fF load, and in the top, with the top's driver and the spine wire. The
+following table gives the worst of the four lanes at the slow corner.
 
-With a repeater about every 300 um, the top's part of a dispatch or image
-path (clock to output, about 325 um of spine wire and the fan-out to the
-lanes of a bus) is about 1.2 ns, and of the count path about 1.6 ns. The
-lane's part of an input (port buffer, up to 150 um of wire and the scan
-register's setup) is about 0.65 ns, and of an output (clock to output, port
-buffer and wire) about 0.7 ns.
+================================  ==============  ========  ==========  ===========
+Ports                             Endpoint        Top's     Lane's      Lane's side
+                                                  side      side alone  in the top
+================================  ==============  ========  ==========  ===========
+rst_n                             recovery        1.77 ns   2.51 ns     2.59 ns
+ray_valid, img_valid              clock gate      3.39 ns   2.61 ns     2.43 ns
+ray_valid, img_valid              port registers  3.39 ns   1.05 ns     1.27 ns
+ray_data                          port registers  2.21 ns   1.31 ns     1.53 ns
+img_first, img_data               port registers  4.64 ns   1.62 ns     1.86 ns
+cnt_ready                         port register   0.85 ns   1.06 ns     1.27 ns
+ray_ready                         dispatch        5.26 ns   1.24 ns     1.71 ns
+img_ready                         image_router    3.53 ns   1.39 ns     1.93 ns
+cnt_valid, cnt_data               collect         4.24 ns   1.63 ns     1.39 ns
+================================  ==============  ========  ==========  ===========
+
+The two long paths of the top are the image words and ``ray_ready``.
+``image_router`` selects each image word from its two-word output queue by
+its read pointer, which fans out to 64 bits and four lanes, and its
+``img_valid`` comes from the same pointer. ``ray_ready`` feeds the lane
+choice of ``dispatch`` ahead of the record registers, about 20 stages. At
+the 5.1 ns of release 1.0 the top's side of ``ray_ready`` was already
+0.16 ns over its budget, and only the lane's short side kept the flat check
+passing. The lane's side in the top is up to 0.54 ns longer than alone,
+because the top drives the lane's inputs with slower edges than
+``sg13g2_buf_4``, and each output buffer drives the spine wire instead of
+10 fF. The budgets below therefore take the larger of the two.
 
 3.3 Budgets
 -----------
 
-Lane inputs are taken to arrive late, after the top's register and wire, and
-lane outputs must leave early, because the top's side carries the longer
-wire, the fan-out to four lanes, the lane-choice logic of ``dispatch`` and
-the skew between its own clock tree and the lanes'. The split is therefore
-60% of the period to the top (5.1 ns) and the rest to the lane (3.4 ns, or
-3.15 ns after the uncertainty). This leaves the lane about 2.5 ns of margin
-on each port path and the top about 3.5 ns or more.
+Each budget is chosen so that the top's side and the lane's side both keep
+margin within the 7.75 ns, and the spare time is split about evenly. Timing
+between the levels is also checked flat by the project's flat timing check,
+so the budgets only have to be consistent and leave both sides room. The
+following table gives the derivation, with the 1.0 figures of section 3.2
+and the budgets of both releases.
+
+=========================  ===  =======  =======  ===========  ===========  =======  =======
+Ports                      Dir  Top's    Lane's   1.0 budget   1.1 budget   Top's    Lane's
+                                side     side     of 8.5 ns    of 8.0 ns    margin   margin
+=========================  ===  =======  =======  ===========  ===========  =======  =======
+rst_n                      in   1.77 ns  2.59 ns  4.25 ns      3.00 ns      1.23 ns  2.16 ns
+ray_valid, img_valid       in   3.39 ns  2.61 ns  4.25 ns      4.25 ns      0.86 ns  0.89 ns
+ray_data, img_first,       in   4.64 ns  1.86 ns  5.10 ns      5.25 ns      0.61 ns  0.64 ns
+img_data, cnt_ready
+ray_ready                  out  5.26 ns  1.71 ns  5.10 ns      5.65 ns      0.39 ns  0.39 ns
+img_ready                  out  3.53 ns  1.93 ns  5.10 ns      4.65 ns      1.12 ns  1.17 ns
+cnt_valid, cnt_data        out  4.24 ns  1.63 ns  5.10 ns      5.20 ns      0.96 ns  0.92 ns
+=========================  ===  =======  =======  ===========  ===========  =======  =======
+
+``rst_n`` comes from the top's reset synchroniser and is timed as a
+synchronous input, with recovery and removal checks at every lane register.
+Its lane side is the lane's own reset buffer tree to about 3,300 registers,
+which took 2.59 ns in the routed 1.0 lane but 3.29 to 3.83 ns in the flow
+trials at 8.0 ns of section 3.4. At 3.0 ns the lane still keeps at least
+0.9 ns there.
 
 ``ray_valid`` and ``img_valid`` also form the enable of the lane clock gate,
 which is the one lane input that is not registered first. The gate sits next
 to the clock port, upstream of the lane's whole tree, so its clock arrives
-earlier than the registers' mean by the tree's insertion delay, estimated at
-1.0 ns for about 5,000 registers at a fan-out of 8. The two valids get
-4.25 ns (50%), which leaves 8.25 - 4.25 - 1.0 - 0.21 = 2.8 ns for about
-0.35 ns of OR gate and wire in front of the gate. The top's part of these two,
-one register and one lane per signal, is about 0.8 ns.
+about 1.13 ns ahead of the registers' mean at the slow corner. That makes the
+gate the longer lane side of the two valids, and they keep the 4.25 ns of
+release 1.0.
 
-``rst_n`` comes from the top's reset synchroniser and is timed as a
-synchronous input, with recovery and removal checks at every lane register.
-Both sides of the boundary need a buffer tree for it, the top's to its own
-registers and four lanes, and the lane's to about 5,000 registers. In the
-flow's first placed lane the lane's tree took 2.49 ns at the slow corner with
-ideal clocks, which left 0.43 ns of recovery slack against a 5.1 ns budget.
-The reset is therefore split at half the period (4.25 ns), which gives that
-tree about 1.3 ns more.
+The other stream inputs share one budget, which the image words set, since
+their top side is the longest. ``ray_data`` and ``cnt_ready`` keep 3.0 ns or
+more on the top's side. Each output stream has a budget of its own, because
+the top's logic behind the three readies and counts differs too much for one
+figure to leave both sides room. ``ray_ready`` has the least spare time,
+0.78 ns in all, and splits it evenly.
 
-The following table gives the lane's budgets. Each is the external delay,
+The following table gives the lane's budgets, each the external delay
 counted from the mean clock arrival at the lane's registers.
 
 .. list-table::
@@ -145,24 +191,34 @@ counted from the mean clock arrival at the lane's registers.
      - func max
      - func min
      - shift
+   * - rst_n
+     - in
+     - 3.00 ns
+     - 0 ns
+     - 16 ns (40%)
    * - ray_valid, img_valid
      - in
      - 4.25 ns
-     - 0 ns
-     - 16 ns (40%)
-   * - rst_n
-     - in
-     - 4.25 ns
-     - 0 ns
+     - -0.1 ns
      - 16 ns (40%)
    * - ray_data, img_first, img_data, cnt_ready
      - in
-     - 5.1 ns
+     - 5.25 ns
+     - -0.1 ns
+     - 16 ns (40%)
+   * - ray_ready
+     - out
+     - 5.65 ns
      - 0 ns
      - 16 ns (40%)
-   * - ray_ready, img_ready, cnt_valid, cnt_data
+   * - img_ready
      - out
-     - 5.1 ns
+     - 4.65 ns
+     - 0 ns
+     - 16 ns (40%)
+   * - cnt_valid, cnt_data
+     - out
+     - 5.20 ns
      - 0 ns
      - 16 ns (40%)
    * - test_mode, scan_en, scan_in
@@ -176,9 +232,75 @@ counted from the mean clock arrival at the lane's registers.
      - 0 ns
      - 16 ns (40%)
 
-The lane's sign-off configuration holds its SDC to these figures. The 1.0 ns
-insertion delay is checked against the lane's clock tree once it is built,
-and the enable budget is revised if it is larger.
+The lane's sign-off configuration holds its SDC to these figures, the
+minimum of the stream inputs included. Sign-off's lock, design and sdc
+groups passed with them at commit ``0e9609b``, on the routed 1.0 lane,
+because the lane flow at 8.0 ns does not route yet (section 3.4). The
+budgets rest on the routing of release 1.0, so ``make boundary-timing`` is
+run again once both levels are routed at 8.0 ns.
+
+3.4 Hold at the lane's inputs
+-----------------------------
+
+The stream inputs have a minimum input delay of -0.1 ns. Their port
+registers take the pins straight, so with a minimum of 0 ns the lane's
+sign-off left only 0.082 ns of hold at the fast corner in release 1.0
+(``ray_data``). A minimum of 0 ns assumes that the top's data never reaches
+a lane before the lanes' mean clock edge. In the routed 1.0 design the
+top's launch registers were clocked about 0.08 ns ahead of that edge. The
+earliest data, ``cnt_ready`` of lane 2 from ``collect``, left its register
+0.16 ns after its clock and reached the lane 0.09 ns after the edge. The
+top's clock tree is built again for 8.0 ns, so that skew can grow. At
+-0.1 ns the lane holds for data 0.19 ns earlier than in release 1.0, which
+is a top whose registers run up to 0.27 ns ahead of the lanes' mean. The
+following table gives the 1.0 figures at the fast corner, from the same
+runs as section 3.2.
+
+====================  =============  =============  ============  ============
+Ports                 Top's          Lane's latest  Lane's hold   Lane's hold
+                      earliest       need, alone    slack, min    slack, min
+                      arrival                       0 ns          -0.1 ns
+====================  =============  =============  ============  ============
+ray_valid, img_valid  0.13 ns        -0.74 ns       0.741 ns      0.641 ns
+(clock gate)
+ray_valid, img_valid  0.12 ns        -0.12 ns       0.123 ns      0.023 ns
+(port registers)
+ray_data              0.17 ns        -0.08 ns       0.082 ns      -0.018 ns
+img_first, img_data   0.25 ns        -0.08 ns       0.087 ns      -0.013 ns
+cnt_ready             0.09 ns        -0.14 ns       0.145 ns      0.045 ns
+rst_n (removal)       0.50 ns        -0.23 ns       0.234 ns      (stays 0)
+====================  =============  =============  ============  ============
+
+The lane's repair adds the missing hold time at the ports, and keeps its
+usual 0.1 ns of hold margin above it. ``rst_n`` keeps a minimum of 0 ns,
+because its removal slack and the top's 0.50 ns leave 0.73 ns, and a
+minimum of -0.2 ns made the repair put a 0.63 ns delay cell in front of the
+lane's reset tree.
+
+The minimum was chosen from flow trials of the lane at 8.0 ns on this
+release's RTL and scripts, with the maximums of section 3.3 at -0.1 and
+-0.2 ns and with the 1.0 budgets scaled to 8.0 ns (4.0 and 4.8 ns) at 0 ns.
+Their figures were taken at the slow corner on the clock-tree database with
+placement parasitics. The following table gives them.
+
+=======================  ============  ==============  ==============  ===================
+Minimum of the stream    Hold buffers  Lane's side of  Lane's side of  Global-route
+inputs                   (near ports)  ray_data        img_data        overflow edges
+=======================  ============  ==============  ==============  ===================
+0 ns (1.0 budgets        200 (12)      1.21 ns         1.62 ns         1, away from the
+scaled to 8.0 ns)                                                      ports
+-0.1 ns                  171 (3)       1.32 ns         1.58 ns         2, one at the port
+                                                                       strip
+-0.2 ns                  425 (263)     1.63 ns         1.64 ns         3, all in the port
+                                                                       strip
+=======================  ============  ==============  ==============  ===================
+
+The count near the ports is of hold buffers within 150 um of the port
+edge. At -0.2 ns the repair more than doubled the hold buffers, 263 of them
+beside the ports, and the lane's side of ``ray_data`` grew by 0.31 ns, so
+-0.1 ns is used. Global routing of the lane at 8.0 ns stops on overflow in
+every trial, the one with the placeholder budgets too, so no routed 8.0 ns
+lane has been timed with these budgets.
 
 4 Exceptions
 ============
@@ -195,7 +317,7 @@ table lists them.
    * - case analysis on test_mode and scan_en
      - both levels, both modes
      - fixes the mode (section 1)
-   * - set_max_delay -ignore_clock_latency 8.5 from hclk to clk and from clk to hclk
+   * - set_max_delay -ignore_clock_latency 8.0 from hclk to clk and from clk to hclk
      - top, func
      - the clocks are asynchronous. Each crossing is a synchroniser or a register
        qualified by one, and is bounded to one core period so that held address
@@ -203,7 +325,7 @@ table lists them.
    * - set_false_path -hold between hclk and clk
      - top, func
      - asynchronous clocks have no hold relation
-   * - set_max_delay -ignore_clock_latency 8.5 from rst_n and hresetn
+   * - set_max_delay -ignore_clock_latency 8.0 from rst_n and hresetn
      - top, both modes
      - the resets are asserted asynchronously and released through the
        synchronisers in func, and reach the registers raw in shift
