@@ -10,7 +10,7 @@ preclinical PET reconstruction accelerator. For each crystal pair it traces
 count, the sum of voxel values weighted by each sub-ray's intersection length
 and its detector-response weight. It is built on IHP SG13G2 as the top
 ``kfp_top`` and the lane partition ``kfp_lane``, placed four times, with
-eleven SRAM macros, and runs at 117.6 MHz (8.5 ns) at the slow corner
+eleven SRAM macros, and runs at 125 MHz (8.0 ns) at the slow corner
 (1.08 V, 125 C). ``NSUB`` is 3, as section 6 derives. The ports, registers and stream formats are
 given in the interface reference.
 
@@ -109,7 +109,7 @@ The following table lists the clocks and modes.
 =======  ==========  =====================================================
 Name     Period      Use
 =======  ==========  =====================================================
-clk      8.5 ns      core, lanes and macros
+clk      8.0 ns      core, lanes and macros
 hclk     20 ns       AHB-Lite side of ahb_regs, asynchronous to clk
 func     -           test_mode = 0, scan_en = 0
 shift    40 ns       scan shift at 25 MHz on clk and hclk, test_mode = 1, scan_en = 1
@@ -432,3 +432,41 @@ to GDS and passed their whole sign-off runs. A later change of the RTL needs
 a reason from a sign-off report, a review finding or a failing test, and its
 commit names that reason. From the freeze on, ``make ci`` holds the
 testbench's coverage of lines and branches at 90%.
+
+8 Verification
+==============
+
+The self-checking testbench runs at the signed-off core period of 8.0 ns,
+except in the runs that test the crossings and the resets, which run at
+7.96 ns. The following table gives the period of each run.
+
+=======================================  ========  ======================================
+Runs                                     Period    Purpose of the period
+=======================================  ========  ======================================
+workload, rotate, idle                   8.0 ns    throughput and activity at the
+                                                   signed-off clock
+directed, load_order, backpressure       8.0 ns    the signed-off clock
+core_reset, ahb_reset, handshake,        7.96 ns   every phase of ``hclk`` against
+reset_combo, registers, one_lane                   ``clk``
+=======================================  ========  ======================================
+
+The crossing and reset runs give ``+period_ns=7.96`` ahead of the
+``+period_ns=8.0`` that sign-off adds to every run, and the testbench takes
+the first one. The 7.96 ns period is within 1% of 8.0 ns.
+
+The testbench's ``hclk`` has a period of 20 ns and first rises at 13.3 ns,
+and ``clk`` first rises at half its period. At 8.0 ns the two clocks repeat
+every 40 ns, two ``hclk`` periods and five ``clk`` periods, so an ``hclk``
+edge falls only 1.3 or 5.3 ns after a ``clk`` edge. Every crossing and reset
+would then meet the other domain in the same two interleavings. At 7.96 ns
+the clocks repeat every 3,980 ns, 199 ``hclk`` periods and 500 ``clk``
+periods, and the 199 ``hclk`` edges of that span fall at 199 different
+offsets, 0.04 ns apart across the core period, coincident edges included.
+The shortest of these runs (``registers``) lasted 11,094 ``hclk`` periods
+in sign-off's bench group at commit ``d4635dc``, where every run passed, so
+each run meets every offset at least 55 times. At the 8.5 ns of release
+1.0 there were 17 offsets, 0.5 ns apart.
+
+The four-state reset check drives ``clk`` at 7.96 ns too, with ``hclk``
+first rising at 10 ns. Its 3,140 ns run meets ``hclk`` at 157 different
+offsets.
