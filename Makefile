@@ -143,7 +143,7 @@ $(foreach level,kfp_lane kfp_top,$(eval $(call level_handoff,$(level))))
 # then the project's own checks run. Each step runs even when one before it
 # failed, and the target fails if any did.
 OWN_CHECKS := check-scan check-reset check-flat-timing check-power check-floorplan \
-              check-channels check-withdrawn-final check-view-sdc
+              check-channels check-withdrawn-final check-view-sdc check-views-top
 
 signoff: gds views
 	status=0; \
@@ -220,6 +220,48 @@ check-planted-view-sdc: $(BUILD)/kfp_lane/views/kfp_lane.func.sdc
 	@! cmp -s $< $(PLANTED)/view_sdc_bad/kfp_lane.func.sdc
 	$(call planted,view_sdc_bad,check-view-sdc CHECK_VIEW_SDC_OUT=$(PLANTED)/view_sdc_bad/runs \
 	  CHECK_VIEW_SDC_ARGS="--sdc $(PLANTED)/view_sdc_bad --levels kfp_lane --modes func",not found)
+
+# ----------------------------------------------------------------------------
+# Top's Liberty and LEF views read back
+# ----------------------------------------------------------------------------
+# Each corner and mode is timed in two sessions of its own, one on the routed
+# netlist and SPEF and one on a wrapper that holds the top as a cell of its
+# Liberty view, and the port and clock figures are compared. The abstract is
+# placed in a wrapper chip and held to the routed DEF and the netlist.
+CHECK_VIEWS_OUT  ?= $(BUILD)/checks/views
+CHECK_VIEWS_ARGS ?=
+TOP_VIEWS        := $(BUILD)/kfp_top/views
+VIEWS_BAD        := $(PLANTED)/views_bad
+
+.PHONY: check-views-top check-planted-views
+
+check-views-top: $(kfp_top_VIEWS) $(TOP_VIEWS)/kfp_top.v $(TOP_VIEWS)/kfp_top.func.sdc $(TOP_VIEWS)/kfp_top.shift.sdc
+	$(PYTHON) scripts/check_views.py --build $(BUILD) --level kfp_top --out $(CHECK_VIEWS_OUT) \
+	  --threads $(THREADS) $(CHECK_VIEWS_ARGS)
+
+# Slow Liberty views with the arcs of lor_ready 1 ns late and with those of
+# cnt_valid left out, and abstracts with lor_ready off its edge and with
+# cnt_valid left out
+check-planted: check-planted-views
+
+check-planted-views: $(kfp_top_VIEWS)
+	@mkdir -p $(VIEWS_BAD)
+	awk -f tests/cases/views_liberty_bad/late_arc.awk $(TOP_VIEWS)/kfp_top_slow.lib > $(VIEWS_BAD)/late_arc_slow.lib
+	sed -f tests/cases/views_liberty_bad/missing_arc.sed $(TOP_VIEWS)/kfp_top_slow.lib > $(VIEWS_BAD)/missing_arc_slow.lib
+	awk -f tests/cases/views_lef_bad/off_edge.awk $(TOP_VIEWS)/kfp_top.lef > $(VIEWS_BAD)/off_edge.lef
+	sed -f tests/cases/views_lef_bad/missing_pin.sed $(TOP_VIEWS)/kfp_top.lef > $(VIEWS_BAD)/missing_pin.lef
+	@! cmp -s $(TOP_VIEWS)/kfp_top_slow.lib $(VIEWS_BAD)/late_arc_slow.lib
+	@! cmp -s $(TOP_VIEWS)/kfp_top_slow.lib $(VIEWS_BAD)/missing_arc_slow.lib
+	@! cmp -s $(TOP_VIEWS)/kfp_top.lef $(VIEWS_BAD)/off_edge.lef
+	@! cmp -s $(TOP_VIEWS)/kfp_top.lef $(VIEWS_BAD)/missing_pin.lef
+	$(call planted,views_late_arc,check-views-top CHECK_VIEWS_OUT=$(VIEWS_BAD)/late_arc \
+	  CHECK_VIEWS_ARGS="--parts timing --corners slow --modes func --liberty $(VIEWS_BAD)/late_arc_{corner}.lib",lor_ready: setup slack .* lies -)
+	$(call planted,views_missing_arc,check-views-top CHECK_VIEWS_OUT=$(VIEWS_BAD)/missing_arc \
+	  CHECK_VIEWS_ARGS="--parts timing --corners slow --modes func --liberty $(VIEWS_BAD)/missing_arc_{corner}.lib",cnt_valid: setup slack .*and no setup path in the view)
+	$(call planted,views_off_edge,check-views-top CHECK_VIEWS_OUT=$(VIEWS_BAD)/off_edge \
+	  CHECK_VIEWS_ARGS="--parts abstract --lef $(VIEWS_BAD)/off_edge.lef",pin lor_ready lies off the)
+	$(call planted,views_missing_pin,check-views-top CHECK_VIEWS_OUT=$(VIEWS_BAD)/missing_pin \
+	  CHECK_VIEWS_ARGS="--parts abstract --lef $(VIEWS_BAD)/missing_pin.lef",no pin cnt_valid in the abstract)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
