@@ -70,6 +70,33 @@ kfp_top   shift  fast        6.944           6.962     0.118          0.107
 The differences come from the nominal parasitics of the views. The largest,
 0.173 ns, lies on the lane's reset tree in scan shift at the slow corner.
 
+``make check-views-top`` reads the top's Liberty and LEF views back in fresh
+OpenSTA and OpenROAD sessions. At each corner and in each mode it times a
+wrapper that holds ``kfp_top`` as a cell of its Liberty view under the view
+SDC, with each reference pin replaced by its routed clock arrival, and holds
+every port's worst setup and hold slack and each clock pin's minimum period
+to within 0.16 ns (2% of 8.0 ns) of the routed netlist and SPEF. The view's
+setup and hold values carry no derate, so a port moves by about 5% of the
+clock insertion delay (up to 1.75 ns at the slow corner), while an arc that
+is 1 ns wrong stands far outside the limit. It also places the
+abstract in a wrapper chip and checks its size, pins, directions, edges,
+supplies and obstructions against the routed DEF and the netlist. A timing
+view cannot hold a bound that ignores clock latency, so the reset inputs and
+``scan_in[4]`` are listed and not compared, and in ``shift`` the view, which
+is written in ``func``, reads ``rst_n`` up to 1.14 ns better than the routed
+netlist. The following table gives the check's figures on a build of the
+release 1.0 sources (``51c4e35``), checked with ``a5a4f02`` in 75 s, where
+the abstract matched all 273 signal pins, both supplies and the seven layers
+that the block draws on.
+
+======  ==========================  ===============  ==================
+Corner  Largest port difference     Minimum period   ``rst_n`` in shift
+======  ==========================  ===============  ==================
+slow    +0.114 ns (hold, img_data)  within 1 ps      +1.140 ns
+typ     +0.084 ns (hold, img_data)  within 1 ps      +0.733 ns
+fast    +0.063 ns (hold, img_data)  within 1 ps      +0.496 ns
+======  ==========================  ===============  ==================
+
 2 Pins
 ======
 
