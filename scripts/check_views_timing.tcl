@@ -65,7 +65,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
     }
     set path [lindex $paths 0]
     set clock [get_property $path endpoint_clock]
-    set clock_name [expr {$clock eq "" ? "-" : [get_name $clock]}]
+    set clock_name [expr {$clock eq "" || $clock eq "NULL" ? "-" : [get_name $clock]}]
     append line [format " %.6f %s %s %s" [get_property $path slack] $clock_name [end_kind $path] \
       [string map {" " _} [get_full_name [get_property $path endpoint]]]]
   }
