@@ -6,11 +6,13 @@
 # Standard cells
 # ----------------------------------------------------------------------------
 # Metal1 rails, TopMetal1 straps upright and TopMetal2 straps across. The
-# TopMetal2 straps are the level's supply pins.
-define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+# TopMetal2 straps run out to the west and east die edges, where the chip
+# feeds them, and the supply pins are made at their ends after the grid.
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60 -spacing 2.00
-add_pdn_stripe -grid core -layer TopMetal2 -width 2.20 -pitch 75.60 -offset 13.60 -spacing 2.00
+add_pdn_stripe -grid core -layer TopMetal2 -width 2.20 -pitch 75.60 -offset 13.60 -spacing 2.00 \
+  -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

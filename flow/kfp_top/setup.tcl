@@ -53,6 +53,10 @@ set min_routing_layer Metal2
 set max_routing_layer TopMetal2
 set supply_layer      TopMetal2
 
+# The chip routes nothing over the block, so it feeds the supply straps at
+# their ends on these die edges alone.
+set feed_edges        {west east}
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
