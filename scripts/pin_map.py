@@ -206,7 +206,8 @@ def signal_rows(pins, size):
     return [row[2:] for row in rows]
 
 
-def supply_rows(pins):
+def supply_rows(pins, size):
+    width, height = size
     rows = []
     for pin in pins:
         if not pin.shapes:
@@ -214,18 +215,23 @@ def supply_rows(pins):
         groups = {}
         for layer, x1, y1, x2, y2 in pin.shapes:
             horizontal = x2 - x1 > y2 - y1
-            groups.setdefault((layer, horizontal), []).append((x1, y1, x2, y2))
+            touched = [edge for edge, end in (("west", x1), ("south", y1), ("east", width - x2), ("north", height - y2))
+                       if abs(end) < TOLERANCE]
+            edge = touched[0] if len(touched) == 1 else "-"
+            groups.setdefault((layer, edge, horizontal), []).append((x1, y1, x2, y2))
 
-        for (layer, horizontal), shapes in sorted(groups.items(), key=lambda item: layer_order(item[0][0])):
+        for (layer, edge, horizontal), shapes in sorted(groups.items(), key=lambda item: (layer_order(item[0][0]), item[0][1])):
             across = (1, 3) if horizontal else (0, 2)
             along = (0, 2) if horizontal else (1, 3)
             centres = sorted({round((shape[across[0]] + shape[across[1]]) / 2, 3) for shape in shapes})
             steps = Counter(round(second - first, 2) for first, second in zip(centres, centres[1:]))
             pitch = f"{steps.most_common(1)[0][0]:.2f}" if steps else "-"
+            widths = sorted({round(shape[across[1]] - shape[across[0]], 3) for shape in shapes})
             axis = "y" if horizontal else "x"
             start = min(shape[along[0]] for shape in shapes)
             end = max(shape[along[1]] for shape in shapes)
-            rows.append((pin.name, layer, str(len(shapes)), "horizontal" if horizontal else "vertical",
+            rows.append((pin.name, layer, edge, str(len(shapes)), "horizontal" if horizontal else "vertical",
+                         ", ".join(f"{value:.2f}" for value in widths),
                          f"{axis} {centres[0]:.2f} to {centres[-1]:.2f}", pitch, f"{start:.2f} to {end:.2f}"))
     return rows
 
@@ -265,7 +271,7 @@ def main():
         if not supplies:
             raise LefError("no supply pins")
         signal_table = signal_rows(signals, size)
-        supply_table = supply_rows(supplies)
+        supply_table = supply_rows(supplies, size)
     except LefError as error:
         print(f"pin_map: FAIL, {arguments.lef}: {error}", file=sys.stderr)
         return 1
@@ -279,10 +285,12 @@ def main():
             ""]
     body += simple_table(("Port", "Direction", "Edge", "Layer", "From (um)", "To (um)"), signal_table)
     body += ["",
-             "The following table gives the straps that the abstract offers as supply pins, with their",
-             "centres across the strap and their extent along it.",
+             "The following table gives the supply pin shapes of the abstract by layer and by the edge",
+             "that they lie on (a dash for shapes that reach no edge), with their width and centres",
+             "across the shape and their extent along it.",
              ""]
-    body += simple_table(("Supply", "Layer", "Shapes", "Orientation", "Centres (um)", "Pitch (um)", "Extent (um)"),
+    body += simple_table(("Supply", "Layer", "Edge", "Shapes", "Orientation", "Width (um)", "Centres (um)", "Pitch (um)",
+                          "Extent (um)"),
                          supply_table)
 
     # Either a document of its own, or the marked part of a longer one
