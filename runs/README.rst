@@ -69,3 +69,5 @@ The records:
 * ``release.rst``: whole runs with the frozen outline, release runs, the
   clean build of release 1.0 and the next steps on the worst paths, with
   ``release_kfp_lane.txt``, ``release_kfp_top.txt`` and ``release_build.txt``.
+* ``power_grid.rst``: the top fed at the strap ends on the die edges, and
+  its grid redesigned for the drop at full load.
