@@ -115,46 +115,49 @@ layer and extent of every port, with a bus in one row for each layer that it use
 ===============  =========  =====  ======  =========  =======
 Port             Direction  Edge   Layer   From (um)  To (um)
 ===============  =========  =====  ======  =========  =======
-haddr[15:0]      input      north  Metal2  1373.18    1380.58
-hclk             input      north  Metal2  1380.86    1381.06
-hrdata[31:0]     output     north  Metal2  1381.34    1396.42
-hready           input      north  Metal2  1396.70    1396.90
-hreadyout        output     north  Metal2  1397.18    1397.38
-hresetn          input      north  Metal2  1397.66    1397.86
-hresp            output     north  Metal2  1398.14    1398.34
-hsel             input      north  Metal2  1398.62    1398.82
-hsize[2:0]       input      north  Metal2  1399.10    1400.26
-htrans[1:0]      input      north  Metal2  1400.54    1401.22
-hwdata[31:0]     input      north  Metal2  1401.50    1416.58
-hwrite           input      north  Metal2  1416.86    1417.06
+lor_data[63:0]   input      north  Metal2  1321.34    1351.78
+lor_ready        output     north  Metal2  1352.06    1352.26
+lor_valid        input      north  Metal2  1352.54    1352.74
 clk              input      north  Metal2  1419.74    1419.94
-rst_n            input      north  Metal2  1441.82    1442.02
-scan_en          input      north  Metal2  1442.30    1442.50
-scan_in[4:0]     input      north  Metal2  1442.78    1444.90
-scan_out[4:0]    output     north  Metal2  1445.18    1447.30
-test_mode        input      north  Metal2  1447.58    1447.78
-lor_data[63:0]   input      north  Metal2  1457.18    1487.62
-lor_ready        output     north  Metal2  1487.90    1488.10
-lor_valid        input      north  Metal2  1488.38    1488.58
+haddr[15:0]      input      north  Metal2  1428.38    1435.78
+hclk             input      north  Metal2  1436.06    1436.26
+hrdata[31:0]     output     north  Metal2  1436.54    1451.62
+hready           input      north  Metal2  1451.90    1452.10
+hreadyout        output     north  Metal2  1452.38    1452.58
+hresetn          input      north  Metal2  1452.86    1453.06
+hresp            output     north  Metal2  1453.34    1453.54
+hsel             input      north  Metal2  1453.82    1454.02
+hsize[2:0]       input      north  Metal2  1454.30    1455.46
+htrans[1:0]      input      north  Metal2  1455.74    1456.42
+hwdata[31:0]     input      north  Metal2  1456.70    1471.78
+hwrite           input      north  Metal2  1472.06    1472.26
+rst_n            input      north  Metal2  1506.14    1506.34
+scan_en          input      north  Metal2  1506.62    1506.82
+scan_in[4:0]     input      north  Metal2  1507.10    1509.22
+scan_out[4:0]    output     north  Metal2  1509.50    1511.62
+test_mode        input      north  Metal2  1511.90    1512.10
 img_data[63:33]  input      east   Metal3  1010.00    1022.80
 img_data[32:0]   input      east   Metal5  1010.42    1024.06
 img_first        input      east   Metal3  1023.02    1023.22
 img_ready        output     east   Metal3  1023.44    1023.64
 img_valid        input      east   Metal3  1023.86    1024.06
-cnt_data[31:0]   output     south  Metal2  1628.06    1643.14
-cnt_ready        input      south  Metal2  1643.42    1643.62
-cnt_valid        output     south  Metal2  1643.90    1644.10
+cnt_data[31:0]   output     south  Metal2  1573.34    1588.42
+cnt_ready        input      south  Metal2  1588.70    1588.90
+cnt_valid        output     south  Metal2  1589.18    1589.38
 ===============  =========  =====  ======  =========  =======
 
-The following table gives the straps that the abstract offers as supply pins, with their
-centres across the strap and their extent along it.
+The following table gives the supply pin shapes of the abstract by layer and by the edge
+that they lie on (a dash for shapes that reach no edge), with their width and centres
+across the shape and their extent along it.
 
-======  =========  ======  ===========  ==================  ==========  ===============
-Supply  Layer      Shapes  Orientation  Centres (um)        Pitch (um)  Extent (um)
-======  =========  ======  ===========  ==================  ==========  ===============
-VDD     TopMetal2  27      horizontal   y 25.36 to 1990.96  75.60       9.60 to 2830.08
-VSS     TopMetal2  29      horizontal   y 21.16 to 1986.76  75.60       9.60 to 2830.08
-======  =========  ======  ===========  ==================  ==========  ===============
+======  =========  ====  ======  ===========  ==========  ==================  ==========  ==================
+Supply  Layer      Edge  Shapes  Orientation  Width (um)  Centres (um)        Pitch (um)  Extent (um)
+======  =========  ====  ======  ===========  ==========  ==================  ==========  ==================
+VDD     TopMetal2  east  53      horizontal   4.00        y 27.16 to 1992.76  37.80       2830.08 to 2839.68
+VDD     TopMetal2  west  53      horizontal   4.00        y 27.16 to 1992.76  37.80       0.00 to 9.60
+VSS     TopMetal2  east  53      horizontal   4.00        y 21.16 to 1986.76  37.80       2830.08 to 2839.68
+VSS     TopMetal2  west  53      horizontal   4.00        y 21.16 to 1986.76  37.80       0.00 to 9.60
+======  =========  ====  ======  ===========  ==========  ==================  ==========  ==================
 
 .. end top pin map
 
@@ -162,67 +165,84 @@ VSS     TopMetal2  29      horizontal   y 21.16 to 1986.76  75.60       9.60 to 
 =============================================
 
 The block has one supply, ``VDD`` at 1.2 V nominal, and ground ``VSS``. Its
-supply pins are horizontal TopMetal2 straps of 2.2 um at a pitch of 75.6 um
-for each net, ``VDD`` and ``VSS`` 2.0 um apart, running the full width of
-the core (9.60 to 2830.08 um). Under them, TopMetal1 straps of the same size
-run upright, and each lane's TopMetal1 pins and the top SRAMs' Metal4 pins
-are joined from them. The block routes signals on Metal2 to TopMetal2, and
-the abstract obstructs every layer from Metal1 to TopMetal2 over the whole
-block. The chip may route nothing over the block. Its grid joins the
-TopMetal2 straps at their ends on the west and east edges, and signals reach
-the pins from outside the block on the layers in the pin table.
+top straps run horizontally on TopMetal2, 4.0 um wide at a pitch of
+37.8 um for each net, ``VDD`` and ``VSS`` 2.0 um apart, which run the full
+width of the die. The chip routes nothing over the block, so it feeds them
+at their ends on the west and east die edges, and those ends are the
+block's only supply pins. Each pin is 4.0 um high and 9.6 um long, from the
+die edge to the core. The following table gives the feed points that the
+chip must provide, with positions measured from the south-west corner of
+the block.
+
+======  =========  =====  =====  ==========  ======================  =========  ====================
+Net     Layer      Edge   Count  Width (um)  Centres, y (um)         Pitch      Pin extent, x (um)
+======  =========  =====  =====  ==========  ======================  =========  ====================
+VDD     TopMetal2  west   53     4.00        27.16 to 1992.76        37.80 um   0.00 to 9.60
+VDD     TopMetal2  east   53     4.00        27.16 to 1992.76        37.80 um   2830.08 to 2839.68
+VSS     TopMetal2  west   53     4.00        21.16 to 1986.76        37.80 um   0.00 to 9.60
+VSS     TopMetal2  east   53     4.00        21.16 to 1986.76        37.80 um   2830.08 to 2839.68
+======  =========  =====  =====  ==========  ======================  =========  ====================
+
+Every strap must be fed at both ends. At full load the block draws 168 mA
+from each net, half through each edge, which is about 1.6 mA a pin. The
+abstract's TopMetal2 obstruction covers the whole block, pins included, so
+the chip's straps end on the die edge against each pin. Under the straps,
+TopMetal1 straps of 2.2 um at 37.8 um run upright in the spine, and each
+lane's TopMetal1 pins and the top SRAMs' Metal4 pins are joined from them.
+The block routes signals on Metal2 to TopMetal2, and the abstract obstructs
+every layer from Metal1 to TopMetal2 over the whole block. Signals reach the
+pins from outside the block on the layers in the pin table.
 
 4 Power and static IR drop
 ==========================
 
 The specification limits static IR drop to 2.5% per rail and shares it as
 1.5% inside each lane and 1.0% in the top. The following table gives the
-worst drop of each net at each level from the whole sign-off runs at
-``0f4d0cd``, in which each level is fed with ideal supplies over all its
-supply pins and draws the power of its sign-off run.
+worst drop of each net at each level from the sign-off runs of power and
+IR at commit ``38d4abc``. Power is taken over the workload window (133,036
+to 164,348 ns of the workload run at 8.0 ns) at the typical corner. The top
+is fed at its 106 strap ends of each net and counts each lane at the power
+of the lane's own run. The lane is fed over its TopMetal1 straps, which the
+top's TopMetal2 straps cross every 37.8 um.
 
-========  ====  ===================  =========  =====
-Level     Net   Worst drop           Share      Pins
-========  ====  ===================  =========  =====
-kfp_lane  VDD   0.022% (0.267 mV)    1.5%       15 TopMetal1 straps
-kfp_lane  VSS   0.021% (0.247 mV)    1.5%       15 TopMetal1 straps
-kfp_top   VDD   0.090% (1.078 mV)    1.0%       27 TopMetal2 straps
-kfp_top   VSS   0.083% (0.991 mV)    1.0%       29 TopMetal2 shapes
-========  ====  ===================  =========  =====
+========  ====  =========  ===================  =====  =========================
+Level     Net   Power      Worst drop           Share  Fed at
+========  ====  =========  ===================  =====  =========================
+kfp_lane  VDD   38.8 mW    0.061% (0.736 mV)    1.5%   15 TopMetal1 straps
+kfp_lane  VSS   38.8 mW    0.066% (0.793 mV)    1.5%   15 TopMetal1 straps
+kfp_top   VDD   201.6 mW   0.311% (3.733 mV)    1.0%   106 TopMetal2 strap ends
+kfp_top   VSS   201.6 mW   0.307% (3.686 mV)    1.0%   106 TopMetal2 strap ends
+========  ====  =========  ===================  =====  =========================
 
-The sum is 0.112% on ``VDD`` and 0.103% on ``VSS``, against 2.5%. These
-drops are at sign-off's power, 47.8 mW averaged over the whole workload run.
-At the full-load power below they scale to about 0.4% in all, by estimate.
+The sum is 0.372% on ``VDD`` and 0.373% on ``VSS``, against 2.5%. The top's
+worst drops lie in the spine's cells beside the reciprocal table, and they
+include the drop along the straps from the die edges. Sign-off takes more of
+the lanes' current off the straps near the edges than the estimate in the
+floorplan document, which spreads it evenly over each lane. In its current
+map the ``VDD`` straps carry 29.7 mA at the middle of the western lanes,
+where the estimate has 51.6 mA, so the estimate (0.35% for the straps alone)
+is the safer figure. The specification gives the whole 2.5% to the two
+levels, so it sets no share for the chip's grid. The chip's grid must
+therefore hold every feed point at the nominal supply.
 
-The specification gives the whole 2.5% to the two levels, so it sets no
-share for the chip's grid. Since the block's straps can only be fed at their
-ends, the straps themselves add drop that neither level's sign-off sees. By
-estimate, each ``VDD`` strap carries 5.7 mA at full load (153 mA over 27
-straps) and has 18.6 ohm from end to end (2820 um of 2.2 um TopMetal2 at
-0.0145 ohm a square), so fed at both ends it drops about 13 mV (1.1%) at the
-middle. The chip's grid must therefore feed every strap at both ends and
-hold its own drop at the block's edges to about 1.0% to keep the rail within
-2.5%. This was not analysed by a run.
-
-The following table gives the block's power figures. The flat figure over
-the workload window is the block's full-load power.
+The following table gives the block's power figures. The flat figures of
+release 1.0 were taken at 8.5 ns and were not measured again at 8.0 ns.
 
 ===============================  ==========  ==================================================================
 Figure                           Power       Window, corner and parts
 ===============================  ==========  ==================================================================
-Full load                        183.6 mW    Workload window (141.4 to 174.6 us of the workload run), typical
-                                             corner, flat netlist of the top and four lanes with routed
+Sign-off, full load              201.6 mW    Workload window of the workload run at 8.0 ns, typical corner: the
+                                             top's own cells and SRAMs at 46.2 mW from its activity, and each
+                                             lane at the 38.8 mW of the lane's own run over the same window
+Full load, release 1.0           183.6 mW    Workload window (141.4 to 174.6 us of the workload run) at 8.5 ns,
+                                             typical corner, flat netlist of the top and four lanes with routed
                                              parasitics: 148.3 mW of standard cells and 35.3 mW of SRAMs
-Idle                             1.74 mW     10 us with an empty LOR stream and both clocks running, as
+Idle, release 1.0                1.74 mW     10 us with an empty LOR stream and both clocks running, as
                                              above, standard cells only (1.2% of full load)
-Sign-off, top                    47.8 mW     Whole workload run (177.2 us, table and sector loads included),
-                                             typical corner: the top's own cells and SRAMs from its
-                                             activity, and each lane at the 8.73 mW of the lane's own run
 ===============================  ==========  ==================================================================
 
-``make check-power`` gives the first two and holds the idle ratio to 15%,
-and the whole sign-off run gives the third. Power at the slow or fast corner
-was not measured.
+``make check-power`` gives the two figures of release 1.0 and holds the
+idle ratio to 15%. Power at the slow or fast corner was not measured.
 
 5 Clocks and resets
 ===================
@@ -295,7 +315,7 @@ The following were not run or not read back, and stand open for the chip:
   slow and fast corners.
 * Metal and active fill were not inserted, and sign-off's DRC did not check
   density.
-* The drop along the TopMetal2 straps when they are fed at their ends, in
-  section 4, is an estimate.
+* The drop in the chip's own grid up to the block's feed points is in
+  neither level's analysis (section 4).
 * The kit's stricter antenna deck was not run on the top's GDS. Sign-off's
   antenna check passes at both levels.
