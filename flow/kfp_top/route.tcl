@@ -6,12 +6,14 @@
 # diodes stand. The buses broadcast to the lanes above and below each
 # channel run upright there, and fill the 150 um beside each spine edge to
 # about 95% over the height of the port groups. At 0.55 to 0.35 those
-# columns overflowed by one to six tracks, and at 8.0 ns with more
-# repair buffers in the spine 0.25 left one track over at two channel mouths. The image port crosses the 22.68 um channel between the eastern
+# columns overflowed by one to six tracks. At 8.0 ns, with more repair
+# buffers in the spine and the via stacks of the spine's denser TopMetal1
+# straps, 0.25 and then 0.20 left one track over at the west channel's
+# mouth, and Metal3 at 0.30 one in the east channel. The image port crosses the 22.68 um channel between the eastern
 # lanes, where Metal3 and Metal5 are the only horizontal layers under the
 # lanes' TopMetal1, so these two keep more of their tracks too.
-set_global_routing_layer_adjustment Metal2    0.20
-set_global_routing_layer_adjustment Metal3    0.30
+set_global_routing_layer_adjustment Metal2    0.15
+set_global_routing_layer_adjustment Metal3    0.25
 set_global_routing_layer_adjustment Metal4    0.15
 set_global_routing_layer_adjustment Metal5    0.05
 set_global_routing_layer_adjustment TopMetal1 0.15
