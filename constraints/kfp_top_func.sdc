@@ -17,12 +17,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # Mode pins
-# Sign-off holds the test pins at their functional values. The flow runs
-# without SIGNOFF_MODE and leaves them free, so that it also repairs the
-# scan shift paths for hold.
+# Functional mode: reset synchronisers in use, scan test off
+set_case_analysis 0 [get_ports test_mode]
+# Sign-off holds scan_en at its functional value too. The flow runs without
+# SIGNOFF_MODE and leaves it free, so that it also repairs the scan shift
+# paths for hold. test_mode stays held in the flow as well, since its only
+# paths, the reset bypass into the lanes, belong to the shift mode, which
+# the flow times with its own constraints.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  # Functional mode: reset synchronisers in use, scan test off
-  set_case_analysis 0 [get_ports test_mode]
   # Functional mode: scan shift off
   set_case_analysis 0 [get_ports scan_en]
 }

@@ -81,7 +81,7 @@ set routability_driven 0
 set clock_ports        {clk hclk}
 set port_buffer        sg13g2_buf_2
 set cts_cluster_size   8
-set cts_max_skew       0.15
+set cts_max_skew       0.08
 set cts_options        {}
 set setup_margin        0.05
 set hold_margin         0.10

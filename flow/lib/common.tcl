@@ -143,9 +143,11 @@ proc ports_matching {patterns} {
 }
 
 # Nets from each macro pin back to the first gate with more than one
-# input, each with that pin as its only load. Marked dont-touch, they take
-# no repair buffer, so hold delay for one branch of a select in front of
-# the pin goes on that branch and not on the path that the branches share.
+# input, each with that pin as its only load, and the cells that drive
+# them. Marked dont-touch, the nets take no repair buffer and the cells are
+# never resized into delay cells, so hold delay for one branch of a select
+# in front of the pin goes on that branch and not on the path that the
+# branches share.
 proc hold_shared_segments {patterns} {
   set block [ord::get_db_block]
   set held 0
@@ -174,6 +176,7 @@ proc hold_shared_segments {patterns} {
           break
         }
         $net setDoNotTouch 1
+        [$driver getInst] setDoNotTouch 1
         incr held
         set inputs {}
         foreach term [[$driver getInst] getITerms] {
