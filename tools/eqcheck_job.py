@@ -36,10 +36,13 @@ def listed(files):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the eqcheck job and its inputs for a netlist against the RTL reference.")
+    parser = argparse.ArgumentParser(description="Write the eqcheck job and its inputs for a netlist against the RTL reference or another netlist.")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--netlist", required=True, help="netlist written by the layout")
-    parser.add_argument("--reference", required=True, help="reference written from the RTL, inside OUT/in")
+    parser.add_argument("--netlist", required=True, help="netlist written by synthesis or the layout")
+    golden = parser.add_mutually_exclusive_group(required=True)
+    golden.add_argument("--reference", help="reference written from the RTL, inside OUT/in")
+    golden.add_argument("--golden-netlist", help="earlier netlist of the same level, taken as the golden")
+    parser.add_argument("--boxes", help="ports of the black boxes, where the golden is a netlist")
     parser.add_argument("--hints", help="folder of synthesis stages")
     parser.add_argument("--findings", help="findings that the reference writer gave")
     parser.add_argument("--libs", nargs="+", required=True, help="files that list the Liberty views")
@@ -56,10 +59,21 @@ def main():
     out = Path(arguments.out).resolve()
     inputs = out / "in"
     inputs.mkdir(parents=True, exist_ok=True)
-    reference = Path(arguments.reference).resolve()
-    if reference.parent != inputs:
-        sys.exit(f"eqcheck_job: the reference must lie in {inputs}")
-    boxes = reference.with_name(reference.name + ".boxes")
+
+    # Golden and boxes
+    if arguments.reference:
+        reference = Path(arguments.reference).resolve()
+        if reference.parent != inputs:
+            sys.exit(f"eqcheck_job: the reference must lie in {inputs}")
+        golden = reference.name
+        boxes = reference.with_name(reference.name + ".boxes")
+    else:
+        golden = "golden.v"
+        text = drop_ports(Path(arguments.golden_netlist).read_text(), arguments.top, arguments.remove_port)
+        (inputs / golden).write_text(text)
+        boxes = inputs / "golden.v.boxes"
+        if arguments.boxes:
+            shutil.copyfile(arguments.boxes, boxes)
 
     netlist = drop_ports(Path(arguments.netlist).read_text(), arguments.top, arguments.remove_port)
     (inputs / "netlist.v").write_text(netlist)
@@ -85,7 +99,7 @@ def main():
     # netlist take any value there, so the reference's x is then a don't care
     # and the findings behind it are shown.
     golden_x = "free"
-    if arguments.findings:
+    if arguments.findings and arguments.reference:
         unknown = [line for line in Path(arguments.findings).read_text().splitlines()
                    if line.split(" ", 1)[0] in ("x", "z", "undriven", "full_case", "parallel_case")]
         if unknown:
@@ -94,7 +108,7 @@ def main():
                 print(f"eqcheck_job: reference finding, so golden_x is dont_care: {line}")
 
     libraries = [str(Path(path).resolve()) for path in listed(arguments.libs)]
-    design1 = ["in/" + reference.name] + (["in/" + boxes.name] if boxes.exists() else [])
+    design1 = ["in/" + golden] + (["in/" + boxes.name] if boxes.exists() else [])
     design2 = ["in/netlist.v"] + (["in/" + boxes.name] if boxes.exists() else [])
 
     def quoted(items):
@@ -108,10 +122,17 @@ def main():
         f"verilog_design2_top: '{arguments.top}'",
         f"liberty_files: {quoted(libraries)}",
         "mode: replace",
-        f"golden_x: {golden_x}",
-        "coarse_cells: true",
-        f"clock: {quoted(sorted(set(arguments.clock)))}",
     ]
+    if arguments.reference:
+        lines += [f"golden_x: {golden_x}", "coarse_cells: true"]
+
+    # With a second clock the control rule gives no answer (control-hazard),
+    # so it is turned off. Pulses on clocks and clears then go unseen, and the
+    # crossings are left to sign-off's crossing check.
+    clocks = sorted(set(arguments.clock))
+    lines.append(f"clock: {quoted(clocks)}")
+    if len(clocks) > 1:
+        lines.append("control_rule: off")
     if constants:
         lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}")
     if resets:

@@ -145,30 +145,82 @@ $(foreach level,kfp_lane kfp_top,$(eval $(call level_views,$(level))))
 LANE_VIEWS := $(kfp_lane_VIEWS)
 
 # ----------------------------------------------------------------------------
-# Equivalence of the lane's placed netlist with its RTL
+# Equivalence with the RTL
 # ----------------------------------------------------------------------------
 # eqcheck refuses paths through a link and inputs in its working folder, so
-# it runs in the real folder with its inputs one level below. The run starts
-# from the core reset. Without it the three-tracer lane gave no answer
+# each job runs in the real folder with its inputs one level below. Every job
+# starts from the resets. Without them the three-tracer lane gave no answer
 # (exit 2), since the netlist may power up in states that the RTL never
 # reaches.
-EQ_DIR = $(abspath $(shell readlink -f $(BUILD)))/kfp_lane/equivalence
+eq_dir = $(abspath $(shell readlink -f $(BUILD)))/$(1)/equivalence
 
+EQ_CONTROLS_kfp_lane := --reset rst_n=0
+EQ_CONTROLS_kfp_top  := --reset rst_n=0 --reset hresetn=0 --clock clk --clock hclk
+
+# Reference from the level's RTL, with its hardened blocks as boxes
+define eq_reference
+	$(call logged,$(1),eqcheck_ref,$(SYNTH_TOOL) ref --top $(1) \
+	  $$(sed 's/^/--lib /' $(KIT)/cell_lib_slow.list $(KIT)/$(1).macro_lib_slow.list) \
+	  $(addprefix --blackbox ,$(BLACKBOXES_$(1))) --remove-port scan_out --threads $(THREADS) \
+	  --findings $(2)/in/reference.findings -o $(2)/in/reference.v $(RTL_$(1)))
+endef
+
+# One job: level, golden options, netlist, working folder
+define eq_job
+	$(PYTHON) tools/eqcheck_job.py --top $(1) $(2) --netlist $(3) \
+	  --libs $(KIT)/cell_lib_slow.list $(KIT)/$(1).macro_lib_slow.list \
+	  --remove-port scan_out --constant scan_en=0 --constant test_mode=0 $(EQ_CONTROLS_$(1)) \
+	  --threads $(THREADS) --wall 600 --out $(4)
+	@echo "$(1): eqcheck $(notdir $(4))"
+	@(cd $(4) && $(EQUIV_TOOL) --config job.yaml) > $(4)/eqcheck.log 2>&1 || { tail -5 $(4)/eqcheck.log; exit 1; }
+	@grep -m 1 'Verdict:' $(4)/eqcheck.log
+endef
+
+# Lane: the placed netlist against the RTL, guided by the synthesis stages
 $(BUILD)/kfp_lane/equivalence.stamp: FORCE | $(BUILD)/kfp_lane/3_place.odb $(KIT)/kit.tcl
 	$(call stamp,$(RTL_kfp_lane) $(@D)/3_place.v tools/eqcheck_job.py $(call kit_views,kfp_lane),$(THREADS))
 
 $(BUILD)/kfp_lane/equivalence/pass: $(BUILD)/kfp_lane/equivalence.stamp
-	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(call logged,kfp_lane,eqcheck_ref,$(SYNTH_TOOL) ref --top kfp_lane \
-	  $$(sed 's/^/--lib /' $(KIT)/cell_lib_slow.list $(KIT)/kfp_lane.macro_lib_slow.list) \
-	  --remove-port scan_out --threads $(THREADS) --findings $(EQ_DIR)/in/reference.findings \
-	  -o $(EQ_DIR)/in/reference.v $(RTL_kfp_lane))
-	$(PYTHON) tools/eqcheck_job.py --top kfp_lane --netlist $(BUILD)/kfp_lane/3_place.v \
-	  --reference $(EQ_DIR)/in/reference.v --findings $(EQ_DIR)/in/reference.findings \
-	  --hints $(EQ_DIR)/../1_synth_stages \
-	  --libs $(KIT)/cell_lib_slow.list $(KIT)/kfp_lane.macro_lib_slow.list \
-	  --remove-port scan_out --constant scan_en=0 --constant test_mode=0 --reset rst_n=0 \
-	  --threads $(THREADS) --wall 600 --out $(EQ_DIR)
-	$(call logged,kfp_lane,eqcheck,(cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml))
-	@tail -3 $(BUILD)/kfp_lane/logs/eqcheck.log
+	@rm -rf $(call eq_dir,kfp_lane) && mkdir -p $(call eq_dir,kfp_lane)/in
+	$(call eq_reference,kfp_lane,$(call eq_dir,kfp_lane))
+	$(call eq_job,kfp_lane,--reference $(call eq_dir,kfp_lane)/in/reference.v \
+	  --findings $(call eq_dir,kfp_lane)/in/reference.findings --hints $(BUILD)/kfp_lane/1_synth_stages,\
+	  $(BUILD)/kfp_lane/3_place.v,$(call eq_dir,kfp_lane))
 	@touch $@
+
+# Top: the routed netlist against the synthesized one, and that against the
+# RTL, with the lanes as boxes. A single job of the routed netlist against
+# the RTL gave no answer in 30 minutes (exit 2), with multiplier cones of
+# siddon_setup undecided, because the synthesis stages that guide the search
+# lead to the synthesized netlist and not to the routed one.
+EQ_TOP_NETLIST ?= $(BUILD)/kfp_top/final.v
+EQ_TOP_DIR     ?= $(call eq_dir,kfp_top)
+
+$(EQ_TOP_DIR).stamp: FORCE | $(BUILD)/kfp_top/final.odb $(KIT)/kit.tcl
+	$(call stamp,$(RTL_kfp_top) $(BUILD)/kfp_top/1_synth.v $(EQ_TOP_NETLIST) tools/eqcheck_job.py \
+	  $(call kit_views,kfp_top),$(THREADS))
+
+$(EQ_TOP_DIR)/pass: $(EQ_TOP_DIR).stamp
+	@rm -rf $(EQ_TOP_DIR) && mkdir -p $(EQ_TOP_DIR)/rtl_synth/in
+	$(call eq_reference,kfp_top,$(EQ_TOP_DIR)/rtl_synth)
+	$(call eq_job,kfp_top,--golden-netlist $(BUILD)/kfp_top/1_synth.v \
+	  --boxes $(EQ_TOP_DIR)/rtl_synth/in/reference.v.boxes,$(EQ_TOP_NETLIST),$(EQ_TOP_DIR)/synth_final)
+	$(call eq_job,kfp_top,--reference $(EQ_TOP_DIR)/rtl_synth/in/reference.v \
+	  --findings $(EQ_TOP_DIR)/rtl_synth/in/reference.findings --hints $(BUILD)/kfp_top/1_synth_stages,\
+	  $(BUILD)/kfp_top/1_synth.v,$(EQ_TOP_DIR)/rtl_synth)
+	@touch $@
+
+# Planted: the top's routed netlist with two address pins of the reciprocal
+# table swapped
+EQ_PLANTED_DIR := $(abspath $(shell readlink -f $(BUILD)))/checks/planted/equivalence_swapped_address
+
+.PHONY: check-planted-equivalence
+check-planted: check-planted-equivalence
+
+check-planted-equivalence: $(BUILD)/kfp_top/final.odb
+	@mkdir -p $(dir $(EQ_PLANTED_DIR))
+	sed -f tests/cases/equivalence_swapped_address/swap_address.sed $(BUILD)/kfp_top/final.v \
+	  > $(EQ_PLANTED_DIR).v
+	@! cmp -s $(BUILD)/kfp_top/final.v $(EQ_PLANTED_DIR).v
+	$(call planted,equivalence_swapped_address,equivalence-top EQ_TOP_NETLIST=$(EQ_PLANTED_DIR).v \
+	  EQ_TOP_DIR=$(EQ_PLANTED_DIR),Verdict: NOT-EQUIVALENT)
