@@ -39,7 +39,7 @@ include tools/checks.mk
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: kit synth-lane place-lane synth-top place-top check-floorplan \
-        equivalence-lane bench ci check-withdrawn route-lane gds-lane views-lane route-top gds-top views-top check-withdrawn-final \
+        equivalence-lane equivalence-top bench ci check-withdrawn route-lane gds-lane views-lane route-top gds-top views-top check-withdrawn-final \
         gds views signoff signoff-release paths check-planted-paths pin-map check-planted-pin-map pictures
 
 kit: $(KIT)/kit.tcl
@@ -66,6 +66,7 @@ check-floorplan: place-lane place-top
 	$(PYTHON) scripts/check_floorplan.py --kit $(KIT) kfp_lane kfp_top
 
 equivalence-lane: $(BUILD)/kfp_lane/equivalence/pass
+equivalence-top:  $(EQ_TOP_DIR)/pass
 
 bench:
 	$(MAKE) -f tools/sim.mk bench-verilator
@@ -143,7 +144,7 @@ $(foreach level,kfp_lane kfp_top,$(eval $(call level_handoff,$(level))))
 # then the project's own checks run. Each step runs even when one before it
 # failed, and the target fails if any did.
 OWN_CHECKS := check-scan check-reset check-flat-timing check-power check-floorplan \
-              check-channels check-withdrawn-final check-view-sdc
+              check-channels check-withdrawn-final check-view-sdc equivalence-top
 
 signoff: gds views
 	status=0; \
