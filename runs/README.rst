@@ -69,3 +69,6 @@ The records:
 * ``release.rst``: whole runs with the frozen outline, release runs, the
   clean build of release 1.0 and the next steps on the worst paths, with
   ``release_kfp_lane.txt``, ``release_kfp_top.txt`` and ``release_build.txt``.
+* ``equivalence.rst``: the top's routed netlist proved against its RTL,
+  including the reciprocal table's address pins that sign-off's RTL check
+  leaves to random cycles.
