@@ -71,3 +71,6 @@ The records:
   ``release_kfp_lane.txt``, ``release_kfp_top.txt`` and ``release_build.txt``.
 * ``power_grid.rst``: the top fed at the strap ends on the die edges, and
   its grid redesigned for the drop at full load.
+* ``equivalence.rst``: the top's routed netlist proved against its RTL,
+  including the reciprocal table's address pins that sign-off's RTL check
+  leaves to random cycles.
