@@ -19,7 +19,7 @@ AHB-Lite ports belong to ``hclk``. The following table lists every port.
 =================  ====  =====  ============================================
 Port               Dir   Width  Function
 =================  ====  =====  ============================================
-clk                in    1      core clock, 117.6 MHz
+clk                in    1      core clock, 125 MHz
 rst_n              in    1      core reset, active low, asynchronous assert
 lor_valid          in    1      LOR beat valid
 lor_ready          out   1      LOR beat accepted when both are high

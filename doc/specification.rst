@@ -2,7 +2,7 @@
 kakapo-fp block specification
 =============================
 
-Revision 1.0, for release 1.0 of the block.
+Revision 1.1, for release 1.1 of the block.
 
 kakapo-fp is the multi-ray detector-response forward projector of a
 preclinical PET reconstruction accelerator. For each crystal pair it traces
@@ -73,6 +73,26 @@ image_memory     two 512x64 banks, read capture, bank mux, image-word register
 mac              four 16x16 products, segment accumulation, count queue
 ===============  ==========================================================
 
+1.3 Throughput and latency
+--------------------------
+
+The following table gives the block's throughput and latency at the 8.0 ns
+clock, as the testbench measured them in sign-off's bench runs of the top
+at commit ``3e2bd69``. Latency counts ``clk`` cycles from the transfer of a
+lone pair's first crystal beat to the transfer of its count. The RTL was not
+changed for the faster clock, so the latency in cycles is that of release
+1.0.
+
+==============================  ===========================  ====================
+Figure                          Goal                         Measured
+==============================  ===========================  ====================
+throughput, sustained workload  at least 15.6 M segments/s   16.35 M segments/s
+latency, one pair               none                         86 cycles
+==============================  ===========================  ====================
+
+The throughput goal is the 14.7 M segments/s of release 1.0 at 117.6 MHz
+scaled by 8.5/8.0.
+
 2 Memories
 ==========
 
@@ -114,6 +134,11 @@ hclk     20 ns       AHB-Lite side of ahb_regs, asynchronous to clk
 func     -           test_mode = 0, scan_en = 0
 shift    40 ns       scan shift at 25 MHz on clk and hclk, test_mode = 1, scan_en = 1
 =======  ==========  =====================================================
+
+Release 1.0 ran ``clk`` at 117.6 MHz (8.5 ns). The top's port budgets stay
+in nanoseconds from that release, and the lane's budgets are derived again
+at 8.0 ns from the routed design. Both are given in the timing constraints,
+sections 2 and 3.
 
 Crossings between the domains use two-register synchronisers and a four-phase
 request and acknowledge handshake for each register or table access. The
