@@ -5,10 +5,14 @@ kakapo-fp integration notes
 kakapo-fp is delivered as one hard macro, ``kfp_top``, of 2839.68 by
 2026.08 um, which contains four placed copies of the lane partition
 ``kfp_lane``, three SRAM macros of its own and eight in the lanes. It runs
-``clk`` at 117.6 MHz (8.5 ns) at the slow corner (1.08 V, 125 C) and
+``clk`` at 125 MHz (8.0 ns) at the slow corner (1.08 V, 125 C) and
 ``hclk`` at 50 MHz. These notes are the block's datasheet for chip
-integration at release 1.0. Ports, registers, streams and resets are defined
-in the interface reference, and the floorplan in the floorplan document.
+integration at release 1.1, which closes the design and outline of release
+1.0 (117.6 MHz) at the faster clock. Ports, registers, streams and resets
+are defined in the interface reference, and the floorplan in the floorplan
+document. Figures of release 1.1 come from the whole sign-off runs of both
+levels on the layouts of commit ``3e2bd69``, in which every check passed,
+and from the project's own checks on the same build.
 
 1 Hand-off views
 ================
@@ -48,11 +52,12 @@ constraints and the routed netlist and parasitics. ``make check-view-sdc``
 times each level, mode and corner in an OpenSTA session of its own that
 reads only that level's views. It fails on an object that is not found, on
 an input or endpoint that no constraint bounds, and on a worst slack more
-than 2% of the shortest clock period (0.17 ns in ``func``, 0.8 ns in
-``shift``) away from sign-off's. The asynchronous reset inputs carry no
+than 2% of the shortest clock period (0.16 ns in ``func`` at 8.0 ns, 0.8 ns
+in ``shift``) away from sign-off's. The asynchronous reset inputs carry no
 input delay, only a ``set_max_delay`` bound. The following table gives the
 worst slacks in ns of the check against the whole sign-off runs at
-``0f4d0cd`` (same layouts as release 1.0).
+``0f4d0cd`` (same layouts as release 1.0, at 8.5 ns, where 2% was 0.17 ns).
+These figures were not recorded again at 8.0 ns.
 
 ========  =====  ======  =========  ==============  ========  =============
 Level     Mode   Corner  Setup WNS  Sign-off setup  Hold WNS  Sign-off hold
@@ -84,7 +89,13 @@ supplies and obstructions against the routed DEF and the netlist. A timing
 view cannot hold a bound that ignores clock latency, so the reset inputs and
 ``scan_in[4]`` are listed and not compared, and in ``shift`` the view, which
 is written in ``func``, reads ``rst_n`` up to 1.14 ns better than the routed
-netlist. The following table gives the check's figures on a build of the
+netlist.
+
+On the build of commit ``3e2bd69`` the check passed in 51 s. Every port's
+setup and hold slack lay within 0.074 ns of the routed figures at every
+corner and in both modes, and the abstract's size, its 273 signal pins and
+its supply shapes at the strap ends were those of the routed DEF. The
+following table gives the check's figures by corner on a build of the
 release 1.0 sources (``51c4e35``), checked with ``a5a4f02`` in 75 s, where
 the abstract matched all 273 signal pins, both supplies and the seven layers
 that the block draws on.
@@ -183,71 +194,86 @@ VSS     TopMetal2  west   53     4.00        21.16 to 1986.76        37.80 um   
 VSS     TopMetal2  east   53     4.00        21.16 to 1986.76        37.80 um   2830.08 to 2839.68
 ======  =========  =====  =====  ==========  ======================  =========  ====================
 
-Every strap must be fed at both ends. At full load the block draws 168 mA
-from each net, half through each edge, which is about 1.6 mA a pin. The
-abstract's TopMetal2 obstruction covers the whole block, pins included, so
-the chip's straps end on the die edge against each pin. Under the straps,
-TopMetal1 straps of 2.2 um at 37.8 um run upright in the spine, and each
-lane's TopMetal1 pins and the top SRAMs' Metal4 pins are joined from them.
-The block routes signals on Metal2 to TopMetal2, and the abstract obstructs
-every layer from Metal1 to TopMetal2 over the whole block. Signals reach the
-pins from outside the block on the layers in the pin table.
+Every strap must be fed at both ends. At full load, at sign-off's 224.27 mW
+(section 4), the block draws about 187 mA from each net, half through each
+edge, which is about 1.8 mA a pin. The abstract's TopMetal2 obstruction
+covers the whole block, pins included, so the chip's straps end on the die
+edge against each pin. Under the straps, TopMetal1 straps of 2.2 um at 37.8
+um run upright in the spine, and each lane's TopMetal1 pins and the top
+SRAMs' Metal4 pins are joined from them. The block routes signals on Metal2
+to TopMetal2, and the abstract obstructs every layer from Metal1 to
+TopMetal2 over the whole block. Signals reach the pins from outside the
+block on the layers in the pin table.
 
 4 Power and static IR drop
 ==========================
 
 The specification limits static IR drop to 2.5% per rail and shares it as
 1.5% inside each lane and 1.0% in the top. The following table gives the
-worst drop of each net at each level from the sign-off runs of power and
-IR at commit ``38d4abc``. Power is taken over the workload window (133,036
-to 164,348 ns of the workload run at 8.0 ns) at the typical corner. The top
-is fed at its 106 strap ends of each net and counts each lane at the power
-of the lane's own run. The lane is fed over its TopMetal1 straps, which the
-top's TopMetal2 straps cross every 37.8 um.
+worst drop of each net at each level from the whole sign-off runs of both
+levels on the layouts of commit ``3e2bd69``. Sign-off takes power over the
+workload window (133,036 to 164,348 ns of the workload run at 8.0 ns) at
+the typical corner. The top is fed only at its 106 strap ends of each net,
+53 on the west and 53 on the east die edge, and counts each lane at the
+power of the lane's own run. The lane is fed over its 15 TopMetal1 pin
+shapes of each net, which the top's TopMetal2 straps cross every 37.8 um.
 
-========  ====  =========  ===================  =====  =========================
-Level     Net   Power      Worst drop           Share  Fed at
-========  ====  =========  ===================  =====  =========================
-kfp_lane  VDD   38.8 mW    0.061% (0.736 mV)    1.5%   15 TopMetal1 straps
-kfp_lane  VSS   38.8 mW    0.066% (0.793 mV)    1.5%   15 TopMetal1 straps
-kfp_top   VDD   201.6 mW   0.311% (3.733 mV)    1.0%   106 TopMetal2 strap ends
-kfp_top   VSS   201.6 mW   0.307% (3.686 mV)    1.0%   106 TopMetal2 strap ends
-========  ====  =========  ===================  =====  =========================
+========  ====  =========  ==========  =====  ============================
+Level     Net   Power      Worst drop  Share  Fed at
+========  ====  =========  ==========  =====  ============================
+kfp_lane  VDD   44.49 mW   0.080%      1.5%   15 TopMetal1 pin shapes
+kfp_lane  VSS   44.49 mW   0.071%      1.5%   15 TopMetal1 pin shapes
+kfp_top   VDD   224.27 mW  0.318%      1.0%   106 TopMetal2 strap ends
+kfp_top   VSS   224.27 mW  0.314%      1.0%   106 TopMetal2 strap ends
+========  ====  =========  ==========  =====  ============================
 
-The sum is 0.372% on ``VDD`` and 0.373% on ``VSS``, against 2.5%. The top's
-worst drops lie in the spine's cells beside the reciprocal table, and they
-include the drop along the straps from the die edges. Sign-off takes more of
-the lanes' current off the straps near the edges than the estimate in the
-floorplan document, which spreads it evenly over each lane. In its current
-map the ``VDD`` straps carry 29.7 mA at the middle of the western lanes,
-where the estimate has 51.6 mA, so the estimate (0.35% for the straps alone)
-is the safer figure. The specification gives the whole 2.5% to the two
-levels, so it sets no share for the chip's grid. The chip's grid must
-therefore hold every feed point at the nominal supply.
+The sum is 0.398% on ``VDD`` and 0.385% on ``VSS``, against 2.5%. The top's
+worst drops include the drop along the straps from the die edges. These
+figures replace those of the grid runs at commit ``38d4abc`` (power and IR
+groups alone, before the top was closed at 8.0 ns), which read 0.311% and
+0.307% for the top at 201.6 mW and 0.061% and 0.066% for the lane at
+38.8 mW.
 
-The following table gives the block's power figures. The flat figures of
-release 1.0 were taken at 8.5 ns and were not measured again at 8.0 ns.
+The floorplan document, section 2.4, estimates the drop along the straps
+alone at about 0.38% at 224.27 mW, with each lane's current spread evenly
+along the straps over it. Sign-off takes more of the lanes' current off the
+straps near the edges. In its current map at ``38d4abc`` the ``VDD`` straps
+carried 29.7 mA at the middle of the western lanes, where the estimate for
+that run's 201.6 mW had 51.6 mA, so the estimate is the safer figure. The
+specification gives the whole 2.5% to the two levels, so it sets no share
+for the chip's grid. The chip's grid must therefore hold every feed point
+at the nominal supply.
 
-===============================  ==========  ==================================================================
-Figure                           Power       Window, corner and parts
-===============================  ==========  ==================================================================
-Sign-off, full load              201.6 mW    Workload window of the workload run at 8.0 ns, typical corner: the
-                                             top's own cells and SRAMs at 46.2 mW from its activity, and each
-                                             lane at the 38.8 mW of the lane's own run over the same window
-Full load, release 1.0           183.6 mW    Workload window (141.4 to 174.6 us of the workload run) at 8.5 ns,
-                                             typical corner, flat netlist of the top and four lanes with routed
-                                             parasitics: 148.3 mW of standard cells and 35.3 mW of SRAMs
-Idle, release 1.0                1.74 mW     10 us with an empty LOR stream and both clocks running, as
-                                             above, standard cells only (1.2% of full load)
-===============================  ==========  ==================================================================
+The following table gives the block's power figures at the typical corner
+on the build of commit ``3e2bd69``. Full load is taken over the workload
+window above.
 
-``make check-power`` gives the two figures of release 1.0 and holds the
+=================  ==========  ==================================================================
+Figure             Power       Run, window and parts
+=================  ==========  ==================================================================
+Full load          195.35 mW   ``make check-power``, workload window, flat netlist of the top and
+                               four lanes with routed parasitics in one session: 157.87 mW of
+                               standard cells and 37.48 mW of SRAMs
+Idle               2.15 mW     ``make check-power``, 10 us with an empty LOR stream and both clocks
+                               running, flat as above, standard cells only: 1.4% of the 157.87 mW
+                               of full load, against the specification's 15%
+Sign-off           224.27 mW   Whole sign-off run of the top, workload window: four lanes at the
+                               44.49 mW of the lane's own run and the three top SRAMs, together
+                               182.36 mW, and the top's own standard cells, 41.91 mW
+=================  ==========  ==================================================================
+
+The flat figure is the block's full-load power, 6.4% above the 183.6 mW of
+release 1.0 at 117.6 MHz over its own workload window. Sign-off's figure is
+higher because each lane counts at its own run's power, measured on the
+lane's own netlist and parasitics, where the flat check prices all five
+netlists in one session. Sign-off's figure is the one behind the IR drop
+above and the feed current of section 3. ``make check-power`` holds the
 idle ratio to 15%. Power at the slow or fast corner was not measured.
 
 5 Clocks and resets
 ===================
 
-``clk`` (117.6 MHz, 8.5 ns) and ``hclk`` (50 MHz, 20 ns) are asynchronous.
+``clk`` (125 MHz, 8.0 ns) and ``hclk`` (50 MHz, 20 ns) are asynchronous.
 The clock pins ``clk`` and ``hclk`` are on the north edge. The routed tree's
 insertion delay is in the Liberty views. ``rst_n`` and ``hresetn`` are
 active low, asserted asynchronously and released inside the block through
@@ -261,11 +287,13 @@ what each reset clears and when the first transfer is taken after it.
 
 The port budgets are those of the specification, counted from the mean clock
 arrival at the block's registers: the LOR inputs and ``lor_ready`` 3.4 ns of
-8.5, the image load 4.3 ns (the memory controller sits across the die), the
-counts 3.8 ns, and AHB-Lite 8 ns of 20 on ``hclk``. Every input drives a
-register or a clock-gate enable close to its pin, and every output comes
-from a register. The only inputs without a synchronous capture are
-``rst_n``, ``hresetn``, ``test_mode`` and ``scan_en``.
+8.0, the image load 4.3 ns (the memory controller sits across the die), the
+counts 3.8 ns, and AHB-Lite 8 ns of 20 on ``hclk``. They stay in nanoseconds
+from release 1.0, so the block keeps 0.5 ns less of each stream's cycle than
+at 8.5 ns. The timing constraints, section 2, list them with the test ports.
+Every input drives a register or a clock-gate enable close to its pin, and
+every output comes from a register. The only inputs without a synchronous
+capture are ``rst_n``, ``hresetn``, ``test_mode`` and ``scan_en``.
 
 7 Test
 ======
@@ -276,7 +304,8 @@ raw reset pins while ``test_mode`` is 1, so a shift never clears a chain,
 and every clock gate is opened by ``scan_en``. Each chain reaches its
 ``scan_out`` port through an AND gate with ``scan_en``, so the scan outputs
 are 0 whenever ``scan_en`` is low. The following table gives the chains of
-the routed netlist as ``make check-scan`` traced and shifted them.
+the routed netlist of commit ``3e2bd69`` as ``make check-scan`` traced and
+shifted them.
 
 =====  =======  ======  ====================================================
 Chain  Clock    Flops   Path
@@ -303,14 +332,15 @@ back-pressures the LOR stream but never loses a count.
 9 What was not checked
 ======================
 
-The following were not run or not read back, and stand open for the chip:
+The top's own Liberty views and abstract, which release 1.0 did not read
+back, are read back by ``make check-views-top`` (section 1), and its
+netlist, parasitics and SDC by ``make check-view-sdc``. The lane's views are
+read by the top's flow and sign-off. The following were not run, and stand
+open for the chip:
 
-* Capture at speed. Sign-off times the functional mode at 8.5 ns and the
+* Capture at speed. Sign-off times the functional mode at 8.0 ns and the
   scan shift mode at 40 ns. Capture cycles with ``test_mode`` at 1 were not
   timed, and no ATPG or fault coverage was run.
-* The top's own Liberty views and abstract were not read back by any timer
-  or placer. The lane's were, by the top's flow and sign-off. The top's
-  netlist, parasitics and SDC were read back by ``make check-view-sdc``.
 * The parasitics view is nominal only, and no SPEF was written for the
   slow and fast corners.
 * Metal and active fill were not inserted, and sign-off's DRC did not check
