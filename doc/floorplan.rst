@@ -94,19 +94,20 @@ The banks' ``VDD!`` pins reach only 38.8 um into the pin edge, so the
 Metal5 pitch over the banks is 15 um, which puts at least two pairs of
 straps across them.
 
-At full load a lane draws 38.8 mW, 32.4 mA at 1.2 V, over a core of 1100.64
-by 986.58 um. Its drop lies in the path from each TopMetal1 strap down to
-the cell rails. A via stack from Metal1 to TopMetal1 has five cuts on each
-of Via1 to Via4 and two on TopVia1, about 18 ohm, and feeds one ``VDD``
+At full load a lane draws 44.49 mW, 37.1 mA at 1.2 V, over a core of 1100.64
+by 986.58 um (the lane's whole sign-off run at commit ``3e2bd69``, over the
+workload window). Its drop lies in the path from each TopMetal1 strap down
+to the cell rails. A via stack from Metal1 to TopMetal1 has five cuts on
+each of Via1 to Via4 and two on TopVia1, about 18 ohm, and feeds one ``VDD``
 rail (every second row, 7.56 um) over one strap pitch of 75.6 um. That area
-draws about 17 uA on average, so the stack drops about 0.3 mV. The rail
-between two straps adds 0.05 mV (0.307 ohm/um of Metal1, with the load
-spread along it). Where cells are denser it is a few times that, and
-sign-off reads 0.79 mV at most (0.066%) at full load, against the lane's
-share of 1.5% (18 mV), so the 1.0 grid stands. The top's TopMetal2 straps
-cross every TopMetal1 strap of the lane every 37.8 um, so feeding the
-lane's straps only at those crossings adds under 0.01 mV to feeding them
-along their length, as the lane's own analysis does.
+draws about 20 uA on average, so the stack drops about 0.35 mV. The rail
+between two straps adds 0.06 mV (0.307 ohm/um of Metal1, with the load
+spread along it). Where cells are denser it is a few times that, and the
+same run reads 0.080% (about 0.96 mV) on ``VDD`` and 0.071% on ``VSS`` at
+most, against the lane's share of 1.5% (18 mV), so the 1.0 grid stands. The
+top's TopMetal2 straps cross every TopMetal1 strap of the lane every 37.8
+um, so feeding the lane's straps only at those crossings adds under 0.01 mV
+to feeding them along their length, as the lane's own analysis does.
 
 1.5 Scan
 --------
@@ -217,31 +218,33 @@ Turned, the SRAMs' Metal4 supply pins run across, so TopMetal1 straps
 cross them. Over the lanes only TopMetal2 runs, and it joins each lane's
 TopMetal1 pins where it crosses them.
 
-The TopMetal2 straps carry the whole block's current in from the edges,
-and their width and pitch follow from that current. At full load the block
-draws 201.6 mW, 168 mA at 1.2 V: 38.8 mW in each lane and 46.2 mW in the
-top's own cells and SRAMs. Each edge feeds half of it, the two lanes on its
-side (I_l = 64.7 mA) and half the spine (I_s = 19.3 mA). The lanes take
-their current off the straps over the a = 1119.84 um from the die edge to
-the spine, and the spine over the b = 300 um from its edge to the centre
-line. With each load spread evenly along its length, the drop at the
-centre line is::
+The TopMetal2 straps carry the whole block's current in from the edges, and
+their width and pitch follow from that current. At full load the block draws
+224.27 mW, 187 mA at 1.2 V, in the top's whole sign-off run at commit
+``3e2bd69``: 44.49 mW in each lane and 46.31 mW in the top's own cells and
+SRAMs. Each edge feeds half of it, the two lanes on its side (I_l = 74.2 mA)
+and half the spine (I_s = 19.3 mA). The lanes take their current off the
+straps over the a = 1119.84 um from the die edge to the spine, and the spine
+over the b = 300 um from its edge to the centre line. With each load spread
+evenly along its length, the drop at the centre line is::
 
-    V = Rs / W x (a (I_s + I_l / 2) + b I_s / 2) = Rs / W x 60.7 A um
+    V = Rs / W x (a (I_s + I_l / 2) + b I_s / 2) = Rs / W x 66.0 A um
 
 where Rs is 0.0145 ohm a square for TopMetal2 and W is the summed width of
 one net's straps. The top's share is 1.0% of 1.2 V (12 mV), and the grid is
 held to about 0.7% (8.4 mV) because timing closure will still move cells.
 Up to about 2 mV of that lies in the spine below TopMetal2 (see below), so
-the straps are given about 6 mV, which needs W of at least 147 um, 7.3% of
-the 2010.96 um core height. The following table gives the 1.0 straps and
-the chosen ones.
+the straps are given about 6 mV, which needs W of at least 160 um, 7.9% of
+the 2010.96 um core height. The straps were chosen at the 201.6 mW of the
+grid runs at ``38d4abc`` (60.7 A um, at least 147 um), and they hold at the
+whole runs' power too. The following table gives the 1.0 straps and the
+chosen ones at 224.27 mW.
 
 =========================  ======  =======  ===================  ===============
 Straps of one net          Count   W (um)   W over core height   Drop, estimate
 =========================  ======  =======  ===================  ===============
-2.2 um at 75.6 um (1.0)    27      59.4     3.0%                 14.8 mV, 1.23%
-4.0 um at 37.8 um          53      212.0    10.5%                4.2 mV, 0.35%
+2.2 um at 75.6 um (1.0)    27      59.4     3.0%                 16.1 mV, 1.34%
+4.0 um at 37.8 um          53      212.0    10.5%                4.5 mV, 0.38%
 =========================  ======  =======  ===================  ===============
 
 The straps stay under 5 um, from which the kit asks 5 um of spacing along
@@ -249,23 +252,24 @@ parallel runs over 50 um. The top's signals use almost no TopMetal2 (0.34%
 of its tracks in the global route with the 1.0 straps), so the wider and
 denser straps cost no routing. The pitch of 37.8 um also feeds each lane's
 TopMetal1 straps twice as often. At the edges each strap end carries about
-1.6 mA, far under the 64 mA that TopMetal2's 16 mA/um allows a 4 um
+1.8 mA, far under the 64 mA that TopMetal2's 16 mA/um allows a 4 um
 strap.
 
 In the spine, the drop below TopMetal2 lies mostly in the via stacks from
 TopMetal1 down to the rails, about 18 ohm each as in the lane. At 75.6 um a
-stack feeds about 18 uA on average (the spine's 38.5 mA over 600 by 2011
-um) and several times that in the densest part of ``siddon_setup``. With
-the chosen TopMetal2 straps and TopMetal1 still at 75.6 um, sign-off read
-the spine's cells between 2.5 and 4.4 mV, so up to 1.9 mV lay below
-TopMetal2. TopMetal1 at 37.8 um halves the current through each stack, and
-the spread fell to 1.2 mV (2.5 to 3.7 mV). TopMetal1 straps of 4.4 um at
-75.6 um would have doubled the cuts instead, but their wider via stacks
-took Metal2 and Metal4 tracks beside the west lanes' port groups, and the
-global route overflowed by four tracks there. The spine's TopMetal1 use in
-the global route is 38% with the chosen straps, with no overflow. Sign-off
-reads the top's drop at 0.31% per rail with the chosen grid (kakapo-fp
-integration notes, section 4).
+stack feeds about 18 uA on average (the spine's 38.6 mA over 600 by 2011 um)
+and several times that in the densest part of ``siddon_setup``. In the grid
+runs at about 201 mW, with the chosen TopMetal2 straps and TopMetal1 still
+at 75.6 um, sign-off read the spine's cells between 2.5 and 4.4 mV, so up to
+1.9 mV lay below TopMetal2. TopMetal1 at 37.8 um halves the current through
+each stack, and the spread fell to 1.2 mV (2.5 to 3.7 mV). TopMetal1 straps
+of 4.4 um at 75.6 um would have doubled the cuts instead, but their wider
+via stacks took Metal2 and Metal4 tracks beside the west lanes' port groups,
+and the global route overflowed by four tracks there. The spine's TopMetal1
+use in the global route is 38% with the chosen straps, with no overflow. The
+whole sign-off run of the top at ``3e2bd69`` reads the top's drop at 0.318%
+on ``VDD`` and 0.314% on ``VSS`` with the chosen grid (kakapo-fp integration
+notes, section 4).
 
 2.5 Scan
 --------
@@ -343,16 +347,18 @@ estimates.
 5.1 Clock tree
 --------------
 
-Each level gets one tree for ``clk``, and the top a second one for
-``hclk``. Leaf clusters hold at most 8 sinks, because the cells' fanout
-limit of 8 binds the tree too, and skew is bounded at 0.15 ns. The lane's
-clock gate is never copied, so it stays 12 um inside the clock port and
-drives the whole lane tree. The top's tree takes the lanes' insertion
-delay from their timing views, so each lane's clock pin is reached early
-by that much. After the tree the constraints are read again with the tree
-built, so the port delays count from the registers' mean clock arrival,
-and the enables of the clock gates are timed against the gate's own clock
-pin, which is the earliest point of the tree.
+Each level gets one tree for ``clk``, and the top a second one for ``hclk``.
+Leaf clusters hold at most 8 sinks, because the cells' fanout limit of 8
+binds the tree too, and skew is bounded at 0.15 ns in the lane and 0.08 ns
+at the top. With a bound of 0.15 ns the top's tree at 8.0 ns left 0.196 ns
+of skew against the setup sharing loop of ``siddon_setup``, which put that
+loop at -0.127 ns. The lane's clock gate is never copied, so it stays 12 um
+inside the clock port and drives the whole lane tree. The top's tree takes
+the lanes' insertion delay from their timing views, so each lane's clock pin
+is reached early by that much. After the tree the constraints are read again
+with the tree built, so the port delays count from the registers' mean clock
+arrival, and the enables of the clock gates are timed against the gate's own
+clock pin, which is the earliest point of the tree.
 
 Repairs time four scenes together: the functional and the scan shift
 constraints, each at slow_1p08V_125C and fast_1p32V_m40C. Setup is
