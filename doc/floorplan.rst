@@ -380,26 +380,29 @@ is held back.
 ===========  ======  =====
 Layer        Lane    Top
 ===========  ======  =====
-Metal2       0.60    0.25
-Metal3       0.50    0.30
+Metal2       0.50    0.15
+Metal3       0.40    0.25
 Metal4       0.15    0.15
 Metal5       0.15    0.05
 TopMetal1    --      0.15
 TopMetal2    --      0.15
 ===========  ======  =====
 
-The top holds back less on Metal3 and Metal5, because the image port
-crosses the 22.68 um channel between the eastern lanes on those two
-layers, and less on Metal2, because the lane edge halves the gcells beside
-the port groups and the broadcast buses run upright there. Every signal
-input of the lane gets an antenna diode beside its pin inside the lane,
-247 in all, which the lane's abstract gives as diffusion area on the pin,
-since the router's own check had passed five nets at lane pins whose
-antenna ratio sign-off put at 219 to 451 against the limit of 200. Each
-scan chain reaches its port through an AND gate with ``scan_en``, so that
-the scan outputs are 0 in functional mode. Filler cells without decap go in before the
-detailed route, and the GDS is merged by KLayout from the routed DEF and
-the cells', SRAMs' and lane's own layouts.
+At 8.0 ns the repair buffers and, at the top, the via stacks of the spine's
+denser TopMetal1 straps left single gcell edges one track over, so both
+levels hold back less of Metal2 and Metal3 than in release 1.0 (lane 0.60
+and 0.50, top 0.25 and 0.30). The top holds back less on Metal3 and Metal5,
+because the image port crosses the 22.68 um channel between the eastern
+lanes on those two layers, and less on Metal2, because the lane edge halves
+the gcells beside the port groups and the broadcast buses run upright there.
+Every signal input of the lane gets an antenna diode beside its pin inside
+the lane, 247 in all, which the lane's abstract gives as diffusion area on
+the pin, since the router's own check had passed five nets at lane pins
+whose antenna ratio sign-off put at 219 to 451 against the limit of 200.
+Each scan chain reaches its port through an AND gate with ``scan_en``, so
+that the scan outputs are 0 in functional mode. Filler cells without decap
+go in before the detailed route, and the GDS is merged by KLayout from the
+routed DEF and the cells', SRAMs' and lane's own layouts.
 
 6 Routed results
 ================
