@@ -4,11 +4,12 @@ kakapo-fp design review
 
 The plan was reviewed before design work by reading and arithmetic, against
 the requirements, in ordinary operation, at limits, errors and mode changes,
-and against the budgets. A second review of the plan later added five cases.
+and against the budgets. A second review of the plan later added five cases,
+and the plan of the 125 MHz grade was reviewed the same way (section 6).
 Each finding below has its failing case, its severity, the fix in the design,
 and the test or run that covers it. The last column says whether that test or
 run has been made, and with what result, at the commit given in the README's
-results table.
+results table. Section 6 gives its results in its own last column.
 
 1 Findings of the first review
 ==============================
@@ -191,3 +192,31 @@ R3-6       Gap 0.050 / 0.057 ns setup and 0.004 / 0.011 ns hold (lane / top), ca
 R3-7       doc/layout_top.png with all seven macros labelled and doc/layout_lane.png with both
            banks, drawn by make pictures; done
 =========  ==========================================================================================
+
+6 Findings of the review of the 125 MHz grade
+=============================================
+
+The plan of release 1.1 (125 MHz, 8.0 ns, same outlines) was reviewed
+against the requirements, the plan and the 1.0 run records, with the
+budgets recomputed at 8.0 ns. The following table lists its findings, with
+the result of each test or run in the whole sign-off runs of both levels
+and the project's own checks on the layouts of commit ``3e2bd69``.
+
+=====  ==================================================  ========  ===================================================  ==================================================  ==============================================
+ID     Failing case                                        Severity  Fix                                                  Covered by                                          Result at 3e2bd69
+=====  ==================================================  ========  ===================================================  ==================================================  ==============================================
+R11-1  At 125 MHz full load is about 195 mW. Fed only at   serious   Power and IR over the workload window, supplies fed  Power and IR of the whole sign-off runs of both     Top 0.318% / 0.314% (VDD / VSS) at 224.27 mW,
+       the die edges, as the chip must feed it, the 1.0              only at the strap ends on the west and east die      levels over the workload window (133,036 to         lane 0.080% / 0.071% at 44.49 mW, 0.398% and
+       TopMetal2 straps (2.2 um at 75.6 um) drop about               edges, TopMetal2 straps 4.0 um at 37.8 um a net and  164,348 ns of the workload run)                     0.385% per rail against 2.5%; passes
+       1.2% against the top's 1.0%, which 1.0's 0.090%               spine TopMetal1 2.2 um at 37.8 um, feed points
+       (whole straps fed, at the 47.8 mW run average)                stated in the integration notes, section 3
+       could not show
+R11-2  The flat check read +0.398 ns at 8.5 ns, so         serious   Flat paths named beside the levels' and fixed with   make check-flat-timing at 8.0 ns, both modes        Setup +0.384 ns, hold +0.092 ns, both modes;
+       about -0.10 ns at 8.0 ns, on paths (y1_q to the               them (hold delay moved onto the AHB branch ahead of                                                      passes
+       reciprocal table's A_ADDR) that the plan's                    the table's address select), flat check with the
+       starting table did not name                                   test pins at their functional values
+R11-3  hclk (20 ns) meets clk (8.0 ns) at two offsets      minor     Crossing and reset runs at 7.96 ns (199 offsets      The bench runs' period plusargs in both levels'     Every bench run passes at its period in the
+       only (1.3 and 5.3 ns), repeating every 40 ns, so              0.04 ns apart), workload, rotate and idle at         sign-off designs, and the four-state reset check    whole runs, and the reset check passes on RTL
+       the crossing and reset runs see one interleaving              8.0 ns, with the reason in the specification,        at 7.96 ns                                          and on the routed netlists
+                                                                     section 8
+=====  ==================================================  ========  ===================================================  ==================================================  ==============================================
