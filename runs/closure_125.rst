@@ -72,29 +72,49 @@ and 0.50). The top's two edges were at the channel mouths on the spine's
 edges, and its Metal2 adjustment is 0.20 (0.25). Both levels then routed
 with no overflow and no router violation.
 
+Top with the new grid. After the grid of the top was redesigned for the
+feed at the die edges, the spine's denser TopMetal1 via stacks left one
+track over at the west channel's mouth and in the east channel, so the
+top's Metal2 and Metal3 adjustments became 0.15 and 0.25. The top routed
+at ``2a44d4e`` then failed sign-off's setup at -0.160 ns on ``y1_q`` to the
+table's ``A_ADDR[6]``. Hold repair had resized a setup buffer on the shared
+segment after the select into a 0.79 ns delay cell
+(``sg13g2_dlygate4sd3_1``), since only the nets and not their cells were
+dont-touch. The sharing loop failed too, at -0.127 ns on ``select[0]`` to
+``crossing_q[49]``, with 0.196 ns of clock skew against the path (launch
+1.727 ns, capture 1.531 ns). Three changes at ``b536456`` fixed both. The
+cells on the shared segment are dont-touch as well as its nets. The flow's
+functional constraints hold ``test_mode`` at 0, as sign-off's do, because
+in that mode it only drives the shift-mode reset bypass into the lanes,
+and the flow times the shift mode with its own constraints. The top's
+clock tree skew bound went from 0.15 to 0.08 ns. Sign-off's timing groups
+then read +0.311 ns setup and +0.100 ns hold.
+
 3 Figures
 =========
 
 The following table gives the figures before and after, from timing runs
 of sign-off (``--only slack,clocks,electrical,sdc,constrained,exceptions``)
 and the flat check (``make check-flat-timing``), all at 8.0 ns on the
-layouts of flow ``ea00f4d``.
+layouts of flows ``ea00f4d`` and ``b536456``. The lane is the same in both.
 
-==============================  ==================  ==================
-Figure                          1.0 at 8.5 ns       8.0 ns, ``ea00f4d``
-==============================  ==================  ==================
-Top setup WNS                   +0.357 ns           +0.434 ns
-Top hold WNS                    +0.107 ns           +0.111 ns
-Lane setup WNS                  +0.969 ns           +0.673 ns
-Lane hold WNS                   +0.082 ns           +0.048 ns (min -0.1)
-Flat setup WNS                  +0.398 ns           +0.440 ns
-Flat hold WNS                   +0.102 ns           +0.092 ns
-==============================  ==================  ==================
+==============================  ==================  ====================  ====================
+Figure                          1.0 at 8.5 ns       8.0 ns, ``ea00f4d``   8.0 ns, ``b536456``
+==============================  ==================  ====================  ====================
+Top setup WNS                   +0.357 ns           +0.434 ns             +0.311 ns
+Top hold WNS                    +0.107 ns           +0.111 ns             +0.100 ns
+Lane setup WNS                  +0.969 ns           +0.673 ns             +0.673 ns
+Lane hold WNS                   +0.082 ns           +0.048 ns (min -0.1)  +0.048 ns (min -0.1)
+Flat setup WNS                  +0.398 ns           +0.440 ns             +0.384 ns
+Flat hold WNS                   +0.102 ns           +0.092 ns             +0.092 ns
+==============================  ==================  ====================  ====================
 
-The top's worst setup path is now the read of response copy B into its
-capture register (+0.434 ns), whose SRAM clock-to-output of about 6.5 ns
-bounds it. The lane's is the read of bank 1 into its capture registers
-(+0.673 ns). Both are single stages after the macro.
+At ``ea00f4d`` the top's worst setup path was the read of response copy B
+into its capture register (+0.434 ns), whose SRAM clock-to-output of about
+6.5 ns bounds it. At ``b536456`` it is the sharing loop of
+``siddon_setup``, from ``select[0]`` to ``s1_q`` (+0.311 ns). The lane's is
+the read of bank 1 into its capture registers (+0.673 ns), a single stage
+after the macro.
 
 4 Not checked here
 ==================
