@@ -5,34 +5,49 @@ kakapo-fp runs
 Each run that decided something has a short record in this folder. The
 following table lists the runs, with the stage that each reached and its
 figures at the slow corner (slow_1p08V_125C, 5% derates, 0.25 ns setup
-uncertainty). A dash means the run did not reach the stage that gives the
-figure.
+uncertainty), with hold at the fast corner. A dash means the run did not
+reach the stage that gives the figure, or did not take it. A run of stage
+"routed, timing" is sign-off's timing groups on a routed database, which
+give no DRC count and no area.
 
-==========================  =========  ==========  ===============  ===========  ===========  ========  ==========  ============  ===================================
-Run                         Commit     Level       Stage reached    WNS (ns)     TNS (ns)     Hold      Overflow    DRC markers   Area (standard cells, um2)
-==========================  =========  ==========  ===============  ===========  ===========  ========  ==========  ============  ===================================
-first_synthesis (NSUB 4)    741dcd5    kfp_lane    synthesis        -            -            -         -           -             497,847
-first_synthesis (NSUB 4)    3cb2039    kfp_top     synthesis        -            -            -         -           -             923,644
-setup_area                  b776952    kfp_top     synthesis        0.15 (est.)  -            -         -           -             344,825 (siddon_setup alone)
-placement                   3316471    kfp_lane    global place     +0.698       0            -         -           -             339,256 after synthesis
-placement                   3316471    kfp_top     global place     -0.241       -1.834       -         -           -             446,239 after synthesis
-routing                     98c60a9    kfp_lane    sign-off         +1.122       0            +0.083    0           0             428,251 routed
-routing                     98c60a9    kfp_top     DRC, stopped     +0.439       0            +0.097    0           8,334 (1)     545,443 routed
-closure, builds 1 to 13     73ddd28    kfp_top     global route     -            -            -         0 to 277    -             -
-closure                     73ddd28    kfp_lane    sign-off         +0.969 (2)   0            +0.082    0           0             429,100 routed
-closure                     73ddd28    kfp_top     sign-off         +0.357 (2)   0            +0.107    0           0             540,025 routed
-release, record runs        0f4d0cd    kfp_lane    sign-off         +0.969       0            +0.082    0           0             429,100 routed
-release, record runs        0f4d0cd    kfp_top     sign-off         +0.357       0            +0.107    0           0             540,025 routed
-release runs                d21a5ac    kfp_lane    release          +0.969       0            +0.082    0           0             429,100 routed
-release runs                d21a5ac    kfp_top     release          +0.357       0            +0.107    0           0             540,025 routed
-release 1.0, clean build    f8333d7    kfp_lane    release          +0.969       0            +0.082    0           0             429,100 routed
-release 1.0, clean build    f8333d7    kfp_top     release          +0.357       0            +0.107    0           0             540,025 routed
-==========================  =========  ==========  ===============  ===========  ===========  ========  ==========  ============  ===================================
+==========================  =========  ==========  ===============  ===========  ===========  ==========  ==========  ============  ===================================
+Run                         Commit     Level       Stage reached    WNS (ns)     TNS (ns)     Hold        Overflow    DRC markers   Area (standard cells, um2)
+==========================  =========  ==========  ===============  ===========  ===========  ==========  ==========  ============  ===================================
+first_synthesis (NSUB 4)    741dcd5    kfp_lane    synthesis        -            -            -           -           -             497,847
+first_synthesis (NSUB 4)    3cb2039    kfp_top     synthesis        -            -            -           -           -             923,644
+setup_area                  b776952    kfp_top     synthesis        0.15 (est.)  -            -           -           -             344,825 (siddon_setup alone)
+placement                   3316471    kfp_lane    global place     +0.698       0            -           -           -             339,256 after synthesis
+placement                   3316471    kfp_top     global place     -0.241       -1.834       -           -           -             446,239 after synthesis
+routing                     98c60a9    kfp_lane    sign-off         +1.122       0            +0.083      0           0             428,251 routed
+routing                     98c60a9    kfp_top     DRC, stopped     +0.439       0            +0.097      0           8,334 (1)     545,443 routed
+closure, builds 1 to 13     73ddd28    kfp_top     global route     -            -            -           0 to 277    -             -
+closure                     73ddd28    kfp_lane    sign-off         +0.969 (2)   0            +0.082      0           0             429,100 routed
+closure                     73ddd28    kfp_top     sign-off         +0.357 (2)   0            +0.107      0           0             540,025 routed
+release, record runs        0f4d0cd    kfp_lane    sign-off         +0.969       0            +0.082      0           0             429,100 routed
+release, record runs        0f4d0cd    kfp_top     sign-off         +0.357       0            +0.107      0           0             540,025 routed
+release runs                d21a5ac    kfp_lane    release          +0.969       0            +0.082      0           0             429,100 routed
+release runs                d21a5ac    kfp_top     release          +0.357       0            +0.107      0           0             540,025 routed
+release 1.0, clean build    f8333d7    kfp_lane    release          +0.969       0            +0.082      0           0             429,100 routed
+release 1.0, clean build    f8333d7    kfp_top     release          +0.357       0            +0.107      0           0             540,025 routed
+closure_125, first top      0db12a2    kfp_top     routed, timing   +0.157 (3)   0            -           0           -             -
+closure_125                 ea00f4d    kfp_lane    routed, timing   +0.673       0            +0.048 (4)  0           -             -
+closure_125                 ea00f4d    kfp_top     routed, timing   +0.434       0            +0.111      0           -             -
+closure_125, new grid       2a44d4e    kfp_top     routed, timing   -0.160       -            -           0           -             -
+closure_125                 b536456    kfp_top     routed, timing   +0.311       0            +0.100      0           -             -
+whole runs, 8.0 ns (5)      3e2bd69    kfp_lane    sign-off         +0.673       0            +0.048 (4)  0           0             432,929 routed
+whole runs, 8.0 ns (5)      3e2bd69    kfp_top     sign-off         +0.311       0            +0.100      0           0             549,614 routed
+==========================  =========  ==========  ===============  ===========  ===========  ==========  ==========  ============  ===================================
 
 (1) 142 NW.b1 and 8,192 metal1_pin_Offgrid markers when the whole run was
 stopped in DRC, both traced in ``closure.rst``. (2) sign-off's figures from
 the whole runs, in which both levels give SIGNOFF PASS; the flow's own are
-+0.660 and +0.410 ns.
++0.660 and +0.410 ns. (3) the first routed top at 8.0 ns, on the flow of
+``0db12a2`` with the lane's 1.0 budgets scaled to 8.0 ns.
+``closure_125.rst`` keeps only its worst setup endpoint, in the sharing loop
+of ``siddon_setup``. (4) against stream data 0.1 ns ahead of the lane's
+clock edge, the minimum input delay of the 8.0 ns budgets, and +0.148 ns
+against data at the edge. (5) every check of both whole runs passed. The
+runs that record release 1.1 are not yet listed.
 
 The flow times its routed database on the layout tool's nominal extraction,
 while sign-off extracts afresh and scales the capacitance by 1.12 at the slow
@@ -69,6 +84,9 @@ The records:
 * ``release.rst``: whole runs with the frozen outline, release runs, the
   clean build of release 1.0 and the next steps on the worst paths, with
   ``release_kfp_lane.txt``, ``release_kfp_top.txt`` and ``release_build.txt``.
+* ``closure_125.rst``: both levels closed at 8.0 ns, from the 1.0 paths
+  through the top routed with the new grid to the passing build at
+  ``b536456``.
 * ``power_grid.rst``: the top fed at the strap ends on the die edges, and
   its grid redesigned for the drop at full load.
 * ``equivalence.rst``: the top's routed netlist proved against its RTL,
