@@ -116,6 +116,28 @@ into its capture register (+0.434 ns), whose SRAM clock-to-output of about
 the read of bank 1 into its capture registers (+0.673 ns), a single stage
 after the macro.
 
+Boundary budgets. ``make boundary-timing`` on the parasitics of the whole
+runs at ``3e2bd69`` measured each side of the lane ports in place, slow
+corner, worst of the four lanes. The following table gives the top's side
+against the lane's budget.
+
+==========  ==========  ==========  ==========  ===========
+Ports       Top's side  Budget      Lane side   Flat slack
+==========  ==========  ==========  ==========  ===========
+rst_n       3.283 ns    3.00 ns     3.599 ns    +0.973 ns
+valids      3.588 ns    4.25 ns     2.617 ns    +1.589 ns
+ray_data    2.157 ns    5.25 ns     1.607 ns    +4.102 ns
+img_data    3.813 ns    5.25 ns     1.737 ns    +2.555 ns
+cnt_ready   0.773 ns    5.25 ns     1.301 ns    +5.675 ns
+ray_ready   5.087 ns    5.65 ns     1.530 ns    +1.477 ns
+img_ready   3.867 ns    4.65 ns     1.991 ns    +2.170 ns
+cnt_data    4.383 ns    5.20 ns     1.357 ns    +2.010 ns
+==========  ==========  ==========  ==========  ===========
+
+The top's reset tree to the lanes overruns its 3.0 ns share by 0.28 ns,
+and the path closes only because the lane's side leaves 1.4 ns of its own.
+The budget was not changed.
+
 4 Not checked here
 ==================
 

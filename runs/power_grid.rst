@@ -51,8 +51,12 @@ violation, and the flow's routed setup and hold slack are +0.088 and
 (``38d4abc``), with both nets fed and in one piece.
 
 Before this, the lane placed for 8.0 ns stopped at global route with one
-Metal3 edge a track over its adjusted capacity, and Metal3 now keeps 55% of
-its tracks (``dea6483``).
+Metal3 edge a track over its adjusted capacity, and these runs let Metal3
+keep 55% of its tracks (``dea6483``). The release keeps the lane's own
+settings of the closure instead (routability-driven placement at a density
+of 0.56, Metal2 and Metal3 at 0.50 and 0.40), so the whole runs read
+another lane layout. Its power there is 44.49 mW against 38.83 mW here,
+and the cause of that difference was not traced.
 
 On the same layouts at ``38d4abc``, the lane's run of power, IR, DRC and
 LVS passes, and so do the top's antenna and LVS checks (12 of 12 items,
