@@ -407,34 +407,36 @@ routed DEF and the cells', SRAMs' and lane's own layouts.
 6 Routed results
 ================
 
-The following table gives both levels as routed by flow ``73ddd28``, at
-commit ``1b2e196`` of the RTL, timed on extracted wires with 5% derates and
-0.25 ns of setup uncertainty. The flow's figures are at slow_1p08V_125C for
-setup and fast_1p32V_m40C for hold, with the test pins free. Sign-off's
-are from the whole runs of ``runs/closure.rst``.
+The following table gives both levels of release 1.1 as routed by flow
+``b536456`` at 8.0 ns, with the RTL of commit ``1b2e196``, timed on
+extracted wires with 5% derates and 0.25 ns of setup uncertainty. The
+flow's figures are at slow_1p08V_125C for setup and fast_1p32V_m40C for
+hold, with ``scan_en`` free. Sign-off's are from the whole runs at
+``3e2bd69`` (``runs/closure_125.rst``), where cells and area are counted
+without fill.
 
 =====================================  ================  ================
 Figure                                 kfp_lane          kfp_top
 =====================================  ================  ================
-Cells, without fill                    25,909            37,747
-Cell area                              429,100 um2       540,025 um2
-Utilization placed                     52.2%             52.9%
-Setup WNS after the tree               +0.656 ns         +0.197 ns
-Hold WNS after the tree                +0.100 ns         +0.103 ns
-Setup WNS at global route              +0.668 ns         +0.413 ns
-Hold WNS at global route               +0.038 ns         +0.124 ns
-Setup WNS routed                       +0.660 ns         +0.410 ns
-Hold WNS routed                        +0.086 ns         +0.118 ns
-Setup and hold WNS, sign-off           +0.969, +0.082    +0.357, +0.107
+Cells, without fill                    26,523            39,228
+Cell area                              432,929 um2       549,614 um2
+Utilization placed                     52.4%             53.4%
+Setup WNS after the tree               +0.583 ns         +0.244 ns
+Hold WNS after the tree                +0.100 ns         +0.102 ns
+Setup WNS at global route              +0.611 ns         +0.433 ns
+Hold WNS at global route               +0.030 ns         +0.132 ns
+Setup WNS routed                       +0.614 ns         +0.408 ns
+Hold WNS routed                        +0.068 ns         +0.127 ns
+Setup and hold WNS, sign-off           +0.673, +0.048    +0.311, +0.100
 Total negative slack                   0                 0
 Global-route overflow                  0                 0
 Router violations                      0                 0
-Wire length                            1.31 m            2.17 m
+Wire length                            1.36 m            2.21 m
 =====================================  ================  ================
 
-The lane's worst path in the flow's figures runs from ``scan_en`` through
-a scan output gate to ``scan_out``, which the functional mode holds at 0;
-its worst register path has +0.97 ns. Before repair the tree left the
-lane's hold at -0.221 ns, into the SRAM data inputs, and the top's setup
-at -1.080 ns and shift hold at -1.961 ns, on the crossings from ``hclk``
-registers to the response copies, whose clock arrives over 1 ns later.
+The lane's hold figures are against data 0.1 ns ahead of its clock edge at
+the stream inputs (timing constraints, section 3.4). Before repair the
+tree left the lane's hold at -0.253 ns, into the SRAM data inputs, and the
+top's setup at -1.413 ns and shift hold at -1.848 ns, on the crossings from
+``hclk`` registers to the response copies. Release 1.0's layouts at 8.5 ns
+had +0.969 and +0.082 ns (lane) and +0.357 and +0.107 ns (top) in sign-off.
