@@ -55,25 +55,25 @@ an input or endpoint that no constraint bounds, and on a worst slack more
 than 2% of the shortest clock period (0.16 ns in ``func`` at 8.0 ns, 0.8 ns
 in ``shift``) away from sign-off's. The asynchronous reset inputs carry no
 input delay, only a ``set_max_delay`` bound. The following table gives the
-worst slacks in ns of the check against the whole sign-off runs at
-``0f4d0cd`` (same layouts as release 1.0, at 8.5 ns, where 2% was 0.17 ns).
-These figures were not recorded again at 8.0 ns.
+worst slacks in ns of the check against the whole sign-off runs of the
+clean build of release 1.1 (commit ``131ea11``, ``make signoff``).
 
 ========  =====  ======  =========  ==============  ========  =============
 Level     Mode   Corner  Setup WNS  Sign-off setup  Hold WNS  Sign-off hold
 ========  =====  ======  =========  ==============  ========  =============
-kfp_lane  func   slow        1.019           0.969     0.177          0.195
-kfp_lane  func   fast        2.550           2.569     0.086          0.082
-kfp_lane  shift  slow       21.306          21.133     0.177          0.195
-kfp_lane  shift  fast       22.730          22.696     0.086          0.082
-kfp_top   func   slow        0.415           0.357     0.345          0.373
-kfp_top   func   fast        2.816           2.836     0.118          0.110
-kfp_top   shift  slow        4.757           4.675     0.345          0.373
-kfp_top   shift  fast        6.944           6.962     0.118          0.107
+kfp_lane  func   slow        0.677           0.673     0.189          0.206
+kfp_lane  func   fast        1.736           1.748     0.071          0.048
+kfp_lane  shift  slow       20.502          20.383     0.189          0.206
+kfp_lane  shift  fast       22.399          22.398     0.081          0.067
+kfp_top   func   slow        0.408           0.311     0.348          0.388
+kfp_top   func   fast        2.437           2.445     0.128          0.100
+kfp_top   shift  slow        2.593           2.483     0.348          0.388
+kfp_top   shift  fast        5.810           5.852     0.128          0.100
 ========  =====  ======  =========  ==============  ========  =============
 
 The differences come from the nominal parasitics of the views. The largest,
-0.173 ns, lies on the lane's reset tree in scan shift at the slow corner.
+0.119 ns, lies in the lane's scan shift at the slow corner, and the largest
+in ``func``, 0.097 ns, in the top's setup at the slow corner.
 
 ``make check-views-top`` reads the top's Liberty and LEF views back in fresh
 OpenSTA and OpenROAD sessions. At each corner and in each mode it times a
@@ -88,25 +88,22 @@ abstract in a wrapper chip and checks its size, pins, directions, edges,
 supplies and obstructions against the routed DEF and the netlist. A timing
 view cannot hold a bound that ignores clock latency, so the reset inputs and
 ``scan_in[4]`` are listed and not compared, and in ``shift`` the view, which
-is written in ``func``, reads ``rst_n`` up to 1.14 ns better than the routed
-netlist.
+is written in ``func``, reads ``rst_n`` several nanoseconds better than the
+routed netlist (table below).
 
-On the build of commit ``3e2bd69`` the check passed in 51 s. Every port's
-setup and hold slack lay within 0.074 ns of the routed figures at every
-corner and in both modes, and the abstract's size, its 273 signal pins and
-its supply shapes at the strap ends were those of the routed DEF. The
-following table gives the check's figures by corner on a build of the
-release 1.0 sources (``51c4e35``), checked with ``a5a4f02`` in 75 s, where
-the abstract matched all 273 signal pins, both supplies and the seven layers
-that the block draws on.
+In the clean build of release 1.1 (commit ``131ea11``) the check passed in
+67 s. The abstract's size, its 273 signal pins, its 106 supply shapes of
+each net at the strap ends and the seven layers that the block draws on
+were those of the routed DEF. The following table gives the check's
+figures by corner, which are the same in both modes.
 
-======  ==========================  ===============  ==================
-Corner  Largest port difference     Minimum period   ``rst_n`` in shift
-======  ==========================  ===============  ==================
-slow    +0.114 ns (hold, img_data)  within 1 ps      +1.140 ns
-typ     +0.084 ns (hold, img_data)  within 1 ps      +0.733 ns
-fast    +0.063 ns (hold, img_data)  within 1 ps      +0.496 ns
-======  ==========================  ===============  ==================
+======  ============================  ===============  ==================
+Corner  Largest port difference       Minimum period   ``rst_n`` in shift
+======  ============================  ===============  ==================
+slow    +0.097 ns (hold, img_data)    within 1 ps      +6.358 ns
+typ     +0.072 ns (hold, img_data)    within 1 ps      +3.992 ns
+fast    +0.054 ns (hold, img_data)    within 1 ps      +2.601 ns
+======  ============================  ===============  ==================
 
 2 Pins
 ======
