@@ -36,6 +36,10 @@ closure_125, new grid       2a44d4e    kfp_top     routed, timing   -0.160      
 closure_125                 b536456    kfp_top     routed, timing   +0.311       0            +0.100      0           -             -
 whole runs, 8.0 ns (5)      3e2bd69    kfp_lane    sign-off         +0.673       0            +0.048 (4)  0           0             432,929 routed
 whole runs, 8.0 ns (5)      3e2bd69    kfp_top     sign-off         +0.311       0            +0.100      0           0             549,614 routed
+record runs, 8.0 ns         753140d    kfp_lane    sign-off         +0.673       0            +0.048 (4)  0           0             432,929 routed
+record runs, 8.0 ns         753140d    kfp_top     sign-off         +0.311       0            +0.100      0           0             549,614 routed
+release 1.1, clean build    131ea11    kfp_lane    release          +0.673       0            +0.048 (4)  0           0             432,929 routed
+release 1.1, clean build    131ea11    kfp_top     release          +0.311       0            +0.100      0           0             549,614 routed
 ==========================  =========  ==========  ===============  ===========  ===========  ==========  ==========  ============  ===================================
 
 (1) 142 NW.b1 and 8,192 metal1_pin_Offgrid markers when the whole run was
@@ -46,8 +50,10 @@ the whole runs, in which both levels give SIGNOFF PASS; the flow's own are
 ``closure_125.rst`` keeps only its worst setup endpoint, in the sharing loop
 of ``siddon_setup``. (4) against stream data 0.1 ns ahead of the lane's
 clock edge, the minimum input delay of the 8.0 ns budgets, and +0.148 ns
-against data at the edge. (5) every check of both whole runs passed. The
-runs that record release 1.1 are not yet listed.
+against data at the edge. (5) every check of both whole runs passed but
+``record``, and ``levels`` at the top, before the 8.0 ns figures were
+recorded. The record runs at ``753140d`` and the clean build of release 1.1
+gave SIGNOFF PASS at both levels (``release_11.rst``).
 
 The flow times its routed database on the layout tool's nominal extraction,
 while sign-off extracts afresh and scales the capacitance by 1.12 at the slow
@@ -87,6 +93,7 @@ The records:
 * ``closure_125.rst``: both levels closed at 8.0 ns, from the 1.0 paths
   through the top routed with the new grid to the passing build at
   ``b536456``.
+* ``release_11.rst``: the clean build of release 1.1 and its release runs.
 * ``power_grid.rst``: the top fed at the strap ends on the die edges, and
   its grid redesigned for the drop at full load.
 * ``equivalence.rst``: the top's routed netlist proved against its RTL,
