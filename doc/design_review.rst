@@ -140,7 +140,8 @@ placement run at ``3316471`` otherwise.
 =========  ==========================================================================================
 ID         Result
 =========  ==========================================================================================
-DR-01      Runs workload (15.39 M segments/s) and rotate (13.65 M segments/s) pass
+DR-01      Runs workload (15.39 M segments/s) and rotate (13.65 M segments/s) pass; at 8.0 ns
+           in the whole runs at ``753140d``, 16.35 and 14.50 M segments/s
 DR-02      Run directed, case axis: 12 merged reads a segment in the model, 16 cycles a segment
            (set by the 16 crossings of each sub-ray), held to 1.25 times the larger; passes
 DR-03      Run directed, case misses (one to three empty sub-rays, and all-miss pairs back to back
@@ -163,7 +164,8 @@ DR-12      Top regions after placement: north 52.3%, centre 56.2%, south 52.0% (
            spine was widened to 600 um for the measured counts (L-1). Top global route: no overflow
 DR-13      Lane regions after placement: band 52.5%, east strip 51.7% (``73ddd28``). Lane global
            route: no overflow
-DR-14      Utilization 52.2% (lane) and 52.9% (top) after placement (``73ddd28``)
+DR-14      Utilization 52.2% (lane) and 52.9% (top) after placement (``73ddd28``); release 1.1
+           52.4% and 53.4% (flow ``b536456``)
 DR-15      Top global route with the lane abstracts: no overflow once the channels and the spine's
            edges beside them were kept free of cells and the lanes took their own input diodes
            (``runs/closure.rst``), and no router violation
@@ -174,8 +176,9 @@ R2-4       Run handshake (accesses during and across a core reset end with ERROR
 R2-5       Run core_reset (TABLES_VALID reads 0, crystal beats wait until it is set): passes
 L-1        Lane 22,494 and top 33,658 cells after synthesis, 141,383 routed in all (4 x 25,909 +
            37,747, ``73ddd28``), at 52% placed; the plan's size is corrected to these counts and
-           the outline frozen as a goal, met at both levels in the runs at ``0f4d0cd``
-L-2        Workload 15.39 M segments/s at three sub-rays
+           the outline frozen as a goal, met at both levels in the runs at ``0f4d0cd``; release
+           1.1 has 145,320 (4 x 26,523 + 39,228, flow ``b536456``) in the same outlines
+L-2        Workload 15.39 M segments/s at three sub-rays, 16.35 at 8.0 ns (``753140d``)
 R3-1       make check-view-sdc on the views of flow ``73ddd28``: 16 of 16 level, mode, corner and
            check rows within 2% of the period of the whole runs at ``0f4d0cd`` (largest 0.173 ns
            of 0.8 in shift); the planted view fails on its misnamed port; passes

@@ -339,7 +339,8 @@ their functional values. The lane's worst path runs through the MAC's sum
 of products, and the top's through 43 cells of siddon_setup, from
 ``s5_q`` to ``rest_q``. The top is timed with the lane's placed Liberty
 view, so paths inside the lanes are left out and the top's figures are
-estimates.
+estimates. These are the first placement, at 8.5 ns, and section 6 gives
+release 1.1 as routed at 8.0 ns.
 
 5 Clock tree and routing
 ========================

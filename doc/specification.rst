@@ -25,7 +25,7 @@ both response copies once for each sub-ray, copy A for crystal 1 and copy B
 for crystal 2. ``subray_gen`` forms the two sample points of each sub-ray and
 the product of their weights. ``siddon_setup`` turns each sub-ray into a
 tracer record with one read of the reciprocal table. ``dispatch`` sends the
-four records of a segment to a lane of the bin that has room, and records the
+three records of a segment to a lane of the bin that has room, and records the
 lane order. Each lane traces, merges, reads its image and accumulates one
 count for the segment. ``collect`` takes counts from the lanes in LOR order
 and drives the count port on the south edge. ``image_router`` takes sector
@@ -67,7 +67,7 @@ Unit             Contents
 ===============  ==========================================================
 lane_ports       port registers and the lane clock gate
 record_queue     one waiting record per tracer, the tracer keeps its own copy
-tracer (x4)      Siddon step, length weighting, word folding, output queue
+tracer (x3)      Siddon step, length weighting, word folding, output queue
 merge            joins records of one image word, sums weights per voxel
 image_memory     two 512x64 banks, read capture, bank mux, image-word register
 mac              four 16x16 products, segment accumulation, count queue
@@ -320,8 +320,8 @@ so one count unit is ``2^-8`` of voxel value times weight times length in
 voxels.
 
 The model counts one read for each distinct word among a segment's records,
-which is the fewest reads that the merge can form. A segment of four
-sub-rays parallel to x in four different rows of the sector then needs 16
+which is the fewest reads that the merge can form. A segment of three
+sub-rays parallel to x in three different rows of the sector then needs 12
 reads.
 
 4.7 Error against an exact trace

@@ -68,7 +68,8 @@ density, and no fill was inserted. The top's LVS and DRC took the lanes as
 black boxes that had passed on the same GDS, and the kit's SRAMs as the
 kit's. Equivalence of the RTL against the routed netlist rests on random
 simulation (20,000 cycles) for 494 of 11,664 compare points of the top,
-those at the reciprocal table's address pins. The crossing check did not
+mostly registers of the setup's arithmetic, with the eight address pins of
+the reciprocal table among them. The crossing check did not
 search the shift mode. Power is measured at the typical corner without
 glitches. The integration notes, section 9, list what the hand-off views
 leave unchecked.
