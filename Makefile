@@ -266,6 +266,46 @@ check-planted-views: $(kfp_top_VIEWS)
 	  CHECK_VIEWS_ARGS="--parts abstract --lef $(VIEWS_BAD)/missing_pin.lef",no pin cnt_valid in the abstract)
 
 # ----------------------------------------------------------------------------
+# Antennas layer by layer
+# ----------------------------------------------------------------------------
+# The kit's antenna deck takes any diffusion on a net as its diode, even a
+# driver in the other level that only a higher metal joins, so a stricter
+# form of it, written from the installed deck, is run on the GDS.
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_RUNS := $(BUILD)/checks/antenna
+ANTENNA_GDS   = $(BUILD)/$(ANTENNA_TOP)/final.gds
+ANTENNA_OUT   = $(ANTENNA_RUNS)/$(ANTENNA_TOP)
+
+$(ANTENNA_RUNS)/layered.drc: scripts/antenna_deck.py $(ANTENNA_DECK)
+	$(PYTHON) scripts/antenna_deck.py $(ANTENNA_DECK) --out $@
+
+check-antenna-level: $(ANTENNA_RUNS)/layered.drc
+	@test -n "$(ANTENNA_TOP)" && test -f "$(ANTENNA_GDS)" || { echo "check_antenna: FAIL, no GDS '$(ANTENNA_GDS)'"; exit 1; }
+	@rm -rf $(ANTENNA_OUT) && mkdir -p $(ANTENNA_OUT)
+	@echo "check_antenna: $(ANTENNA_TOP) from $(ANTENNA_GDS)"
+	klayout -b -r $(ANTENNA_RUNS)/layered.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+	  -rd report=$(abspath $(ANTENNA_OUT))/antenna.lyrdb -rd threads=$(THREADS) > $(ANTENNA_OUT)/run.log 2>&1 \
+	  || { tail -20 $(ANTENNA_OUT)/run.log; echo "check_antenna: FAIL, the deck stopped"; exit 1; }
+	$(PYTHON) scripts/check_antenna.py $(ANTENNA_OUT)/antenna.lyrdb --log $(ANTENNA_OUT)/run.log --top $(ANTENNA_TOP)
+
+check-antenna: gds
+	status=0; \
+	for level in kfp_lane kfp_top; do \
+	  $(MAKE) --no-print-directory check-antenna-level ANTENNA_TOP=$$level || status=1; \
+	done; \
+	exit $$status
+
+check-planted: check-planted-antenna
+
+check-planted-antenna:
+	@mkdir -p $(ANTENNA_RUNS)/planted
+	klayout -b -r tests/cases/antenna_upper_diode/make_gds.py -rd out=$(abspath $(ANTENNA_RUNS))/planted/antenna_upper_diode.gds
+	$(call planted,antenna_upper_diode,check-antenna-level ANTENNA_TOP=antenna_upper_diode \
+	  ANTENNA_GDS=$(ANTENNA_RUNS)/planted/antenna_upper_diode.gds ANTENNA_OUT=$(ANTENNA_RUNS)/planted/run,Ant.b_Metal2 *1)
+
+.PHONY: check-antenna check-antenna-level check-planted-antenna
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Each step runs in order and stops the run at its first failure.
