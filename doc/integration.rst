@@ -33,7 +33,12 @@ Constraints            build/kfp_top/views/kfp_top.MODE.sdc         all         
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. Each
 Liberty view is written in a session of its own with one corner loaded, from
-the functional constraints without driving cells. The parasitics come from
+the functional constraints without driving cells, because with several
+corners loaded every view would take the slow corner's clock-to-output and
+hide hold misses in the chip. The clock-to-output of ``cnt_valid`` at the
+smallest load reads 3.55, 2.23 and 1.46 ns in the top's slow, typical and
+fast views (lane 2.13, 1.36 and 0.91 ns), in the build of ``baaa727``.
+The parasitics come from
 the kit's nominal rules, which sign-off scales by 1.12 and 0.88 for its
 maximum and minimum corners. The GDS holds the four lanes, the SRAMs and the
 standard cells merged, and the netlist holds ``kfp_lane`` as a module of its
@@ -344,5 +349,7 @@ open for the chip:
   density.
 * The drop in the chip's own grid up to the block's feed points is in
   neither level's analysis (section 4).
-* The kit's stricter antenna deck was not run on the top's GDS. Sign-off's
-  antenna check passes at both levels.
+* Sign-off's antenna check passes at both levels. A stricter form of the
+  kit's deck, which judges each layer before the layers above join a
+  diode, gives no marker on the lane's GDS or on the top's with the lanes
+  in full. It was run once, on the build of release 1.1.

@@ -40,6 +40,10 @@ record runs, 8.0 ns         753140d    kfp_lane    sign-off         +0.673      
 record runs, 8.0 ns         753140d    kfp_top     sign-off         +0.311       0            +0.100      0           0             549,614 routed
 release 1.1, clean build    131ea11    kfp_lane    release          +0.673       0            +0.048 (4)  0           0             432,929 routed
 release 1.1, clean build    131ea11    kfp_top     release          +0.311       0            +0.100      0           0             549,614 routed
+release 1.1, new machine    baaa727    kfp_lane    release          +0.673       0            +0.048 (4)  0           0             432,929 routed
+release 1.1, new machine    baaa727    kfp_top     release          +0.311       0            +0.100      0           0             549,614 routed
+antenna, layer by layer     a1a9af0    kfp_lane    GDS              -            -            -           -           0 (6)         -
+antenna, layer by layer     a1a9af0    kfp_top     GDS              -            -            -           -           0 (6)         -
 ==========================  =========  ==========  ===============  ===========  ===========  ==========  ==========  ============  ===================================
 
 (1) 142 NW.b1 and 8,192 metal1_pin_Offgrid markers when the whole run was
@@ -53,7 +57,9 @@ clock edge, the minimum input delay of the 8.0 ns budgets, and +0.148 ns
 against data at the edge. (5) every check of both whole runs passed but
 ``record``, and ``levels`` at the top, before the 8.0 ns figures were
 recorded. The record runs at ``753140d`` and the clean build of release 1.1
-gave SIGNOFF PASS at both levels (``release_11.rst``).
+gave SIGNOFF PASS at both levels (``release_11.rst``). (6) antenna
+markers of the layer-by-layer deck on the GDS of the ``baaa727`` build
+(``antenna.rst``).
 
 The flow times its routed database on the layout tool's nominal extraction,
 while sign-off extracts afresh and scales the capacitance by 1.12 at the slow
@@ -99,3 +105,5 @@ The records:
 * ``equivalence.rst``: the top's routed netlist proved against its RTL,
   including the reciprocal table's address pins that sign-off's RTL check
   leaves to random cycles.
+* ``antenna.rst``: a layer-by-layer form of the kit's antenna deck on both
+  levels' GDS, and its planted case.

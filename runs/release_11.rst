@@ -67,4 +67,41 @@ kit's. Sign-off's RTL check leaves 488 of the top's 11,664 compare points
 on 20,000 random cycles, which ``make equivalence-top`` proves in two
 steps with the crossings and scan mode left out (``equivalence.rst``).
 Power is measured at the typical corner without glitches. Fill, density,
-capture at speed, ATPG and the kit's stricter antenna deck were not run.
+capture at speed and ATPG were not run. A stricter, layer-by-layer form
+of the kit's antenna deck was run later on a rebuild of the same layouts
+and gives no marker at either level (``antenna.rst``).
+
+4 Rebuild on a new machine
+==========================
+
+The machine was replaced after the release, with 15 cores and 47 GB of
+memory, and none of the earlier builds was kept. A new checkout of
+``baaa727``, which changes only records and documents after ``131ea11``,
+was built with an empty build folder, at 8 threads::
+
+    make signoff THREADS=8
+    make signoff-release THREADS=8
+
+``make signoff`` took 3,002 s (50 min 2 s) and passed every step of the
+table in section 1, with SIGNOFF PASS at both levels (lane 30 checks, top
+31). All 43 figures that sign-off shares with ``signoff.csv`` equal the
+recorded ones to six digits, and the own checks gave the figures of
+section 1 (flat +0.384 / +0.092 ns, idle 1.4% of 157.87 mW, view SDC
+largest difference 0.119 ns, view read-back in 46 s). ``make
+signoff-release`` then gave SIGNOFF PASS at both levels in 1,203 s
+(20 min 3 s), with the lock and the record compared. The one figure that
+moved is not a design figure: sign-off's RTL check left 494 of the top's
+11,664 compare points to random cycles in both runs of this build, against
+488 in the record runs, and ``make equivalence-top`` proved the top
+equivalent in both steps again.
+
+The timing views were checked after the notes on the flow were corrected
+to say that a partition's Liberty views must each be written with one
+corner loaded. The flow already writes them so, and the clock-to-output of
+``cnt_valid`` at the smallest load reads 2.13, 1.36 and 0.91 ns in the
+lane's slow, typical and fast views (top 3.55, 2.23 and 1.46 ns). The top's
+sign-off times the lanes from these views, and its fast hold (+0.100 ns)
+agrees with the flat check's (+0.092 ns), which reads both netlists.
+
+The layer-by-layer antenna deck was run on this build too (``antenna.rst``)
+and gives no marker at either level.
