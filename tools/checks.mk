@@ -36,13 +36,15 @@ CHECK_SETTINGS     ?=
 CHECK_LANE_SPEF ?=
 CHECK_TOP_SPEF  ?=
 
-CHECK_DESIGN   := designs/kfp_top.json
-CHECK_JSON      = $(shell $(PYTHON) -c 'import json; design = json.load(open("$(CHECK_DESIGN)")); print($(1))')
-CHECK_RTL      ?= $(call CHECK_JSON," ".join(design["files"]))
-CHECK_BENCH    := $(call CHECK_JSON," ".join(design["bench"]["files"]))
-CHECK_PERIOD   := $(call CHECK_JSON,"%g" % design["clocks"][0]["period_ns"])
-CHECK_MODELS    = $$(cat $(KIT)/cell_verilog.list $(KIT)/kfp_top.macro_verilog.list)
-CHECK_SRAM_CORE = $$(cat $(KIT)/sram_behavioral.list)
+CHECK_DESIGN        ?= designs/kfp_top.json
+CHECK_JSON           = $(shell $(PYTHON) -c 'import json; design = json.load(open("$(CHECK_DESIGN)")); print($(1))')
+CHECK_RTL           ?= $(call CHECK_JSON," ".join(design["files"]))
+CHECK_BENCH         := $(call CHECK_JSON," ".join(design["bench"]["files"]))
+CHECK_BENCH_INCLUDE := $(call CHECK_JSON," ".join(design["bench"]["inc"]))
+CHECK_PERIOD        := $(call CHECK_JSON,"%g" % design["clocks"][0]["period_ns"])
+CHECK_MODELS         = $$(cat $(KIT)/cell_verilog.list $(KIT)/kfp_top.macro_verilog.list)
+CHECK_SRAM_CORE      = $$(cat $(KIT)/sram_behavioral.list)
+CHECK_CLOCK_GATE    ?= tb/cells/sg13g2_slgcp_1.sv
 
 # Copy a file when its content differs, so that an unchanged input keeps its
 # date and rebuilds nothing.
@@ -95,7 +97,7 @@ check-reset: check-reset-rtl check-reset-netlist
 
 check-reset-rtl:
 	@mkdir -p $(CHECKS)/reset
-	@printf '%s\n' tb/cells/sg13g2_slgcp_1.sv $$(cat $(KIT)/kfp_top.macro_verilog.list) $(CHECK_SRAM_CORE) \
+	@printf '%s\n' $(CHECK_CLOCK_GATE) $$(cat $(KIT)/kfp_top.macro_verilog.list) $(CHECK_SRAM_CORE) \
 	  $(CHECK_RTL) scripts/check_reset.sv > $(CHECKS)/reset/rtl.f
 	$(call check_run,$(CHECK_SIM) sim -f $(CHECKS)/reset/rtl.f --top check_reset --timescale 1ns/1ps \
 	  -DFUNCTIONAL --threads 4,$(CHECKS)/reset/rtl.log)
@@ -216,7 +218,8 @@ CHECK_POWER_FULL_WINDOW ?= workload_start_ns workload_end_ns
 CHECK_POWER_IDLE_RUN    ?= +test=idle
 CHECK_POWER_IDLE_WINDOW ?= idle_start_ns idle_end_ns
 CHECK_POWER_LIMIT       ?= 0.15
-POWER_BENCH             := $(BUILD)/checks/power_bench/$(CHECK_STAGE)
+CHECK_POWER_BENCH       ?= $(BUILD)/checks/power_bench/$(CHECK_STAGE)
+POWER_BENCH             := $(CHECK_POWER_BENCH)
 
 check-power: check-parasitics $(POWER_BENCH)/obj/bench
 	@rm -rf $(CHECKS)/power && mkdir -p $(CHECKS)/power
@@ -251,13 +254,14 @@ $(POWER_BENCH)/kfp_lane.v $(POWER_BENCH)/kfp_top.v: check-parasitics
 # Unpacked arrays stay out of the dump, because tracing the testbench's stops
 # Verilator 5.046 with an internal error in its localize pass.
 $(POWER_BENCH)/obj/bench: $(POWER_BENCH)/cells.v $(POWER_BENCH)/kfp_lane.v $(POWER_BENCH)/kfp_top.v \
-                          $(CHECK_BENCH) scripts/check_power.cpp tb/cells/sg13g2_slgcp_1.sv
+                          $(CHECK_BENCH) scripts/check_power.cpp $(CHECK_CLOCK_GATE)
 	@rm -rf $(@D)
 	@echo "check: building the testbench on the netlists"
 	verilator --cc --exe --build --timing --trace-vcd --trace-underscore --trace-max-array 1 --prefix Vbench \
-	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -DFUNCTIONAL -Itb --top-module kfp_tb \
+	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -DFUNCTIONAL \
+	  $(addprefix -I,$(CHECK_BENCH_INCLUDE)) --top-module kfp_tb \
 	  -j $(THREADS) --Mdir $(@D) -o bench -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
-	  $(POWER_BENCH)/cells.v tb/cells/sg13g2_slgcp_1.sv $$(cat $(KIT)/kfp_top.macro_verilog.list) $(CHECK_SRAM_CORE) \
+	  $(POWER_BENCH)/cells.v $(CHECK_CLOCK_GATE) $$(cat $(KIT)/kfp_top.macro_verilog.list) $(CHECK_SRAM_CORE) \
 	  $(POWER_BENCH)/kfp_lane.v $(POWER_BENCH)/kfp_top.v $(CHECK_BENCH) $(abspath scripts/check_power.cpp) \
 	  > $(POWER_BENCH)/build.log 2>&1 || { grep -m 5 '%Error' $(POWER_BENCH)/build.log; exit 1; }
 
