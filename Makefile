@@ -147,11 +147,20 @@ OWN_CHECKS := check-scan check-reset check-flat-timing check-power check-floorpl
               check-channels check-withdrawn-final check-view-sdc check-views-top \
               equivalence-top
 
+# Release 1.2 follows: the ECO is applied to the routed top of 1.1 and
+# signed off as kfp_top_eco, and the own checks run on the ECO top too.
+OWN_CHECKS_ECO := own-checks-eco equivalence-top-eco
+
 signoff: gds views
 	status=0; \
 	$(SIGNOFF) signoff/kfp_lane.toml --out $(BUILD)/signoff/kfp_lane || status=1; \
 	$(SIGNOFF) signoff/kfp_top.toml --out $(BUILD)/signoff/kfp_top || status=1; \
 	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory eco || { echo "signoff: eco failed"; status=1; }; \
+	$(SIGNOFF) signoff/kfp_top_eco.toml --out $(BUILD)/signoff/kfp_top_eco || status=1; \
+	for check in $(OWN_CHECKS_ECO); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -160,6 +169,7 @@ signoff: gds views
 signoff-release:
 	$(SIGNOFF) --release signoff/kfp_lane.toml --out $(BUILD)/signoff/kfp_lane
 	$(SIGNOFF) --release signoff/kfp_top.toml --out $(BUILD)/signoff/kfp_top
+	$(SIGNOFF) --release signoff/kfp_top_eco.toml --out $(BUILD)/signoff/kfp_top_eco
 
 # ----------------------------------------------------------------------------
 # Worst paths and pin maps
@@ -204,7 +214,7 @@ check-planted: check-planted-paths check-planted-pin-map
 CHECK_VIEW_SDC_REPORTS ?= $(BUILD)/signoff
 CHECK_VIEW_SDC_OUT     ?= $(BUILD)/checks/view_sdc
 CHECK_VIEW_SDC_ARGS    ?=
-VIEW_SDC_FILES         := $(foreach level,kfp_lane kfp_top,$(foreach mode,func shift,$(BUILD)/$(level)/views/$(level).$(mode).sdc))
+VIEW_SDC_FILES         ?= $(foreach level,kfp_lane kfp_top,$(foreach mode,func shift,$(BUILD)/$(level)/views/$(level).$(mode).sdc))
 
 .PHONY: check-view-sdc check-planted-view-sdc
 
@@ -230,14 +240,15 @@ check-planted-view-sdc: $(BUILD)/kfp_lane/views/kfp_lane.func.sdc
 # netlist and SPEF and one on a wrapper that holds the top as a cell of its
 # Liberty view, and the port and clock figures are compared. The abstract is
 # placed in a wrapper chip and held to the routed DEF and the netlist.
-CHECK_VIEWS_OUT  ?= $(BUILD)/checks/views
-CHECK_VIEWS_ARGS ?=
-TOP_VIEWS        := $(BUILD)/kfp_top/views
-VIEWS_BAD        := $(PLANTED)/views_bad
+CHECK_VIEWS_OUT   ?= $(BUILD)/checks/views
+CHECK_VIEWS_ARGS  ?=
+TOP_VIEWS         := $(BUILD)/kfp_top/views
+CHECK_VIEWS_FILES ?= $(kfp_top_VIEWS) $(TOP_VIEWS)/kfp_top.v $(TOP_VIEWS)/kfp_top.func.sdc $(TOP_VIEWS)/kfp_top.shift.sdc
+VIEWS_BAD         := $(PLANTED)/views_bad
 
 .PHONY: check-views-top check-planted-views
 
-check-views-top: $(kfp_top_VIEWS) $(TOP_VIEWS)/kfp_top.v $(TOP_VIEWS)/kfp_top.func.sdc $(TOP_VIEWS)/kfp_top.shift.sdc
+check-views-top: $(CHECK_VIEWS_FILES)
 	$(PYTHON) scripts/check_views.py --build $(BUILD) --level kfp_top --out $(CHECK_VIEWS_OUT) \
 	  --threads $(THREADS) $(CHECK_VIEWS_ARGS)
 
@@ -321,6 +332,8 @@ ci:
 	$(MAKE) -C tests/cases/withdrawn BUILD=$(abspath $(BUILD))/ci/withdrawn
 	$(SIGNOFF) signoff/kfp_lane.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/lane_bench
 	$(SIGNOFF) signoff/kfp_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top_bench
+	$(MAKE) eco-source
+	$(SIGNOFF) signoff/kfp_top_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top_eco_bench
 	$(MAKE) place-lane
 	$(MAKE) equivalence-lane
 	$(SIGNOFF) signoff/kfp_lane.toml --early $(BUILD)/kfp_lane/3_place.def --out $(BUILD)/ci/lane_early
@@ -340,3 +353,168 @@ WITHDRAWN_FINAL = $(WITHDRAWN_CHECKED) \
 
 check-withdrawn-final: kit
 	$(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN_FINAL)
+
+# ----------------------------------------------------------------------------
+# Release 1.2: ECO on the routed top of release 1.1
+# ----------------------------------------------------------------------------
+# The sources of 1.1 stay as released. The ECO's RTL, model, testbench and
+# cases are a copy of them with the patches of eco/ECO applied in name order.
+ECO          := release_1_2
+ECO_PATCHES  := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_SRC      := $(BUILD)/eco/$(ECO)
+ECO_COPIED   := $(sort $(wildcard rtl/*/*.sv model/*.py tb/*.sv tb/cells/*.sv)) \
+                $(sort $(shell find tests/cases -type f 2>/dev/null))
+
+.PHONY: eco-source
+
+eco-source: $(ECO_SRC)/applied
+
+$(ECO_SRC).stamp: FORCE
+	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES),$(ECO))
+
+$(ECO_SRC)/applied: $(ECO_SRC).stamp
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl model tb $(ECO_SRC)/ && mkdir -p $(ECO_SRC)/tests && cp -r tests/cases $(ECO_SRC)/tests/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -p1 -s -N --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { echo "eco: FAIL, $$patch does not apply"; exit 1; }; \
+	done
+	@find $(ECO_SRC) -name '*.rej' | grep . && { echo "eco: FAIL, rejected hunks"; exit 1; } || true
+	@cd $(ECO_SRC) && find rtl model tb tests -type f | sort | xargs sha256sum > $(abspath $(ECO_SRC))/applied.new
+	@mv $(ECO_SRC)/applied.new $@
+	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+
+# The changed cones, taken from the synthesis of the patched RTL and spliced
+# into the released synthesized netlist, which is the ECO's synthesized
+# netlist, with the same cells as Tcl for the layout stage
+ECO_BUILD := $(BUILD)/kfp_top_eco
+ECO_CELLS := $(ECO_BUILD)/eco_cells.tcl
+
+$(ECO_BUILD)/cones.stamp: FORCE | $(ECO_BUILD)/resynth/1_synth.v $(BUILD)/kfp_top/1_synth.v
+	$(call stamp,$(BUILD)/kfp_top/1_synth.v $(ECO_BUILD)/resynth/1_synth.v eco/$(ECO)/splice.json \
+	  scripts/eco_cones.py scripts/netlist.py $(KIT)/cell_lib_slow.list,$(ECO))
+
+$(ECO_BUILD)/1_synth.v $(ECO_CELLS) &: $(ECO_BUILD)/cones.stamp
+	$(PYTHON) scripts/eco_cones.py --released $(BUILD)/kfp_top/1_synth.v --patched $(ECO_BUILD)/resynth/1_synth.v \
+	  --liberty $$(cat $(KIT)/cell_lib_slow.list) --splice eco/$(ECO)/splice.json --prefix eco12_ \
+	  --netlist-out $(ECO_BUILD)/1_synth.v --tcl-out $(ECO_CELLS) --report-out $(ECO_BUILD)/cones.txt
+
+include tools/eco.mk
+
+# ECO top's GDS, netlist and plain SDC of each mode, as for the released top
+ECO_VIEW_DIR := $(ECO_BUILD)/views
+
+.PHONY: eco eco-views
+
+$(ECO_BUILD)/gds.stamp: FORCE | $(ECO_BUILD)/final.odb $(GDS_VIEWS_kfp_top)
+	$(call stamp,$(ECO_BUILD)/final.def $(call level_lefs,kfp_top) $(call level_gds,kfp_top) flow/lib/merge_gds.py,$(EMPTY_CELLS))
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.stamp
+	@echo "kfp_top_eco: final.gds"
+	@klayout -zz -r flow/lib/merge_gds.py -rd design=$(ECO_BUILD)/final.def -rd top=kfp_top -rd lyt=$(LYT) \
+	  -rd lefs="$(call level_lefs,kfp_top)" -rd gds="$(call level_gds,kfp_top)" -rd empty='$(EMPTY_CELLS)' \
+	  -rd out=$@ > $(ECO_BUILD)/logs/8_gds.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/8_gds.log; exit 1; }
+	@tail -1 $(ECO_BUILD)/logs/8_gds.log
+
+$(ECO_VIEW_DIR)/kfp_top.gds: $(ECO_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEW_DIR)/kfp_top.v: $(ECO_BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $(ECO_BUILD)/final.v $@
+
+$(ECO_VIEW_DIR)/kfp_top.%.sdc: constraints/kfp_top_%.sdc scripts/view_sdc.tcl $(ECO_VIEW_DIR)/kfp_top.v \
+                               $(ECO_VIEW_DIR)/kfp_top.spef $(VIEWS_kfp_top) $(KIT)/kit.tcl $(wildcard $(KIT)/*.list)
+	$(call logged,kfp_top_eco,8_view_sdc_$*,KIT_TCL=$(KIT)/kit.tcl VIEW_LEVEL=kfp_top VIEW_MODE=$* VIEW_SDC=$< \
+	  VIEW_NETLIST=$(ECO_VIEW_DIR)/kfp_top.v VIEW_SPEF=$(ECO_VIEW_DIR)/kfp_top.spef VIEW_BLOCKS="$(VIEWS_kfp_top)" \
+	  VIEW_OUT=$@ openroad -no_splash -no_init -threads 1 -exit scripts/view_sdc.tcl)
+
+eco-views: $(ECO_VIEWS) $(foreach view,gds v func.sdc shift.sdc,$(ECO_VIEW_DIR)/kfp_top.$(view))
+
+eco: $(ECO_BUILD)/final.gds eco-views
+
+# ----------------------------------------------------------------------------
+# Release 1.2: own checks of the ECO top
+# ----------------------------------------------------------------------------
+# The checks of release 1.1, run with the ECO's RTL, testbench, netlists,
+# DEFs, views and sign-off report in place of the released top's, beside the
+# released lane. Their results go to a folder of their own.
+ECO_CHECKS      := $(BUILD)/checks_eco
+ECO_CASES       := $(ECO_SRC)/tests/cases
+ECO_SIGNOFF_RUN ?= $(BUILD)/signoff/kfp_top_eco
+ECO_INPUTS      := CHECKS=$(ECO_CHECKS) CHECK_DESIGN=designs/kfp_top_eco.json \
+                   CHECK_TOP_NETLIST=$(ECO_BUILD)/final.v CHECK_CLOCK_GATE=$(ECO_SRC)/tb/cells/sg13g2_slgcp_1.sv \
+                   CHECK_POWER_BENCH=$(ECO_CHECKS)/power_bench/final \
+                   CHECK_POWER_FULL_RUN="+test=workload +cases=$(ECO_CASES)" \
+                   CHECK_POWER_IDLE_RUN="+test=idle +cases=$(ECO_CASES)"
+
+# Netlists, DEFs and views of release 1.2: the released lane's, the kit's
+# lists, the floorplans and the ECO top's
+WITHDRAWN_ECO = $(filter-out $(BUILD)/kfp_top/%,$(WITHDRAWN_FINAL)) \
+                $(ECO_BUILD)/resynth/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/8_1_eco_place.def \
+                $(ECO_BUILD)/final.v $(ECO_BUILD)/final.def $(ECO_VIEW_DIR)/kfp_top.lef $(ECO_VIEW_DIR)/kfp_top.v \
+                $(foreach corner,slow typ fast,$(ECO_VIEW_DIR)/kfp_top_$(corner).lib)
+
+ECO_OWN_CHECKS := check-scan-eco check-reset-eco check-flat-timing-eco check-power-eco check-floorplan-eco \
+                  check-channels-eco check-withdrawn-eco check-view-sdc-eco check-views-eco
+
+.PHONY: own-checks-eco $(ECO_OWN_CHECKS)
+
+own-checks-eco:
+	status=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own-checks-eco: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+check-scan-eco:
+	$(MAKE) --no-print-directory $(ECO_INPUTS) check-scan
+
+check-reset-eco:
+	$(MAKE) --no-print-directory $(ECO_INPUTS) check-reset
+
+check-flat-timing-eco:
+	$(MAKE) --no-print-directory $(ECO_INPUTS) check-flat-timing
+
+check-power-eco:
+	$(MAKE) --no-print-directory $(ECO_INPUTS) check-power
+
+# The ECO places its cells on the routed top, so it has no DEF before the
+# clock tree and the fill. The floorplan is held on the routed DEF and the
+# channels on the DEF with the new cells placed, both with the tree and the
+# hold cells of release 1.1 counted in the utilization.
+check-floorplan-eco:
+	$(MAKE) --no-print-directory $(ECO_INPUTS) check-channels CHECK_CHANNELS_DEF=$(ECO_BUILD)/final.def
+
+check-channels-eco:
+	$(MAKE) --no-print-directory $(ECO_INPUTS) check-channels CHECK_CHANNELS_DEF=$(ECO_BUILD)/8_1_eco_place.def
+
+check-withdrawn-eco:
+	$(MAKE) --no-print-directory $(ECO_INPUTS) check-withdrawn-final WITHDRAWN_FINAL="$(WITHDRAWN_ECO)"
+
+check-view-sdc-eco:
+	$(MAKE) --no-print-directory $(ECO_INPUTS) check-view-sdc CHECK_VIEW_SDC_OUT=$(ECO_CHECKS)/view_sdc \
+	  VIEW_SDC_FILES="$(ECO_VIEW_DIR)/kfp_top.func.sdc $(ECO_VIEW_DIR)/kfp_top.shift.sdc" \
+	  CHECK_VIEW_SDC_REPORTS=$(patsubst %/,%,$(dir $(ECO_SIGNOFF_RUN))) \
+	  CHECK_VIEW_SDC_ARGS="--levels kfp_top --views $(ECO_VIEW_DIR) --run $(notdir $(ECO_SIGNOFF_RUN))"
+
+check-views-eco:
+	$(MAKE) --no-print-directory $(ECO_INPUTS) check-views-top CHECK_VIEWS_OUT=$(ECO_CHECKS)/views \
+	  CHECK_VIEWS_ARGS="--folder $(ECO_BUILD)" \
+	  CHECK_VIEWS_FILES="$(ECO_VIEWS) $(foreach view,v func.sdc shift.sdc,$(ECO_VIEW_DIR)/kfp_top.$(view))"
+
+# Pictures of the ECO top, with the new cells marked, whole and round them
+ECO_PICTURE_ZOOM_layout_top_eco       := 0
+ECO_PICTURE_ZOOM_layout_top_eco_cells := 120
+
+doc/layout_top_eco.png doc/layout_top_eco_cells.png: doc/%.png: $(ECO_BUILD)/final.def flow/lib/picture.tcl eco/$(ECO)/picture.tcl
+	@echo "kfp_top_eco: $@"
+	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(call level_lefs,kfp_top)" PICTURE_DEF=$< \
+	  PICTURE_WIDTH=$(PICTURE_WIDTH_kfp_top) PICTURE_PNG=$@ PICTURE_ECO_CELLS=$(ECO_BUILD)/reports/8_eco_cells.rpt \
+	  PICTURE_ECO_ZOOM=$(ECO_PICTURE_ZOOM_$*) \
+	  openroad -no_splash -no_init -threads $(THREADS) -gui -exit eco/$(ECO)/picture.tcl \
+	  > $(ECO_BUILD)/logs/8_picture_$*.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/8_picture_$*.log; exit 1; }
+	@grep '^picture:' $(ECO_BUILD)/logs/8_picture_$*.log
+
+pictures: doc/layout_top_eco.png doc/layout_top_eco_cells.png

@@ -27,6 +27,11 @@ LEVELS = {
 }
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
+# A routed DEF also holds fill, decap and antenna diodes, which carry no
+# logic, and hold delay cells, which pass a signal on as a buffer does.
+PHYSICAL_ONLY = ("CORE SPACER", "CORE ANTENNACELL", "CORE WELLTAP")
+BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate)")
+
 # DEF orientation: rotation in degrees counterclockwise, then a mirror
 ORIENTS = {"N": "R0", "W": "R90", "S": "R180", "E": "R270",
            "FN": "MY", "FW": "MYR90", "FS": "MX", "FE": "MXR90"}
@@ -253,7 +258,8 @@ def utilization(design, macros, core, blocked, regions, report):
     cells = []
     for name, component in design["components"].items():
         master = macros.get(component["master"])
-        if master and master["class"].startswith("CORE") and component["status"] != "UNPLACED":
+        if (master and master["class"].startswith("CORE") and master["class"] not in PHYSICAL_ONLY
+                and component["status"] != "UNPLACED"):
             width, height = master["size"]
             cells.append((component["x"] + width / 2, component["y"] + height / 2, width * height))
 
@@ -421,7 +427,7 @@ def scan(design, macros, chains_expected, report):
                 chain.append(inst)
                 domains.add(clock_of(inst))
                 net = net_of.get((inst, "SCD"))
-            elif re.match(r"sg13g2_(buf|inv)", master):
+            elif BUFFER.match(master):
                 net = net_of.get((inst, "A"))
             elif re.match(r"sg13g2_and2_", master) and from_scan_enable(net_of.get((inst, "B"))):
                 net = net_of.get((inst, "A"))
@@ -551,11 +557,12 @@ def check_top(design, macros, settings, lane_settings, report):
     channel_bottom = min(bottom for bottom, top, left, right in channels)
     channel_top = max(top for bottom, top, left, right in channels)
 
-    # Plain channels: only buffers and inverters of long wires
+    # Plain channels: only buffers, inverters and delay cells
     logic = []
     for name, component in components.items():
         master = macros.get(component["master"])
-        if not master or not master["class"].startswith("CORE") or re.match(r"sg13g2_(buf|inv)", component["master"]):
+        if (not master or not master["class"].startswith("CORE") or master["class"] in PHYSICAL_ONLY
+                or BUFFER.match(component["master"])):
             continue
         box = placed_box(component, macros)
         if any(overlap(box, (left, bottom, right, top)) for bottom, top, left, right in channels):

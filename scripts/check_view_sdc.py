@@ -38,7 +38,7 @@ def session(arguments, level, mode, corner):
     """Inputs of one run, and the problems found before it starts."""
     build = Path(arguments.build)
     kit = build / "kit"
-    views = build / level / "views"
+    views = Path(arguments.views) if arguments.views else build / level / "views"
     sdc = Path(arguments.sdc) / f"{level}.{mode}.sdc" if arguments.sdc else views / f"{level}.{mode}.sdc"
     inputs = {"netlist": views / f"{level}.v", "spef": views / f"{level}.spef", "sdc": sdc}
     problems = []
@@ -114,8 +114,8 @@ def read_log(log):
     return figures, periods, problems
 
 
-def signoff_figures(folder, level):
-    path = Path(folder) / level / "report.json"
+def signoff_figures(folder, name):
+    path = Path(folder) / name / "report.json"
     if not path.is_file():
         return None, f"no sign-off report {path}"
     try:
@@ -131,17 +131,23 @@ def main():
     parser.add_argument("--reports", required=True, help="sign-off folder with LEVEL/report.json")
     parser.add_argument("--out", required=True, help="folder for the timer's logs")
     parser.add_argument("--sdc", help="folder with LEVEL.MODE.sdc, instead of each level's views")
+    parser.add_argument("--views", help="folder with one level's views, instead of the build's")
+    parser.add_argument("--run", help="sign-off run of one level in the report folder, instead of the level's")
     parser.add_argument("--levels", nargs="+", default=LEVELS, choices=LEVELS)
     parser.add_argument("--modes", nargs="+", default=MODES, choices=MODES)
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
+    if (arguments.views or arguments.run) and len(arguments.levels) != 1:
+        parser.error("--views and --run take one level")
 
     Path(arguments.out).mkdir(parents=True, exist_ok=True)
     runs = [(level, mode, corner) for level in arguments.levels for mode in arguments.modes for corner in CORNERS]
     with ThreadPoolExecutor(max_workers=arguments.threads) as pool:
         results = list(pool.map(lambda key: run(arguments, *key), runs))
 
-    print(f"check_view_sdc: views and view SDC of each level against sign-off in {arguments.reports}")
+    print(f"check_view_sdc: views and view SDC of each level against sign-off in {arguments.reports}"
+          + (f", views from {arguments.views}" if arguments.views else "")
+          + (f", run {arguments.run}" if arguments.run else ""))
     print(f"  {'level':<9} {'mode':<6} {'corner':<6} {'check':<6} {'view':>9} {'sign-off':>9} {'diff':>7} "
           f"{'limit':>6}  verdict")
     notes = []
@@ -149,7 +155,7 @@ def main():
     for (level, mode, corner), (log, problems) in zip(runs, results):
         figures, periods, found = read_log(log) if log.is_file() else ({}, {}, [])
         problems += found
-        reference, missing = signoff_figures(arguments.reports, level)
+        reference, missing = signoff_figures(arguments.reports, arguments.run or level)
         if missing:
             problems.append(missing)
         limit = SHARE * min(periods.values()) if periods else None

@@ -220,7 +220,7 @@ def read_timing(log):
 def timing_run(arguments, corner, mode):
     """Routed netlist and its SPEF, then the wrapper on the Liberty view."""
     build, level = Path(arguments.build), arguments.level
-    kit, views = build / "kit", build / level / "views"
+    kit, views = build / "kit", level_folder(arguments) / "views"
     folder = Path(arguments.out) / f"{corner}_{mode}"
     folder.mkdir(parents=True, exist_ok=True)
     for stale in folder.iterdir():
@@ -513,11 +513,11 @@ def abstract_run(arguments, bits):
     kit = build / "kit"
     out = Path(arguments.out) / "abstract"
     out.mkdir(parents=True, exist_ok=True)
-    lef = Path(arguments.lef) if arguments.lef else build / level / "views" / f"{level}.lef"
+    lef = Path(arguments.lef) if arguments.lef else level_folder(arguments) / "views" / f"{level}.lef"
     block_lefs = [str(build / block / "views" / f"{block}.lef") for block in BLOCKS[level]]
     technology = read_list(kit / "tech_lef.list") + read_list(kit / "cell_lef.list")
     routed_lefs = technology + read_list(kit / f"{level}.macro_lef.list") + block_lefs
-    definition = build / level / "final.def"
+    definition = level_folder(arguments) / "final.def"
     missing = [path for path in [lef, definition, *map(Path, routed_lefs)] if not path.is_file()]
     if missing:
         return [], [], [f"no file {path}" for path in missing]
@@ -538,13 +538,18 @@ def abstract_run(arguments, bits):
 # ----------------------------------------------------------------------------
 # Same build
 # ----------------------------------------------------------------------------
-def same_build(build, level):
+def level_folder(arguments):
+    return Path(arguments.folder) if arguments.folder else Path(arguments.build) / arguments.level
+
+
+def same_build(folder, level):
     """The views were written from the final database that lies beside them."""
-    stamp = build / level / "views.stamp"
-    database = build / level / "final.odb"
+    stamp = folder / "views.stamp"
+    database = folder / "final.odb"
     if not stamp.is_file() or not database.is_file():
         return [f"no {stamp} or no {database}"]
-    recorded = [line.split()[0] for line in stamp.read_text().splitlines() if line.endswith(f"/{level}/final.odb")]
+    recorded = [line.split()[0] for line in stamp.read_text().splitlines()
+                if line.endswith(f"/{folder.name}/final.odb")]
     digest = hashlib.sha256(database.read_bytes()).hexdigest()
     if recorded != [digest]:
         return [f"the views of {level} were not written from its present final database"]
@@ -556,6 +561,8 @@ def main():
                                                  "sessions and hold them to the routed netlist and DEF.")
     parser.add_argument("--build", default="build", help="build folder with LEVEL/views and kit")
     parser.add_argument("--level", default="kfp_top", choices=sorted(BLOCKS))
+    parser.add_argument("--folder", help="the level's build folder with views, final.def and final.odb, "
+                                         "instead of BUILD/LEVEL")
     parser.add_argument("--out", required=True, help="folder for the sessions' inputs and logs")
     parser.add_argument("--liberty", help="Liberty view to read instead, with {corner} in its name")
     parser.add_argument("--lef", help="abstract to read instead")
@@ -567,14 +574,14 @@ def main():
     arguments = parser.parse_args()
 
     started = time.monotonic()
-    build, level = Path(arguments.build), arguments.level
+    level, folder = arguments.level, level_folder(arguments)
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     failed = False
-    print(f"check_views: {level} views in {build / level / 'views'} against its routed netlist and DEF")
-    problems = same_build(build, level)
+    print(f"check_views: {level} views in {folder / 'views'} against its routed netlist and DEF")
+    problems = same_build(folder, level)
     try:
-        ports = netlist_ports(build / level / "views" / f"{level}.v", level)
+        ports = netlist_ports(folder / "views" / f"{level}.v", level)
         write_wrapper(ports, level, out / "wrapper.v")
     except (CheckError, OSError) as error:
         problems, ports = problems + [str(error)], None
