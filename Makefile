@@ -333,6 +333,7 @@ ci:
 	$(SIGNOFF) signoff/kfp_lane.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/lane_bench
 	$(SIGNOFF) signoff/kfp_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top_bench
 	$(MAKE) eco-source
+	cd $(ECO_SRC) && $(PYTHON) model/test_model.py && $(PYTHON) model/gen_cases.py --check
 	$(SIGNOFF) signoff/kfp_top_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top_eco_bench
 	$(MAKE) place-lane
 	$(MAKE) equivalence-lane
