@@ -5,11 +5,13 @@ kakapo-fp design review
 The plan was reviewed before design work by reading and arithmetic, against
 the requirements, in ordinary operation, at limits, errors and mode changes,
 and against the budgets. A second review of the plan later added five cases,
-and the plan of the 125 MHz grade was reviewed the same way (section 6).
+and the plans of the 125 MHz grade and of release 1.2 were reviewed the
+same way (sections 6 and 7).
 Each finding below has its failing case, its severity, the fix in the design,
 and the test or run that covers it. The last column says whether that test or
 run has been made, and with what result, at the commit given in the README's
-results table. Section 6 gives its results in its own last column.
+results table. Sections 6 and 7 give their results in their own last
+column.
 
 1 Findings of the first review
 ==============================
@@ -222,4 +224,39 @@ R11-3  hclk (20 ns) meets clk (8.0 ns) at two offsets      minor     Crossing an
        only (1.3 and 5.3 ns), repeating every 40 ns, so              0.04 ns apart), workload, rotate and idle at         sign-off designs, and the four-state reset check    whole runs, and the reset check passes on RTL
        the crossing and reset runs see one interleaving              8.0 ns, with the reason in the specification,        at 7.96 ns                                          and on the routed netlists
                                                                      section 8
+=====  ==================================================  ========  ===================================================  ==================================================  ==============================================
+
+7 Findings of the review of release 1.2
+=======================================
+
+The plan of release 1.2 (ERROR bit 3, SAMPLE_INSIDE, as a functional ECO on
+the routed top of release 1.1) was reviewed against the requirements, the
+plan, the released RTL of the units it touches, the sign-off configuration
+and the scan scripts, and every sample point of the locked testbench's
+cases was decoded. The following table lists its findings, with the result
+of each test or run in the whole sign-off run of ``kfp_top_eco`` and the
+project's own checks on the ECO top, as the README's release section gives
+them.
+
+=====  ==================================================  ========  ===================================================  ==================================================  ==============================================
+ID     Failing case                                        Severity  Fix                                                  Covered by                                          Result
+=====  ==================================================  ========  ===================================================  ==================================================  ==============================================
+R12-1  With a bin open and no AHB access in flight, a      serious   The event register of ``subray_gen`` joins the       Bench run directed of ``kfp_top_eco``, case         Passes on the patched RTL, on the ECO's
+       pair with a sample point inside sets the event at             enable of ``u_ahb_clock_gate`` beside the other      inside: pairs with the AHB side idle from before    synthesized netlist and on the routed ECO
+       edge E, the gate is closed at E+1, and ERROR[3]               three events, ORed into the released enable net      the pair until its count, ERROR read afterwards     netlist (bench and gatesim)
+       never sees an edge                                            ahead of the gate's GATE pin
+R12-2  A flop hung on the nearest leaf can land on an      serious   The event flop on a ``lor_clk`` leaf and ERROR[3]    Own scan check through every chain of the ECO       Both flops in chain 3 (4,156 flops), every
+       ``hclk`` leaf (chain 4) or a full leaf, which                 on an ``ahb_clk`` leaf, each with a free slot        top; sign-off's crossings, equiv and electrical     chain shifts; crossings, equiv and
+       breaks equivalence, the one-domain chains and                 under the fanout limit of 8, both in chain 3 on      checks of ``kfp_top_eco``                           electrical pass
+       the fanout limit                                              ``clk``, reset from the ``core_rst_n`` tree
+R12-3  Copying cones from a fresh synthesis leaves         serious   Only the new registers' cones are copied, each       [frozen] of ``kfp_top_eco`` (placement, ports,      29 cells added, 0 removed, 0 moved, 0 resized;
+       1.1's read-data bit 3 gates dead, and sweeping                reused net proved equal by a solver; the new term    pins, pin order, outline, clock tree with the two   frozen passes with the two new sinks as its
+       them removes 1.1 cells                                        is ORed into the released D net of read-data bit 3   new sinks listed); goals on cells added and         only exceptions
+                                                                     and the released enable net of the AHB gate          removed
+R12-4  Incremental routing moves neighbours and clock      medium    The rerouted nets are bounded in the goals and the   ``nets_rerouted`` and ``clock_skew_ns`` goals of    106 nets rerouted (95 changed by the ECO),
+       trunks, so only-the-changed-nets fails and the                clk skew is held to the 0.08 ns of release 1.1       ``kfp_top_eco``, and its timing groups              skew 0.071 ns; setup +0.311 ns, hold
+       0.08 ns skew of 1.1 can shift                                                                                                                                          +0.100 ns, as in 1.1
+R12-5  Equivalence against a fresh flat synthesis must     risk      ``files.synth`` is 1.1's synthesized netlist with    equiv and rtl of ``kfp_top_eco``; make              equiv and rtl pass; equivalence-top-eco
+       prove two multiplier structures against each                  the cones spliced in; the project's own check        equivalence-top-eco                                 proves RTL, patched synthesis, spliced
+       other                                                         chains the patched RTL to it                                                                             netlist and routed netlist equal
 =====  ==================================================  ========  ===================================================  ==================================================  ==============================================

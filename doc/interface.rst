@@ -2,6 +2,8 @@
 kakapo-fp interface reference
 =============================
 
+Revision 1.2, for release 1.2 of the block.
+
 kakapo-fp takes crystal pairs on the LOR stream, traces each pair as a set
 of sub-rays through one 16x16x16 image sector held in one of four lanes, and
 returns one expected count per pair on the count stream. Image sectors enter
@@ -253,15 +255,19 @@ Bit     Name         Meaning
 ======  ===========  ==========================================================
 
 The following table gives the ERROR bits. Each is set by its event and
-cleared by writing 1 to it or by ``rst_n``.
+cleared by writing 1 to it or by ``rst_n``. An event in the cycle of a write
+that clears its bit sets the bit.
 
-======  ===========  ==========================================================
-Bit     Name         Event
-======  ===========  ==========================================================
-0       UNPAIRED     a header arrived after crystal 1 of a pair
-1       NO_BIN       a pair arrived with no open bin
-2       IMG_FRAME    image beats were dropped, or a load was cut short
-======  ===========  ==========================================================
+======  =============  ========================================================
+Bit     Name           Event
+======  =============  ========================================================
+0       UNPAIRED       a header arrived after crystal 1 of a pair
+1       NO_BIN         a pair arrived with no open bin
+2       IMG_FRAME      image beats were dropped, or a load was cut short
+3       SAMPLE_INSIDE  a sub-ray was passed on with a sample point inside the
+                       bin's sector: each coordinate of ``a``, or each
+                       coordinate of ``b``, in 0 to 511 (host rule 7)
+======  =============  ========================================================
 
 A write to RESPONSE[i] writes entry i of both response copies. A read returns
 copy A, or copy B while ``CTRL.READ_B`` is 1. Table entries are described in the specification, section 4.2. A
@@ -333,7 +339,12 @@ above, and the outcome when a rule is broken is stated with it.
 5. Do not send a bin header for a sector whose replacement load header has
    not yet been taken on the image port, or the bin uses the old copy.
 6. Send crystal 1 and crystal 2 of a pair back to back within one bin.
-7. Keep every sample point outside the sector and within the position range
-   of section 4.1 of the specification, with the two crystals of a pair on
-   opposite sides of the image. Counts are then exact to the stated error.
+7. Keep every sample point outside the bin's sector: for each sub-ray, at
+   least one of the three sector-relative coordinates of ``a`` lies outside
+   0 to 511, and likewise for ``b`` (specification, section 4.1). Keep every
+   sample point within the position range of section 4.1 of the
+   specification, with the two crystals of a pair on opposite sides of the
+   image. Counts are then exact to the stated error. A pair with a sample
+   point inside the sector is traced and counted as any other, but its
+   count is not exact, and it sets ``ERROR.SAMPLE_INSIDE``.
 8. After ``rst_n``, reload tables and sectors and start with a bin header.

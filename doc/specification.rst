@@ -2,7 +2,7 @@
 kakapo-fp block specification
 =============================
 
-Revision 1.1, for release 1.1 of the block.
+Revision 1.2, for release 1.2 of the block.
 
 kakapo-fp is the multi-ray detector-response forward projector of a
 preclinical PET reconstruction accelerator. For each crystal pair it traces
@@ -49,7 +49,7 @@ Unit             Contents
 ===============  ==========================================================
 lor_intake       input register, header decode, bin state, pair register, lane map
 response_lookup  two 512x32 response copies and their read registers
-subray_gen       sample points and weight product for each sub-ray
+subray_gen       sample points and weight product for each sub-ray, sample point check
 siddon_setup     entry, crossings, increments, exit and weight factor, 256x16
 dispatch         record FIFO, lane choice, lane order FIFO
 image_router     load header decode, framing, fan-out to the lanes
@@ -156,7 +156,10 @@ count-pending state, so a valid that arrives while the clock is off opens the
 gate for the edge that takes it. This enable is the one lane input that is
 not registered first. The top gates its LOR pipeline from ``lor_valid`` and
 its busy state, the image router from ``img_valid`` and its busy state, and
-the core side of ``ahb_regs`` from the synchronised request.
+the core side of ``ahb_regs`` from the synchronised request, its own busy
+state and the four ERROR events. Each event is a one-cycle register in the
+unit that detects it, and it opens the gate for the edge that sets its
+ERROR bit, so a bit is set even while no AHB access is in flight.
 
 4 Arithmetic
 ============
@@ -182,6 +185,17 @@ the bin's sector: ``a = p - 512*s`` for the sector index ``s`` on that axis.
 signed. Sums are formed at full width and never wrap. Because the host keeps
 every sample point within the 16-bit position range, ``a``, ``b`` and ``d``
 always fit their widths.
+
+A sample point lies inside the sector when each of its three coordinates is
+0 to 511, the half-open cube that the sector's voxels tile, which is when
+bits 17:9 of each 18-bit coordinate are zero. The host keeps every sample
+point outside the sector (interface reference, host rule 7), since the
+tracer starts at the entry plane and a sub-ray that starts inside the
+sector is traced from a negative entry value. ``subray_gen`` checks ``a``
+and ``b`` as it passes each sub-ray to ``siddon_setup``, and a sub-ray with
+either point inside sets ``ERROR.SAMPLE_INSIDE``. The sub-ray is traced and
+counted exactly as any other, so counts, throughput and latency do not
+depend on the check.
 
 4.2 Response table
 ------------------
@@ -383,6 +397,7 @@ ray_point_a, ray_point_b            54      sample points (4.1), ``{z, y, x}``, 
 ray_point_weight                    16      ``w12``
 ray_point_lanes                     4       lanes of the bin
 ray_point_last                      1       last sub-ray of the pair
+error_sample_inside                 1       subray_gen to ahb_regs, one cycle for each sub-ray passed on with a point inside the sector
 record_valid, record_ready          1       siddon_setup to dispatch
 record_data                         172     sub-ray record (interface reference, 3.4)
 record_lanes                        4       lanes of the bin
