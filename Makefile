@@ -182,6 +182,7 @@ PLANTED_OUT  := $(BUILD)/checks/planted
 paths:
 	$(PYTHON) scripts/path_excerpt.py $(SIGNOFF_RUNS)/kfp_lane --out runs/paths_kfp_lane.txt
 	$(PYTHON) scripts/path_excerpt.py $(SIGNOFF_RUNS)/kfp_top --out runs/paths_kfp_top.txt
+	$(PYTHON) scripts/path_excerpt.py $(SIGNOFF_RUNS)/kfp_top_eco --out runs/paths_kfp_top_eco.txt
 
 pin-map:
 	$(PYTHON) scripts/pin_map.py $(BUILD)/kfp_top/views/kfp_top.lef --out doc/integration.rst --region 'top pin map'

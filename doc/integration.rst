@@ -7,8 +7,9 @@ kakapo-fp is delivered as one hard macro, ``kfp_top``, of 2839.68 by
 ``kfp_lane``, three SRAM macros of its own and eight in the lanes. It runs
 ``clk`` at 125 MHz (8.0 ns) at the slow corner (1.08 V, 125 C) and
 ``hclk`` at 50 MHz. These notes are the block's datasheet for chip
-integration at release 1.1, which closes the design and outline of release
-1.0 (117.6 MHz) at the faster clock. Ports, registers, streams and resets
+integration at release 1.2, an ECO on the routed top of release 1.1 that
+adds ``ERROR.SAMPLE_INSIDE`` (section 10). Release 1.1 closed the design and
+outline of release 1.0 (117.6 MHz) at the faster clock. Ports, registers, streams and resets
 are defined in the interface reference, and the floorplan in the floorplan
 document. Figures of release 1.1 come from the whole sign-off runs of both
 levels on the layouts of commit ``3e2bd69``, in which every check passed,
@@ -319,6 +320,8 @@ Chain  Clock    Flops   Path
 4      hclk     92      ``scan_in[4]``, AHB-side registers
 =====  =======  ======  ====================================================
 
+Release 1.2 adds two flops to chain 3, which then holds 4,156 (section 10).
+
 Each lane chain holds 833 flops (832 in chain 3). Each chain stays within
 one clock, and sign-off's shift mode meets hold on every shift path, so no
 lockup latch is used.
@@ -329,7 +332,9 @@ lockup latch is used.
 The host follows the order in the interface reference, section 6: load both
 tables with ``CTRL.TABLES_VALID`` at 0, set it, load sectors, then send bins.
 After ``rst_n`` the tables and sectors are reloaded. A count stream stall
-back-pressures the LOR stream but never loses a count.
+back-pressures the LOR stream but never loses a count. From release 1.2 on,
+``ERROR.SAMPLE_INSIDE`` (bit 3) reports a pair that broke host rule 7, whose
+count is not exact.
 
 9 What was not checked
 ======================
@@ -353,3 +358,44 @@ open for the chip:
   kit's deck, which judges each layer before the layers above join a
   diode, gives no marker on the lane's GDS or on the top's with the lanes
   in full. It was run once, on the build of release 1.1.
+
+10 Release 1.2
+==============
+
+Release 1.2 is release 1.1 with one register bit added by an ECO on the
+routed top. ``ERROR`` bit 3, ``SAMPLE_INSIDE``, is set when ``subray_gen``
+passes on a sub-ray with a sample point inside the bin's sector, and is
+cleared like the other ``ERROR`` bits (interface reference, section 4).
+Counts, throughput, latency, ports, lanes, memories, clocks, modes and every
+other register bit are those of release 1.1. The lane is release 1.1's.
+
+``make eco`` builds the ECO top's views under build/kfp_top_eco/views, with
+the same file names, corners and modes as the views of section 1. The
+following table lists what changed for the chip, from the whole sign-off
+run of ``kfp_top_eco`` and the project's own checks on the ECO top.
+
+==============================  ==========================  ==========================
+Item                            Release 1.1                 Release 1.2
+==============================  ==========================  ==========================
+Outline, pins, pin order        2839.68 x 2026.08 um        unchanged ([frozen] passes)
+Supplies and feed points        106 pins a net              unchanged
+Placed cells                    39,228                      39,257 (29 added, none moved)
+Setup, sign-off (slow)          +0.311 ns                   +0.311 ns
+Hold, sign-off (fast)           +0.100 ns                   +0.100 ns
+Flat timing, setup and hold     +0.384 and +0.092 ns        +0.384 and +0.092 ns
+Clock skew, clk                 0.071 ns                    0.071 ns
+Power, workload window          224.27 mW                   224.29 mW
+IR drop, top, VDD and VSS       0.318% and 0.314%           0.318% and 0.314%
+Idle power, standard cells      1.4% of full load           1.4% of full load
+Scan chain 3                    4,154 flops                 4,156 flops
+Views read back, largest        0.097 ns                    0.097 ns
+port difference
+==============================  ==========================  ==========================
+
+The two new flops are scan flops in chain 3. Every other chain, the scan
+ports and the shift timing are unchanged. A chip that read the release 1.1
+views sees the same port timing within the read-back tolerance, and only
+software that reads ``ERROR`` sees the new bit. What section 9 lists as not
+checked holds for release 1.2 too. The stricter antenna deck was not run on
+the ECO top's GDS.
+

@@ -10,41 +10,45 @@ reach the stage that gives the figure, or did not take it. A run of stage
 "routed, timing" is sign-off's timing groups on a routed database, which
 give no DRC count and no area.
 
-==========================  =========  ==========  ===============  ===========  ===========  ==========  ==========  ============  ===================================
-Run                         Commit     Level       Stage reached    WNS (ns)     TNS (ns)     Hold        Overflow    DRC markers   Area (standard cells, um2)
-==========================  =========  ==========  ===============  ===========  ===========  ==========  ==========  ============  ===================================
-first_synthesis (NSUB 4)    741dcd5    kfp_lane    synthesis        -            -            -           -           -             497,847
-first_synthesis (NSUB 4)    3cb2039    kfp_top     synthesis        -            -            -           -           -             923,644
-setup_area                  b776952    kfp_top     synthesis        0.15 (est.)  -            -           -           -             344,825 (siddon_setup alone)
-placement                   3316471    kfp_lane    global place     +0.698       0            -           -           -             339,256 after synthesis
-placement                   3316471    kfp_top     global place     -0.241       -1.834       -           -           -             446,239 after synthesis
-routing                     98c60a9    kfp_lane    sign-off         +1.122       0            +0.083      0           0             428,251 routed
-routing                     98c60a9    kfp_top     DRC, stopped     +0.439       0            +0.097      0           8,334 (1)     545,443 routed
-closure, builds 1 to 13     73ddd28    kfp_top     global route     -            -            -           0 to 277    -             -
-closure                     73ddd28    kfp_lane    sign-off         +0.969 (2)   0            +0.082      0           0             429,100 routed
-closure                     73ddd28    kfp_top     sign-off         +0.357 (2)   0            +0.107      0           0             540,025 routed
-release, record runs        0f4d0cd    kfp_lane    sign-off         +0.969       0            +0.082      0           0             429,100 routed
-release, record runs        0f4d0cd    kfp_top     sign-off         +0.357       0            +0.107      0           0             540,025 routed
-release runs                d21a5ac    kfp_lane    release          +0.969       0            +0.082      0           0             429,100 routed
-release runs                d21a5ac    kfp_top     release          +0.357       0            +0.107      0           0             540,025 routed
-release 1.0, clean build    f8333d7    kfp_lane    release          +0.969       0            +0.082      0           0             429,100 routed
-release 1.0, clean build    f8333d7    kfp_top     release          +0.357       0            +0.107      0           0             540,025 routed
-closure_125, first top      0db12a2    kfp_top     routed, timing   +0.157 (3)   0            -           0           -             -
-closure_125                 ea00f4d    kfp_lane    routed, timing   +0.673       0            +0.048 (4)  0           -             -
-closure_125                 ea00f4d    kfp_top     routed, timing   +0.434       0            +0.111      0           -             -
-closure_125, new grid       2a44d4e    kfp_top     routed, timing   -0.160       -            -           0           -             -
-closure_125                 b536456    kfp_top     routed, timing   +0.311       0            +0.100      0           -             -
-whole runs, 8.0 ns (5)      3e2bd69    kfp_lane    sign-off         +0.673       0            +0.048 (4)  0           0             432,929 routed
-whole runs, 8.0 ns (5)      3e2bd69    kfp_top     sign-off         +0.311       0            +0.100      0           0             549,614 routed
-record runs, 8.0 ns         753140d    kfp_lane    sign-off         +0.673       0            +0.048 (4)  0           0             432,929 routed
-record runs, 8.0 ns         753140d    kfp_top     sign-off         +0.311       0            +0.100      0           0             549,614 routed
-release 1.1, clean build    131ea11    kfp_lane    release          +0.673       0            +0.048 (4)  0           0             432,929 routed
-release 1.1, clean build    131ea11    kfp_top     release          +0.311       0            +0.100      0           0             549,614 routed
-release 1.1, new machine    baaa727    kfp_lane    release          +0.673       0            +0.048 (4)  0           0             432,929 routed
-release 1.1, new machine    baaa727    kfp_top     release          +0.311       0            +0.100      0           0             549,614 routed
-antenna, layer by layer     a1a9af0    kfp_lane    GDS              -            -            -           -           0 (6)         -
-antenna, layer by layer     a1a9af0    kfp_top     GDS              -            -            -           -           0 (6)         -
-==========================  =========  ==========  ===============  ===========  ===========  ==========  ==========  ============  ===================================
+==========================  =========  ============  ===============  ===========  ===========  ==========  ==========  ============  ===================================
+Run                         Commit     Level         Stage reached    WNS (ns)     TNS (ns)     Hold        Overflow    DRC markers   Area (standard cells, um2)
+==========================  =========  ============  ===============  ===========  ===========  ==========  ==========  ============  ===================================
+first_synthesis (NSUB 4)    741dcd5    kfp_lane      synthesis        -            -            -           -           -             497,847
+first_synthesis (NSUB 4)    3cb2039    kfp_top       synthesis        -            -            -           -           -             923,644
+setup_area                  b776952    kfp_top       synthesis        0.15 (est.)  -            -           -           -             344,825 (siddon_setup alone)
+placement                   3316471    kfp_lane      global place     +0.698       0            -           -           -             339,256 after synthesis
+placement                   3316471    kfp_top       global place     -0.241       -1.834       -           -           -             446,239 after synthesis
+routing                     98c60a9    kfp_lane      sign-off         +1.122       0            +0.083      0           0             428,251 routed
+routing                     98c60a9    kfp_top       DRC, stopped     +0.439       0            +0.097      0           8,334 (1)     545,443 routed
+closure, builds 1 to 13     73ddd28    kfp_top       global route     -            -            -           0 to 277    -             -
+closure                     73ddd28    kfp_lane      sign-off         +0.969 (2)   0            +0.082      0           0             429,100 routed
+closure                     73ddd28    kfp_top       sign-off         +0.357 (2)   0            +0.107      0           0             540,025 routed
+release, record runs        0f4d0cd    kfp_lane      sign-off         +0.969       0            +0.082      0           0             429,100 routed
+release, record runs        0f4d0cd    kfp_top       sign-off         +0.357       0            +0.107      0           0             540,025 routed
+release runs                d21a5ac    kfp_lane      release          +0.969       0            +0.082      0           0             429,100 routed
+release runs                d21a5ac    kfp_top       release          +0.357       0            +0.107      0           0             540,025 routed
+release 1.0, clean build    f8333d7    kfp_lane      release          +0.969       0            +0.082      0           0             429,100 routed
+release 1.0, clean build    f8333d7    kfp_top       release          +0.357       0            +0.107      0           0             540,025 routed
+closure_125, first top      0db12a2    kfp_top       routed, timing   +0.157 (3)   0            -           0           -             -
+closure_125                 ea00f4d    kfp_lane      routed, timing   +0.673       0            +0.048 (4)  0           -             -
+closure_125                 ea00f4d    kfp_top       routed, timing   +0.434       0            +0.111      0           -             -
+closure_125, new grid       2a44d4e    kfp_top       routed, timing   -0.160       -            -           0           -             -
+closure_125                 b536456    kfp_top       routed, timing   +0.311       0            +0.100      0           -             -
+whole runs, 8.0 ns (5)      3e2bd69    kfp_lane      sign-off         +0.673       0            +0.048 (4)  0           0             432,929 routed
+whole runs, 8.0 ns (5)      3e2bd69    kfp_top       sign-off         +0.311       0            +0.100      0           0             549,614 routed
+record runs, 8.0 ns         753140d    kfp_lane      sign-off         +0.673       0            +0.048 (4)  0           0             432,929 routed
+record runs, 8.0 ns         753140d    kfp_top       sign-off         +0.311       0            +0.100      0           0             549,614 routed
+release 1.1, clean build    131ea11    kfp_lane      release          +0.673       0            +0.048 (4)  0           0             432,929 routed
+release 1.1, clean build    131ea11    kfp_top       release          +0.311       0            +0.100      0           0             549,614 routed
+release 1.1, new machine    baaa727    kfp_lane      release          +0.673       0            +0.048 (4)  0           0             432,929 routed
+release 1.1, new machine    baaa727    kfp_top       release          +0.311       0            +0.100      0           0             549,614 routed
+antenna, layer by layer     a1a9af0    kfp_lane      GDS              -            -            -           -           0 (6)         -
+antenna, layer by layer     a1a9af0    kfp_top       GDS              -            -            -           -           0 (6)         -
+eco_12, first routed ECO    -          kfp_top_eco   routed, timing   +0.408 (7)   0            +0.128 (7)  0           -             -
+eco_12, lane unsigned       -          kfp_top_eco   LVS, stopped     +0.311       0            +0.100      0           8,192 (8)     550,030 routed
+eco_12, lane whole run      ab22268    kfp_lane      sign-off         +0.673       0            +0.048 (4)  0           0             432,929 routed
+eco_12, record run          3d93fc2    kfp_top_eco   sign-off         +0.311       0            +0.100      0           0             550,030 routed
+==========================  =========  ============  ===============  ===========  ===========  ==========  ==========  ============  ===================================
 
 (1) 142 NW.b1 and 8,192 metal1_pin_Offgrid markers when the whole run was
 stopped in DRC, both traced in ``closure.rst``. (2) sign-off's figures from
@@ -59,7 +63,15 @@ against data at the edge. (5) every check of both whole runs passed but
 recorded. The record runs at ``753140d`` and the clean build of release 1.1
 gave SIGNOFF PASS at both levels (``release_11.rst``). (6) antenna
 markers of the layer-by-layer deck on the GDS of the ``baaa727`` build
-(``antenna.rst``).
+(``antenna.rst``). (7) and (8) were runs of the working tree before
+``7c9e79b``, whose layout stage had no hold padding yet. (7) the ECO
+stage's own timing on nominal extraction,
+with ``shift hold WNS -0.450`` on the new ``hclk`` to ``clk`` path into
+ERROR bit 3, before the stage padded the new flops' data pins
+(``eco_12.rst``, section 3). (8) the lane's GDS had been written again and
+the lane had not yet passed a whole run on it, so the top's DRC read the
+lanes in full (``metal1_pin_Offgrid`` in the kit's SRAM cell), LVS failed
+at ``kfp_lane``, and the run was stopped in DRC.
 
 The flow times its routed database on the layout tool's nominal extraction,
 while sign-off extracts afresh and scales the capacitance by 1.12 at the slow
@@ -107,3 +119,7 @@ The records:
   leaves to random cycles.
 * ``antenna.rst``: a layer-by-layer form of the kit's antenna deck on both
   levels' GDS, and its planted case.
+* ``eco_12.rst``: the ECO of release 1.2 on the routed top of release 1.1,
+  its cones, cells, leaves, chain and rerouted nets, and its figures against
+  1.1, with ``signoff_kfp_top_eco.txt``, the whole run of ``kfp_top_eco``,
+  and ``paths_kfp_top_eco.txt``, its worst paths.

@@ -42,3 +42,25 @@ kfp_top,setup_slack_ns,0.311299
 kfp_top,synth_cells,34150
 kfp_top,timed_endpoints,19220
 kfp_top,wire_length_um,2.20891e+06
+kfp_top_eco,bench_axis_cycles_per_segment,16
+kfp_top_eco,bench_cycles,20857
+kfp_top_eco,bench_idle_end_ns,145092
+kfp_top_eco,bench_idle_start_ns,135092
+kfp_top_eco,bench_latency_cycles,86
+kfp_top_eco,bench_msegments_per_s,16.352
+kfp_top_eco,bench_rotate_msegments_per_s,14.499
+kfp_top_eco,bench_workload_end_ns,164348
+kfp_top_eco,bench_workload_start_ns,133036
+kfp_top_eco,cell_area_um2,550030
+kfp_top_eco,core_area_um2,5.67187e+06
+kfp_top_eco,die_area_um2,5.75342e+06
+kfp_top_eco,excepted_endpoints,3694
+kfp_top_eco,exceptions,12
+kfp_top_eco,hold_slack_ns,0.09964
+kfp_top_eco,max_delays_ns,8
+kfp_top_eco,period_ns,8
+kfp_top_eco,power_mw,224.291
+kfp_top_eco,setup_slack_ns,0.311283
+kfp_top_eco,synth_cells,34177
+kfp_top_eco,timed_endpoints,19232
+kfp_top_eco,wire_length_um,2.21313e+06
