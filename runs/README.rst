@@ -48,6 +48,9 @@ eco_12, first routed ECO    -          kfp_top_eco   routed, timing   +0.408 (7)
 eco_12, lane unsigned       -          kfp_top_eco   LVS, stopped     +0.311       0            +0.100      0           8,192 (8)     550,030 routed
 eco_12, lane whole run      ab22268    kfp_lane      sign-off         +0.673       0            +0.048 (4)  0           0             432,929 routed
 eco_12, record run          3d93fc2    kfp_top_eco   sign-off         +0.311       0            +0.100      0           0             550,030 routed
+release 1.2, clean build    e9aca8d    kfp_lane      release          +0.673       0            +0.048 (4)  0           0             432,929 routed
+release 1.2, clean build    e9aca8d    kfp_top       release          +0.311       0            +0.100      0           0             549,614 routed
+release 1.2, clean build    e9aca8d    kfp_top_eco   release          +0.311       0            +0.100      0           0             550,030 routed
 ==========================  =========  ============  ===============  ===========  ===========  ==========  ==========  ============  ===================================
 
 (1) 142 NW.b1 and 8,192 metal1_pin_Offgrid markers when the whole run was
@@ -123,3 +126,4 @@ The records:
   its cones, cells, leaves, chain and rerouted nets, and its figures against
   1.1, with ``signoff_kfp_top_eco.txt``, the whole run of ``kfp_top_eco``,
   and ``paths_kfp_top_eco.txt``, its worst paths.
+* ``release_12.rst``: the clean build of release 1.2 and its release runs.
