@@ -522,4 +522,12 @@ module kfp_top
 
   assign scan_out = {1'b0, lane_scan_out[3]};
 
+  // A sub-ray that siddon_setup has not taken stays as it is. This is sampled
+  // on the free-running clock, because lor_clk can stop through a core reset
+  // and an attempt begun before the reset must end with it.
+  // verilator lint_off SYNCASYNCNET
+  point_held : assert property (@(posedge clk) disable iff (!core_rst_n)
+    ray_point_valid & ~ray_point_ready |=> ray_point_valid & $stable({ray_point_a, ray_point_b}));
+  // verilator lint_on SYNCASYNCNET
+
 endmodule

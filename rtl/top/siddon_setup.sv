@@ -791,8 +791,6 @@ module siddon_setup
   // verilator lint_off SYNCASYNCNET
   point_range : assert property (@(posedge clk) disable iff (!rst_n)
     ray_point_valid |-> points_in_range);
-  point_held : assert property (@(posedge clk) disable iff (!rst_n)
-    ray_point_valid & ~ray_point_ready |=> ray_point_valid & $stable({ray_point_a, ray_point_b}));
   // verilator lint_on SYNCASYNCNET
 
 endmodule
