@@ -148,8 +148,9 @@ OWN_CHECKS := check-scan check-reset check-flat-timing check-power check-floorpl
               equivalence-top
 
 # Release 1.2 follows: the ECO is applied to the routed top of 1.1 and
-# signed off as kfp_top_eco, and the own checks run on the ECO top too.
-OWN_CHECKS_ECO := own-checks-eco equivalence-top-eco
+# signed off as kfp_top_eco, and the own checks run on the ECO top too. The
+# antenna check then takes the GDS of all three.
+OWN_CHECKS_ECO := own-checks-eco equivalence-top-eco check-antenna
 
 signoff: gds views
 	status=0; \
@@ -283,10 +284,11 @@ check-planted-views: $(kfp_top_VIEWS)
 # The kit's antenna deck takes any diffusion on a net as its diode, even a
 # driver in the other level that only a higher metal joins, so a stricter
 # form of it, written from the installed deck, is run on the GDS.
-ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-ANTENNA_RUNS := $(BUILD)/checks/antenna
-ANTENNA_GDS   = $(BUILD)/$(ANTENNA_TOP)/final.gds
-ANTENNA_OUT   = $(ANTENNA_RUNS)/$(ANTENNA_TOP)
+ANTENNA_DECK  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_RUNS  := $(BUILD)/checks/antenna
+ANTENNA_LEVEL ?= $(ANTENNA_TOP)
+ANTENNA_GDS    = $(BUILD)/$(ANTENNA_LEVEL)/final.gds
+ANTENNA_OUT    = $(ANTENNA_RUNS)/$(ANTENNA_LEVEL)
 
 $(ANTENNA_RUNS)/layered.drc: scripts/antenna_deck.py $(ANTENNA_DECK)
 	$(PYTHON) scripts/antenna_deck.py $(ANTENNA_DECK) --out $@
@@ -300,14 +302,23 @@ check-antenna-level: $(ANTENNA_RUNS)/layered.drc
 	  || { tail -20 $(ANTENNA_OUT)/run.log; echo "check_antenna: FAIL, the deck stopped"; exit 1; }
 	$(PYTHON) scripts/check_antenna.py $(ANTENNA_OUT)/antenna.lyrdb --log $(ANTENNA_OUT)/run.log --top $(ANTENNA_TOP)
 
-check-antenna: gds
-	status=0; \
-	for level in kfp_lane kfp_top; do \
-	  $(MAKE) --no-print-directory check-antenna-level ANTENNA_TOP=$$level || status=1; \
-	done; \
-	exit $$status
+# The three levels of release 1.2 run side by side, each on a third of the
+# threads rounded up, since the tops' runs take the longest.
+ANTENNA_THREADS := $(shell echo $$(( ($(THREADS) + 2) / 3 )))
 
-check-planted: check-planted-antenna
+check-antenna-lane: gds-lane
+	$(MAKE) --no-print-directory check-antenna-level ANTENNA_TOP=kfp_lane THREADS=$(ANTENNA_THREADS)
+
+check-antenna-top: gds-top
+	$(MAKE) --no-print-directory check-antenna-level ANTENNA_TOP=kfp_top THREADS=$(ANTENNA_THREADS)
+
+check-antenna-eco: $(BUILD)/kfp_top_eco/final.gds
+	$(MAKE) --no-print-directory check-antenna-level ANTENNA_TOP=kfp_top ANTENNA_LEVEL=kfp_top_eco THREADS=$(ANTENNA_THREADS)
+
+check-antenna: $(ANTENNA_RUNS)/layered.drc
+	$(MAKE) --no-print-directory -k -j 3 check-antenna-lane check-antenna-top check-antenna-eco
+
+check-planted: check-planted-antenna check-planted-antenna-lane
 
 check-planted-antenna:
 	@mkdir -p $(ANTENNA_RUNS)/planted
@@ -315,7 +326,19 @@ check-planted-antenna:
 	$(call planted,antenna_upper_diode,check-antenna-level ANTENNA_TOP=antenna_upper_diode \
 	  ANTENNA_GDS=$(ANTENNA_RUNS)/planted/antenna_upper_diode.gds ANTENNA_OUT=$(ANTENNA_RUNS)/planted/run,Ant.b_Metal2 *1)
 
-.PHONY: check-antenna check-antenna-level check-planted-antenna
+# The same gate placed beside the lane in a copy of its GDS, which the lane's
+# own run in make signoff must fail
+check-planted-antenna-lane: gds-lane
+	@mkdir -p $(ANTENNA_RUNS)/planted
+	klayout -b -r tests/cases/antenna_upper_diode/make_gds.py -rd out=$(abspath $(ANTENNA_RUNS))/planted/antenna_upper_diode.gds
+	klayout -b -r tests/cases/antenna_upper_diode/plant.py -rd level=$(abspath $(BUILD))/kfp_lane/final.gds \
+	  -rd planted=$(abspath $(ANTENNA_RUNS))/planted/antenna_upper_diode.gds -rd top=kfp_lane \
+	  -rd out=$(abspath $(ANTENNA_RUNS))/planted/kfp_lane.gds
+	$(call planted,antenna_lane,check-antenna-level ANTENNA_TOP=kfp_lane \
+	  ANTENNA_GDS=$(ANTENNA_RUNS)/planted/kfp_lane.gds ANTENNA_OUT=$(ANTENNA_RUNS)/planted/lane,Ant.b_Metal2 *1)
+
+.PHONY: check-antenna check-antenna-level check-antenna-lane check-antenna-top check-antenna-eco \
+        check-planted-antenna check-planted-antenna-lane
 
 # ----------------------------------------------------------------------------
 # Continuous integration
