@@ -149,21 +149,32 @@ OWN_CHECKS := check-scan check-reset check-flat-timing check-power check-floorpl
 
 # Release 1.2 follows: the ECO is applied to the routed top of 1.1 and
 # signed off as kfp_top_eco, and the own checks run on the ECO top too. The
-# antenna check then takes the GDS of all three.
-OWN_CHECKS_ECO := own-checks-eco equivalence-top-eco check-antenna
+# antenna check of each level runs in the background beside the sign-off
+# runs, from the time its GDS is built, since the tops' runs take about 20
+# minutes each.
+OWN_CHECKS_ECO := own-checks-eco equivalence-top-eco
 
-signoff: gds views
+signoff: gds views $(BUILD)/checks/antenna/layered.drc
 	status=0; \
+	$(MAKE) --no-print-directory -k -j 2 antenna-kfp_lane antenna-kfp_top > $(ANTENNA_RUNS)/levels.log 2>&1 & \
+	antenna_levels=$$!; \
 	$(SIGNOFF) signoff/kfp_lane.toml --out $(BUILD)/signoff/kfp_lane || status=1; \
 	$(SIGNOFF) signoff/kfp_top.toml --out $(BUILD)/signoff/kfp_top || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory eco || { echo "signoff: eco failed"; status=1; }; \
+	$(MAKE) --no-print-directory antenna-kfp_top_eco > $(ANTENNA_RUNS)/eco.log 2>&1 & \
+	antenna_eco=$$!; \
 	$(SIGNOFF) signoff/kfp_top_eco.toml --out $(BUILD)/signoff/kfp_top_eco || status=1; \
 	for check in $(OWN_CHECKS_ECO); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	antenna=0; \
+	wait $$antenna_levels || antenna=1; \
+	wait $$antenna_eco || antenna=1; \
+	cat $(ANTENNA_RUNS)/levels.log $(ANTENNA_RUNS)/eco.log; \
+	if [ $$antenna != 0 ]; then echo "signoff: check-antenna failed"; status=1; fi; \
 	exit $$status
 
 # The release bars on the levels as built, the lane first
@@ -306,17 +317,15 @@ check-antenna-level: $(ANTENNA_RUNS)/layered.drc
 # threads rounded up, since the tops' runs take the longest.
 ANTENNA_THREADS := $(shell echo $$(( ($(THREADS) + 2) / 3 )))
 
-check-antenna-lane: gds-lane
-	$(MAKE) --no-print-directory check-antenna-level ANTENNA_TOP=kfp_lane THREADS=$(ANTENNA_THREADS)
+# One level's run on its GDS as built
+ANTENNA_LEVELS := kfp_lane kfp_top kfp_top_eco
 
-check-antenna-top: gds-top
-	$(MAKE) --no-print-directory check-antenna-level ANTENNA_TOP=kfp_top THREADS=$(ANTENNA_THREADS)
+$(addprefix antenna-,$(ANTENNA_LEVELS)): antenna-%: $(ANTENNA_RUNS)/layered.drc
+	@$(MAKE) --no-print-directory check-antenna-level ANTENNA_LEVEL=$* \
+	  ANTENNA_TOP=$(if $(filter kfp_lane,$*),kfp_lane,kfp_top) THREADS=$(ANTENNA_THREADS)
 
-check-antenna-eco: $(BUILD)/kfp_top_eco/final.gds
-	$(MAKE) --no-print-directory check-antenna-level ANTENNA_TOP=kfp_top ANTENNA_LEVEL=kfp_top_eco THREADS=$(ANTENNA_THREADS)
-
-check-antenna: $(ANTENNA_RUNS)/layered.drc
-	$(MAKE) --no-print-directory -k -j 3 check-antenna-lane check-antenna-top check-antenna-eco
+check-antenna: gds $(BUILD)/kfp_top_eco/final.gds $(ANTENNA_RUNS)/layered.drc
+	$(MAKE) --no-print-directory -k -j 3 $(addprefix antenna-,$(ANTENNA_LEVELS))
 
 check-planted: check-planted-antenna check-planted-antenna-lane
 
@@ -337,7 +346,7 @@ check-planted-antenna-lane: gds-lane
 	$(call planted,antenna_lane,check-antenna-level ANTENNA_TOP=kfp_lane \
 	  ANTENNA_GDS=$(ANTENNA_RUNS)/planted/kfp_lane.gds ANTENNA_OUT=$(ANTENNA_RUNS)/planted/lane,Ant.b_Metal2 *1)
 
-.PHONY: check-antenna check-antenna-level check-antenna-lane check-antenna-top check-antenna-eco \
+.PHONY: check-antenna check-antenna-level $(addprefix antenna-,$(ANTENNA_LEVELS)) \
         check-planted-antenna check-planted-antenna-lane
 
 # ----------------------------------------------------------------------------
