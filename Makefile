@@ -318,6 +318,65 @@ check-planted-antenna:
 .PHONY: check-antenna check-antenna-level check-planted-antenna
 
 # ----------------------------------------------------------------------------
+# Lane clock gating
+# ----------------------------------------------------------------------------
+# The top's testbench runs with a check bound into every lane that watches
+# the lane's gated clock and its banks' write pins. With no valid on its
+# ports and no segment in flight, a lane gives one clock edge after its last
+# transfer and two after rst_n, then none. Each image word is written at the
+# edge after its transfer. Sign-off's bench may not look inside the top, so
+# this is a check of its own. The bench compiles at -O0, as in tools/, since
+# optimising its one large process takes minutes.
+LANE_CLOCK_OUT    ?= $(BUILD)/checks/lane_clock
+LANE_CLOCK_RTL    ?= rtl
+LANE_CLOCK_ONLY   ?=
+LANE_CLOCK_DESIGN := designs/kfp_top.json
+LANE_CLOCK_SRAM   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+LANE_CLOCK_MODELS := tb/cells/sg13g2_slgcp_1.sv \
+                     $(LANE_CLOCK_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                     $(LANE_CLOCK_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+                     $(LANE_CLOCK_SRAM)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+                     $(LANE_CLOCK_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+LANE_CLOCK_FILES   = $(patsubst rtl/%,$(LANE_CLOCK_RTL)/%,$(shell $(PYTHON) -c 'import json; \
+                       design = json.load(open("$(LANE_CLOCK_DESIGN)")); \
+                       print(" ".join(design["files"] + design["bench"]["files"]))'))
+
+.PHONY: check-lane-clock check-planted-mac-busy-high check-planted-lane-busy-high check-planted-memory-busy-low
+
+check-lane-clock:
+	@rm -rf $(LANE_CLOCK_OUT) && mkdir -p $(LANE_CLOCK_OUT)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -DFUNCTIONAL -Itb --top-module kfp_tb -j 4 --Mdir $(LANE_CLOCK_OUT)/obj -o bench \
+	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+	  $(LANE_CLOCK_MODELS) $(LANE_CLOCK_FILES) tb/kfp_tb_lane_clock.sv > $(LANE_CLOCK_OUT)/build.log 2>&1 \
+	  || { grep -m 10 -E '^%Error' $(LANE_CLOCK_OUT)/build.log; echo "check_lane_clock: FAIL, the bench did not build"; exit 1; }
+	$(PYTHON) scripts/check_lane_clock.py --bench $(LANE_CLOCK_OUT)/obj/bench --design $(LANE_CLOCK_DESIGN) \
+	  --out $(LANE_CLOCK_OUT)/runs --jobs 4 $(addprefix --only ,$(LANE_CLOCK_ONLY))
+
+# A copy of the RTL with one surviving mutant of the lane's mutant check,
+# on which the idle run must fail with the message given
+define lane_clock_planted
+	@rm -rf $(PLANTED)/mutant_$(1) && mkdir -p $(PLANTED)/mutant_$(1)
+	cp -r rtl $(PLANTED)/mutant_$(1)/rtl
+	sed -f tests/cases/mutant_$(1)/$(1).sed rtl/$(2) > $(PLANTED)/mutant_$(1)/rtl/$(2)
+	@! cmp -s rtl/$(2) $(PLANTED)/mutant_$(1)/rtl/$(2)
+	$(call planted,mutant_$(1),check-lane-clock LANE_CLOCK_RTL=$(PLANTED)/mutant_$(1)/rtl \
+	  LANE_CLOCK_OUT=$(PLANTED)/mutant_$(1)/run LANE_CLOCK_ONLY=idle,$(3))
+endef
+
+check-planted: check-planted-mac-busy-high check-planted-lane-busy-high check-planted-memory-busy-low
+
+check-planted-mac-busy-high:
+	$(call lane_clock_planted,mac_busy_high,lane/mac.sv,lane clock edge 3 cycles after the last cycle of rst_n)
+
+check-planted-lane-busy-high:
+	$(call lane_clock_planted,lane_busy_high,lane/kfp_lane.sv,lane clock edge 3 cycles after the last cycle of rst_n)
+
+check-planted-memory-busy-low:
+	$(call lane_clock_planted,memory_busy_low,lane/image_memory.sv,is not written: the lane clock gave no edge)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Each step runs in order and stops the run at its first failure.
