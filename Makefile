@@ -145,7 +145,7 @@ $(foreach level,kfp_lane kfp_top,$(eval $(call level_handoff,$(level))))
 # failed, and the target fails if any did.
 OWN_CHECKS := check-scan check-reset check-flat-timing check-power check-floorplan \
               check-channels check-withdrawn-final check-view-sdc check-views-top \
-              equivalence-top
+              equivalence-top check-lane-clock
 
 # Release 1.2 follows: the ECO is applied to the routed top of 1.1 and
 # signed off as kfp_top_eco, and the own checks run on the ECO top too. The
@@ -424,6 +424,7 @@ ci:
 	$(MAKE) -C tests/cases/withdrawn BUILD=$(abspath $(BUILD))/ci/withdrawn
 	$(SIGNOFF) signoff/kfp_lane.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/lane_bench
 	$(SIGNOFF) signoff/kfp_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top_bench
+	$(MAKE) check-lane-clock
 	$(MAKE) eco-source
 	cd $(ECO_SRC) && $(PYTHON) model/test_model.py && $(PYTHON) model/gen_cases.py --check
 	$(SIGNOFF) signoff/kfp_top_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top_eco_bench
