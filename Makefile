@@ -350,6 +350,32 @@ check-planted-antenna-lane: gds-lane
         check-planted-antenna check-planted-antenna-lane
 
 # ----------------------------------------------------------------------------
+# Built files against another build
+# ----------------------------------------------------------------------------
+# Netlists and DEFs are compared byte for byte, and GDS with the dates of
+# writing that each stream carries set to zero.
+COMPARE_BUILD ?=
+
+compare-build:
+	@test -n "$(COMPARE_BUILD)" || { echo "build_digest: FAIL, give COMPARE_BUILD=FOLDER"; exit 1; }
+	$(PYTHON) scripts/build_digest.py $(BUILD) $(COMPARE_BUILD)
+
+# A copy of this build whose lane GDS holds the planted antenna gate
+DIGEST_BAD := $(PLANTED)/digest_lane_gds
+
+check-planted: check-planted-digest
+
+check-planted-digest: check-planted-antenna-lane
+	@rm -rf $(DIGEST_BAD)
+	@for file in $$($(PYTHON) -c 'import sys; sys.path.insert(0, "scripts"); import build_digest; print(" ".join(build_digest.FILES))'); do \
+	  mkdir -p $(DIGEST_BAD)/$$(dirname $$file); ln -s $(abspath $(BUILD))/$$file $(DIGEST_BAD)/$$file; \
+	done
+	ln -sf $(abspath $(ANTENNA_RUNS))/planted/kfp_lane.gds $(DIGEST_BAD)/kfp_lane/final.gds
+	$(call planted,digest_lane_gds,compare-build COMPARE_BUILD=$(DIGEST_BAD),kfp_lane/final.gds .* DIFFERENT)
+
+.PHONY: compare-build check-planted-digest
+
+# ----------------------------------------------------------------------------
 # Lane clock gating
 # ----------------------------------------------------------------------------
 # The top's testbench runs with a check bound into every lane that watches

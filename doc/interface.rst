@@ -86,8 +86,8 @@ scan_in            in    4      scan chain inputs
 scan_out           out   4      scan chain outputs
 =================  ====  =====  ============================================
 
-A lane takes the records of one segment as four consecutive transfers, sub-ray
-0 first, and record k goes to tracer k. The top never interleaves two
+A lane takes the records of one segment as three consecutive transfers, one
+for each sub-ray, sub-ray 0 first, and record k goes to tracer k. The top never interleaves two
 segments on one lane. A lane returns one count for each segment, in the
 order of its segments. Because ``cnt_ready`` is registered at the lane's port, the
 lane learns of a transfer one cycle late. It therefore raises ``cnt_valid``
