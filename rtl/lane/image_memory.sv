@@ -109,11 +109,7 @@ module image_memory (
   assign word       = word_q;
   assign busy       = img_take | valid_d1 | valid_d2 | word_valid_q | !img_ready_q;
 
-  // Merged address to image word in exactly three cycles
   // verilator lint_off SYNCASYNCNET
-  read_latency : assert property (@(posedge clk) disable iff (!rst_n)
-    word_valid_q == $past(read_valid, 3));
-
   bank_exclusive : assert property (@(posedge clk) disable iff (!rst_n)
     !(read_valid && img_take) && !(&bank_enable));
   // verilator lint_on SYNCASYNCNET

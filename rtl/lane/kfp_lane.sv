@@ -214,4 +214,14 @@ module kfp_lane
   assign unused_test = test_mode ^ (^scan_in);
   assign scan_out    = '0;
 
+  // Merged address to image word in exactly three cycles
+  // This is sampled on the free-running clock and judged only when the last
+  // three edges were out of reset, so that a read made before a reset is
+  // never compared with the word pipeline that the reset cleared, however
+  // long the reset and whether or not the lane clock ran through it.
+  // verilator lint_off SYNCASYNCNET
+  read_latency : assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 3) & $past(rst_n, 2) & $past(rst_n) |-> word_valid == $past(read_valid, 3));
+  // verilator lint_on SYNCASYNCNET
+
 endmodule
