@@ -65,7 +65,7 @@ index da5383d..89aedbe 100644
      .lane_sector           (lane_sector),
      .lane_holds            (lane_holds),
 diff --git a/rtl/top/kfp_top.sv b/rtl/top/kfp_top.sv
-index 57dd278..b0597cd 100644
+index 3f44557..a91231b 100644
 --- a/rtl/top/kfp_top.sv
 +++ b/rtl/top/kfp_top.sv
 @@ -155,6 +155,7 @@ module kfp_top
@@ -141,6 +141,20 @@ index 57dd278..b0597cd 100644
      .counts_delivered      (counts_delivered),
      .lane_sector           (lane_sector),
      .lane_holds            (lane_holds),
+@@ -528,6 +531,13 @@ module kfp_top
+   // verilator lint_off SYNCASYNCNET
+   point_held : assert property (@(posedge clk) disable iff (!core_rst_n)
+     ray_point_valid & ~ray_point_ready |=> ray_point_valid & $stable({ray_point_a, ray_point_b}));
++
++  // The SAMPLE_INSIDE event register clears at the next lor_clk edge, which
++  // only siddon_setup's busy state lets through. The gate's latch holds its
++  // enable from each rising edge of clk, so an edge passes when
++  // lor_clock_enable or scan_en is high as sampled at that edge.
++  inside_event_length : assert property (@(posedge clk) disable iff (!core_rst_n)
++    error_sample_inside |-> lor_clock_enable | scan_en);
+   // verilator lint_on SYNCASYNCNET
+ 
+ endmodule
 diff --git a/rtl/top/subray_gen.sv b/rtl/top/subray_gen.sv
 index e221458..6f071d9 100644
 --- a/rtl/top/subray_gen.sv
