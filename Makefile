@@ -207,6 +207,48 @@ check-planted-pin-map:
 check-planted: check-planted-paths check-planted-pin-map
 
 # ----------------------------------------------------------------------------
+# Assertions on planted RTL
+# ----------------------------------------------------------------------------
+# Each case copies the RTL, testbench and cases of a source tree into a
+# folder of its own, plants a fault with its sed script and runs one run of
+# the Verilator bench there. It passes only when the run's first failure is
+# the assertion named.
+ASSERTION_RUNS := $(abspath $(PLANTED))/assertions
+
+# The design description with its files under the case's folder and one run
+ASSERTION_DESIGN = $(PYTHON) -c 'import json, re, sys; design = json.load(open(sys.argv[1])); \
+  design["files"] = [re.sub(r"^(.*/)?rtl/", "rtl/", name) for name in design["files"]]; \
+  design["bench"]["files"] = [re.sub(r"^(.*/)?tb/", "tb/", name) for name in design["bench"]["files"]]; \
+  design["bench"]["plusargs"] = [sys.argv[2]]; print(json.dumps(design, indent=2))'
+
+# Case, source tree, file planted, design description, run, assertion
+define assertion_planted
+	@rm -rf $(ASSERTION_RUNS)/$(1) && mkdir -p $(ASSERTION_RUNS)/$(1)/tests
+	@cp -r $(2)/rtl $(2)/tb $(ASSERTION_RUNS)/$(1)/ && cp -r $(2)/tests/cases $(ASSERTION_RUNS)/$(1)/tests/
+	sed -f tests/cases/$(1)/plant.sed $(2)/rtl/$(3) > $(ASSERTION_RUNS)/$(1)/rtl/$(3)
+	@! cmp -s $(2)/rtl/$(3) $(ASSERTION_RUNS)/$(1)/rtl/$(3) || { echo "$@: FAIL, $(1) plants nothing"; exit 1; }
+	$(ASSERTION_DESIGN) $(4) "$(5)" > $(ASSERTION_RUNS)/$(1)/design.json
+	@if $(MAKE) --no-print-directory -C $(ASSERTION_RUNS)/$(1) -f $(abspath tools/sim.mk) bench-verilator \
+	  BENCH_DESIGN=design.json BENCH_BUILD=bench > $(ASSERTION_RUNS)/$(1).log 2>&1; then \
+	  echo "$@: FAIL, $(1) passed the bench"; exit 1; fi
+	@grep -q -E "^FAIL [^ ]*: .*Assertion failed in [^ ]*\.$(6):" $(ASSERTION_RUNS)/$(1).log || { \
+	  echo "$@: FAIL, $(1) did not fail first on $(6)"; tail -20 $(ASSERTION_RUNS)/$(1).log; exit 1; }
+	@echo "$@: $(1) fails as it must"; grep -h -m 1 "Assertion failed" $(ASSERTION_RUNS)/$(1)/bench/verilator/runs/*.log | sed 's/^/  /'
+endef
+
+.PHONY: check-planted-assertions
+
+check-planted: check-planted-assertions
+
+# The held-point and read-latency cases plant the released RTL, the event
+# length case the RTL of release 1.2.
+check-planted-assertions:
+	$(call assertion_planted,assertion_dropped_point,.,top/subray_gen.sv,designs/kfp_top.json,+test=workload,point_held)
+	$(call assertion_planted,assertion_read_latency,.,lane/image_memory.sv,designs/kfp_top.json,+test=workload,read_latency)
+	$(MAKE) --no-print-directory eco-source
+	$(call assertion_planted,assertion_event_length,$(ECO_SRC),top/kfp_top.sv,designs/kfp_top_eco.json,+test=directed,inside_event_length)
+
+# ----------------------------------------------------------------------------
 # Hand-off SDC on the views alone
 # ----------------------------------------------------------------------------
 # Each level, mode and corner is timed in a session of its own that reads
