@@ -79,7 +79,7 @@ index 2f70583..a957dff 100644
    localparam int LANE_HOLDS   = 16;
    localparam int LANE_LOADING = 17;
 diff --git a/tb/kfp_tb_tests.sv b/tb/kfp_tb_tests.sv
-index 34df9c1..3da5b61 100644
+index 0fce5f9..7c832f3 100644
 --- a/tb/kfp_tb_tests.sv
 +++ b/tb/kfp_tb_tests.sv
 @@ -223,6 +223,163 @@
@@ -246,7 +246,7 @@ index 34df9c1..3da5b61 100644
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -300,7 +457,7 @@
+@@ -312,7 +469,7 @@
      maps[2] = 32'd0;
      maps[3] = 32'd0;
      check_lane_maps(maps, what);
@@ -255,7 +255,7 @@ index 34df9c1..3da5b61 100644
      reg_check(ADDR_STATUS, (32'd1 << STATUS_BIN_OPEN), 32'h7, $sformatf("%s, STATUS", what));
      if (resume) begin
        reg_write(ADDR_ERROR, 32'd1 << ERROR_IMG_FRAME);
-@@ -316,7 +473,7 @@
+@@ -328,7 +485,7 @@
  
      play_bins(1, bin_total - 1, 4'b0011);
      finish_counts(what);
@@ -264,68 +264,28 @@ index 34df9c1..3da5b61 100644
      $display("%s: passed at %0.1f ns", what, $realtime);
    endtask
  
-@@ -333,6 +490,60 @@
+@@ -346,6 +503,20 @@
      for (int i = 0; i < 4; i++) begin
-       core_reset_case(words[i]);
+       core_reset_case(words[i], i[0]);
      end
 +    inside_reset_sweep();
 +  endtask
 +
-+  // rst_n in each clk cycle from crystal 1 of a pair with a sample inside until well past its
-+  // sub-rays: the reset drops the pair and clears ERROR, whichever cycle it meets. A header
-+  // waits at the LOR port through each reset, as in core_reset_case. With the port idle the
-+  // LOR pipeline clock stops through the reset, and the simulator then judges the held-point
-+  // assertion of siddon_setup at the first gated edge after it, which fails a correct design.
-+  localparam int RESET_OFFSETS = 40;
-+
++  // Both resets and rst_n alone in every cycle of a pair whose third sub-ray has
++  // a sample inside, from crystal 1 until its count would leave. The event
++  // register is high for the one cycle after that sub-ray passes from
++  // subray_gen into siddon_setup, which lies between crystal 1's transfer and
++  // the count's. Each trial starts the pair into an idle pipeline, whose
++  // timing is fixed (the pair takes the same number of cycles after every
++  // reset), so one trial of each reset falls in that cycle.
 +  task automatic inside_reset_sweep();
-+    logic [31:0] value;
-+    realtime     asserted;
-+    string       what;
-+    watchdog_ns = $realtime + 600000.0;
 +    load_case("inside");
 +    load_tables();
-+    void'(push_load(0, 4'b0001));
-+    set_ctrl(32'd1 << CTRL_TABLES_VALID);
-+    wait_image_drained("inside sector");
-+    void'(push_beat(case_lor[bin_beat[0]]));
-+    for (int offset = 0; offset < RESET_OFFSETS; offset++) begin
-+      what = $sformatf("rst_n %0d cycles into a pair with a sample inside", offset);
-+      wait_lor_drained(what);
-+      wait_clocks(20);
-+      @(negedge clk);
-+      void'(push_beat(case_lor[pair_beat[INSIDE_X_ZERO]]));
-+      void'(push_beat(case_lor[pair_beat[INSIDE_X_ZERO] + 1]));
-+      repeat (offset) @(posedge clk);
-+      #(period_ns * 0.4);
-+
-+      asserted = $realtime;
-+      rst_n    = 1'b0;
-+      core_reset_seen(1'b0);
-+      @(posedge clk);
-+      @(negedge clk);
-+      void'(push_load(0, 4'b0001));
-+      void'(push_beat(case_lor[bin_beat[0]]));
-+      #(asserted + 80.0 - $realtime);
-+      rst_n = 1'b1;
-+
-+      reg_read_settled(ADDR_ERROR, value);
-+      if (value !== 32'd0) begin
-+        fail($sformatf("%s: ERROR reads %h after the reset", what, value));
-+      end
-+      set_ctrl(32'd1 << CTRL_TABLES_VALID);
-+      wait_image_drained(what);
-+      wait_lor_drained(what);
-+      wait_clocks(100);
-+      reg_check(ADDR_ERROR, 32'd0, ERROR_BITS, what);
-+      if (u_cnt.received != count_base) begin
-+        fail($sformatf("%s: a count left after the reset", what));
-+      end
-+    end
++    cut_pair_sweep(0, INSIDE_X_ZERO);
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -374,7 +585,7 @@
+@@ -387,7 +558,7 @@
      // A stray image word sets IMG_FRAME, which hresetn must leave alone
      void'(u_img.push(image_word(64'd0)));
      wait_image_drained("stray word");
@@ -334,7 +294,7 @@ index 34df9c1..3da5b61 100644
  
      // Mid-traffic
      for (int r = 0; r < 3; r++) begin
-@@ -393,7 +604,7 @@
+@@ -406,7 +577,7 @@
      reg_check(ADDR_CTRL, 32'd1 << CTRL_TABLES_VALID, 32'h3, "CTRL after hresetn");
      finish_counts("hresetn in mid-traffic");
      wait_image_drained("load across hresetn");
@@ -343,7 +303,7 @@ index 34df9c1..3da5b61 100644
      reg_check(ADDR_COUNTS, u_cnt.received - count_base, 32'hFFFF_FFFF, "COUNTS after hresetn");
      reg_check(ADDR_LANE0 + 16'd8, lane_value(case_sector[0]), 32'h0003_0FFF, "LANE2 after hresetn");
      reg_write(ADDR_ERROR, 32'd1 << ERROR_IMG_FRAME);
-@@ -509,17 +720,17 @@
+@@ -522,17 +693,17 @@
            fail($sformatf("%s: ID reads %h", what, value));
          end
          reg_check(ADDR_CTRL, 32'd0, 32'hFFFF_FFFF, $sformatf("%s, CTRL", what));
@@ -365,7 +325,16 @@ index 34df9c1..3da5b61 100644
          end
        end
      end
-@@ -921,7 +1132,7 @@
+@@ -690,7 +861,7 @@
+ 
+   // ERROR after a pair that ran whole
+   task automatic check_error_after_pair(input int pair, input string what);
+-    reg_check(ADDR_ERROR, 32'd0, 32'hFFFF_FFFF, $sformatf("%s, ERROR after pair %0d", what, pair));
++    check_pair_error(pair, what);
+   endtask
+ 
+   // The pair's sector in lane 0 and TABLES_VALID after a core reset, then the
+@@ -1071,7 +1242,7 @@
      wait_image_drained("load with an empty mask");
      maps[3] = lane_value(case_sector[1]);
      check_lane_maps(maps, "after a load with an empty mask");
@@ -374,7 +343,7 @@ index 34df9c1..3da5b61 100644
  
      // BIN_OPEN, IDLE and COUNTS with a count held back
      u_cnt.stalled = 1'b1;
-@@ -969,7 +1180,7 @@
+@@ -1119,7 +1290,7 @@
      void'(push_beat(case_lor[bin_beat[first_bin_of(1, 2)]]));
      push_pair(pair + 1);
      wait_counts("pair after an unpaired crystal");
@@ -383,7 +352,7 @@ index 34df9c1..3da5b61 100644
  
      // NO_BIN: pairs after a close header are dropped
      void'(push_beat(close_header()));
-@@ -977,7 +1188,7 @@
+@@ -1127,7 +1298,7 @@
      void'(push_beat(case_lor[pair_beat[pair] + 1]));
      wait_lor_drained("pair with no bin");
      wait_clocks(300);
@@ -392,7 +361,7 @@ index 34df9c1..3da5b61 100644
  
      // IMG_FRAME: a stray word, then a load cut short by a new header
      void'(u_img.push(image_word(64'd0)));
-@@ -988,7 +1199,7 @@
+@@ -1138,7 +1309,7 @@
      void'(push_load(0, 4'b0001));
      lane_holds[1] = 1'b0;
      wait_image_drained("cut load");
@@ -401,7 +370,7 @@ index 34df9c1..3da5b61 100644
      maps[0] = lane_value(case_sector[0]);
      maps[1] = 32'd0;
      maps[2] = lane_value(case_sector[1]);
-@@ -999,9 +1210,9 @@
+@@ -1149,9 +1320,9 @@
  
      // Write-1-to-clear, one bit at a time
      reg_write(ADDR_ERROR, 32'd0);
@@ -413,7 +382,7 @@ index 34df9c1..3da5b61 100644
      reg_write(ADDR_ERROR, 32'h5);
      reg_check(ADDR_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR after clearing all");
      reg_check(ADDR_COUNTS, u_cnt.received - count_base, 32'hFFFF_FFFF, "COUNTS at the end");
-@@ -1022,6 +1233,129 @@
+@@ -1172,6 +1343,129 @@
      wait_clocks(4);
      pulse_core_reset(80.0, 1'b0);
      reg_read_settled(ADDR_CTRL, value);
