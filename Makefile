@@ -278,6 +278,35 @@ check-planted-views: $(kfp_top_VIEWS)
 	  CHECK_VIEWS_ARGS="--parts abstract --lef $(VIEWS_BAD)/missing_pin.lef",no pin cnt_valid in the abstract)
 
 # ----------------------------------------------------------------------------
+# Event register of release 1.2 without its reset
+# ----------------------------------------------------------------------------
+# A copy of the patched sources whose SAMPLE_INSIDE event register has no
+# reset runs the core_reset run of the patched bench, which must fail at the
+# check of ERROR after rst_n. The run starts from zeros, so that the register
+# holds no event before the first reset.
+EVENT_RESET_PLANTED := $(PLANTED)/event_flop_unreset
+EVENT_RESET_RUN     := core_reset +test=core_reset +period_ns=7.96 +verilator+rand+reset+0
+EVENT_RESET_MESSAGE := of case inside: ERROR reads 00000008 in the first access
+
+.PHONY: check-planted-event-reset bench-event-reset
+
+check-planted: check-planted-event-reset
+
+check-planted-event-reset: eco-source
+	@rm -rf $(EVENT_RESET_PLANTED) && mkdir -p $(EVENT_RESET_PLANTED)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(EVENT_RESET_PLANTED)/
+	sed -f tests/cases/event_flop_unreset/unreset_event.sed $(ECO_SRC)/rtl/top/subray_gen.sv \
+	  > $(EVENT_RESET_PLANTED)/rtl/top/subray_gen.sv
+	@! cmp -s $(ECO_SRC)/rtl/top/subray_gen.sv $(EVENT_RESET_PLANTED)/rtl/top/subray_gen.sv
+	$(call planted,event_flop_unreset,bench-event-reset,$(EVENT_RESET_MESSAGE))
+
+# The bench runs inside the copy, which holds the file names of release 1.1,
+# so that its include folder tb and its cases are those of the copy
+bench-event-reset:
+	$(MAKE) -C $(EVENT_RESET_PLANTED) -f $(CURDIR)/tools/sim.mk bench-verilator BENCH_DESIGN=$(CURDIR)/designs/kfp_top.json \
+	  BENCH_BUILD=bench BENCH_JOBS=1 BENCH_RUNS='echo $(EVENT_RESET_RUN)'
+
+# ----------------------------------------------------------------------------
 # Antennas layer by layer
 # ----------------------------------------------------------------------------
 # The kit's antenna deck takes any diffusion on a net as its diode, even a
