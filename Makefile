@@ -337,9 +337,11 @@ check-planted-views: $(kfp_top_VIEWS)
 # A copy of the patched sources whose SAMPLE_INSIDE event register has no
 # reset runs the core_reset run of the patched bench, which must fail at the
 # check of ERROR after rst_n. The run starts from zeros, so that the register
-# holds no event before the first reset.
+# holds no event before the first reset. The event length assertion of the
+# patch fails first, at the first clk edge after the release, so the run goes
+# on past assertion failures to reach the bench's own check.
 EVENT_RESET_PLANTED := $(PLANTED)/event_flop_unreset
-EVENT_RESET_RUN     := core_reset +test=core_reset +period_ns=7.96 +verilator+rand+reset+0
+EVENT_RESET_RUN     := core_reset +test=core_reset +period_ns=7.96 +verilator+rand+reset+0 +verilator+error+limit+1000
 EVENT_RESET_MESSAGE := of case inside: ERROR reads 00000008 in the first access
 
 .PHONY: check-planted-event-reset bench-event-reset
@@ -358,7 +360,8 @@ check-planted-event-reset: eco-source
 # so that its include folder tb and its cases are those of the copy
 bench-event-reset:
 	$(MAKE) -C $(EVENT_RESET_PLANTED) -f $(CURDIR)/tools/sim.mk bench-verilator BENCH_DESIGN=$(CURDIR)/designs/kfp_top.json \
-	  BENCH_BUILD=bench BENCH_JOBS=1 BENCH_RUNS='echo $(EVENT_RESET_RUN)'
+	  BENCH_BUILD=bench BENCH_JOBS=1 BENCH_RUNS='echo $(EVENT_RESET_RUN)' \
+	  || { grep -h 'BENCH FAIL' $(EVENT_RESET_PLANTED)/bench/verilator/runs/*.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Antennas layer by layer
