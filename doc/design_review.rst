@@ -6,7 +6,8 @@ The plan was reviewed before design work by reading and arithmetic, against
 the requirements, in ordinary operation, at limits, errors and mode changes,
 and against the budgets. A second review of the plan later added five cases,
 and the plans of the 125 MHz grade and of release 1.2 were reviewed the
-same way (sections 6 and 7).
+same way (sections 6 and 7). Section 8 lists the verification gaps that
+release 1.2 left open and that release 1.2.1 closes.
 Each finding below has its failing case, its severity, the fix in the design,
 and the test or run that covers it. The last column says whether that test or
 run has been made, and with what result, at the commit given in the README's
@@ -260,3 +261,47 @@ R12-5  Equivalence against a fresh flat synthesis must     risk      ``files.syn
        prove two multiplier structures against each                  the cones spliced in; the project's own check        equivalence-top-eco                                 proves RTL, patched synthesis, spliced
        other                                                         chains the patched RTL to it                                                                             netlist and routed netlist equal
 =====  ==================================================  ========  ===================================================  ==================================================  ==============================================
+
+8 Verification gaps closed in release 1.2.1
+===========================================
+
+Release 1.2 left the reset of its event register untested, its one-cycle
+length unchecked, five surviving mutants without a test, and the stricter
+antenna deck outside ``make signoff``. Release 1.2.1 closes these in the
+testbench, the assertions and the own checks, with every netlist, DEF and
+GDS of release 1.2 unchanged. The following table lists each gap, with the
+result of its test or run in the clean build of release 1.2.1 that the
+README's release section gives.
+
+======  ==================================================  ========  ===================================================  ==================================================  ==============================================
+ID      Failing case                                        Severity  Fix                                                  Covered by                                          Result
+======  ==================================================  ========  ===================================================  ==================================================  ==============================================
+V121-1  With the LOR port idle, ``rst_n`` while             minor     ``point_held`` moved to ``kfp_top``, sampled on      Bench run reset_combo, cut-pair sweep; ``make       The old form fails the sweep in 8 of 144
+        ``subray_gen`` holds a sub-ray stops ``lor_clk``,             ``clk`` with the core reset                          check-planted-assertions``, case dropped_point      trials (cycles 6, 7, 9 and 11 after crystal
+        and ``point_held`` (``|=>`` on ``lor_clk``) fired                                                                                                                      1), the new form passes; the planted copy
+        after the reset on a correct design, so the reset                                                                                                                      fails ``point_held`` at 131,556 ns
+        sweeps kept a header waiting
+V121-2  ``read_latency`` keeps a ``$past`` history across   minor     Moved to ``kfp_lane``, sampled on ``clk`` and        ``make check-planted-assertions``, case             A 2 ns ``rst_n`` pulse failed the old form at
+        a reset, so a reset of under three lane edges                 judged only after three edges out of reset           read_latency                                        143,817 ns and passes the new one; the planted
+        compares a read from before it with a cleared                                                                                                                          copy fails ``read_latency`` at 131,772 ns
+        pipeline
+V121-3  The event register's reset is untested: a lost      medium    Cut-pair sweep of an inside pair with every port     Bench run core_reset of ``kfp_top_eco``; ``make     Passes; the copy without the reset fails with
+        reset shows only if ``rst_n`` comes while it is               idle from crystal 2, ERROR read at the first         check-planted-event-reset``                         ERROR reading 00000008 at the first answered
+        high and the LOR clock then stops                             answered access and 8 ``hclk`` cycles later                                                              access after the reset
+V121-4  The event is one cycle long only through the        minor     ``inside_event_length`` in the release 1.2 patch     Every bench run of ``kfp_top_eco``; ``make          Passes; the planted copy fails
+        setup's busy term, and no assertion holds it                                                                       check-planted-assertions``, case event_length       ``inside_event_length`` at 565,996 ns
+V121-5  A lane whose busy is held high (MAC busy, lane      medium    None in the RTL; the gating rule is stated with its  ``make check-lane-clock``; planted mac_busy_high    12 of 12 runs pass; both planted copies fail
+        busy) keeps its clock and both banks' clocks                  edge counts (specification, section 3)               and lane_busy_high                                  at the third edge after ``rst_n``
+        running in idle with every port correct
+V121-6  A lane whose clock stops with an image word in its  minor     ``img_take`` in the image memory's busy, as built    ``make check-lane-clock``, word check; planted      The planted copy fails on word 1023 of the
+        port register writes the word only at the next                                                                     memory_busy_low                                     first load
+        valid, and a reset in between loses it
+V121-7  The stricter antenna deck was not part of ``make    minor     ``make signoff`` runs ``make check-antenna`` on the  ``make signoff``; ``make                            0 markers on the lane, top and ECO top GDS;
+        signoff`` and was not run on the ECO top's GDS                lane, top and ECO top GDS                            check-planted-antenna-lane``                        the planted lane fails with 6 markers
+======  ==================================================  ========  ===================================================  ==================================================  ==============================================
+
+The two surviving mutants of the top, ``u_ahb_regs.u_request_sync.stage1``
+and ``u_lane2.u_mac.p_valid`` without their resets, gave no failing case.
+Run through all twelve runs from zeros, all ones and three random starts,
+each left every port as the unchanged design did (``runs/mutants.rst``,
+section 5).

@@ -2,7 +2,7 @@
 kakapo-fp block specification
 =============================
 
-Revision 1.2, for release 1.2 of the block.
+Revision 1.2.1, for release 1.2.1 of the block.
 
 kakapo-fp is the multi-ray detector-response forward projector of a
 preclinical PET reconstruction accelerator. For each crystal pair it traces
@@ -160,6 +160,29 @@ the core side of ``ahb_regs`` from the synchronised request, its own busy
 state and the four ERROR events. Each event is a one-cycle register in the
 unit that detects it, and it opens the gate for the edge that sets its
 ERROR bit, so a bit is set even while no AHB access is in flight.
+
+A lane's clock runs while the lane holds work and stops once it is idle.
+While ``ray_valid`` and ``img_valid`` are low and every segment that the
+lane has taken has had its count taken, the lane clock gives one edge after
+the ``clk`` edge of the lane's last port transfer and none after that until
+a valid rises. That edge writes the last image word from the port register
+into its bank, or retires the last count, so every image word taken at one
+edge is written into its bank at the next. After ``rst_n`` rises at the
+lane, its clock gives two edges, the first setting ``ray_ready`` and the
+second ``img_ready``, and then stops. The idle power limit rests on this
+rule.
+
+A core reset that falls while the LOR port, the image port and the table
+path are idle stops ``lor_clk`` for its whole length, because every term of
+the LOR gate's enable is then an idle port or a register that the reset
+clears. A register on ``lor_clk`` then sees no edge from the assertion until
+the first beat, load or table access after the release, so every such
+register has an asynchronous reset. The lane clocks run through a core
+reset, because each image memory's ready register is low in reset, so a lane
+is clocked at least ten times in a reset of minimum length. An assertion
+that looks back across cycles is sampled on the free-running ``clk`` of its
+level and disabled by the core reset, because the simulator would otherwise
+carry an attempt begun before a reset across a stopped gated clock.
 
 4 Arithmetic
 ============
@@ -476,6 +499,9 @@ testbench's coverage of lines and branches at 90%.
 8 Verification
 ==============
 
+8.1 Run periods
+---------------
+
 The self-checking testbench runs at the signed-off core period of 8.0 ns,
 except in the runs that test the crossings and the resets, which run at
 7.96 ns. The following table gives the period of each run.
@@ -510,3 +536,108 @@ each run meets every offset at least 55 times. At the 8.5 ns of release
 The four-state reset check drives ``clk`` at 7.96 ns too, with ``hclk``
 first rising at 10 ns. Its 3,140 ns run meets ``hclk`` at 157 different
 offsets.
+
+8.2 Reset tests
+---------------
+
+Every reset is applied at its minimum length of 80 ns. The following table
+gives the reset steps of the testbench runs and what each checks after the
+release.
+
+==============  =========================================  =================================================
+Run             Reset and its place                        Checked after the release
+==============  =========================================  =================================================
+core_reset      ``rst_n`` alone in mid-traffic and at      An AHB read of COUNTS in the first ``hclk``
+                image words 0, 1, 500 and 1023 of a        cycle, CTRL, ERROR, STATUS and the lane maps,
+                load, with the next load and bin offered   no count before TABLES_VALID, then the bin's
+                through the reset (reset in the high half  counts against the model
+                of ``clk``) or in the first ``clk`` cycle
+                after it (reset in the low half)
+ahb_reset       ``hresetn`` alone in mid-traffic and in    Both response copies entry by entry (old or new
+                each ns of a table write                   value), IMG_FRAME kept
+handshake       ``rst_n`` with an AHB access pending,      The access behind the aborted one in the first
+                moved in 1 ns steps across 40 ns           ``hclk`` cycle, with a write-1-to-clear register
+reset_combo     Both resets and each alone from random     ID and CTRL, then the whole case; the first read
+                states, and in each ``hclk`` cycle of a    after each reset in its first ``hclk`` cycle;
+                RESPONSE write                             the written entry old or new
+reset_combo     ``rst_n`` alone and both resets in every   A read of ERROR posted in the first ``hclk``
+(cut pair)      ``clk`` cycle from crystal 1 of a lone     cycle, ERROR 0 at the first read that the core
+                pair to the cycle before its count, with   answers and again 8 ``hclk`` cycles later,
+                every port idle from crystal 2 until the   CTRL, COUNTS, STATUS IDLE and empty lane maps,
+                release, so the LOR clock gate is closed   no count, then the pair in as many cycles as
+                through the reset                          before the sweep
+one_lane        ``rst_n`` while lane 2 traces with its     No count and COUNTS 0 for 300 cycles, STATUS
+                count queue backed up                      IDLE, then exactly the counts of the next bin
+registers       ``rst_n`` with ``test_mode`` set, and in   CTRL after the reset from the raw pin; in 1.2,
+                release 1.2 ``hresetn`` and ``rst_n``      SAMPLE_INSIDE kept by ``hresetn``, cleared by
+                after a sample point inside                ``rst_n`` with a read in the first ``hclk``
+                                                           cycle, and set again by the next pair
+==============  =========================================  =================================================
+
+The cut-pair sweep meets every cycle in which ``subray_gen`` holds a
+sub-ray for ``siddon_setup`` while the LOR clock is stopped by the reset.
+The testbench measures the pair's span itself (72 ``clk`` cycles for pair
+0 of case small), so it needs no view inside the design. In release 1.2
+the ``core_reset`` run sweeps a pair with a sample point inside the sector
+in the same way (pair 3 of case inside, 54 cycles). The SAMPLE_INSIDE event
+register is high only in the one cycle after that sub-ray passes into the
+setup, so exactly one trial of each reset meets it high. A stale event
+would reach ERROR at the third ``clk`` edge after the release (two edges of
+the core reset synchroniser and one of the AHB clock gate that the event
+opens), under two ``hclk`` cycles, well inside the 8 ``hclk`` cycles before
+the second read.
+
+The following steps stay restricted, each for the reason given.
+
+* The random states of ``reset_combo`` have no table write in flight,
+  because a table write needs TABLES_VALID at 0, which holds the crystal
+  beats at the port. The crossing sweep of the same run cuts a table write
+  with each reset in every ``hclk`` cycle.
+* After a core reset with no table write in flight, the tables are set
+  valid as they stand instead of being loaded again. A reload of both
+  tables takes about 70 us for each trial.
+* The cut-pair sweep asserts ``rst_n`` alone at 0.3 of the ``clk`` period
+  and both resets at 0.7, so each cycle is met once with the gates' latches
+  closed and once with them open. The ``hclk`` phase moves between trials
+  with the 7.96 ns period.
+
+8.3 Assertions
+--------------
+
+The RTL holds eleven concurrent assertions, and release 1.2 adds a twelfth.
+Every testbench run judges them. The following table lists the ones that
+look back across cycles or that hold a clock gate, with the clock that each
+is sampled on.
+
+====================  =============  ===============================================================
+Assertion             Sampled on     Holds
+====================  =============  ===============================================================
+point_held            ``clk``        a sub-ray that ``siddon_setup`` has not taken stays as it is,
+                                     judged from the first edge after the core reset's release
+read_latency          lane ``clk``   a merged read gives its image word exactly three cycles later,
+                                     judged only when the three edges before were out of reset
+inside_event_length   ``clk``        (release 1.2) the LOR clock gate passes every edge at which the
+                                     SAMPLE_INSIDE event register is high, so the event lasts one
+                                     cycle
+====================  =============  ===============================================================
+
+The gate cell's latch follows its enable and test enable while ``clk`` is
+low and holds them from the rising edge, so an edge passes when
+``lor_clock_enable`` or ``scan_en`` is high as sampled at that edge. ``make
+check-planted-assertions`` runs one testbench run on each of three planted
+copies of the RTL (a held sub-ray replaced before it is taken, an image
+word valid one cycle early, and the setup's busy term left out of the LOR
+gate's enable while the event is high), and each must fail first on its
+assertion.
+
+8.4 Lane clock check
+--------------------
+
+``make check-lane-clock`` runs the twelve testbench runs with a checker
+bound into each lane. It holds each lane to the gating rule of section 3
+and requires a bank write of every image word, with its address and data,
+at the ``clk`` edge after its transfer. It looks inside the design, which
+the sign-off testbench may not do, so it runs outside sign-off, on the RTL,
+in ``make signoff`` and in CI. Planted copies of the RTL with the lane's
+busy term or the MAC's busy term stuck at 1, or the image memory's busy
+term stuck at 0, each fail it.

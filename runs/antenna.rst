@@ -52,3 +52,25 @@ No net breaks the rules layer by layer, at either level. How close the
 worst nets come to the limits was not read, since the deck reports only
 the gates over them. The check is not part of ``make signoff``, because
 the top's run alone takes 16 minutes, and it was run once, on this build.
+
+3 Release 1.2.1
+===============
+
+From release 1.2.1 on, ``make signoff`` runs the check on the GDS of the
+lane, the top and the ECO top, in the background beside the sign-off runs,
+each on three threads at ``THREADS=8``, and fails on any marker. The
+following table gives the runs of the clean build of release 1.2.1
+(``release_121.rst``, section 8).
+
+===========  ========  ==============
+Level        Markers   Run time
+===========  ========  ==============
+kfp_lane     0         9 min 46 s
+kfp_top      0         26 min 16 s
+kfp_top_eco  0         27 min 22 s
+===========  ========  ==============
+
+``make check-planted-antenna-lane`` places the planted gate of section 1
+300 um outside a copy of the lane's GDS, clear of its shapes, and the
+lane's run then fails with 6 markers, Ant.b_Metal2 to Ant.b_TopMetal2, in
+9 min 22 s on the GDS of a clean build of release 1.2.

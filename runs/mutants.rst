@@ -159,3 +159,73 @@ top passed with 1003 of 1010 lines (99.307 %) and 430 of 437 branches
 
 The changed bench was not run at gate level (``gatesim``) or in a whole
 sign-off run of either level.
+
+5 Release 1.2.1
+===============
+
+Sign-off's mutant check judges the testbench at the ports, and its draw is
+unchanged in release 1.2.1. The three survivors of the lane change only
+the lane's clock gating, which the ports do not show, so release 1.2.1
+tells them apart with a check of its own that looks inside the lanes. The
+two survivors of the top were run from random start states, which is
+where an unreset register could show, and gave no difference at any port.
+
+The following table gives the outcome for each survivor. The messages are
+those that ``make check-planted`` printed at ``fe224ef``.
+
+=====  ===  ===========================  ===================================================================
+Level  No.  Test                         Outcome
+=====  ===  ===========================  ===================================================================
+lane   4    ``make check-lane-clock``    told apart: the copy fails the idle run with ``lane clock edge 3
+                                         cycles after the last cycle of rst_n, with nothing held and no
+                                         valid since``
+lane   8    ``make check-lane-clock``    told apart: the same message
+lane   96   ``make check-lane-clock``    told apart: ``image word 1023, taken at the port at 131460.0 ns,
+                                         is not written: the lane clock gave no edge in the next cycle``
+top    21   random starts                survives, no port differs
+top    95   random starts                survives, no port differs
+=====  ===  ===========================  ===================================================================
+
+``make check-lane-clock`` runs the twelve runs of the top's testbench with
+a checker bound into each lane (``tb/kfp_tb_lane_clock.sv``). The checker
+holds the lane to the gating rule of the specification, section 3. With
+no valid on its ports and every taken segment's count taken, the lane clock
+gives one edge after the lane's last port transfer and two after ``rst_n``,
+and none after that until a valid rises. It also requires each image word
+on its bank's pins (enable, write, address and data) before the edge after
+its transfer. The planted copies carry each mutation as a sed script in
+``tests/cases/mutant_*``. Sign-off's bench may not look inside the design,
+so sign-off's own notes still list survivors 4, 8 and 96.
+
+For survivors 21 and 95 a private copy of the RTL carried each mutation in
+its one instance. Each ran all twelve runs from five starts, from zeros,
+from all ones and from Verilator's random start with seeds 1, 2 and 3, 60
+runs a mutant, all of them passing. Every change of ``lor_ready``,
+``img_ready``, ``cnt_valid`` and ``cnt_data`` on ``clk`` and of ``hrdata``,
+``hreadyout`` and ``hresp`` on ``hclk`` equalled that of the unchanged
+design from the same start.
+
+Survivor 21. ``stage1`` of the request synchroniser runs on the
+free-running ``clk``, so the mutant samples ``request`` at every edge of a
+reset and its start value lasts only to the first edge. ``request`` was 0
+at each of the 1,135 releases of those runs, because the bus side holds it
+low while the core is down. The design's synchronised request falls after
+the second edge after the release and the mutant's after the first, so
+``ahb_core_side`` leaves its settle state one cycle sooner. The bus side
+raises no request until it has the core's release back, three ``hclk``
+edges later, and the earliest request after any release came 9 ``clk``
+edges after it.
+
+Survivor 95. The lane's clock runs through a core reset, because the image
+memory's ready register is low in reset, so ``p_valid`` is loaded from the
+reset read pipeline at the first edge in reset. Every release came after at
+least 10 lane edges in reset, with ``p_valid`` at 0 in both designs, and a
+stale 1 would only add ``p_sum``, which is reset to 0.
+
+The specification gives no behaviour at the ports after a reset of its
+minimum length that these two change, so they stay listed as survivors.
+Verilator's random-start options are usable in a sign-off bench run, since
+it takes the last of each option and the gate-level runs append their own,
+but a run from a random start does not catch either mutant, so none was
+added. The mutant scores of the sign-off runs of release 1.2.1 are in
+``release_121.rst``.
