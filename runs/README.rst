@@ -51,6 +51,12 @@ eco_12, record run          3d93fc2    kfp_top_eco   sign-off         +0.311    
 release 1.2, clean build    e9aca8d    kfp_lane      release          +0.673       0            +0.048 (4)  0           0             432,929 routed
 release 1.2, clean build    e9aca8d    kfp_top       release          +0.311       0            +0.100      0           0             549,614 routed
 release 1.2, clean build    e9aca8d    kfp_top_eco   release          +0.311       0            +0.100      0           0             550,030 routed
+release 1.2.1, clean build  fe224ef    kfp_lane      release          +0.673       0            +0.048 (4)  0           0             432,929 routed
+release 1.2.1, clean build  fe224ef    kfp_top       sign-off         +0.311       0            +0.100      0           0             549,614 routed
+release 1.2.1, clean build  fe224ef    kfp_top_eco   sign-off         +0.311       0            +0.100      0           0             550,030 routed
+antenna in make signoff     fe224ef    kfp_lane      GDS              -            -            -           -           0 (6)         -
+antenna in make signoff     fe224ef    kfp_top       GDS              -            -            -           -           0 (6)         -
+antenna in make signoff     fe224ef    kfp_top_eco   GDS              -            -            -           -           0 (6)         -
 ==========================  =========  ============  ===============  ===========  ===========  ==========  ==========  ============  ===================================
 
 (1) 142 NW.b1 and 8,192 metal1_pin_Offgrid markers when the whole run was
@@ -65,8 +71,8 @@ against data at the edge. (5) every check of both whole runs passed but
 ``record``, and ``levels`` at the top, before the 8.0 ns figures were
 recorded. The record runs at ``753140d`` and the clean build of release 1.1
 gave SIGNOFF PASS at both levels (``release_11.rst``). (6) antenna
-markers of the layer-by-layer deck on the GDS of the ``baaa727`` build
-(``antenna.rst``). (7) and (8) were runs of the working tree before
+markers of the layer-by-layer deck on the GDS of the ``baaa727`` build,
+and from ``fe224ef`` on in ``make signoff`` (``antenna.rst``). (7) and (8) were runs of the working tree before
 ``7c9e79b``, whose layout stage had no hold padding yet. (7) the ECO
 stage's own timing on nominal extraction,
 with ``shift hold WNS -0.450`` on the new ``hclk`` to ``clk`` path into
