@@ -52,8 +52,8 @@ release 1.2, clean build    e9aca8d    kfp_lane      release          +0.673    
 release 1.2, clean build    e9aca8d    kfp_top       release          +0.311       0            +0.100      0           0             549,614 routed
 release 1.2, clean build    e9aca8d    kfp_top_eco   release          +0.311       0            +0.100      0           0             550,030 routed
 release 1.2.1, clean build  fe224ef    kfp_lane      release          +0.673       0            +0.048 (4)  0           0             432,929 routed
-release 1.2.1, clean build  fe224ef    kfp_top       sign-off         +0.311       0            +0.100      0           0             549,614 routed
-release 1.2.1, clean build  fe224ef    kfp_top_eco   sign-off         +0.311       0            +0.100      0           0             550,030 routed
+release 1.2.1, clean build  fe224ef    kfp_top       release          +0.311       0            +0.100      0           0             549,614 routed
+release 1.2.1, clean build  fe224ef    kfp_top_eco   release          +0.311       0            +0.100      0           0             550,030 routed
 antenna in make signoff     fe224ef    kfp_lane      GDS              -            -            -           -           0 (6)         -
 antenna in make signoff     fe224ef    kfp_top       GDS              -            -            -           -           0 (6)         -
 antenna in make signoff     fe224ef    kfp_top_eco   GDS              -            -            -           -           0 (6)         -

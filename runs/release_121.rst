@@ -232,12 +232,15 @@ in every release run. Every own check passed on both tops, including
 0.080%, 0.318% and 0.318%, 29 cells added, 106 nets rerouted and 0.071 ns
 of skew on the ECO top, as in release 1.2.
 
-``make signoff-release`` then ran on the same build. The lane's release
-run gave::
+``make signoff-release`` then ran on the same build, in 50 min 8 s, and
+ended with exit 0::
 
   SIGNOFF PASS kfp_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS kfp_top: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS kfp_top_eco: 32 passed; not applicable: rebuilt, faults
 
-The release runs of the two tops had not finished when this was written.
+Nothing stood open under the release bars, and ``tb/pending`` lists
+nothing.
 
 The following table compares the built files with a clean build of release
 1.2's sources (a fresh clone of ``8dfcc57``, whose design files are those
