@@ -39,7 +39,7 @@ include tools/checks.mk
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: kit synth-lane place-lane synth-top place-top check-floorplan \
-        equivalence-lane equivalence-top bench ci check-withdrawn route-lane gds-lane views-lane route-top gds-top views-top check-withdrawn-final \
+        equivalence-lane equivalence-top bench bench-eco ci check-withdrawn route-lane gds-lane views-lane route-top gds-top views-top check-withdrawn-final \
         gds views signoff signoff-release paths check-planted-paths pin-map check-planted-pin-map pictures
 
 kit: $(KIT)/kit.tcl
@@ -70,6 +70,10 @@ equivalence-top:  $(EQ_TOP_DIR)/pass
 
 bench:
 	$(MAKE) -f tools/sim.mk bench-verilator
+
+# The patched testbench of the ECO top, on the patched sources
+bench-eco: eco-source
+	$(MAKE) -f tools/sim.mk bench-verilator BENCH_DESIGN=designs/kfp_top_eco.json BENCH_BUILD=$(BUILD)/bench_eco
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -231,7 +235,7 @@ ASSERTION_RUNS := $(abspath $(PLANTED))/assertions
 ASSERTION_DESIGN = $(PYTHON) -c 'import json, re, sys; design = json.load(open(sys.argv[1])); \
   design["files"] = [re.sub(r"^(.*/)?rtl/", "rtl/", name) for name in design["files"]]; \
   design["bench"]["files"] = [re.sub(r"^(.*/)?tb/", "tb/", name) for name in design["bench"]["files"]]; \
-  design["bench"]["plusargs"] = [sys.argv[2]]; print(json.dumps(design, indent=2))'
+  design["bench"]["inc"] = ["tb"]; design["bench"]["plusargs"] = [sys.argv[2]]; print(json.dumps(design, indent=2))'
 
 # Case, source tree, file planted, design description, run, assertion
 define assertion_planted

@@ -178,6 +178,12 @@ outside a copy of the lane's GDS, and the lane's run then fails::
     ...
   check_antenna: FAIL, 6 antenna markers in kfp_lane
 
+The message above is from a run by hand on a clean build of release 1.2.
+``make check-planted-antenna-lane`` itself ran through make on the clean
+build of release 1.2.1 after its release runs (section 8), and ended with
+``check-planted: antenna_lane fails as it must`` and its
+``Ant.b_Metal2 1`` line.
+
 The clean build of release 1.2.1 (section 8) gave 0 markers on all three
 GDS, in 9 min 46 s for the lane, 26 min 16 s for the top and 27 min 22 s
 for the ECO top, at three threads each beside the sign-off runs.
@@ -269,15 +275,31 @@ kfp_top_eco/final.gds             79adb55b91e22c32  79adb55b91e22c32  equal
 ================================  ================  ================  =======
 
 ``make check-planted-digest`` compares a build with a copy of itself whose
-lane GDS carries the planted antenna gate (section 6), and must fail. It
-was not run through make on this build. The same comparison, run by hand
-between the release 1.2 build and a copy of it with the planted lane GDS,
-failed with ``kfp_lane/final.gds 7749a11a8f9bb030 b96d89446bd1df79
-DIFFERENT`` and ``build_digest: FAIL``.
+lane GDS carries the planted antenna gate (section 6), and must fail. After
+the release runs it ran through make on this build, with
+``check-planted-antenna-lane`` before it, and failed as it must::
+
+  check-planted: digest_lane_gds fails as it must
+    kfp_lane/final.gds               7749a11a8f9bb030  b96d89446bd1df79  DIFFERENT
+
+The same comparison, run by hand earlier between the release 1.2 build and
+a copy of it with the planted lane GDS, gave the same line.
 
 
-9 What was not run
-==================
+9 Testbench through make
+========================
+
+At ``81d1d8a``, ``make bench`` and the new ``make bench-eco`` both ran
+their twelve runs with ``PASS`` in every one (1 min 4 s and 1 min 31 s),
+the latter with the patched include folder and cases, since the make
+include now takes the include folders from the design description.
+``make check-planted-assertions`` and ``make check-planted-event-reset``
+gave the messages of sections 2 and 4 again after the change. A design
+description without include folders stops the include with ``bench: FAIL,
+... gives no bench top, include folder or files``.
+
+10 What was not run
+===================
 
 * ``make check-lane-clock`` runs on the RTL only, since its checker reads
   names inside the lanes, and it was not run on the patched sources of
