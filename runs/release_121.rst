@@ -298,6 +298,18 @@ gave the messages of sections 2 and 4 again after the change. A design
 description without include folders stops the include with ``bench: FAIL,
 ... gives no bench top, include folder or files``.
 
+``make check-planted THREADS=8`` then ran whole, at ``7e069c4`` on the
+clean build of release 1.2.1 (its layouts and views untouched, since no
+input of theirs changed), in 37 min 17 s with exit 0. Each of its 22
+entries failed as it must: ``equivalence_swapped_address``,
+``scan_broken_chain``, ``reset_unreset_count``, ``power_busy_idle``,
+``flat_timing_short_clock``, ``path_excerpt_bad``, ``pin_map_off_edge``,
+the three planted assertions, ``view_sdc_bad``, ``views_late_arc``,
+``views_missing_arc``, ``views_off_edge``, ``views_missing_pin``,
+``event_flop_unreset``, ``antenna_upper_diode``, ``antenna_lane``,
+``digest_lane_gds`` and the three survivor copies of the lane clock check,
+with the messages of sections 2, 4, 6 and 8.
+
 10 What was not run
 ===================
 
