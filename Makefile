@@ -526,12 +526,7 @@ ci:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
 	$(MAKE) -C tests/cases/withdrawn BUILD=$(abspath $(BUILD))/ci/withdrawn
-	$(SIGNOFF) signoff/kfp_lane.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/lane_bench
-	$(SIGNOFF) signoff/kfp_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top_bench
-	$(MAKE) check-lane-clock
-	$(MAKE) eco-source
-	cd $(ECO_SRC) && $(PYTHON) model/test_model.py && $(PYTHON) model/gen_cases.py --check
-	$(SIGNOFF) signoff/kfp_top_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top_eco_bench
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-bench-lane ci-bench-top ci-bench-eco check-lane-clock
 	$(MAKE) place-lane
 	$(MAKE) equivalence-lane
 	$(SIGNOFF) signoff/kfp_lane.toml --early $(BUILD)/kfp_lane/3_place.def --out $(BUILD)/ci/lane_early
@@ -539,6 +534,24 @@ ci:
 	$(SIGNOFF) signoff/kfp_top.toml --early $(BUILD)/kfp_top/3_place.def --out $(BUILD)/ci/top_early
 	$(MAKE) check-floorplan
 	$(MAKE) check-withdrawn
+
+# The three bench runs and the lane clock check run side by side, each
+# sign-off run on a third of the threads rounded up. One run alone at 8
+# threads (the lane's mutants) held a load of about 2 for most of its
+# 3 minutes and up to 6 for one. Each run writes only its own folder.
+CI_SIGNOFF := signoff run -j $(shell echo $$(( ($(THREADS) + 2) / 3 )))
+
+ci-bench-lane:
+	$(CI_SIGNOFF) signoff/kfp_lane.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/lane_bench
+
+ci-bench-top:
+	$(CI_SIGNOFF) signoff/kfp_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top_bench
+
+ci-bench-eco: eco-source
+	cd $(ECO_SRC) && $(PYTHON) model/test_model.py && $(PYTHON) model/gen_cases.py --check
+	$(CI_SIGNOFF) signoff/kfp_top_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top_eco_bench
+
+.PHONY: ci-bench-lane ci-bench-top ci-bench-eco
 
 # A make of its own, so the kit's lists exist when the wildcard is read
 check-withdrawn: kit
