@@ -310,6 +310,14 @@ the three planted assertions, ``view_sdc_bad``, ``views_late_arc``,
 ``digest_lane_gds`` and the three survivor copies of the lane clock check,
 with the messages of sections 2, 4, 6 and 8.
 
+CI's command, ``.ci/run``, on a fresh clone with an empty home folder and
+nothing else running, took 27 min 7 s at ``7d707a0``, with its three
+sign-off bench runs in a row. At ``6bfa882`` ``make ci`` runs the model and
+case checks of both sources, the three bench runs (at 5 threads each for
+the default 8) and ``make check-lane-clock`` side by side, and the same
+command passed in 11 min 31 s, with a load of up to 13 on the 15 cores. The
+bench runs gave the same verdicts and survivors as before.
+
 10 What was not run
 ===================
 
