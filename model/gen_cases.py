@@ -20,6 +20,8 @@ EXTRAS = ("// extra files: records.hex holds the sub-ray records in stream order
           "inputs of the same sub-rays ({w12, b, a} with points as {z, y, x}, 18-bit "
           "signed each, 31 hex digits), reads.hex the merged reads of each count "
           "(8 hex digits)")
+ERRORS = ("// ERROR bits that each count's pair sets (bit 3 SAMPLE_INSIDE); a case without "
+          "this file sets none")
 
 
 # ----------------------------------------------------------------------------
@@ -64,6 +66,9 @@ def write_case(root, name, case):
     write_lines(os.path.join(folder, "records.hex"), records)
     write_lines(os.path.join(folder, "points.hex"), points)
     write_lines(os.path.join(folder, "reads.hex"), ["%08x" % result["reads"] for result in results])
+    if any(result["error"] for result in results):
+        write_lines(os.path.join(folder, "error.hex"), ["%08x" % result["error"] for result in results],
+                    [ERRORS])
     write_lines(os.path.join(folder, "sizes.hex"),
                 ["%08x" % len(sectors), "%08x" % len(case["beats"]), "%08x" % len(counts)],
                 [EXTRAS] + case.get("notes", []))
@@ -371,6 +376,93 @@ def case_heavy(table):
             "expect": expect, "notes": notes}
 
 
+# ----------------------------------------------------------------------------
+# Sample points inside the sector (ERROR.SAMPLE_INSIDE)
+# ----------------------------------------------------------------------------
+# Angle bin whose samples lie on the face normal, two voxels apart in depth,
+# so that only the deepest sample of a crystal can reach a chosen point.
+STEP_ANGLE = 60
+STEP_DEPTHS = (40, 72, 104)
+
+
+def placed_crystal(response, sector, point, axis, sign, angle, j, field=None):
+    """Crystal beat whose sample j lands on the sector-relative point.
+
+    field is the face axis as sent, where 3 reads as z.
+    """
+    fields = kfp.decode_response(response[kfp.response_address(angle, j)])
+    origin = scanner.sector_box(sector)
+    others = scanner.other_axes(axis)
+    position = [origin[k] + point[k] for k in range(3)]
+    position[axis] -= -2 * fields["depth"] if sign else 2 * fields["depth"]
+    position[others[0]] -= fields["fu"]
+    position[others[1]] -= fields["fv"]
+    return kfp.encode_crystal(position[0], position[1], position[2], angle,
+                              axis if field is None else field, sign)
+
+
+def inside_pair(response, sector, tested, point, axis, facing, field=None):
+    """A pair with the deepest sample of crystal tested (1 or 2) on point.
+
+    facing is +1 when that crystal lies beyond the sector's upper face on
+    axis and looks down it, -1 when it lies below the lower face. The other
+    crystal faces it, with its deepest sample 26 voxels beyond the opposite face.
+    """
+    deepest = kfp.NSUB - 1
+    sign = 1 if facing > 0 else 0
+    beat = placed_crystal(response, sector, point, axis, sign, STEP_ANGLE, deepest, field)
+    far = list(point)
+    far[axis] = -832 if facing > 0 else 512 + 832
+    for k in scanner.other_axes(axis):
+        far[k] = point[k] + 48
+    other = placed_crystal(response, sector, far, axis, 1 - sign, STEP_ANGLE, deepest)
+    return {"beats": (beat, other) if tested == 1 else (other, beat)}
+
+
+def case_inside(table):
+    rng = random.Random(0x4B46_000B)
+    sector = kfp.sector_id(7, 8, 8)
+    response = scanner.response_table(rng)
+    for j in range(8):
+        depth = STEP_DEPTHS[min(j, len(STEP_DEPTHS) - 1)]
+        response[kfp.response_address(STEP_ANGLE, j)] = kfp.response_entry(depth, 0, 0, 230 - 8 * j)
+
+    # One sample of crystal 1, then of crystal 2, well inside
+    plan = [(1, (40, 200, 300), 0, -1, None), (2, (310, 470, 210), 1, +1, None)]
+
+    # Each face of the cube from both sides: -1 and 512 outside, 0 and 511 inside
+    for tested in (1, 2):
+        for axis in range(3):
+            for value in (-1, 0, 511, 512):
+                point = [200, 300, 260]
+                point[axis] = value
+                field = 3 if tested == 2 and axis == 2 else None
+                plan.append((tested, tuple(point), axis, -1 if value < 256 else +1, field))
+    pairs = [inside_pair(response, sector, *entry) for entry in plan]
+
+    # Every sample of both crystals inside, so sub-rays 0 to 2 each set the bit
+    whole = (placed_crystal(response, sector, (150, 200, 260), 0, 0, STEP_ANGLE, kfp.NSUB - 1),
+             placed_crystal(response, sector, (350, 240, 300), 0, 1, STEP_ANGLE, kfp.NSUB - 1))
+    pairs.append({"beats": whole})
+
+    def expect(results):
+        for result, (tested, point, _, _, _) in zip(results, plan):
+            inside = [n for n, subray in enumerate(result["subrays"]) if subray["inside"]]
+            assert inside == ([kfp.NSUB - 1] if kfp.inside_sector(point) else [])
+        for subray in results[-1]["subrays"]:
+            assert kfp.inside_sector(subray["a"]) and kfp.inside_sector(subray["b"])
+        assert not any(subray["record"]["empty"] for result in results for subray in result["subrays"])
+
+    notes = ["// counts: crystal 1 then crystal 2 with its deepest sample (sub-ray %d) well inside; "
+             "then for crystal 1 and then crystal 2, for the axes x, y, z in turn, that sample on "
+             "coordinate -1, 0, 511 and 512 of the axis with the other two inside. No other sample "
+             "of these is inside, and crystal 2 sends its face axis as 3 (read as z) for the z axis. "
+             "The last count has every sample of both crystals inside" % (kfp.NSUB - 1)]
+    return {"response": response, "rsqrt": table, "sectors": [sector],
+            "volumes": volumes_for(rng, [sector]), "beats": stream([(sector, pairs)]),
+            "expect": expect, "notes": notes}
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "rotate": case_rotate,
@@ -382,6 +474,7 @@ CASE_BUILDERS = {
     "grazing": case_grazing,
     "leads": case_leads,
     "heavy": case_heavy,
+    "inside": case_inside,
 }
 
 

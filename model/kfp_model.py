@@ -9,6 +9,12 @@ TRACE_MAX = (1 << 20) - 1
 U_MAX = (1 << 20) - 1
 AXES = "xyz"
 
+# ERROR register bits
+ERROR_UNPAIRED = 1 << 0
+ERROR_NO_BIN = 1 << 1
+ERROR_IMG_FRAME = 1 << 2
+ERROR_SAMPLE_INSIDE = 1 << 3
+
 
 class ModelError(AssertionError):
     pass
@@ -159,6 +165,11 @@ def sample_point(crystal, entry, sector):
     relative = tuple(point[k] - 512 * origin[k] for k in range(3))
     check(all(fits_signed(v, 18) for v in relative), "sample point out of 18-bit range")
     return relative
+
+
+def inside_sector(point):
+    """A sector-relative point in the half-open cube that the sector's voxels tile."""
+    return all(0 <= v < 32 * SECTOR for v in point)
 
 
 def sample_points(crystal1, crystal2, response_a, response_b, sector, j):
@@ -474,7 +485,8 @@ def pair_subrays(crystal1, crystal2, response_a, response_b, sector, table, nsub
     for j in range(nsub):
         a, b, w12 = sample_points(crystal1, crystal2, response_a, response_b, sector, j)
         detail = setup_detail(a, b, w12, table)
-        subrays.append({"a": a, "b": b, "w12": w12, "detail": detail, "record": detail["record"]})
+        subrays.append({"a": a, "b": b, "w12": w12, "detail": detail, "record": detail["record"],
+                        "inside": inside_sector(a) or inside_sector(b)})
     return subrays
 
 
@@ -487,7 +499,8 @@ def pair_count(crystal1, crystal2, response_a, response_b, sector, words, table,
         subray["folded"] = fold(subray["crossings"])
         folded.append(subray["folded"])
     count, reads = segment_count(folded, words)
-    return {"count": count, "reads": reads, "subrays": subrays}
+    error = ERROR_SAMPLE_INSIDE if any(subray["inside"] for subray in subrays) else 0
+    return {"count": count, "reads": reads, "error": error, "subrays": subrays}
 
 
 # ----------------------------------------------------------------------------

@@ -269,8 +269,34 @@ def test_cases(args):
     assert axis and all(reads == 4 * kfp.NSUB for reads in axis)
 
 
+def test_sample_inside(args):
+    """SAMPLE_INSIDE as a zero test of bits 17:9, and the cases' error files."""
+    rng = random.Random(0x4B46_0107)
+    values = [-1, 0, 511, 512] + [rng.randrange(-1 << 17, 1 << 17) for _ in range(2000)]
+    for value in values:
+        for axis in range(3):
+            point = [100, 200, 300]
+            point[axis] = value
+            bits_clear = ((value & 0x3FFFF) >> 9) == 0
+            assert kfp.inside_sector(point) == bits_clear, "inside test differs at %d" % value
+    for name in sorted(os.listdir(CASES)):
+        folder = os.path.join(CASES, name)
+        if not os.path.exists(os.path.join(folder, "points.hex")):
+            continue
+        points = [kfp.decode_points(word) for word in read_hex(os.path.join(folder, "points.hex"))]
+        inside = [kfp.inside_sector(a) or kfp.inside_sector(b) for a, b, _ in points]
+        errors = [any(inside[n:n + kfp.NSUB]) for n in range(0, len(inside), kfp.NSUB)]
+        path = os.path.join(folder, "error.hex")
+        if not os.path.exists(path):
+            assert not any(errors), "%s has samples inside and no error.hex" % name
+            continue
+        expected = [kfp.ERROR_SAMPLE_INSIDE if error else 0 for error in errors]
+        assert read_hex(path) == expected, "%s error.hex differs" % name
+        tally("inside_cases")
+
+
 CHECKS = [test_float_format, test_encodings, test_random_pairs, test_near_planes,
-          test_deep_samples, test_counts, test_cases]
+          test_deep_samples, test_counts, test_cases, test_sample_inside]
 
 
 def main():

@@ -23,6 +23,7 @@ module ahb_core_side
   input  logic                   error_unpaired,
   input  logic                   error_no_bin,
   input  logic                   error_frame,
+  input  logic                   error_sample_inside,
   input  logic [31:0]            counts_delivered,
   input  logic [LANES-1:0][11:0] lane_sector,
   input  logic [LANES-1:0]       lane_holds,
@@ -66,7 +67,7 @@ module ahb_core_side
   } core_state_t;
 
   core_state_t state;
-  logic [2:0]  error_flags;
+  logic [3:0]  error_flags;
 
   // --------------------------------------------------------------------------
   // Address decode
@@ -95,7 +96,7 @@ module ahb_core_side
       ADDRESS_ID:     register_rdata = ID_VALUE;
       ADDRESS_CTRL:   register_rdata = {30'd0, read_b, tables_valid};
       ADDRESS_STATUS: register_rdata = {28'd0, status};
-      ADDRESS_ERROR:  register_rdata = {29'd0, error_flags};
+      ADDRESS_ERROR:  register_rdata = {28'd0, error_flags};
       ADDRESS_COUNTS: register_rdata = counts_delivered;
       ADDRESS_LANE0:  register_rdata = {14'd0, lane_loading[0], lane_holds[0], 4'd0, lane_sector[0]};
       ADDRESS_LANE1:  register_rdata = {14'd0, lane_loading[1], lane_holds[1], 4'd0, lane_sector[1]};
@@ -204,11 +205,11 @@ module ahb_core_side
   // --------------------------------------------------------------------------
   // CTRL and ERROR
   // --------------------------------------------------------------------------
-  logic [2:0] error_events;
-  logic [2:0] error_clear;
+  logic [3:0] error_events;
+  logic [3:0] error_clear;
 
-  assign error_events = {error_frame, error_no_bin, error_unpaired};
-  assign error_clear  = (register_write && word_address == ADDRESS_ERROR) ? data_hold[2:0] : 3'd0;
+  assign error_events = {error_sample_inside, error_frame, error_no_bin, error_unpaired};
+  assign error_clear  = (register_write && word_address == ADDRESS_ERROR) ? data_hold[3:0] : 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

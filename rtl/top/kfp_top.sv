@@ -155,6 +155,7 @@ module kfp_top
   logic                    error_unpaired;
   logic                    error_no_bin;
   logic                    error_frame;
+  logic                    error_sample_inside;
   logic [31:0]             counts_delivered;
   logic                    response_table_enable;
   logic                    rsqrt_table_enable;
@@ -196,7 +197,7 @@ module kfp_top
                             | dispatch_busy | table_active | map_start | map_end;
   assign image_clock_enable = img_valid | router_busy;
   assign ahb_clock_enable   = request_pending | ahb_busy
-                            | error_unpaired | error_no_bin | error_frame;
+                            | error_unpaired | error_no_bin | error_frame | error_sample_inside;
 
   kfp_clock_gate u_lor_clock_gate (
     .clk         (clk),
@@ -284,26 +285,27 @@ module kfp_top
   );
 
   subray_gen u_subray_gen (
-    .clk              (lor_clk),
-    .rst_n            (core_rst_n),
-    .sample_valid     (sample_valid),
-    .sample_ready     (sample_ready),
-    .sample_crystal1  (sample_crystal1),
-    .sample_crystal2  (sample_crystal2),
-    .sample_entry_a   (sample_entry_a),
-    .sample_entry_b   (sample_entry_b),
-    .sample_index     (sample_index),
-    .sample_sector    (sample_sector),
-    .sample_lanes     (sample_lanes),
-    .sample_last      (sample_last),
-    .ray_point_valid  (ray_point_valid),
-    .ray_point_ready  (ray_point_ready),
-    .ray_point_a      (ray_point_a),
-    .ray_point_b      (ray_point_b),
-    .ray_point_weight (ray_point_weight),
-    .ray_point_lanes  (ray_point_lanes),
-    .ray_point_last   (ray_point_last),
-    .busy             (subray_busy)
+    .clk                 (lor_clk),
+    .rst_n               (core_rst_n),
+    .sample_valid        (sample_valid),
+    .sample_ready        (sample_ready),
+    .sample_crystal1     (sample_crystal1),
+    .sample_crystal2     (sample_crystal2),
+    .sample_entry_a      (sample_entry_a),
+    .sample_entry_b      (sample_entry_b),
+    .sample_index        (sample_index),
+    .sample_sector       (sample_sector),
+    .sample_lanes        (sample_lanes),
+    .sample_last         (sample_last),
+    .ray_point_valid     (ray_point_valid),
+    .ray_point_ready     (ray_point_ready),
+    .ray_point_a         (ray_point_a),
+    .ray_point_b         (ray_point_b),
+    .ray_point_weight    (ray_point_weight),
+    .ray_point_lanes     (ray_point_lanes),
+    .ray_point_last      (ray_point_last),
+    .error_sample_inside (error_sample_inside),
+    .busy                (subray_busy)
   );
 
   siddon_setup u_siddon_setup (
@@ -425,6 +427,7 @@ module kfp_top
     .error_unpaired        (error_unpaired),
     .error_no_bin          (error_no_bin),
     .error_frame           (error_frame),
+    .error_sample_inside   (error_sample_inside),
     .counts_delivered      (counts_delivered),
     .lane_sector           (lane_sector),
     .lane_holds            (lane_holds),
@@ -528,6 +531,13 @@ module kfp_top
   // verilator lint_off SYNCASYNCNET
   point_held : assert property (@(posedge clk) disable iff (!core_rst_n)
     ray_point_valid & ~ray_point_ready |=> ray_point_valid & $stable({ray_point_a, ray_point_b}));
+
+  // The SAMPLE_INSIDE event register clears at the next lor_clk edge, which
+  // only siddon_setup's busy state lets through. The gate's latch holds its
+  // enable from each rising edge of clk, so an edge passes when
+  // lor_clock_enable or scan_en is high as sampled at that edge.
+  inside_event_length : assert property (@(posedge clk) disable iff (!core_rst_n)
+    error_sample_inside |-> lor_clock_enable | scan_en);
   // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -26,6 +26,7 @@ module subray_gen
   output logic [LANES-1:0] ray_point_lanes,
   output logic             ray_point_last,
 
+  output logic             error_sample_inside,
   output logic             busy
 );
 
@@ -59,6 +60,11 @@ module subray_gen
     return point;
   endfunction
 
+  // A point lies inside the sector when each coordinate is 0 to 511
+  function automatic logic point_inside(input logic [53:0] point);
+    return (point[17:9] == 9'd0) & (point[35:27] == 9'd0) & (point[53:45] == 9'd0);
+  endfunction
+
   logic advance;
   logic unused_fields;
 
@@ -88,6 +94,16 @@ module subray_gen
       ray_point_weight <= sample_entry_a[31:24] * sample_entry_b[31:24];
       ray_point_lanes  <= sample_lanes;
       ray_point_last   <= sample_last;
+    end
+  end
+
+  // Sample point inside the sector, flagged as the sub-ray is taken
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_sample_inside <= 1'b0;
+    end else begin
+      error_sample_inside <= ray_point_valid & ray_point_ready
+                           & (point_inside(ray_point_a) | point_inside(ray_point_b));
     end
   end
 
