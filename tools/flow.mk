@@ -78,7 +78,7 @@ $(BUILD)/%/2_3_pdn.odb: $(BUILD)/%/2_3_pdn.stamp
 
 $(BUILD)/%/3_place.stamp: FORCE | $(BUILD)/%/2_3_pdn.odb
 	$(call stamp,$(@D)/2_3_pdn.odb $(call layout_common,$*) flow/lib/scan.tcl flow/lib/place.tcl \
-	  flow/$*/eco.tcl,$(THREADS))
+	  flow/$*/eco.tcl $(wildcard flow/$*/pre_place.tcl flow/$*/reset_tree.tcl),$(THREADS))
 
 # The DEF and the netlist come with the database; later steps depend on the
 # database alone, so make weighs the stage once.
