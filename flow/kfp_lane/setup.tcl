@@ -5,10 +5,10 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core of 261 rows of 2293 sites, with one row and ten sites of margin
+# Core of 236 rows of 2081 sites, with one row and ten sites of margin
 set site         CoreSite
-set die_area     {0 0 1110.24 994.14}
-set core_area    {4.80 3.78 1105.44 990.36}
+set die_area     {0 0 1008.48 899.64}
+set core_area    {4.80 3.78 1003.68 895.86}
 
 # Banks at the west end, against the north and south edges of the core
 set bank_master  RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -39,9 +39,9 @@ set test_ports       {test_mode scan_en}
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set target_utilization 0.52
+set target_utilization 0.70
 set held_output_masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
-set place_density      0.56
+set place_density      0.74
 set timing_driven      1
 set routability_driven 1
 

@@ -2,10 +2,13 @@
 # eco.tcl : kfp_top repairs on the placed database
 # ----------------------------------------------------------------------------
 
+# Planned core reset tree, built before repair and held from it
+reset_tree_build
+
 # Port buffers, so that every switching port has a cell of its own
 buffer_ports -inputs -outputs
 
-# Slew, capacitance and fan-out, which also builds the scan enable and reset trees
+# Slew, capacitance and fan-out, which also builds the scan enable tree
 repair_design
 
 # One tie cell for each constant pin, next to it

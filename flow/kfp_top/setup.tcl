@@ -10,8 +10,8 @@
 # sites across and rows up, so lanes, channels and rows line up.
 set site         CoreSite
 set lane_master  kfp_lane
-set lane_size    {1110.24 994.14}
-set spine_width  600.00
+set lane_size    {1008.48 899.64}
+set spine_width  532.32
 set channel      22.68
 set margin       {9.60 7.56}
 
@@ -67,9 +67,9 @@ set test_ports       {test_mode scan_en}
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set target_utilization 0.52
+set target_utilization 0.70
 set held_output_masters {}
-set place_density      0.60
+set place_density      0.74
 set timing_driven      1
 set routability_driven 0
 

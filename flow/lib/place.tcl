@@ -25,6 +25,11 @@ foreach inst [block_instances] {
   }
 }
 
+# A level may set cells and nets before the placer's own timing repair.
+if {[file exists flow/$design/pre_place.tcl]} {
+  source flow/$design/pre_place.tcl
+}
+
 set placement_options {}
 if {$timing_driven} {
   lappend placement_options -timing_driven
