@@ -12,9 +12,9 @@ from pathlib import Path
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-UTILIZATION = 0.52          # standard cells over the free core, each level
-UTILIZATION_BAND = 0.04     # allowed either side of it after placement
-REGION_LIMIT = 0.60         # any one region of a level
+UTILIZATION = 0.70          # standard cells over the free core, each level
+UTILIZATION_BAND = 0.03     # allowed either side of it after placement
+REGION_LIMIT = 0.78         # any one region of a level
 CHANNEL_LIMIT = 25.0        # plain channel between the lanes of one side, um
 PORT_SPAN = 150.0           # lane ports next to the channel, um
 CLOCK_GATE_REACH = 30.0     # lane clock gate to its clock port, um
@@ -126,6 +126,14 @@ def read_def(path):
         pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
         design["nets"][found.group(1).replace("\\", "")] = [
             (inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in pins]
+
+    # A DEF cut short or written in a form these patterns miss must not pass
+    # as a small design.
+    for name, parsed in (("COMPONENTS", design["components"]), ("NETS", design["nets"])):
+        declared = re.search(r"^%s (\d+) ;" % name, text, re.M)
+        if not declared or int(declared.group(1)) != len(parsed):
+            raise ValueError(f"{path}: {name} declares {declared.group(1) if declared else 'nothing'}, "
+                             f"{len(parsed)} read")
     return design
 
 
@@ -628,7 +636,7 @@ def main():
             settings = read_settings(Path(arguments.flow) / level / "setup.tcl")
             design = read_def(arguments.def_file or Path(arguments.build) / level / "3_place.def")
             report.check("utilization target", abs(float(settings["target_utilization"]) - UTILIZATION) < 1e-6,
-                         f"flow setting {settings['target_utilization']}, target {UTILIZATION}")
+                         f"flow setting {settings['target_utilization']}, target {UTILIZATION:.2f}")
             if level == "kfp_lane":
                 check_lane(design, macros, settings, report)
             else:
