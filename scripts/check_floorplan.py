@@ -20,6 +20,7 @@ PORT_SPAN = 150.0           # lane ports next to the channel, um
 CLOCK_GATE_REACH = 30.0     # lane clock gate to its clock port, um
 PINS_FACE_ROOM = 100.0      # free room in front of a macro's pin edge, um
 CHAIN_BALANCE = 1.05        # longest over shortest chain of one clock domain
+STRIP_TRACKS_PER_PORT = 2.0 # usable upright tracks past bank 1, per lane port
 
 LEVELS = {
     "kfp_lane": {"max_layer": "Metal5", "supply_layer": "TopMetal1", "chains": 4},
@@ -76,10 +77,29 @@ def read_lef(paths):
     return macros
 
 
+def read_directions(paths):
+    """Preferred direction of every routing layer in the technology LEF."""
+    directions = {}
+    for path in paths:
+        text = Path(path).read_text(errors="replace")
+        for name, body in re.findall(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1\b", text, re.S | re.M):
+            found = re.search(r"^\s*DIRECTION\s+(\S+)", body, re.M)
+            if found:
+                directions[name] = found.group(1)
+    return directions
+
+
+def read_adjustments(path):
+    """Share of each layer that a block's route.tcl holds back from the global route."""
+    text = Path(path).read_text()
+    return {layer: float(value) for layer, value
+            in re.findall(r"^\s*set_global_routing_layer_adjustment\s+(\S+)\s+([\d.]+)", text, re.M)}
+
+
 def read_def(path):
-    """Die, components, pins, blockages, special-net layers and nets of a DEF."""
+    """Die, tracks, components, pins, blockages, special-net layers and nets of a DEF."""
     text = Path(path).read_text(errors="replace")
-    design = {"components": {}, "pins": {}, "blockages": [], "special_layers": set(), "nets": {}}
+    design = {"components": {}, "pins": {}, "blockages": [], "special_layers": set(), "nets": {}, "tracks": []}
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(float(value) / scale for value in die.groups())
@@ -87,6 +107,12 @@ def read_def(path):
     def section(name):
         found = re.search(r"^%s \d+ ;\n(.*?)^END %s" % (name, name), text, re.S | re.M)
         return found.group(1) if found else ""
+
+    for axis, start, count, step, names in re.findall(
+            r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+([^;]+);", text, re.M):
+        for layer in names.split():
+            design["tracks"].append({"axis": axis, "start": int(start) / scale, "count": int(count),
+                                     "step": int(step) / scale, "layer": layer})
 
     for entry in section("COMPONENTS").split(";"):
         found = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
@@ -217,6 +243,10 @@ TRANSFORMS = {
 DIRECTIONS = {"east": (1, 0), "north": (0, 1), "west": (-1, 0), "south": (0, -1)}
 
 
+def centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
 def facing(edge, orient):
     """Where a master's edge faces once the instance is placed in the orientation."""
     vector = TRANSFORMS[orient](*DIRECTIONS[edge])
@@ -239,6 +269,29 @@ def room_in_front(box, direction, core, obstacles):
         if gap >= 0:
             limit = min(limit, gap)
     return limit
+
+
+# ----------------------------------------------------------------------------
+# Connectivity
+# ----------------------------------------------------------------------------
+def net_map(design):
+    return {connection: net for net, connections in design["nets"].items() for connection in connections}
+
+
+def through_buffers(design, macros, net_of, net):
+    """Components that a net reaches, looking through buffers and inverters."""
+    components = design["components"]
+    nets, reached = [net], set()
+    while nets:
+        for inst, pin in design["nets"].get(nets.pop(), []):
+            if inst == "PIN" or inst in reached:
+                continue
+            reached.add(inst)
+            master = components.get(inst, {}).get("master", "")
+            if BUFFER.match(master):
+                nets += [net_of[(inst, name)] for name, lef_pin in macros.get(master, {}).get("pins", {}).items()
+                         if (inst, name) in net_of and lef_pin["use"] not in ("POWER", "GROUND")]
+    return reached
 
 
 # ----------------------------------------------------------------------------
@@ -286,6 +339,39 @@ def utilization(design, macros, core, blocked, regions, report):
         ratio = used / free if free > 0 else float("inf")
         report.check(f"utilization {name}", ratio <= REGION_LIMIT,
                      f"{100 * ratio:.1f}% of {free:.0f} um2 free, at most {100 * REGION_LIMIT:.0f}")
+
+
+def strip_tracks(design, macros, settings, directions, adjustments, strip, bank_top, report):
+    """Upright tracks past bank 1 in the lane's east strip, against its ports."""
+    first = LAYERS.index(settings["min_routing_layer"])
+    last = LAYERS.index(settings["max_routing_layer"])
+    upright = [layer for layer in LAYERS[first:last + 1] if directions.get(layer) == "VERTICAL"]
+    counts = {layer: 0 for layer in upright}
+    for track in design["tracks"]:
+        if track["axis"] == "X" and track["layer"] in counts:
+            counts[track["layer"]] += sum(1 for index in range(track["count"])
+                                          if strip[0] <= track["start"] + index * track["step"] <= strip[2])
+    usable = sum(count * (1 - adjustments.get(layer, 0.0)) for layer, count in counts.items())
+
+    # Bank 1 blocks Metal1 to Metal4 over its height, so every port signal
+    # bound for logic north of it, at the port or after its port register,
+    # passes the bank on an upright track in the strip. The tracks left after
+    # the global route's share must take each port twice over, so the ports
+    # use at most half of them and the strip's own logic keeps the rest.
+    ports = sorted(design["pins"])
+    net_of = net_map(design)
+    components = design["components"]
+    north = 0
+    for port in ports:
+        reached = through_buffers(design, macros, net_of, net_of.get(("PIN", port)))
+        if any(components[inst].get("y") is not None and centre(placed_box(components[inst], macros))[1] > bank_top
+               for inst in reached if components.get(inst, {}).get("master") in macros):
+            north += 1
+    need = STRIP_TRACKS_PER_PORT * len(ports)
+    report.check("east strip tracks", ports and sum(counts.values()) > 0 and usable >= need,
+                 f"{' + '.join(f'{count} {layer}' for layer, count in counts.items()) or 'no upright tracks'} "
+                 f"over {strip[2] - strip[0]:.1f} um, {usable:.0f} left by the global route, "
+                 f"at least {need:.0f} for {len(ports)} ports ({north} port nets reach past bank 1)")
 
 
 def keep_outs(design, macros, core, halo, sliver_limit, report):
@@ -483,7 +569,7 @@ def layers(design, settings, level, report):
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
-def check_lane(design, macros, settings, report):
+def check_lane(design, macros, settings, directions, adjustments, report):
     core = tuple(numbers(settings["core_area"]))
     die = design["die"]
     report.check("die", max(abs(a - b) for a, b in zip(die, numbers(settings["die_area"]))) < 0.01,
@@ -515,6 +601,8 @@ def check_lane(design, macros, settings, report):
     band = (core[0], boxes[south][3], bank_right, boxes[north][1])
     strip = (bank_right, core[1], core[2], core[3])
     utilization(design, macros, core, blocked, [("band", band), ("east strip", strip)], report)
+    strip_tracks(design, macros, settings, directions, adjustments, (bank_right + halo[0], core[1], core[2], core[3]),
+                 boxes[south][3], report)
 
     # Ports
     span = numbers(settings["port_span"])
@@ -638,7 +726,9 @@ def main():
             report.check("utilization target", abs(float(settings["target_utilization"]) - UTILIZATION) < 1e-6,
                          f"flow setting {settings['target_utilization']}, target {UTILIZATION:.2f}")
             if level == "kfp_lane":
-                check_lane(design, macros, settings, report)
+                directions = read_directions(kit["tech_lef"])
+                adjustments = read_adjustments(Path(arguments.flow) / level / "route.tcl")
+                check_lane(design, macros, settings, directions, adjustments, report)
             else:
                 lane_settings = read_settings(Path(arguments.flow) / "kfp_lane" / "setup.tcl")
                 check_top(design, macros, settings, lane_settings, report)
