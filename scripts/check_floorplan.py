@@ -694,9 +694,14 @@ def check_top(design, macros, settings, lane_settings, report):
                ("south half", (spine[0], core[1], spine[2], centre[1]))]
     utilization(design, macros, core, blocked, regions, report)
 
-    # Ports
-    north = matching(design, [r"lor_.*", r"h(clk|resetn|sel|addr.*|trans.*|write|size.*|wdata.*|ready|rdata.*|readyout|resp)"])
-    ports_on(design, north, "north", (spine[0], spine[2]), die, report, "LOR and AHB-Lite")
+    # Ports, the north edge's between the turned copies
+    north = matching(design, [r"lor_.*", r"h(clk|resetn|sel|addr.*|trans.*|write|size.*|wdata.*|ready|rdata.*|readyout|resp)",
+                              r"scan_(in|out)\[\d+\]", r"scan_en", r"test_mode", r"clk", r"rst_n"])
+    copy_boxes = sorted((placed_box(components[name], macros) for name in copies), key=lambda box: box[0])
+    if len(copy_boxes) == 2:
+        ports_on(design, north, "north", (copy_boxes[0][2], copy_boxes[1][0]), die, report, "north between copies")
+    else:
+        report.check("ports north between copies", False, f"needs two copies, found {len(copy_boxes)}")
     ports_on(design, matching(design, [r"img_.*"]), "east", (channel_bottom, channel_top), die, report, "image load")
     ports_on(design, matching(design, [r"cnt_.*"]), "south", (spine[0], spine[2]), die, report, "counts")
 
