@@ -21,6 +21,8 @@ CLOCK_GATE_REACH = 30.0     # lane clock gate to its clock port, um
 PINS_FACE_ROOM = 100.0      # free room in front of a macro's pin edge, um
 CHAIN_BALANCE = 1.05        # longest over shortest chain of one clock domain
 STRIP_TRACKS_PER_PORT = 2.0 # usable upright tracks past bank 1, per lane port
+RESET_REACH = 40.0          # reset branch buffer to its lane's rst_n pin, um
+RESET_FANOUT = 8            # loads on one reset branch net
 
 LEVELS = {
     "kfp_lane": {"max_layer": "Metal5", "supply_layer": "TopMetal1", "chains": 4},
@@ -32,6 +34,8 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 # logic, and hold delay cells, which pass a signal on as a buffer does.
 PHYSICAL_ONLY = ("CORE SPACER", "CORE ANTENNACELL", "CORE WELLTAP")
 BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate)")
+RESET_BUFFER = re.compile(r"sg13g2_buf_")
+FLOP = re.compile(r"sg13g2_s?df")
 
 # DEF orientation: rotation in degrees counterclockwise, then a mirror
 ORIENTS = {"N": "R0", "W": "R90", "S": "R180", "E": "R270",
@@ -131,7 +135,9 @@ def read_def(path):
             continue
         layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
         place = re.search(r"\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        direction = re.search(r"\+\s+DIRECTION\s+(\S+)", entry)
         design["pins"][found.group(1)] = {
+            "direction": direction.group(1) if direction else None,
             "layer": layer.group(1) if layer else None,
             "x": int(place.group(2)) / scale if place else None,
             "y": int(place.group(3)) / scale if place else None}
@@ -243,7 +249,18 @@ TRANSFORMS = {
 DIRECTIONS = {"east": (1, 0), "north": (0, 1), "west": (-1, 0), "south": (0, -1)}
 
 
-def centre(box):
+def placed_point(component, macros, x, y):
+    """Where a point of the master lies once the instance is placed, since DEF
+    gives the lower-left corner of the turned outline."""
+    width, height = macros[component["master"]]["size"]
+    turn = TRANSFORMS[component["orient"]]
+    corners = [turn(cx, cy) for cx in (0.0, width) for cy in (0.0, height)]
+    px, py = turn(x, y)
+    return (component["x"] + px - min(cx for cx, cy in corners),
+            component["y"] + py - min(cy for cx, cy in corners))
+
+
+def box_centre(box):
     return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
 
@@ -276,6 +293,20 @@ def room_in_front(box, direction, core, obstacles):
 # ----------------------------------------------------------------------------
 def net_map(design):
     return {connection: net for net, connections in design["nets"].items() for connection in connections}
+
+
+def drivers(design, macros, net):
+    """Output pins of components, and input ports, on a net."""
+    found = []
+    for inst, pin in design["nets"].get(net, []):
+        if inst == "PIN":
+            if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                found.append((inst, pin))
+            continue
+        master = macros.get(design["components"].get(inst, {}).get("master"), {})
+        if master.get("pins", {}).get(pin, {}).get("direction") == "OUTPUT":
+            found.append((inst, pin))
+    return found
 
 
 def through_buffers(design, macros, net_of, net):
@@ -364,7 +395,7 @@ def strip_tracks(design, macros, settings, directions, adjustments, strip, bank_
     north = 0
     for port in ports:
         reached = through_buffers(design, macros, net_of, net_of.get(("PIN", port)))
-        if any(components[inst].get("y") is not None and centre(placed_box(components[inst], macros))[1] > bank_top
+        if any(components[inst].get("y") is not None and box_centre(placed_box(components[inst], macros))[1] > bank_top
                for inst in reached if components.get(inst, {}).get("master") in macros):
             north += 1
     need = STRIP_TRACKS_PER_PORT * len(ports)
@@ -372,6 +403,69 @@ def strip_tracks(design, macros, settings, directions, adjustments, strip, bank_
                  f"{' + '.join(f'{count} {layer}' for layer, count in counts.items()) or 'no upright tracks'} "
                  f"over {strip[2] - strip[0]:.1f} um, {usable:.0f} left by the global route, "
                  f"at least {need:.0f} for {len(ports)} ports ({north} port nets reach past bank 1)")
+
+
+def reset_tree(design, macros, lanes, lane_master, centre_region, report):
+    """One reset branch a lane, its last buffer beside the lane's rst_n pin,
+    and the synchroniser in the spine's centre region."""
+    components = design["components"]
+    pin = macros[lane_master]["pins"].get("rst_n")
+    if not pin or not pin["rects"]:
+        report.check("reset branches", False, f"no rst_n pin in the {lane_master} abstract")
+        return
+    pin_x = (min(rect[0] for rect in pin["rects"]) + max(rect[2] for rect in pin["rects"])) / 2
+    pin_y = (min(rect[1] for rect in pin["rects"]) + max(rect[3] for rect in pin["rects"])) / 2
+    net_of = net_map(design)
+
+    # Last buffer of each branch
+    branches = {}
+    for lane in lanes:
+        net = net_of.get((lane, "rst_n"))
+        if net is None:
+            report.check(f"reset branch {lane}", False, f"no net on {lane} rst_n")
+            continue
+        branches[lane] = net
+        sources = drivers(design, macros, net)
+        if len(sources) != 1:
+            report.check(f"reset branch {lane}", False, f"{net} has {len(sources)} drivers")
+            continue
+        inst, source_pin = sources[0]
+        if inst == "PIN":
+            report.check(f"reset branch {lane}", False, f"{net} is driven by port {source_pin}, not a buffer")
+            continue
+        buffer = components[inst]
+        if buffer["status"] == "UNPLACED":
+            report.check(f"reset branch {lane}", False, f"{inst} ({buffer['master']}) on {net} is not placed")
+            continue
+        x, y = placed_point(components[lane], macros, pin_x, pin_y)
+        bx, by = box_centre(placed_box(buffer, macros))
+        reach = abs(bx - x) + abs(by - y)
+        is_buffer = RESET_BUFFER.match(buffer["master"])
+        report.check(f"reset branch {lane}", is_buffer and reach <= RESET_REACH,
+                     f"{inst} ({buffer['master']}) on {net}, {reach:.1f} um from rst_n at ({x:.1f}, {y:.1f}), "
+                     f"at most {RESET_REACH:g}" + ("" if is_buffer else ", not a buffer"))
+
+    # One net a lane, within the fanout limit
+    shared = {net: [lane for lane in lanes if branches.get(lane) == net] for net in branches.values()}
+    report.check("reset branches apart", len(lanes) > 0 and len(shared) == len(lanes),
+                 f"{len(shared)} nets for {len(lanes)} lanes"
+                 + "".join(f", {net} feeds {' and '.join(names)}" for net, names in shared.items() if len(names) > 1))
+    loads = {net: len(design["nets"][net]) - len(drivers(design, macros, net)) for net in shared}
+    report.check("reset branch fanout", loads and max(loads.values()) <= RESET_FANOUT,
+                 f"{', '.join(str(loads[branches[lane]]) for lane in lanes if lane in branches) or 'no'} loads, "
+                 f"at most {RESET_FANOUT}")
+
+    # Synchroniser
+    flops = sorted(name for name, component in components.items()
+                   if name.startswith("u_core_reset_sync") and FLOP.match(component["master"]))
+    boxes = [placed_box(components[name], macros) for name in flops if components[name]["status"] != "UNPLACED"]
+    inside = [box for box in boxes if centre_region[0] <= box[0] and box[2] <= centre_region[2]
+              and centre_region[1] <= box[1] and box[3] <= centre_region[3]]
+    report.check("reset synchroniser centre", flops and len(inside) == len(flops),
+                 f"{len(flops)} flops of u_core_reset_sync at "
+                 f"{', '.join(f'({box[0]:.1f}, {box[1]:.1f})' for box in boxes) or 'no place'}, "
+                 f"centre region ({centre_region[0]:.1f}, {centre_region[1]:.1f}) to "
+                 f"({centre_region[2]:.1f}, {centre_region[3]:.1f})")
 
 
 def keep_outs(design, macros, core, halo, sliver_limit, report):
@@ -629,6 +723,7 @@ def check_top(design, macros, settings, lane_settings, report):
     lanes = sorted(name for name, component in components.items() if component["master"] == settings["lane_master"])
     report.check("lanes", len(lanes) == 4, f"{len(lanes)} of {settings['lane_master']}")
     if len(lanes) != 4:
+        report.check("reset branches", False, f"needs four lanes, found {len(lanes)}")
         return
     boxes = {name: placed_box(components[name], macros) for name in lanes}
     centre_x = (die[0] + die[2]) / 2
@@ -693,6 +788,7 @@ def check_top(design, macros, settings, lane_settings, report):
                ("centre", centre),
                ("south half", (spine[0], core[1], spine[2], centre[1]))]
     utilization(design, macros, core, blocked, regions, report)
+    reset_tree(design, macros, lanes, settings["lane_master"], centre, report)
 
     # Ports, the north edge's between the turned copies
     north = matching(design, [r"lor_.*", r"h(clk|resetn|sel|addr.*|trans.*|write|size.*|wdata.*|ready|rdata.*|readyout|resp)",
