@@ -223,6 +223,21 @@ check-planted-pin-map:
 check-planted: check-planted-paths check-planted-pin-map
 
 # ----------------------------------------------------------------------------
+# Planted reset branch
+# ----------------------------------------------------------------------------
+# The placed top with u_lane0's last reset buffer moved to the die's centre
+RESET_BRANCH_DEF ?= $(BUILD)/kfp_top/3_place.def
+RESET_BRANCH_OUT := $(PLANTED)/reset_branch_far
+
+.PHONY: check-planted-reset-branch
+check-planted: check-planted-reset-branch
+
+check-planted-reset-branch: place-top | $(KIT)/kit.tcl
+	@mkdir -p $(RESET_BRANCH_OUT)
+	$(PYTHON) tests/cases/reset_branch_far/move_branch.py $(RESET_BRANCH_DEF) u_lane0 $(RESET_BRANCH_OUT)/kfp_top.def
+	$(call planted,reset_branch_far,check-channels CHECK_CHANNELS_DEF=$(RESET_BRANCH_OUT)/kfp_top.def,FAIL  reset branch u_lane0 .* um from rst_n)
+
+# ----------------------------------------------------------------------------
 # Assertions on planted RTL
 # ----------------------------------------------------------------------------
 # Each case copies the RTL, testbench and cases of a source tree into a
