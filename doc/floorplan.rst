@@ -289,8 +289,8 @@ miss.
 ================================  =========================================
 Target                            Value
 ================================  =========================================
-Utilization of each level         52%, within 4 points
-Utilization of each region        at most 60%
+Utilization of each level         70%, within 3 points
+Utilization of each region        at most 78%
 Halos and slivers                 2 um halo blocked (3 um across at the
                                   top's turned SRAMs), strips under 20 um
                                   blocked, no cell in either
@@ -299,14 +299,23 @@ Lane ports                        all on the east edge, within 150 um of
 Lane banks                        bank 0 R0 at the north-west, bank 1 MX at
                                   the south-west, pins facing each other
 Lane clock gate                   within 30 um of the clock port
+Lane east strip tracks            Metal2 and Metal4 tracks beside bank 1,
+                                  less the global route's reduction, at
+                                  least two for each lane port
 Top lanes                         R0, MX, MY, R180 from north-west, port
                                   edges facing the spine
 Top channels                      at most 25 um, no logic cell
 Top SRAMs                         copies turned in the north half, table in
                                   the south half, pins facing at least
                                   100 um of room
-Top ports                         LOR and AHB-Lite north, image load at the
-                                  east channel, counts south, in the spine
+Top north ports                   LOR, AHB-Lite, test, ``clk`` and
+                                  ``rst_n`` between the turned copies
+Top ports                         image load at the east channel, counts
+                                  south in the spine
+Top reset branches                one net for each lane's ``rst_n``, driven
+                                  by a buffer within 40 um of the pin, at
+                                  most 8 loads, synchroniser flops in the
+                                  spine's centre region
 Scan                              no plain flop, every scan flop on a chain
                                   from ``scan_in`` to ``scan_out``, one
                                   clock domain a chain, 4 lane and 5 top
