@@ -12,14 +12,17 @@ from pathlib import Path
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-UTILIZATION = 0.52          # standard cells over the free core, each level
-UTILIZATION_BAND = 0.04     # allowed either side of it after placement
-REGION_LIMIT = 0.60         # any one region of a level
+UTILIZATION = 0.70          # standard cells over the free core, each level
+UTILIZATION_BAND = 0.03     # allowed either side of it after placement
+REGION_LIMIT = 0.78         # any one region of a level
 CHANNEL_LIMIT = 25.0        # plain channel between the lanes of one side, um
 PORT_SPAN = 150.0           # lane ports next to the channel, um
 CLOCK_GATE_REACH = 30.0     # lane clock gate to its clock port, um
 PINS_FACE_ROOM = 100.0      # free room in front of a macro's pin edge, um
 CHAIN_BALANCE = 1.05        # longest over shortest chain of one clock domain
+STRIP_TRACKS_PER_PORT = 2.0 # usable upright tracks past bank 1, per lane port
+RESET_REACH = 40.0          # reset branch buffer to its lane's rst_n pin, um
+RESET_FANOUT = 8            # loads on one reset branch net
 
 LEVELS = {
     "kfp_lane": {"max_layer": "Metal5", "supply_layer": "TopMetal1", "chains": 4},
@@ -31,6 +34,8 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 # logic, and hold delay cells, which pass a signal on as a buffer does.
 PHYSICAL_ONLY = ("CORE SPACER", "CORE ANTENNACELL", "CORE WELLTAP")
 BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate)")
+RESET_BUFFER = re.compile(r"sg13g2_buf_")
+FLOP = re.compile(r"sg13g2_s?df")
 
 # DEF orientation: rotation in degrees counterclockwise, then a mirror
 ORIENTS = {"N": "R0", "W": "R90", "S": "R180", "E": "R270",
@@ -76,10 +81,29 @@ def read_lef(paths):
     return macros
 
 
+def read_directions(paths):
+    """Preferred direction of every routing layer in the technology LEF."""
+    directions = {}
+    for path in paths:
+        text = Path(path).read_text(errors="replace")
+        for name, body in re.findall(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1\b", text, re.S | re.M):
+            found = re.search(r"^\s*DIRECTION\s+(\S+)", body, re.M)
+            if found:
+                directions[name] = found.group(1)
+    return directions
+
+
+def read_adjustments(path):
+    """Share of each layer that a block's route.tcl holds back from the global route."""
+    text = Path(path).read_text()
+    return {layer: float(value) for layer, value
+            in re.findall(r"^\s*set_global_routing_layer_adjustment\s+(\S+)\s+([\d.]+)", text, re.M)}
+
+
 def read_def(path):
-    """Die, components, pins, blockages, special-net layers and nets of a DEF."""
+    """Die, tracks, components, pins, blockages, special-net layers and nets of a DEF."""
     text = Path(path).read_text(errors="replace")
-    design = {"components": {}, "pins": {}, "blockages": [], "special_layers": set(), "nets": {}}
+    design = {"components": {}, "pins": {}, "blockages": [], "special_layers": set(), "nets": {}, "tracks": []}
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(float(value) / scale for value in die.groups())
@@ -87,6 +111,12 @@ def read_def(path):
     def section(name):
         found = re.search(r"^%s \d+ ;\n(.*?)^END %s" % (name, name), text, re.S | re.M)
         return found.group(1) if found else ""
+
+    for axis, start, count, step, names in re.findall(
+            r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+([^;]+);", text, re.M):
+        for layer in names.split():
+            design["tracks"].append({"axis": axis, "start": int(start) / scale, "count": int(count),
+                                     "step": int(step) / scale, "layer": layer})
 
     for entry in section("COMPONENTS").split(";"):
         found = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
@@ -105,7 +135,9 @@ def read_def(path):
             continue
         layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
         place = re.search(r"\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        direction = re.search(r"\+\s+DIRECTION\s+(\S+)", entry)
         design["pins"][found.group(1)] = {
+            "direction": direction.group(1) if direction else None,
             "layer": layer.group(1) if layer else None,
             "x": int(place.group(2)) / scale if place else None,
             "y": int(place.group(3)) / scale if place else None}
@@ -126,6 +158,14 @@ def read_def(path):
         pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
         design["nets"][found.group(1).replace("\\", "")] = [
             (inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in pins]
+
+    # A DEF cut short or written in a form these patterns miss must not pass
+    # as a small design.
+    for name, parsed in (("COMPONENTS", design["components"]), ("NETS", design["nets"])):
+        declared = re.search(r"^%s (\d+) ;" % name, text, re.M)
+        if not declared or int(declared.group(1)) != len(parsed):
+            raise ValueError(f"{path}: {name} declares {declared.group(1) if declared else 'nothing'}, "
+                             f"{len(parsed)} read")
     return design
 
 
@@ -209,6 +249,21 @@ TRANSFORMS = {
 DIRECTIONS = {"east": (1, 0), "north": (0, 1), "west": (-1, 0), "south": (0, -1)}
 
 
+def placed_point(component, macros, x, y):
+    """Where a point of the master lies once the instance is placed, since DEF
+    gives the lower-left corner of the turned outline."""
+    width, height = macros[component["master"]]["size"]
+    turn = TRANSFORMS[component["orient"]]
+    corners = [turn(cx, cy) for cx in (0.0, width) for cy in (0.0, height)]
+    px, py = turn(x, y)
+    return (component["x"] + px - min(cx for cx, cy in corners),
+            component["y"] + py - min(cy for cx, cy in corners))
+
+
+def box_centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
 def facing(edge, orient):
     """Where a master's edge faces once the instance is placed in the orientation."""
     vector = TRANSFORMS[orient](*DIRECTIONS[edge])
@@ -231,6 +286,43 @@ def room_in_front(box, direction, core, obstacles):
         if gap >= 0:
             limit = min(limit, gap)
     return limit
+
+
+# ----------------------------------------------------------------------------
+# Connectivity
+# ----------------------------------------------------------------------------
+def net_map(design):
+    return {connection: net for net, connections in design["nets"].items() for connection in connections}
+
+
+def drivers(design, macros, net):
+    """Output pins of components, and input ports, on a net."""
+    found = []
+    for inst, pin in design["nets"].get(net, []):
+        if inst == "PIN":
+            if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                found.append((inst, pin))
+            continue
+        master = macros.get(design["components"].get(inst, {}).get("master"), {})
+        if master.get("pins", {}).get(pin, {}).get("direction") == "OUTPUT":
+            found.append((inst, pin))
+    return found
+
+
+def through_buffers(design, macros, net_of, net):
+    """Components that a net reaches, looking through buffers and inverters."""
+    components = design["components"]
+    nets, reached = [net], set()
+    while nets:
+        for inst, pin in design["nets"].get(nets.pop(), []):
+            if inst == "PIN" or inst in reached:
+                continue
+            reached.add(inst)
+            master = components.get(inst, {}).get("master", "")
+            if BUFFER.match(master):
+                nets += [net_of[(inst, name)] for name, lef_pin in macros.get(master, {}).get("pins", {}).items()
+                         if (inst, name) in net_of and lef_pin["use"] not in ("POWER", "GROUND")]
+    return reached
 
 
 # ----------------------------------------------------------------------------
@@ -278,6 +370,102 @@ def utilization(design, macros, core, blocked, regions, report):
         ratio = used / free if free > 0 else float("inf")
         report.check(f"utilization {name}", ratio <= REGION_LIMIT,
                      f"{100 * ratio:.1f}% of {free:.0f} um2 free, at most {100 * REGION_LIMIT:.0f}")
+
+
+def strip_tracks(design, macros, settings, directions, adjustments, strip, bank_top, report):
+    """Upright tracks past bank 1 in the lane's east strip, against its ports."""
+    first = LAYERS.index(settings["min_routing_layer"])
+    last = LAYERS.index(settings["max_routing_layer"])
+    upright = [layer for layer in LAYERS[first:last + 1] if directions.get(layer) == "VERTICAL"]
+    counts = {layer: 0 for layer in upright}
+    for track in design["tracks"]:
+        if track["axis"] == "X" and track["layer"] in counts:
+            counts[track["layer"]] += sum(1 for index in range(track["count"])
+                                          if strip[0] <= track["start"] + index * track["step"] <= strip[2])
+    usable = sum(count * (1 - adjustments.get(layer, 0.0)) for layer, count in counts.items())
+
+    # Bank 1 blocks Metal1 to Metal4 over its height, so every port signal
+    # bound for logic north of it, at the port or after its port register,
+    # passes the bank on an upright track in the strip. The tracks left after
+    # the global route's share must take each port twice over, so the ports
+    # use at most half of them and the strip's own logic keeps the rest.
+    ports = sorted(design["pins"])
+    net_of = net_map(design)
+    components = design["components"]
+    north = 0
+    for port in ports:
+        reached = through_buffers(design, macros, net_of, net_of.get(("PIN", port)))
+        if any(components[inst].get("y") is not None and box_centre(placed_box(components[inst], macros))[1] > bank_top
+               for inst in reached if components.get(inst, {}).get("master") in macros):
+            north += 1
+    need = STRIP_TRACKS_PER_PORT * len(ports)
+    report.check("east strip tracks", ports and sum(counts.values()) > 0 and usable >= need,
+                 f"{' + '.join(f'{count} {layer}' for layer, count in counts.items()) or 'no upright tracks'} "
+                 f"over {strip[2] - strip[0]:.1f} um, {usable:.0f} left by the global route, "
+                 f"at least {need:.0f} for {len(ports)} ports ({north} port nets reach past bank 1)")
+
+
+def reset_tree(design, macros, lanes, lane_master, centre_region, report):
+    """One reset branch a lane, its last buffer beside the lane's rst_n pin,
+    and the synchroniser in the spine's centre region."""
+    components = design["components"]
+    pin = macros[lane_master]["pins"].get("rst_n")
+    if not pin or not pin["rects"]:
+        report.check("reset branches", False, f"no rst_n pin in the {lane_master} abstract")
+        return
+    pin_x = (min(rect[0] for rect in pin["rects"]) + max(rect[2] for rect in pin["rects"])) / 2
+    pin_y = (min(rect[1] for rect in pin["rects"]) + max(rect[3] for rect in pin["rects"])) / 2
+    net_of = net_map(design)
+
+    # Last buffer of each branch
+    branches = {}
+    for lane in lanes:
+        net = net_of.get((lane, "rst_n"))
+        if net is None:
+            report.check(f"reset branch {lane}", False, f"no net on {lane} rst_n")
+            continue
+        branches[lane] = net
+        sources = drivers(design, macros, net)
+        if len(sources) != 1:
+            report.check(f"reset branch {lane}", False, f"{net} has {len(sources)} drivers")
+            continue
+        inst, source_pin = sources[0]
+        if inst == "PIN":
+            report.check(f"reset branch {lane}", False, f"{net} is driven by port {source_pin}, not a buffer")
+            continue
+        buffer = components[inst]
+        if buffer["status"] == "UNPLACED":
+            report.check(f"reset branch {lane}", False, f"{inst} ({buffer['master']}) on {net} is not placed")
+            continue
+        x, y = placed_point(components[lane], macros, pin_x, pin_y)
+        bx, by = box_centre(placed_box(buffer, macros))
+        reach = abs(bx - x) + abs(by - y)
+        is_buffer = RESET_BUFFER.match(buffer["master"])
+        report.check(f"reset branch {lane}", is_buffer and reach <= RESET_REACH,
+                     f"{inst} ({buffer['master']}) on {net}, {reach:.1f} um from rst_n at ({x:.1f}, {y:.1f}), "
+                     f"at most {RESET_REACH:g}" + ("" if is_buffer else ", not a buffer"))
+
+    # One net a lane, within the fanout limit
+    shared = {net: [lane for lane in lanes if branches.get(lane) == net] for net in branches.values()}
+    report.check("reset branches apart", len(lanes) > 0 and len(shared) == len(lanes),
+                 f"{len(shared)} nets for {len(lanes)} lanes"
+                 + "".join(f", {net} feeds {' and '.join(names)}" for net, names in shared.items() if len(names) > 1))
+    loads = {net: len(design["nets"][net]) - len(drivers(design, macros, net)) for net in shared}
+    report.check("reset branch fanout", loads and max(loads.values()) <= RESET_FANOUT,
+                 f"{', '.join(str(loads[branches[lane]]) for lane in lanes if lane in branches) or 'no'} loads, "
+                 f"at most {RESET_FANOUT}")
+
+    # Synchroniser
+    flops = sorted(name for name, component in components.items()
+                   if name.startswith("u_core_reset_sync") and FLOP.match(component["master"]))
+    boxes = [placed_box(components[name], macros) for name in flops if components[name]["status"] != "UNPLACED"]
+    inside = [box for box in boxes if centre_region[0] <= box[0] and box[2] <= centre_region[2]
+              and centre_region[1] <= box[1] and box[3] <= centre_region[3]]
+    report.check("reset synchroniser centre", flops and len(inside) == len(flops),
+                 f"{len(flops)} flops of u_core_reset_sync at "
+                 f"{', '.join(f'({box[0]:.1f}, {box[1]:.1f})' for box in boxes) or 'no place'}, "
+                 f"centre region ({centre_region[0]:.1f}, {centre_region[1]:.1f}) to "
+                 f"({centre_region[2]:.1f}, {centre_region[3]:.1f})")
 
 
 def keep_outs(design, macros, core, halo, sliver_limit, report):
@@ -475,7 +663,7 @@ def layers(design, settings, level, report):
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
-def check_lane(design, macros, settings, report):
+def check_lane(design, macros, settings, directions, adjustments, report):
     core = tuple(numbers(settings["core_area"]))
     die = design["die"]
     report.check("die", max(abs(a - b) for a, b in zip(die, numbers(settings["die_area"]))) < 0.01,
@@ -507,6 +695,8 @@ def check_lane(design, macros, settings, report):
     band = (core[0], boxes[south][3], bank_right, boxes[north][1])
     strip = (bank_right, core[1], core[2], core[3])
     utilization(design, macros, core, blocked, [("band", band), ("east strip", strip)], report)
+    strip_tracks(design, macros, settings, directions, adjustments, (bank_right + halo[0], core[1], core[2], core[3]),
+                 boxes[south][3], report)
 
     # Ports
     span = numbers(settings["port_span"])
@@ -533,6 +723,7 @@ def check_top(design, macros, settings, lane_settings, report):
     lanes = sorted(name for name, component in components.items() if component["master"] == settings["lane_master"])
     report.check("lanes", len(lanes) == 4, f"{len(lanes)} of {settings['lane_master']}")
     if len(lanes) != 4:
+        report.check("reset branches", False, f"needs four lanes, found {len(lanes)}")
         return
     boxes = {name: placed_box(components[name], macros) for name in lanes}
     centre_x = (die[0] + die[2]) / 2
@@ -597,10 +788,16 @@ def check_top(design, macros, settings, lane_settings, report):
                ("centre", centre),
                ("south half", (spine[0], core[1], spine[2], centre[1]))]
     utilization(design, macros, core, blocked, regions, report)
+    reset_tree(design, macros, lanes, settings["lane_master"], centre, report)
 
-    # Ports
-    north = matching(design, [r"lor_.*", r"h(clk|resetn|sel|addr.*|trans.*|write|size.*|wdata.*|ready|rdata.*|readyout|resp)"])
-    ports_on(design, north, "north", (spine[0], spine[2]), die, report, "LOR and AHB-Lite")
+    # Ports, the north edge's between the turned copies
+    north = matching(design, [r"lor_.*", r"h(clk|resetn|sel|addr.*|trans.*|write|size.*|wdata.*|ready|rdata.*|readyout|resp)",
+                              r"scan_(in|out)\[\d+\]", r"scan_en", r"test_mode", r"clk", r"rst_n"])
+    copy_boxes = sorted((placed_box(components[name], macros) for name in copies), key=lambda box: box[0])
+    if len(copy_boxes) == 2:
+        ports_on(design, north, "north", (copy_boxes[0][2], copy_boxes[1][0]), die, report, "north between copies")
+    else:
+        report.check("ports north between copies", False, f"needs two copies, found {len(copy_boxes)}")
     ports_on(design, matching(design, [r"img_.*"]), "east", (channel_bottom, channel_top), die, report, "image load")
     ports_on(design, matching(design, [r"cnt_.*"]), "south", (spine[0], spine[2]), die, report, "counts")
 
@@ -628,9 +825,11 @@ def main():
             settings = read_settings(Path(arguments.flow) / level / "setup.tcl")
             design = read_def(arguments.def_file or Path(arguments.build) / level / "3_place.def")
             report.check("utilization target", abs(float(settings["target_utilization"]) - UTILIZATION) < 1e-6,
-                         f"flow setting {settings['target_utilization']}, target {UTILIZATION}")
+                         f"flow setting {settings['target_utilization']}, target {UTILIZATION:.2f}")
             if level == "kfp_lane":
-                check_lane(design, macros, settings, report)
+                directions = read_directions(kit["tech_lef"])
+                adjustments = read_adjustments(Path(arguments.flow) / level / "route.tcl")
+                check_lane(design, macros, settings, directions, adjustments, report)
             else:
                 lane_settings = read_settings(Path(arguments.flow) / "kfp_lane" / "setup.tcl")
                 check_top(design, macros, settings, lane_settings, report)
