@@ -11,10 +11,14 @@
 # straps, 0.25 and then 0.20 left one track over at the west channel's
 # mouth, and Metal3 at 0.30 one in the east channel. The image port crosses the 22.68 um channel between the eastern
 # lanes, where Metal3 and Metal5 are the only horizontal layers under the
-# lanes' TopMetal1, so these two keep more of their tracks too.
+# lanes' TopMetal1, so these two keep more of their tracks too. At 70%
+# utilization in the 532 um spine one Metal4 edge was one track over at
+# 0.15, at the north-east corner of the reciprocal table, where the
+# table's pin edge meets the densest part of siddon_setup and Metal4 is
+# half used, so Metal4 holds back 0.10.
 set_global_routing_layer_adjustment Metal2    0.15
 set_global_routing_layer_adjustment Metal3    0.25
-set_global_routing_layer_adjustment Metal4    0.15
+set_global_routing_layer_adjustment Metal4    0.10
 set_global_routing_layer_adjustment Metal5    0.05
 set_global_routing_layer_adjustment TopMetal1 0.15
 set_global_routing_layer_adjustment TopMetal2 0.15
