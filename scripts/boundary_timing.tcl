@@ -45,6 +45,78 @@ set interfaces {
 }
 
 # ----------------------------------------------------------------------------
+# Port budgets of the lane view
+# ----------------------------------------------------------------------------
+# The SDC may set its delays through variables and helpers, so the budgets are
+# read back from the session. write_sdc gives one line for each port and
+# bound, which a safe interpreter runs with stand-ins for the SDC commands.
+# The smaller of the rise and fall figures counts.
+proc port_budgets {period} {
+  set channel [file tempfile path boundary.sdc]
+  close $channel
+  write_sdc $path
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  file delete $path
+
+  set reader [interp create -safe]
+  $reader eval {
+    set budgets {}
+    set periods {}
+    proc unknown {args} {}
+    proc get_ports {args} { list ports [lindex $args end] }
+    proc get_clocks {args} { list clocks [lindex $args end] }
+    proc get_pins {args} { list pins [lindex $args end] }
+    proc create_clock {args} {
+      dict set ::periods [lindex $args [expr {[lsearch -exact $args -name] + 1}]] \
+        [lindex $args [expr {[lsearch -exact $args -period] + 1}]]
+    }
+    proc external {direction arguments} {
+      set value {}
+      set clock {}
+      set ports {}
+      set sides {min max}
+      for {set index 0} {$index < [llength $arguments]} {incr index} {
+        set word [lindex $arguments $index]
+        switch -- $word {
+          -clock         { incr index; set clock [lindex $arguments $index 1] }
+          -reference_pin { incr index }
+          -min           { set sides min }
+          -max           { set sides max }
+          default {
+            if {[lindex $word 0] eq "ports"} {
+              set ports [lindex $word 1]
+            } elseif {[string is double -strict $word]} {
+              set value $word
+            }
+          }
+        }
+      }
+      if {$clock ne "clk" || "max" ni $sides || $value eq ""} return
+      foreach port $ports {
+        set key [list $port $direction]
+        if {![dict exists $::budgets $key] || $value < [dict get $::budgets $key]} {
+          dict set ::budgets $key $value
+        }
+      }
+    }
+    proc set_input_delay {args} { external in $args }
+    proc set_output_delay {args} { external out $args }
+  }
+  $reader eval $text
+  set budgets [$reader eval {set budgets}]
+  set periods [$reader eval {set periods}]
+  interp delete $reader
+
+  # The written SDC must be in the session's time unit
+  if {![dict exists $periods clk] || abs([dict get $periods clk] - $period) > 1e-4} {
+    error "the written SDC gives no period of $period for clk: $periods"
+  }
+  return $budgets
+}
+
+# ----------------------------------------------------------------------------
 # Mean clock arrival at each lane's registers
 # ----------------------------------------------------------------------------
 # Early and late latency of the rising edge, averaged over the flip-flops.
@@ -139,6 +211,31 @@ proc worse {side figure old} {
 }
 
 puts "BOUNDARY view $view corner $::env(CHECK_CORNER) side $side period [format %.3f $period]"
+
+# Budgets, read from the lane's own SDC
+if {$view eq "lane" && $side eq "max"} {
+  set budgets [port_budgets $period]
+  foreach {name direction patterns kind} $interfaces {
+    set values {}
+    set missing {}
+    foreach port [get_ports -quiet $patterns] {
+      set key [list [get_full_name $port] $direction]
+      if {[dict exists $budgets $key]} {
+        lappend values [dict get $budgets $key]
+      } else {
+        lappend missing [get_full_name $port]
+      }
+    }
+    if {[llength $missing] || ![llength $values]} {
+      puts [format "BOUNDARY budget %-10s %-3s none  ports %d  without %s" $name $direction \
+            [expr {[llength $values] + [llength $missing]}] [lrange $missing 0 3]]
+    } else {
+      puts [format "BOUNDARY budget %-10s %-3s %7.3f  ports %d" $name $direction \
+            [tcl::mathfunc::min {*}$values] [llength $values]]
+    }
+  }
+}
+
 foreach lane $lanes {
   set prefix [expr {$lane eq "" ? "" : "$lane/"}]
   set label  [expr {$lane eq "" ? "kfp_lane" : $lane}]
