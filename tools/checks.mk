@@ -177,10 +177,12 @@ endef
 # ----------------------------------------------------------------------------
 # Each side's share of the lane port paths (layout tool)
 # ----------------------------------------------------------------------------
-# Not a check: it prints the figures that the lane's port budgets are derived
-# from. The lane is timed alone with its own SDC and the top with its lanes
-# flat, on sign-off's parasitics of each level, at the slow corner for setup
-# and the fast one for hold.
+# Prints the figures that the lane's port budgets are derived from, and fails
+# when the top's side of a lane port at the slow corner, worst of the four
+# lanes, exceeds the budget that the lane's SDC gives it. The lane is timed
+# alone with its own SDC and the top with its lanes flat, on sign-off's
+# parasitics of each level, at the slow corner for setup and the fast one for
+# hold.
 BOUNDARY_SIGNOFF     ?= $(BUILD)/signoff
 BOUNDARY_LANE_SDC    ?= constraints/kfp_lane_func.sdc
 BOUNDARY_TOP_SDC     ?= constraints/kfp_top_func.sdc
@@ -195,6 +197,7 @@ boundary-timing: | $(KIT)/kit.tcl
 	$(call boundary_run,flat,fast,min)
 	@grep -h '^BOUNDARY' $(CHECKS)/boundary/lane_slow.log $(CHECKS)/boundary/flat_slow.log \
 	  $(CHECKS)/boundary/lane_fast.log $(CHECKS)/boundary/flat_fast.log
+	$(PYTHON) scripts/check_boundary.py --runs $(CHECKS)/boundary --lanes "$(CHECK_LANES)"
 
 define boundary_run
 	$(call check_run,env KIT_TCL=$(KIT)/kit.tcl BOUNDARY_VIEW=$(1) BOUNDARY_SIDE=$(3) CHECK_CORNER=$(2) \
