@@ -62,7 +62,8 @@ endef
 
 .PHONY: check-scan check-reset check-power check-flat-timing check-channels check-planted boundary-timing \
         check-scan-kfp_lane check-scan-kfp_top check-reset-rtl check-reset-netlist check-parasitics \
-        check-planted-scan check-planted-reset check-planted-power check-planted-flat-timing
+        check-planted-scan check-planted-reset check-planted-power check-planted-flat-timing \
+        check-planted-boundary
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain (simulator, four states, kit cell models)
@@ -285,7 +286,8 @@ check-channels: | $(KIT)/kit.tcl
 PLANTED   := $(CHECKS)/planted
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-check-planted: check-planted-scan check-planted-reset check-planted-power check-planted-flat-timing
+check-planted: check-planted-scan check-planted-reset check-planted-power check-planted-flat-timing \
+               check-planted-boundary
 
 # Run a check on a planted input, pass only when it fails with the line expected
 define planted
@@ -319,6 +321,15 @@ check-planted-power:
 check-planted-flat-timing:
 	$(call planted,flat_timing_short_clock,check-flat-timing CHECKS=$(PLANTED)/flat_timing_short_clock \
 	  CHECK_SDC_func=tests/cases/flat_timing_short_clock/kfp_top_func.sdc,setup misses)
+
+check-planted-boundary:
+	@mkdir -p $(PLANTED)/boundary_budget_cut
+	sed -f tests/cases/boundary_budget_cut/cut_reset_budget.sed $(BOUNDARY_LANE_SDC) \
+	  > $(PLANTED)/boundary_budget_cut/kfp_lane_func.sdc
+	@! cmp -s $(BOUNDARY_LANE_SDC) $(PLANTED)/boundary_budget_cut/kfp_lane_func.sdc || \
+	  { echo "check-planted: FAIL, no rst_n budget cut in $(BOUNDARY_LANE_SDC)"; exit 1; }
+	$(call planted,boundary_budget_cut,boundary-timing CHECKS=$(PLANTED)/boundary_budget_cut \
+	  BOUNDARY_LANE_SDC=$(PLANTED)/boundary_budget_cut/kfp_lane_func.sdc,FAIL rst_n: top's side .* exceeds its budget of 0.500 ns)
 
 ifneq ($(CHECK_SETTINGS),)
 include $(CHECK_SETTINGS)
