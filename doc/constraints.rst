@@ -237,6 +237,16 @@ groups passed with them at commit ``0e9609b``, on the routed 1.0 lane.
 The budgets rest on the routing of release 1.0, and ``make boundary-timing``
 measures them again on the routed 8.0 ns levels (runs/closure_125.rst).
 
+``make boundary-timing`` also holds the routed top to these budgets. It
+reads each port's maximum external delay back from the lane's own
+functional SDC, as the timer holds it, and fails when the top's side of
+any port group at the slow corner, worst of the four lanes, exceeds it. An
+input's top side is its arrival at the lane's port buffer, and an output's
+is what the top needs from that buffer to its capture register, so both
+compare with the external delay directly, as the top's margin in the
+derivation table does. A missing run, budget, lane or figure fails the
+target as well.
+
 3.4 Hold at the lane's inputs
 -----------------------------
 
