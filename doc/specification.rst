@@ -2,7 +2,7 @@
 kakapo-fp block specification
 =============================
 
-Revision 1.2.1, for release 1.2.1 of the block.
+Revision 1.3, for release 1.3 of the block.
 
 kakapo-fp is the multi-ray detector-response forward projector of a
 preclinical PET reconstruction accelerator. For each crystal pair it traces
@@ -13,6 +13,11 @@ and its detector-response weight. It is built on IHP SG13G2 as the top
 eleven SRAM macros, and runs at 125 MHz (8.0 ns) at the slow corner
 (1.08 V, 125 C). ``NSUB`` is 3, as section 6 derives. The ports, registers and stream formats are
 given in the interface reference.
+
+Release 1.3 has the function, ports and timing of release 1.2.1 in smaller
+outlines, placed at 70% standard-cell utilization (section 6). Its RTL,
+reference model and testbench are those of release 1.2.1, with
+``ERROR.SAMPLE_INSIDE`` part of the sources.
 
 1 Data flow
 ===========
@@ -81,7 +86,9 @@ clock, as the testbench measured them in sign-off's bench runs of the top
 at commit ``3e2bd69``. Latency counts ``clk`` cycles from the transfer of a
 lone pair's first crystal beat to the transfer of its count. The RTL was not
 changed for the faster clock, so the latency in cycles is that of release
-1.0.
+1.0. Release 1.3 changes no RTL of release 1.2.1, so the cycle figures
+stand. The figures of sign-off's bench runs on release 1.3 are
+[[SIGNOFF:bench-throughput-latency]].
 
 ==============================  ===========================  ====================
 Figure                          Goal                         Measured
@@ -146,6 +153,20 @@ reset synchroniser of each domain passes the raw reset pin when
 ``test_mode`` is 1. The core reset is also synchronised into ``hclk`` (with
 asynchronous assertion), so the AHB side can end an access that the core
 reset has aborted.
+
+The synchronised core reset leaves ``u_core_reset_sync`` through its test
+bypass select and reaches 1,595 loads in the top and the ``rst_n``
+ports of the four lanes. In release 1.3 this net is distributed by a
+buffer tree that is built in the layout, with no change to the RTL. The
+synchroniser sits at the centre of the spine beside the four lane port
+groups, each lane gets a branch of its own that ends beside its ``rst_n``
+port, and the spine's loads hang on branches of at most eight
+(floorplan document, section 2.4). The tree adds only buffer delay, which
+the recovery and removal checks of every register hold within the same
+``clk`` cycle, so every register of the block leaves reset on the same
+``clk`` edge as in release 1.2.1. The ports take their first transfer
+after a reset as the interface reference, section 1, gives it, and no port
+accepts a transfer while a lane is still in reset.
 
 Every register is a scan register. Chains stay within one clock domain and
 are stitched by location. Clock gates are ``sg13g2_slgcp_1`` behind a
@@ -462,42 +483,70 @@ records this as a budget finding. The workload throughput at ``NSUB`` 4 was
 
 After the reductions recorded as finding L-1 of the design review (the
 setup's multipliers shared over two-cycle steps, one waiting record per
-tracer, a single-stage MAC), the lane has 22,494 cells and the top's own
-logic 33,658 after synthesis, and 25,209 and 37,033 after placement, so the
-placed total is 137,869. The following table gives the lane and the top by
-unit after synthesis.
+tracer, a single-stage MAC), the lane had 22,494 cells and the top's own
+logic 33,658 after synthesis at commit ``76927b6``. The planned size was
+corrected to these counts, about 26,000 placed cells a lane and 38,000 of
+the top's own, about 141,000 placed in all. Releases 1.0 to 1.2.1 sized
+both outlines for 52% utilization, the lane at 1110.24 by 994.14 um (at
+most 1,104,000 um2) and the top at 2839.68 by 2026.08 um (at most
+5,754,000 um2, 1.40:1).
+
+Release 1.3 places both levels at 70%. Its RTL (commit ``bf8b472``) gives
+22,571 lane cells and 34,040 cells of the top's own after synthesis, in the
+build of flow ``73620b7``. The following table gives them by unit.
 
 ====================  =======  ====================  =======
 Lane unit             Cells    Top unit              Cells
 ====================  =======  ====================  =======
-tracer (each of 3)    4,037    siddon_setup          26,913
-mac                   5,862    subray_gen            1,291
-record_queue          1,756    collect               1,088
-merge                 873      response_lookup       1,024
-image_memory          506      lor_intake            992
-lane_ports            248      ahb_regs              655
-lane-level logic      1,139    dispatch              637
-                               image_router          630
-                               top-level logic       428
+tracer 0              4,080    siddon_setup          27,259
+tracer 1              4,034    subray_gen            1,296
+tracer 2              4,057    collect               1,089
+mac                   5,855    response_lookup       1,033
+record_queue          1,760    lor_intake            979
+merge                 871      ahb_regs              653
+image_memory          502      dispatch              642
+lane_ports            250      image_router          632
+lane-level logic      1,162    top-level logic       457
 ====================  =======  ====================  =======
 
-The planned size is corrected to these counts: about 26,000 placed cells a
-lane and 38,000 of the top's own, about 141,000 placed in all. Both outlines
-are sized from them for 52% utilization and frozen with the RTL, the lane at
-1110.24 by 994.14 um (at most 1,104,000 um2) and the top at 2839.68 by
-2026.08 um (at most 5,754,000 um2, 1.40:1).
+The first placement in the new outlines has 25,055 cells in a lane and
+37,591 of the top's own, 137,811 placed in all. The floorplan document
+derives both outlines from that placement. The following table gives them
+with their goals, which stand in the sign-off limits from the start of the
+release, and the outlines of release 1.2.1.
+
+=====  ======================  ============  ===============  =====================  ============
+Level  Release 1.3 die (um)    Area (um2)    Goal (um2)       Release 1.2.1 (um)     Area (um2)
+=====  ======================  ============  ===============  =====================  ============
+lane   1008.48 x 899.64        907,269       at most 910,000  1110.24 x 994.14       1,103,734
+top    2568.48 x 1837.08       4,718,503     at most          2839.68 x 2026.08      5,753,419
+       (1.40:1)                              4,735,000        (1.40:1)
+=====  ======================  ============  ===============  =====================  ============
+
+The lane is 17.8% and the top 18.0% smaller than in release 1.2.1.
 
 7 RTL freeze
 ============
 
-The RTL is frozen at commit ``1b2e196``, on which both levels were routed
-to GDS and passed their whole sign-off runs. A later change of the RTL needs
+The RTL was frozen at commit ``1b2e196``, on which both levels were routed
+to GDS and passed their whole sign-off runs. Release 1.2 added
+``ERROR.SAMPLE_INSIDE`` to it, and release 1.3 holds that change in
+``rtl/`` from commit ``bf8b472``. The top's synthesized netlist at that
+commit is the same, byte for byte, as the one synthesized from the RTL of
+release 1.2, and the lane's is unchanged. The RTL of release 1.3 is frozen
+with its outlines. A later change of the RTL needs
 a reason from a sign-off report, a review finding or a failing test, and its
 commit names that reason. From the freeze on, ``make ci`` holds the
 testbench's coverage of lines and branches at 90%.
 
 8 Verification
 ==============
+
+The testbench of release 1.3 is that of release 1.2.1, with the cases of
+``ERROR.SAMPLE_INSIDE`` in ``tb/`` and in ``tests/cases/inside`` (commit
+``bf8b472``). It is locked for this release, so the sources must pass it
+as it stands, and its pending list is empty. Section 8.1 lists its
+twelve runs.
 
 8.1 Run periods
 ---------------
@@ -568,17 +617,17 @@ reset_combo     ``rst_n`` alone and both resets in every   A read of ERROR poste
                 through the reset                          before the sweep
 one_lane        ``rst_n`` while lane 2 traces with its     No count and COUNTS 0 for 300 cycles, STATUS
                 count queue backed up                      IDLE, then exactly the counts of the next bin
-registers       ``rst_n`` with ``test_mode`` set, and in   CTRL after the reset from the raw pin; in 1.2,
-                release 1.2 ``hresetn`` and ``rst_n``      SAMPLE_INSIDE kept by ``hresetn``, cleared by
-                after a sample point inside                ``rst_n`` with a read in the first ``hclk``
+registers       ``rst_n`` with ``test_mode`` set, and      CTRL after the reset from the raw pin;
+                ``hresetn`` and ``rst_n`` after a sample   SAMPLE_INSIDE kept by ``hresetn``, cleared by
+                point inside                               ``rst_n`` with a read in the first ``hclk``
                                                            cycle, and set again by the next pair
 ==============  =========================================  =================================================
 
 The cut-pair sweep meets every cycle in which ``subray_gen`` holds a
 sub-ray for ``siddon_setup`` while the LOR clock is stopped by the reset.
 The testbench measures the pair's span itself (72 ``clk`` cycles for pair
-0 of case small), so it needs no view inside the design. In release 1.2
-the ``core_reset`` run sweeps a pair with a sample point inside the sector
+0 of case small), so it needs no view inside the design. The
+``core_reset`` run sweeps a pair with a sample point inside the sector
 in the same way (pair 3 of case inside, 54 cycles). The SAMPLE_INSIDE event
 register is high only in the one cycle after that sub-ray passes into the
 setup, so exactly one trial of each reset meets it high. A stale event
@@ -604,8 +653,8 @@ The following steps stay restricted, each for the reason given.
 8.3 Assertions
 --------------
 
-The RTL holds eleven concurrent assertions, and release 1.2 adds a twelfth.
-Every testbench run judges them. The following table lists the ones that
+The RTL holds twelve concurrent assertions. Every testbench run judges
+them. The following table lists the ones that
 look back across cycles or that hold a clock gate, with the clock that each
 is sampled on.
 
@@ -616,7 +665,7 @@ point_held            ``clk``        a sub-ray that ``siddon_setup`` has not tak
                                      judged from the first edge after the core reset's release
 read_latency          lane ``clk``   a merged read gives its image word exactly three cycles later,
                                      judged only when the three edges before were out of reset
-inside_event_length   ``clk``        (release 1.2) the LOR clock gate passes every edge at which the
+inside_event_length   ``clk``        the LOR clock gate passes every edge at which the
                                      SAMPLE_INSIDE event register is high, so the event lasts one
                                      cycle
 ====================  =============  ===============================================================
