@@ -2,18 +2,16 @@
 kakapo-fp integration notes
 ==============================
 
-kakapo-fp is delivered as one hard macro, ``kfp_top``, of 2839.68 by
-2026.08 um, which contains four placed copies of the lane partition
+kakapo-fp is delivered as one hard macro, ``kfp_top``, of 2568.48 by
+1837.08 um, which contains four placed copies of the lane partition
 ``kfp_lane``, three SRAM macros of its own and eight in the lanes. It runs
 ``clk`` at 125 MHz (8.0 ns) at the slow corner (1.08 V, 125 C) and
 ``hclk`` at 50 MHz. These notes are the block's datasheet for chip
-integration at release 1.2, an ECO on the routed top of release 1.1 that
-adds ``ERROR.SAMPLE_INSIDE`` (section 10). Release 1.1 closed the design and
-outline of release 1.0 (117.6 MHz) at the faster clock. Ports, registers, streams and resets
-are defined in the interface reference, and the floorplan in the floorplan
-document. Figures of release 1.1 come from the whole sign-off runs of both
-levels on the layouts of commit ``3e2bd69``, in which every check passed,
-and from the project's own checks on the same build.
+integration at release 1.3, which has the function, ports and timing of
+release 1.2.1 in outlines 18% smaller (section 10). Ports, registers,
+streams and resets are defined in the interface reference, and the
+floorplan in the floorplan document. Layout figures of release 1.3 come
+from the build of flows ``73620b7`` (lane) and ``12a2368`` (top).
 
 1 Hand-off views
 ================
@@ -36,15 +34,15 @@ The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. Each
 Liberty view is written in a session of its own with one corner loaded, from
 the functional constraints without driving cells, because with several
 corners loaded every view would take the slow corner's clock-to-output and
-hide hold misses in the chip. The clock-to-output of ``cnt_valid`` at the
-smallest load reads 3.55, 2.23 and 1.46 ns in the top's slow, typical and
-fast views (lane 2.13, 1.36 and 0.91 ns), in the build of ``baaa727``.
-The parasitics come from
-the kit's nominal rules, which sign-off scales by 1.12 and 0.88 for its
-maximum and minimum corners. The GDS holds the four lanes, the SRAMs and the
-standard cells merged, and the netlist holds ``kfp_lane`` as a module of its
-own. The lane's views are built the same way under build/kfp_lane/views and
-are read by the top's flow and sign-off.
+hide hold misses in the chip. The rising clock-to-output of ``cnt_valid``
+at the smallest load and a sharp clock edge reads 3.33, 2.09 and 1.37 ns in
+the top's slow, typical and fast views (lane 1.85, 1.18 and 0.79 ns), in
+the build of flow ``12a2368``. The parasitics come from the kit's nominal
+rules, which sign-off scales by 1.12 and 0.88 for its maximum and minimum
+corners. The GDS holds the four lanes, the SRAMs and the standard cells
+merged, and the netlist holds ``kfp_lane`` as a module of its own. The
+lane's views are built the same way under build/kfp_lane/views and are
+read by the top's flow and sign-off.
 
 The constraints of each mode are plain SDC, which a timer reads with the
 netlist, the parasitics and the kit's Liberty alone. Each file holds the
@@ -52,34 +50,16 @@ clocks and their uncertainty, the 5% derates, the mode's case analysis, the
 drivers and loads, the port budgets as numbers and every exception with its
 reason, and it ends by propagating the clocks. The port budgets count from
 the clock's arrival at one named register clock pin, the one nearest the
-mean arrival of the routed tree at all three corners (within 0.5 ps of that
-mean at each). ``scripts/view_sdc.tcl`` writes the files from the
-constraints and the routed netlist and parasitics. ``make check-view-sdc``
-times each level, mode and corner in an OpenSTA session of its own that
-reads only that level's views. It fails on an object that is not found, on
-an input or endpoint that no constraint bounds, and on a worst slack more
-than 2% of the shortest clock period (0.16 ns in ``func`` at 8.0 ns, 0.8 ns
-in ``shift``) away from sign-off's. The asynchronous reset inputs carry no
-input delay, only a ``set_max_delay`` bound. The following table gives the
-worst slacks in ns of the check against the whole sign-off runs of the
-clean build of release 1.1 (commit ``131ea11``, ``make signoff``).
-
-========  =====  ======  =========  ==============  ========  =============
-Level     Mode   Corner  Setup WNS  Sign-off setup  Hold WNS  Sign-off hold
-========  =====  ======  =========  ==============  ========  =============
-kfp_lane  func   slow        0.677           0.673     0.189          0.206
-kfp_lane  func   fast        1.736           1.748     0.071          0.048
-kfp_lane  shift  slow       20.502          20.383     0.189          0.206
-kfp_lane  shift  fast       22.399          22.398     0.081          0.067
-kfp_top   func   slow        0.408           0.311     0.348          0.388
-kfp_top   func   fast        2.437           2.445     0.128          0.100
-kfp_top   shift  slow        2.593           2.483     0.348          0.388
-kfp_top   shift  fast        5.810           5.852     0.128          0.100
-========  =====  ======  =========  ==============  ========  =============
-
-The differences come from the nominal parasitics of the views. The largest,
-0.119 ns, lies in the lane's scan shift at the slow corner, and the largest
-in ``func``, 0.097 ns, in the top's setup at the slow corner.
+mean arrival of the routed tree at all three corners. ``scripts/view_sdc.tcl``
+writes the files from the constraints and the routed netlist and
+parasitics. ``make check-view-sdc`` times each level, mode and corner in an
+OpenSTA session of its own that reads only that level's views. It fails on
+an object that is not found, on an input or endpoint that no constraint
+bounds, and on a worst slack more than 2% of the shortest clock period
+(0.16 ns in ``func`` at 8.0 ns, 0.8 ns in ``shift``) away from sign-off's.
+The asynchronous reset inputs carry no input delay, only a
+``set_max_delay`` bound. On the views of release 1.3 the largest
+difference from sign-off's slack is [[SIGNOFF:view-sdc-difference]].
 
 ``make check-views-top`` reads the top's Liberty and LEF views back in fresh
 OpenSTA and OpenROAD sessions. At each corner and in each mode it times a
@@ -88,28 +68,16 @@ SDC, with each reference pin replaced by its routed clock arrival, and holds
 every port's worst setup and hold slack and each clock pin's minimum period
 to within 0.16 ns (2% of 8.0 ns) of the routed netlist and SPEF. The view's
 setup and hold values carry no derate, so a port moves by about 5% of the
-clock insertion delay (up to 1.75 ns at the slow corner), while an arc that
-is 1 ns wrong stands far outside the limit. It also places the
-abstract in a wrapper chip and checks its size, pins, directions, edges,
-supplies and obstructions against the routed DEF and the netlist. A timing
-view cannot hold a bound that ignores clock latency, so the reset inputs and
-``scan_in[4]`` are listed and not compared, and in ``shift`` the view, which
-is written in ``func``, reads ``rst_n`` several nanoseconds better than the
-routed netlist (table below).
-
-In the clean build of release 1.1 (commit ``131ea11``) the check passed in
-67 s. The abstract's size, its 273 signal pins, its 106 supply shapes of
-each net at the strap ends and the seven layers that the block draws on
-were those of the routed DEF. The following table gives the check's
-figures by corner, which are the same in both modes.
-
-======  ============================  ===============  ==================
-Corner  Largest port difference       Minimum period   ``rst_n`` in shift
-======  ============================  ===============  ==================
-slow    +0.097 ns (hold, img_data)    within 1 ps      +6.358 ns
-typ     +0.072 ns (hold, img_data)    within 1 ps      +3.992 ns
-fast    +0.054 ns (hold, img_data)    within 1 ps      +2.601 ns
-======  ============================  ===============  ==================
+clock insertion delay, while an arc that is 1 ns wrong stands far outside
+the limit. It also places the abstract in a wrapper chip and checks its
+size, pins, directions, edges, supplies and obstructions against the routed
+DEF and the netlist. A timing view cannot hold a bound that ignores clock
+latency, so the reset inputs and ``scan_in[4]`` are listed and not
+compared, and in ``shift`` the view, which is written in ``func``, reads
+``rst_n`` several nanoseconds better than the routed netlist. On the views
+of release 1.3 the check gives [[SIGNOFF:views-read-back]]. The abstract
+of release 1.3 has 273 signal pins and 96 supply shapes of each net at the
+strap ends (section 2).
 
 2 Pins
 ======
@@ -183,95 +151,91 @@ top straps run horizontally on TopMetal2, 4.0 um wide at a pitch of
 37.8 um for each net, ``VDD`` and ``VSS`` 2.0 um apart, which run the full
 width of the die. The chip routes nothing over the block, so it feeds them
 at their ends on the west and east die edges, and those ends are the
-block's only supply pins. Each pin is 4.0 um high and 9.6 um long, from the
-die edge to the core. The following table gives the feed points that the
-chip must provide, with positions measured from the south-west corner of
-the block.
+block's only supply pins. The abstract has two supply pins, ``VDD`` and
+``VSS``, each of 96 shapes, 48 on each edge. Each shape is 4.0 um high and
+9.6 um long, from the die edge to the core. The following table gives the
+feed points that the chip must provide, with positions measured from the
+south-west corner of the block.
 
 ======  =========  =====  =====  ==========  ======================  =========  ====================
 Net     Layer      Edge   Count  Width (um)  Centres, y (um)         Pitch      Pin extent, x (um)
 ======  =========  =====  =====  ==========  ======================  =========  ====================
-VDD     TopMetal2  west   53     4.00        27.16 to 1992.76        37.80 um   0.00 to 9.60
-VDD     TopMetal2  east   53     4.00        27.16 to 1992.76        37.80 um   2830.08 to 2839.68
-VSS     TopMetal2  west   53     4.00        21.16 to 1986.76        37.80 um   0.00 to 9.60
-VSS     TopMetal2  east   53     4.00        21.16 to 1986.76        37.80 um   2830.08 to 2839.68
+VDD     TopMetal2  west   48     4.00        27.16 to 1803.76        37.80 um   0.00 to 9.60
+VDD     TopMetal2  east   48     4.00        27.16 to 1803.76        37.80 um   2558.88 to 2568.48
+VSS     TopMetal2  west   48     4.00        21.16 to 1797.76        37.80 um   0.00 to 9.60
+VSS     TopMetal2  east   48     4.00        21.16 to 1797.76        37.80 um   2558.88 to 2568.48
 ======  =========  =====  =====  ==========  ======================  =========  ====================
 
-Every strap must be fed at both ends. At full load, at sign-off's 224.27 mW
-(section 4), the block draws about 187 mA from each net, half through each
-edge, which is about 1.8 mA a pin. The abstract's TopMetal2 obstruction
-covers the whole block, pins included, so the chip's straps end on the die
-edge against each pin. Under the straps, TopMetal1 straps of 2.2 um at 37.8
-um run upright in the spine, and each lane's TopMetal1 pins and the top
-SRAMs' Metal4 pins are joined from them. The block routes signals on Metal2
-to TopMetal2, and the abstract obstructs every layer from Metal1 to
-TopMetal2 over the whole block. Signals reach the pins from outside the
-block on the layers in the pin table.
+Every strap must be fed at both ends. Half of the block's current enters
+through each edge, so each pin carries the block's current over 96. At the
+187 mA of release 1.2.1 that is about 2.0 mA a pin, and at the full load of
+release 1.3 the block draws [[SIGNOFF:top-current]] from each net. The
+abstract's TopMetal2 obstruction covers the whole block, pins included, so
+the chip's straps end on the die edge against each pin. Under the straps,
+TopMetal1 straps of 2.2 um at 37.8 um run upright in the spine, and each
+lane's TopMetal1 pins and the top SRAMs' Metal4 pins are joined from them.
+The block routes signals on Metal2 to TopMetal2, and the abstract obstructs
+every layer from Metal1 to TopMetal2 over the whole block. Signals reach
+the pins from outside the block on the layers in the pin table.
 
 4 Power and static IR drop
 ==========================
 
 The specification limits static IR drop to 2.5% per rail and shares it as
-1.5% inside each lane and 1.0% in the top. The following table gives the
-worst drop of each net at each level from the whole sign-off runs of both
-levels on the layouts of commit ``3e2bd69``. Sign-off takes power over the
-workload window (133,036 to 164,348 ns of the workload run at 8.0 ns) at
-the typical corner. The top is fed only at its 106 strap ends of each net,
-53 on the west and 53 on the east die edge, and counts each lane at the
-power of the lane's own run. The lane is fed over its 15 TopMetal1 pin
-shapes of each net, which the top's TopMetal2 straps cross every 37.8 um.
+1.5% inside each lane and 1.0% in the top. Sign-off takes power over the
+workload window of the workload run at 8.0 ns, at the typical corner. The
+top is fed only at its 96 strap ends of each net, 48 on the west and 48 on
+the east die edge, and counts each lane at the power of the lane's own run.
+The lane is fed over its 13 ``VDD`` and 14 ``VSS`` TopMetal1 pin shapes,
+which the top's TopMetal2 straps cross every 37.8 um.
 
-========  ====  =========  ==========  =====  ============================
-Level     Net   Power      Worst drop  Share  Fed at
-========  ====  =========  ==========  =====  ============================
-kfp_lane  VDD   44.49 mW   0.080%      1.5%   15 TopMetal1 pin shapes
-kfp_lane  VSS   44.49 mW   0.071%      1.5%   15 TopMetal1 pin shapes
-kfp_top   VDD   224.27 mW  0.318%      1.0%   106 TopMetal2 strap ends
-kfp_top   VSS   224.27 mW  0.314%      1.0%   106 TopMetal2 strap ends
-========  ====  =========  ==========  =====  ============================
+In the whole sign-off runs of release 1.3, the lane draws
+[[SIGNOFF:lane-power]] and its worst drop is [[SIGNOFF:lane-ir-vdd]] on
+``VDD`` and [[SIGNOFF:lane-ir-vss]] on ``VSS``. The block draws
+[[SIGNOFF:top-power]], and the top's worst drop is [[SIGNOFF:top-ir-vdd]]
+on ``VDD`` and [[SIGNOFF:top-ir-vss]] on ``VSS``, including the drop along
+the straps from the die edges. The sum of both levels' drops is
+[[SIGNOFF:ir-sum]] per rail, against 2.5%.
 
-The sum is 0.398% on ``VDD`` and 0.385% on ``VSS``, against 2.5%. The top's
-worst drops include the drop along the straps from the die edges. These
-figures replace those of the grid runs at commit ``38d4abc`` (power and IR
-groups alone, before the top was closed at 8.0 ns), which read 0.311% and
-0.307% for the top at 201.6 mW and 0.061% and 0.066% for the lane at
-38.8 mW.
+The following table gives the figures of release 1.2.1, from the whole
+sign-off runs of both levels on the layouts of commit ``3e2bd69``, with the
+top fed at its 106 strap ends of each net.
 
-The floorplan document, section 2.4, estimates the drop along the straps
-alone at about 0.38% at 224.27 mW, with each lane's current spread evenly
-along the straps over it. Sign-off takes more of the lanes' current off the
-straps near the edges. In its current map at ``38d4abc`` the ``VDD`` straps
-carried 29.7 mA at the middle of the western lanes, where the estimate for
-that run's 201.6 mW had 51.6 mA, so the estimate is the safer figure. The
-specification gives the whole 2.5% to the two levels, so it sets no share
-for the chip's grid. The chip's grid must therefore hold every feed point
-at the nominal supply.
+========  ====  =========  ==========  =====
+Level     Net   Power      Worst drop  Share
+========  ====  =========  ==========  =====
+kfp_lane  VDD   44.49 mW   0.080%      1.5%
+kfp_lane  VSS   44.49 mW   0.071%      1.5%
+kfp_top   VDD   224.27 mW  0.318%      1.0%
+kfp_top   VSS   224.27 mW  0.314%      1.0%
+========  ====  =========  ==========  =====
 
-The following table gives the block's power figures at the typical corner
-on the build of commit ``3e2bd69``. Full load is taken over the workload
-window above.
+The grid keeps the strap widths and pitches of release 1.2.1 at both
+levels. The floorplan document, sections 1.5 and 2.5, estimates that the
+drop along the top's straps stays at about 0.38% at the current of release
+1.2.1, that the drop below TopMetal2 in the spine grows by about a quarter,
+and that the lane's drop rises by a fifth to a third, so both levels are
+expected to stay well within their shares. Sign-off takes more of the
+lanes' current off the straps near the edges than that estimate, which
+spreads each lane's current evenly along the straps over it, so the
+estimate is the safer figure. The specification gives the whole 2.5% to
+the two levels, so it sets no share for the chip's grid. The chip's grid
+must therefore hold every feed point at the nominal supply.
 
-=================  ==========  ==================================================================
-Figure             Power       Run, window and parts
-=================  ==========  ==================================================================
-Full load          195.35 mW   ``make check-power``, workload window, flat netlist of the top and
-                               four lanes with routed parasitics in one session: 157.87 mW of
-                               standard cells and 37.48 mW of SRAMs
-Idle               2.15 mW     ``make check-power``, 10 us with an empty LOR stream and both clocks
-                               running, flat as above, standard cells only: 1.4% of the 157.87 mW
-                               of full load, against the specification's 15%
-Sign-off           224.27 mW   Whole sign-off run of the top, workload window: four lanes at the
-                               44.49 mW of the lane's own run and the three top SRAMs, together
-                               182.36 mW, and the top's own standard cells, 41.91 mW
-=================  ==========  ==================================================================
-
-The flat figure is the block's full-load power, 6.4% above the 183.6 mW of
-release 1.0 at 117.6 MHz over its own workload window. Sign-off's figure is
-higher because each lane counts at its own run's power, measured on the
-lane's own netlist and parasitics, where the flat check prices all five
-netlists in one session. Sign-off's figure is the one behind the IR drop
-above and the feed current of section 3. ``make check-power`` holds the
-idle ratio to 15%. Power at the slow or fast corner was not measured.
+The block's full-load power is measured by ``make check-power`` over the
+workload window, on the flat netlist of the top and four lanes with routed
+parasitics in one session at the typical corner, and its idle power over
+10 us with an empty LOR stream and both clocks running. For release 1.3 the
+full-load power is [[SIGNOFF:flat-power-full]] and the idle power of the
+standard cells is [[SIGNOFF:flat-power-idle]], against the specification's
+15% of full load. In release 1.2.1 they were 195.35 mW (157.87 mW of
+standard cells and 37.48 mW of SRAMs) and 2.15 mW, 1.4% of the full load's
+standard cells (commit ``3e2bd69``). Sign-off's figure of release 1.2.1,
+224.27 mW, was higher than the flat one because each lane counts at its own
+run's power, measured on the lane's own netlist and parasitics. Sign-off's
+figure is the one behind the IR drop above and the feed current of
+section 3. Power at the slow or fast corner
+was not measured.
 
 5 Clocks and resets
 ===================
@@ -284,6 +248,15 @@ two-register synchronisers. Each must be held low for at least 80 ns (four
 ``hclk`` periods) with both clocks running, alone or together, and nothing
 needs to be ordered between them. The interface reference, section 5, gives
 what each reset clears and when the first transfer is taken after it.
+
+Inside the block the synchronised core reset is carried by a buffer tree
+that the layout builds: the synchroniser at the centre of the spine, one
+branch for each lane ending in a buffer about 35 um from the lane's
+``rst_n`` pin, and branches of at most eight loads for the spine's
+registers, 235 buffers in all (floorplan document, section 2.4). The tree
+is part of the routed netlist and of the views, and the chip needs to do
+nothing for it. The reset's timing at the block's pins, its minimum length
+and the first transfer after it are those of release 1.2.1.
 
 6 Port timing
 =============
@@ -307,8 +280,8 @@ raw reset pins while ``test_mode`` is 1, so a shift never clears a chain,
 and every clock gate is opened by ``scan_en``. Each chain reaches its
 ``scan_out`` port through an AND gate with ``scan_en``, so the scan outputs
 are 0 whenever ``scan_en`` is low. The following table gives the chains of
-the routed netlist of commit ``3e2bd69`` as ``make check-scan`` traced and
-shifted them.
+release 1.3 as the floorplan check traced them in the placed DEFs of the
+lane and the top.
 
 =====  =======  ======  ====================================================
 Chain  Clock    Flops   Path
@@ -316,15 +289,15 @@ Chain  Clock    Flops   Path
 0      clk      4,160   ``scan_in[0]``, lane 0 to 3 chain 0, top registers
 1      clk      4,160   ``scan_in[1]``, lane 0 to 3 chain 1, top registers
 2      clk      4,160   ``scan_in[2]``, lane 0 to 3 chain 2, top registers
-3      clk      4,154   ``scan_in[3]``, lane 0 to 3 chain 3, top registers
+3      clk      4,156   ``scan_in[3]``, lane 0 to 3 chain 3, top registers
 4      hclk     92      ``scan_in[4]``, AHB-side registers
 =====  =======  ======  ====================================================
 
-Release 1.2 adds two flops to chain 3, which then holds 4,156 (section 10).
-
-Each lane chain holds 833 flops (832 in chain 3). Each chain stays within
-one clock, and sign-off's shift mode meets hold on every shift path, so no
-lockup latch is used.
+Each lane chain holds 833 flops (832 in chain 3), and the top adds 828 to
+each of chains 0 to 3. Each chain stays within one clock, and no lockup
+latch is used, because the repair meets hold on every shift path (in the
+routed flow, +0.053 ns in the lane and +0.129 ns at the top). The scan shift simulation of ``make check-scan`` on the routed
+netlists of release 1.3 gives [[SIGNOFF:scan-check]].
 
 8 Host software
 ===============
@@ -339,11 +312,10 @@ count is not exact.
 9 What was not checked
 ======================
 
-The top's own Liberty views and abstract, which release 1.0 did not read
-back, are read back by ``make check-views-top`` (section 1), and its
-netlist, parasitics and SDC by ``make check-view-sdc``. The lane's views are
-read by the top's flow and sign-off. The following were not run, and stand
-open for the chip:
+The top's own Liberty views and abstract are read back by ``make
+check-views-top`` (section 1), and its netlist, parasitics and SDC by
+``make check-view-sdc``. The lane's views are read by the top's flow and
+sign-off. The following were not run, and stand open for the chip:
 
 * Capture at speed. Sign-off times the functional mode at 8.0 ns and the
   scan shift mode at 40 ns. Capture cycles with ``test_mode`` at 1 were not
@@ -354,48 +326,61 @@ open for the chip:
   density.
 * The drop in the chip's own grid up to the block's feed points is in
   neither level's analysis (section 4).
-* Sign-off's antenna check passes at both levels. A stricter form of the
-  kit's deck, which judges each layer before the layers above join a
-  diode, gives no marker on the lane's GDS or on the top's with the lanes
-  in full. It was run once, on the build of release 1.1.
+* No noise analysis was run. The layout's repair reports the net from the
+  reset tree's root to the four lane branches, about 300 um to each, as one
+  whose neighbours' switching could move it by up to 0.64 of the supply,
+  and leaves it as built because the tree is held from repair.
 
-10 Release 1.2
-==============
+``make signoff`` runs the stricter form of the kit's antenna deck, which
+judges each layer before the layers above join a diode, on the lane's GDS
+and on the top's with the lanes in full. On release 1.3 it gives
+[[SIGNOFF:antenna-layer-by-layer]].
 
-Release 1.2 is release 1.1 with one register bit added by an ECO on the
-routed top. ``ERROR`` bit 3, ``SAMPLE_INSIDE``, is set when ``subray_gen``
-passes on a sub-ray with a sample point inside the bin's sector, and is
-cleared like the other ``ERROR`` bits (interface reference, section 4).
-Counts, throughput, latency, ports, lanes, memories, clocks, modes and every
-other register bit are those of release 1.1. The lane is release 1.1's.
+10 Release history
+==================
 
-``make eco`` builds the ECO top's views under build/kfp_top_eco/views, with
-the same file names, corners and modes as the views of section 1. The
-following table lists what changed for the chip, from the whole sign-off
-run of ``kfp_top_eco`` and the project's own checks on the ECO top.
+Each release rebuilds from its own commit. The following table lists them.
 
-==============================  ==========================  ==========================
-Item                            Release 1.1                 Release 1.2
-==============================  ==========================  ==========================
-Outline, pins, pin order        2839.68 x 2026.08 um        unchanged ([frozen] passes)
-Supplies and feed points        106 pins a net              unchanged
-Placed cells                    39,228                      39,257 (29 added, none moved)
-Setup, sign-off (slow)          +0.311 ns                   +0.311 ns
-Hold, sign-off (fast)           +0.100 ns                   +0.100 ns
-Flat timing, setup and hold     +0.384 and +0.092 ns        +0.384 and +0.092 ns
-Clock skew, clk                 0.071 ns                    0.071 ns
-Power, workload window          224.27 mW                   224.29 mW
-IR drop, top, VDD and VSS       0.318% and 0.314%           0.318% and 0.314%
-Idle power, standard cells      1.4% of full load           1.4% of full load
-Scan chain 3                    4,154 flops                 4,156 flops
-Views read back, largest        0.097 ns                    0.097 ns
-port difference
-==============================  ==========================  ==========================
+=======  =========  ==========================================================
+Release  Commit     Change for the chip
+=======  =========  ==========================================================
+1.0      f8333d7    first release, 117.6 MHz (8.5 ns), 2839.68 x 2026.08 um
+1.1      131ea11    125 MHz (8.0 ns), same outlines and pins
+1.2      e9aca8d    ``ERROR.SAMPLE_INSIDE`` (bit 3), made as an ECO on the
+                    routed top of 1.1, with outline, pins and port timing
+                    kept
+1.2.1    fe224ef    tests and checks only, every netlist and layout of 1.2
+1.3      -          outlines 18% smaller at 70% utilization, same function,
+                    ports and budgets
+=======  =========  ==========================================================
 
-The two new flops are scan flops in chain 3. Every other chain, the scan
-ports and the shift timing are unchanged. A chip that read the release 1.1
-views sees the same port timing within the read-back tolerance, and only
-software that reads ``ERROR`` sees the new bit. What section 9 lists as not
-checked holds for release 1.2 too. The stricter antenna deck was not run on
-the ECO top's GDS.
+Release 1.3 is a new layout of both levels from the RTL of release 1.2.1,
+in which ``ERROR.SAMPLE_INSIDE`` is part of the sources. Counts,
+throughput, latency, ports, registers, lanes, memories, clocks and modes
+are those of release 1.2.1. A chip that used the views of release 1.2.1
+must take the new abstract, pin positions and feed points. The following
+table gives what changes for the chip.
 
+=============================  ==============================  ==============================
+Item                           Release 1.2.1                   Release 1.3
+=============================  ==============================  ==============================
+Outline                        2839.68 x 2026.08 um            2568.48 x 1837.08 um
+                               (5,753,419 um2)                 (4,718,503 um2)
+North ports (172)              1321.3 to 1512.1 um, Metal2     1231.1 to 1328.3 um, AHB-Lite
+                                                               on Metal4, the others on
+                                                               Metal2
+Image load ports (67)          1010.0 to 1024.1 um up the      915.5 to 929.6 um up the east
+                               east edge                       edge
+Count ports (34)               1573.3 to 1589.4 um             1403.4 to 1419.5 um
+Supply pins                    53 strap ends a net on each     48 strap ends a net on each
+                               edge, y 21.16 to 1992.76 um     edge, y 21.16 to 1803.76 um
+Placed cells, four lanes and   145,349                         141,637
+the top, without fill
+Scan chain 3                   4,156 flops                     4,156 flops
+Core reset inside the block    repair buffer chains            planned tree, 235 buffers
+=============================  ==============================  ==============================
+
+The placed cells of release 1.3 are four lanes of 25,883 and the top's own
+38,105, counted in the routed DEFs without fill and decap. Sign-off's
+setup and hold slack of the top of release 1.3 are [[SIGNOFF:top-slack]].
+What section 9 lists as not checked holds for every release.
