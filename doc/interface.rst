@@ -2,7 +2,7 @@
 kakapo-fp interface reference
 =============================
 
-Revision 1.2.1, for release 1.2.1 of the block.
+Revision 1.3, for release 1.3 of the block.
 
 kakapo-fp takes crystal pairs on the LOR stream, traces each pair as a set
 of sub-rays through one 16x16x16 image sector held in one of four lanes, and
