@@ -6,7 +6,10 @@ kakapo-fp is constrained at two levels, ``kfp_lane`` and ``kfp_top``, in two
 modes, functional (``func``) and scan shift (``shift``). Each level and mode
 has one SDC in ``constraints/``, which both the flow and sign-off read. The
 lane is closed on its own with the port budgets derived in section 3, and the
-top then times the lanes through their Liberty views.
+top then times the lanes through their Liberty views. Release 1.3 keeps the
+clocks, modes, top budgets and exceptions of release 1.2.1, and the lane's
+budgets are derived again for its smaller outline and the top's planned
+reset tree in section 3.
 
 1 Clocks and modes
 ==================
