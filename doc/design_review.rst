@@ -7,11 +7,12 @@ the requirements, in ordinary operation, at limits, errors and mode changes,
 and against the budgets. A second review of the plan later added five cases,
 and the plans of the 125 MHz grade and of release 1.2 were reviewed the
 same way (sections 6 and 7). Section 8 lists the verification gaps that
-release 1.2 left open and that release 1.2.1 closes.
+release 1.2 left open and that release 1.2.1 closes, and section 9 the
+findings of the review of release 1.3, a derivative in smaller outlines.
 Each finding below has its failing case, its severity, the fix in the design,
 and the test or run that covers it. The last column says whether that test or
 run has been made, and with what result, at the commit given in the README's
-results table. Sections 6 and 7 give their results in their own last
+results table. Sections 6 to 9 give their results in their own last
 column.
 
 1 Findings of the first review
@@ -305,3 +306,66 @@ and ``u_lane2.u_mac.p_valid`` without their resets, gave no failing case.
 Run through all twelve runs from zeros, all ones and three random starts,
 each left every port as the unchanged design did (``runs/mutants.rst``,
 section 5).
+
+9 Findings of the review of release 1.3
+=======================================
+
+The plan of release 1.3 (the function of release 1.2.1 in outlines about
+18% smaller, placed at 70% utilization, as a new layout from the RTL) was
+reviewed against the requirements, the whole plan and the SRAM macros'
+LEF, with the outlines, the north edge, the lane's regions, the boundary
+timing, the reset, the grid and the limits worked through again. It found
+one serious fault and four minor ones. Three of the minor ones are fixed by
+building the lanes' reset in the layout instead of the RTL. The following
+table lists the findings, with the result of each test or run in the build
+of flows ``73620b7`` (lane) and ``12a2368`` (top), as far as it has been
+made.
+
+=====  ==================================================  ========  ===================================================  ==================================================  ==============================================
+ID     Failing case                                        Severity  Fix                                                  Covered by                                          Result
+=====  ==================================================  ========  ===================================================  ==================================================  ==============================================
+R13-1  With a lane core of about 999 x 890 um the band     serious   The lane's logic is placed over the band and the     Floorplan check on the placed lane (level and       Lane 69.1%, band and strip 69.1% each, 32.4%
+       between the banks is about 786 x 503 um (395,800              east strip (about 212 x 890 um), about a quarter of  region utilization, east strip tracks); the lane's  of the cell area in the strip; 598 tracks for
+       um2). With only the port registers and the clock              it in the strip; both are measured regions of at     global route with no overflow                       at least 574 (73620b7); global route with no
+       gate in the east strip, about 379,600 um2 of cells            most 78%, and the strip's upright tracks past bank                                                       overflow at Metal3 0.35, one edge one track
+       fall in the band, 96% full, which cannot be                   1 are counted against the lane ports                                                                     over at 0.40
+       legalized
+R13-2  The top's straps are fed only at the west and east  minor     No credit for the outline: strap widths and pitches  Sign-off's static IR drop of the top at full load   48 straps a net, 10.5% of the core height as
+       die edges. At the same share of the core height               kept, so the strap count per unit of core height is  with the feed at the die edges                      in 1.2.1, 4.5 mV along the straps by estimate
+       there are about 9.5% fewer straps, each carrying              kept; the TopMetal2 straps are widened or TopMetal1                                                      as in 1.2.1; sign-off's figure below
+       about 10.5% more current over a run about 9.5%                is added in the spine if the top's drop nears 1.0%
+       shorter, so the drop along them does not fall, and
+       the spine's cells in about 20% less area raise the
+       drop below TopMetal2 by about a quarter
+R13-3  With a reset stage for each lane in the RTL,        minor     No reset stage in the RTL; the lanes' ``rst_n`` is   The locked testbench's reset runs, with an access   RTL of 1.2.1 as folded (``bf8b472``); tree of
+       ``rst_n`` released at edge k lets ``image_router``            carried by a buffer tree from the synchroniser       in the first cycle after each reset; the flat       235 buffers in flow ``73620b7``; run results
+       take a header at k+1 while a lane stage releases              placed at the centre of the spine, built in the      timing check of the reset paths                     below
+       at k+1 or k+2, so for 8 to 16 ns the image port               layout, so every register leaves reset on the same
+       has taken a load whose lane is still in reset, and            edge as in 1.2.1
+       the locked testbench cannot gain a case for it
+R13-4  With an RTL change for the reset, the outline       minor     With R13-3 the RTL of 1.3 is that of 1.2.1 as        The floorplan document's derivation of both         At 70%: lane die 899,757 um2, top 4,689,648
+       goals would stand in the limits before the first              folded, with no other change, so its cell area is    outlines from the first placement; sign-off's       um2; built 907,269 and 4,718,503 um2 against
+       synthesis of that RTL, with 0.5% of slack                     known and the goals stand from the start of the      goals on ``die_area_um2``                           910,000 and 4,735,000 (``73620b7``); sign-off
+                                                                     release                                                                                                  below
+R13-5  Four equal reset stages can be merged by synthesis  minor     No stage registers (R13-3); the tree is built by a   The floorplan check's reset branch rows, with the   Branch buffers 34.5 to 35.8 um from the pins,
+       into one flop that drives all four lanes across               flow script that finds the lanes' ``rst_n`` pins by  planted case reset_branch_far; ``make               one net and one load each, synchroniser in the
+       the spine, which is the net of 1.2.1 again                    query, with one branch buffer beside each, and       boundary-timing`` on ``rst_n``                      centre region (``73620b7``); the planted case
+                                                                     holds its buffers from repair                                                                            fails the 1.2.1 top at 314.8 um against 40;
+                                                                                                                                                                              boundary timing below
+=====  ==================================================  ========  ===================================================  ==================================================  ==============================================
+
+The results that rest on sign-off are open. Sign-off's static IR drop of
+the top at full load is [[SIGNOFF:top-ir-vdd]] on ``VDD`` and
+[[SIGNOFF:top-ir-vss]] on ``VSS`` (R13-2). The locked testbench's reset
+runs on release 1.3 give [[SIGNOFF:bench-reset-runs]], and the flat timing
+check of the reset paths gives [[SIGNOFF:flat-timing-reset]] (R13-3).
+Sign-off's goals on the die areas give [[SIGNOFF:die-area-goals]] (R13-4).
+The top's side of the lanes' ``rst_n`` in ``make boundary-timing`` is
+[[SIGNOFF:boundary-rst-n]] against its budget of 3.0 ns (R13-5).
+
+The review found the rest sound: the lane core of about 999 by 890 um, the
+spine of about 532 um and the top of about 2568 by 1834 um at 1.40:1, the
+channels of 22.68 um, and the room of about 146 um between the turned
+copies for the north edge's 172 ports on Metal2 and Metal4. The image read
+path, the lane clock gate's enable and the reset recovery keep their margin
+at 8.0 ns.
