@@ -249,8 +249,9 @@ Total              34,040  3,404      449,606
 Siddon setup is 73% of the top's own cell area. The first placement of the
 top has 37,591 cells of 527,270 um2, which need 753,243 um2 of free core at
 70%. The copies, the table and their halos, the lanes' 3 um halos along the
-spine's edges and the strips at the channel mouths take 218,245 um2 of the
-spine, so the spine's core needs 971,488 um2.
+spine's edges and the strips at the channel mouths, whose half-density
+parts count whole, take 218,245 um2 of the spine, so the spine's core needs
+971,488 um2.
 
 The top is 2 x (lane width) + spine + 2 x 9.60 um wide and
 2 x (lane height) + 22.68 + 2 x 7.56 um high. With the lane's core of
@@ -276,8 +277,8 @@ Utilization         70.0% at both levels            69.1% lane, 70.1% top
 The built die is 2 x 1008.48 + 532.32 + 2 x 9.60 = 2568.48 um wide and
 2 x 899.64 + 22.68 + 2 x 7.56 = 1837.08 um high, 1.40:1, within 0.7% of the
 derived area and within the goal of at most 4,735,000 um2. The spine is
-2.9 um narrower than the derived one, so it places at 70.1%. Release 1.2.1's top was 2839.68 by
-2026.08 um with a spine of 600.00 um.
+2.9 um narrower than the derived one, so it places at 70.1%. Release
+1.2.1's top was 2839.68 by 2026.08 um with a spine of 600.00 um.
 
 2.3 Regions
 -----------
