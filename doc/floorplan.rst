@@ -275,7 +275,7 @@ Utilization         70.0% at both levels            69.1% lane, 70.1% top
 ==================  ==============================  ==============================
 
 The built die is 2 x 1008.48 + 532.32 + 2 x 9.60 = 2568.48 um wide and
-2 x 899.64 + 22.68 + 2 x 7.56 = 1837.08 um high, 1.40:1, within 0.7% of the
+2 x 899.64 + 22.68 + 2 x 7.56 = 1837.08 um high, 1.40:1, 0.6% above the
 derived area and within the goal of at most 4,735,000 um2. The spine is
 2.9 um narrower than the derived one, so it places at 70.1%. Release
 1.2.1's top was 2839.68 by 2026.08 um with a spine of 600.00 um.
