@@ -225,30 +225,27 @@ check-planted: check-planted-paths check-planted-pin-map
 # ----------------------------------------------------------------------------
 # Assertions on planted RTL
 # ----------------------------------------------------------------------------
-# Each case copies the RTL, testbench and cases of a source tree into a
-# folder of its own, plants a fault with its sed script and runs one run of
-# the Verilator bench there. It passes only when the run's first failure is
-# the assertion named.
+# Each case copies the RTL, testbench and cases into a folder of its own,
+# plants a fault with its sed script and runs one run of the Verilator bench
+# there. It passes only when the run's first failure is the assertion named.
 ASSERTION_RUNS := $(abspath $(PLANTED))/assertions
 
-# The design description with its files under the case's folder and one run
-ASSERTION_DESIGN = $(PYTHON) -c 'import json, re, sys; design = json.load(open(sys.argv[1])); \
-  design["files"] = [re.sub(r"^(.*/)?rtl/", "rtl/", name) for name in design["files"]]; \
-  design["bench"]["files"] = [re.sub(r"^(.*/)?tb/", "tb/", name) for name in design["bench"]["files"]]; \
-  design["bench"]["inc"] = ["tb"]; design["bench"]["plusargs"] = [sys.argv[2]]; print(json.dumps(design, indent=2))'
+# The design description with one run
+ASSERTION_DESIGN = $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  design["bench"]["plusargs"] = [sys.argv[2]]; print(json.dumps(design, indent=2))'
 
-# Case, source tree, file planted, design description, run, assertion
+# Case, file planted, run, assertion
 define assertion_planted
 	@rm -rf $(ASSERTION_RUNS)/$(1) && mkdir -p $(ASSERTION_RUNS)/$(1)/tests
-	@cp -r $(2)/rtl $(2)/tb $(ASSERTION_RUNS)/$(1)/ && cp -r $(2)/tests/cases $(ASSERTION_RUNS)/$(1)/tests/
-	sed -f tests/cases/$(1)/plant.sed $(2)/rtl/$(3) > $(ASSERTION_RUNS)/$(1)/rtl/$(3)
-	@! cmp -s $(2)/rtl/$(3) $(ASSERTION_RUNS)/$(1)/rtl/$(3) || { echo "$@: FAIL, $(1) plants nothing"; exit 1; }
-	$(ASSERTION_DESIGN) $(4) "$(5)" > $(ASSERTION_RUNS)/$(1)/design.json
+	@cp -r rtl tb $(ASSERTION_RUNS)/$(1)/ && cp -r tests/cases $(ASSERTION_RUNS)/$(1)/tests/
+	sed -f tests/cases/$(1)/plant.sed rtl/$(2) > $(ASSERTION_RUNS)/$(1)/rtl/$(2)
+	@! cmp -s rtl/$(2) $(ASSERTION_RUNS)/$(1)/rtl/$(2) || { echo "$@: FAIL, $(1) plants nothing"; exit 1; }
+	$(ASSERTION_DESIGN) designs/kfp_top.json "$(3)" > $(ASSERTION_RUNS)/$(1)/design.json
 	@if $(MAKE) --no-print-directory -C $(ASSERTION_RUNS)/$(1) -f $(abspath tools/sim.mk) bench-verilator \
 	  BENCH_DESIGN=design.json BENCH_BUILD=bench > $(ASSERTION_RUNS)/$(1).log 2>&1; then \
 	  echo "$@: FAIL, $(1) passed the bench"; exit 1; fi
-	@grep -q -E "^FAIL [^ ]*: .*Assertion failed in [^ ]*\.$(6):" $(ASSERTION_RUNS)/$(1).log || { \
-	  echo "$@: FAIL, $(1) did not fail first on $(6)"; tail -20 $(ASSERTION_RUNS)/$(1).log; exit 1; }
+	@grep -q -E "^FAIL [^ ]*: .*Assertion failed in [^ ]*\.$(4):" $(ASSERTION_RUNS)/$(1).log || { \
+	  echo "$@: FAIL, $(1) did not fail first on $(4)"; tail -20 $(ASSERTION_RUNS)/$(1).log; exit 1; }
 	@echo "$@: $(1) fails as it must"; grep -h -m 1 "Assertion failed" $(ASSERTION_RUNS)/$(1)/bench/verilator/runs/*.log | sed 's/^/  /'
 endef
 
@@ -256,13 +253,10 @@ endef
 
 check-planted: check-planted-assertions
 
-# The held-point and read-latency cases plant the released RTL, the event
-# length case the RTL of release 1.2.
 check-planted-assertions:
-	$(call assertion_planted,assertion_dropped_point,.,top/subray_gen.sv,designs/kfp_top.json,+test=workload,point_held)
-	$(call assertion_planted,assertion_read_latency,.,lane/image_memory.sv,designs/kfp_top.json,+test=workload,read_latency)
-	$(MAKE) --no-print-directory eco-source
-	$(call assertion_planted,assertion_event_length,$(ECO_SRC),top/kfp_top.sv,designs/kfp_top_eco.json,+test=directed,inside_event_length)
+	$(call assertion_planted,assertion_dropped_point,top/subray_gen.sv,+test=workload,point_held)
+	$(call assertion_planted,assertion_read_latency,lane/image_memory.sv,+test=workload,read_latency)
+	$(call assertion_planted,assertion_event_length,top/kfp_top.sv,+test=directed,inside_event_length)
 
 # ----------------------------------------------------------------------------
 # Hand-off SDC on the views alone
@@ -336,14 +330,14 @@ check-planted-views: $(kfp_top_VIEWS)
 	  CHECK_VIEWS_ARGS="--parts abstract --lef $(VIEWS_BAD)/missing_pin.lef",no pin cnt_valid in the abstract)
 
 # ----------------------------------------------------------------------------
-# Event register of release 1.2 without its reset
+# SAMPLE_INSIDE event register without its reset
 # ----------------------------------------------------------------------------
-# A copy of the patched sources whose SAMPLE_INSIDE event register has no
-# reset runs the core_reset run of the patched bench, which must fail at the
-# check of ERROR after rst_n. The run starts from zeros, so that the register
-# holds no event before the first reset. The event length assertion of the
-# patch fails first, at the first clk edge after the release, so the run goes
-# on past assertion failures to reach the bench's own check.
+# A copy of the sources whose SAMPLE_INSIDE event register has no reset runs
+# the core_reset run of the bench, which must fail at the check of ERROR
+# after rst_n. The run starts from zeros, so that the register holds no event
+# before the first reset. The event length assertion fails first, at the
+# first clk edge after the release, so the run goes on past assertion
+# failures to reach the bench's own check.
 EVENT_RESET_PLANTED := $(PLANTED)/event_flop_unreset
 EVENT_RESET_RUN     := core_reset +test=core_reset +period_ns=7.96 +verilator+rand+reset+0 +verilator+error+limit+1000
 EVENT_RESET_MESSAGE := of case inside: ERROR reads 00000008 in the first access
@@ -352,16 +346,16 @@ EVENT_RESET_MESSAGE := of case inside: ERROR reads 00000008 in the first access
 
 check-planted: check-planted-event-reset
 
-check-planted-event-reset: eco-source
+check-planted-event-reset:
 	@rm -rf $(EVENT_RESET_PLANTED) && mkdir -p $(EVENT_RESET_PLANTED)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(EVENT_RESET_PLANTED)/
-	sed -f tests/cases/event_flop_unreset/unreset_event.sed $(ECO_SRC)/rtl/top/subray_gen.sv \
+	cp -r rtl tb tests $(EVENT_RESET_PLANTED)/
+	sed -f tests/cases/event_flop_unreset/unreset_event.sed rtl/top/subray_gen.sv \
 	  > $(EVENT_RESET_PLANTED)/rtl/top/subray_gen.sv
-	@! cmp -s $(ECO_SRC)/rtl/top/subray_gen.sv $(EVENT_RESET_PLANTED)/rtl/top/subray_gen.sv
+	@! cmp -s rtl/top/subray_gen.sv $(EVENT_RESET_PLANTED)/rtl/top/subray_gen.sv
 	$(call planted,event_flop_unreset,bench-event-reset,$(EVENT_RESET_MESSAGE))
 
-# The bench runs inside the copy, which holds the file names of release 1.1,
-# so that its include folder tb and its cases are those of the copy
+# The bench runs inside the copy, so that its files, include folder tb and
+# cases are those of the copy
 bench-event-reset:
 	$(MAKE) -C $(EVENT_RESET_PLANTED) -f $(CURDIR)/tools/sim.mk bench-verilator BENCH_DESIGN=$(CURDIR)/designs/kfp_top.json \
 	  BENCH_BUILD=bench BENCH_JOBS=1 BENCH_RUNS='echo $(EVENT_RESET_RUN)' \
