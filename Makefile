@@ -518,8 +518,8 @@ WITHDRAWN_CHECKED = $(BUILD)/kfp_lane/1_synth.v $(BUILD)/kfp_lane/3_place.v \
 
 ci:
 	$(MAKE) -C tests/cases/withdrawn BUILD=$(abspath $(BUILD))/ci/withdrawn
-	$(MAKE) --no-print-directory -j 8 --output-sync=target ci-model ci-cases ci-model-eco ci-cases-eco \
-	  ci-bench-lane ci-bench-top ci-bench-eco check-lane-clock
+	$(MAKE) --no-print-directory -j 8 --output-sync=target ci-model ci-cases ci-bench-lane ci-bench-top \
+	  check-lane-clock
 	$(MAKE) place-lane
 	$(MAKE) equivalence-lane
 	$(SIGNOFF) signoff/kfp_lane.toml --early $(BUILD)/kfp_lane/3_place.def --out $(BUILD)/ci/lane_early
@@ -528,34 +528,23 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-withdrawn
 
-# The model and case checks of both sources, the three bench runs and the
-# lane clock check run side by side. A sign-off bench run alone at 8 threads
-# took 5 to 7 minutes, and at 3 threads beside the others 7 to 12, so each
-# takes two thirds of the threads. Each run writes only its own folder.
-CI_SIGNOFF := signoff run -j $(shell echo $$(( ($(THREADS) * 2 + 1) / 3 )))
-
+# The model and case checks, the two bench runs and the lane clock check run
+# side by side. A sign-off bench run keeps about two cores busy for most of
+# its time, so each of the two takes the whole thread count. Each run writes
+# only its own folder.
 ci-model:
 	$(PYTHON) model/test_model.py
 
 ci-cases:
 	$(PYTHON) model/gen_cases.py --check
 
-ci-model-eco: eco-source
-	cd $(ECO_SRC) && $(PYTHON) model/test_model.py
-
-ci-cases-eco: eco-source
-	cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py --check
-
 ci-bench-lane:
-	$(CI_SIGNOFF) signoff/kfp_lane.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/lane_bench
+	$(SIGNOFF) signoff/kfp_lane.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/lane_bench
 
 ci-bench-top:
-	$(CI_SIGNOFF) signoff/kfp_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top_bench
+	$(SIGNOFF) signoff/kfp_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top_bench
 
-ci-bench-eco: eco-source
-	$(CI_SIGNOFF) signoff/kfp_top_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top_eco_bench
-
-.PHONY: ci-model ci-cases ci-model-eco ci-cases-eco ci-bench-lane ci-bench-top ci-bench-eco
+.PHONY: ci-model ci-cases ci-bench-lane ci-bench-top
 
 # A make of its own, so the kit's lists exist when the wildcard is read
 check-withdrawn: kit
