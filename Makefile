@@ -39,7 +39,7 @@ include tools/checks.mk
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: kit synth-lane place-lane synth-top place-top check-floorplan \
-        equivalence-lane equivalence-top bench bench-eco ci check-withdrawn route-lane gds-lane views-lane route-top gds-top views-top check-withdrawn-final \
+        equivalence-lane equivalence-top bench ci check-withdrawn route-lane gds-lane views-lane route-top gds-top views-top check-withdrawn-final \
         gds views signoff signoff-release paths check-planted-paths pin-map check-planted-pin-map pictures
 
 kit: $(KIT)/kit.tcl
@@ -69,11 +69,7 @@ equivalence-lane: $(BUILD)/kfp_lane/equivalence/pass
 equivalence-top:  $(EQ_TOP_DIR)/pass
 
 bench:
-	$(MAKE) -f tools/sim.mk bench-verilator
-
-# The patched testbench of the ECO top, on the patched sources
-bench-eco: eco-source
-	$(MAKE) -f tools/sim.mk bench-verilator BENCH_DESIGN=designs/kfp_top_eco.json BENCH_BUILD=$(BUILD)/bench_eco
+	$(MAKE) -f tools/sim.mk bench-verilator BENCH_DESIGN=designs/kfp_top.json
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -151,13 +147,8 @@ OWN_CHECKS := check-scan check-reset check-flat-timing check-power check-floorpl
               check-channels check-withdrawn-final check-view-sdc check-views-top \
               equivalence-top check-lane-clock
 
-# Release 1.2 follows: the ECO is applied to the routed top of 1.1 and
-# signed off as kfp_top_eco, and the own checks run on the ECO top too. The
-# antenna check of each level runs in the background beside the sign-off
-# runs, from the time its GDS is built, since the tops' runs take about 20
-# minutes each.
-OWN_CHECKS_ECO := own-checks-eco equivalence-top-eco
-
+# The antenna check of both levels runs in the background beside the
+# sign-off runs, since the top's run takes about 26 minutes.
 signoff: gds views $(BUILD)/checks/antenna/layered.drc
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 2 antenna-kfp_lane antenna-kfp_top > $(ANTENNA_RUNS)/levels.log 2>&1 & \
@@ -167,17 +158,9 @@ signoff: gds views $(BUILD)/checks/antenna/layered.drc
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory eco || { echo "signoff: eco failed"; status=1; }; \
-	$(MAKE) --no-print-directory antenna-kfp_top_eco > $(ANTENNA_RUNS)/eco.log 2>&1 & \
-	antenna_eco=$$!; \
-	$(SIGNOFF) signoff/kfp_top_eco.toml --out $(BUILD)/signoff/kfp_top_eco || status=1; \
-	for check in $(OWN_CHECKS_ECO); do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
 	antenna=0; \
 	wait $$antenna_levels || antenna=1; \
-	wait $$antenna_eco || antenna=1; \
-	cat $(ANTENNA_RUNS)/levels.log $(ANTENNA_RUNS)/eco.log; \
+	cat $(ANTENNA_RUNS)/levels.log; \
 	if [ $$antenna != 0 ]; then echo "signoff: check-antenna failed"; status=1; fi; \
 	exit $$status
 
@@ -185,7 +168,6 @@ signoff: gds views $(BUILD)/checks/antenna/layered.drc
 signoff-release:
 	$(SIGNOFF) --release signoff/kfp_lane.toml --out $(BUILD)/signoff/kfp_lane
 	$(SIGNOFF) --release signoff/kfp_top.toml --out $(BUILD)/signoff/kfp_top
-	$(SIGNOFF) --release signoff/kfp_top_eco.toml --out $(BUILD)/signoff/kfp_top_eco
 
 # ----------------------------------------------------------------------------
 # Worst paths and pin maps
@@ -198,7 +180,6 @@ PLANTED_OUT  := $(BUILD)/checks/planted
 paths:
 	$(PYTHON) scripts/path_excerpt.py $(SIGNOFF_RUNS)/kfp_lane --out runs/paths_kfp_lane.txt
 	$(PYTHON) scripts/path_excerpt.py $(SIGNOFF_RUNS)/kfp_top --out runs/paths_kfp_top.txt
-	$(PYTHON) scripts/path_excerpt.py $(SIGNOFF_RUNS)/kfp_top_eco --out runs/paths_kfp_top_eco.txt
 
 pin-map:
 	$(PYTHON) scripts/pin_map.py $(BUILD)/kfp_top/views/kfp_top.lef --out doc/integration.rst --region 'top pin map'
@@ -369,9 +350,8 @@ bench-event-reset:
 # form of it, written from the installed deck, is run on the GDS.
 ANTENNA_DECK  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_RUNS  := $(BUILD)/checks/antenna
-ANTENNA_LEVEL ?= $(ANTENNA_TOP)
-ANTENNA_GDS    = $(BUILD)/$(ANTENNA_LEVEL)/final.gds
-ANTENNA_OUT    = $(ANTENNA_RUNS)/$(ANTENNA_LEVEL)
+ANTENNA_GDS    = $(BUILD)/$(ANTENNA_TOP)/final.gds
+ANTENNA_OUT    = $(ANTENNA_RUNS)/$(ANTENNA_TOP)
 
 $(ANTENNA_RUNS)/layered.drc: scripts/antenna_deck.py $(ANTENNA_DECK)
 	$(PYTHON) scripts/antenna_deck.py $(ANTENNA_DECK) --out $@
@@ -385,19 +365,18 @@ check-antenna-level: $(ANTENNA_RUNS)/layered.drc
 	  || { tail -20 $(ANTENNA_OUT)/run.log; echo "check_antenna: FAIL, the deck stopped"; exit 1; }
 	$(PYTHON) scripts/check_antenna.py $(ANTENNA_OUT)/antenna.lyrdb --log $(ANTENNA_OUT)/run.log --top $(ANTENNA_TOP)
 
-# The three levels of release 1.2 run side by side, each on a third of the
-# threads rounded up, since the tops' runs take the longest.
+# Both levels run side by side, each on a third of the threads rounded up,
+# so that the sign-off runs beside them in make signoff keep the rest.
 ANTENNA_THREADS := $(shell echo $$(( ($(THREADS) + 2) / 3 )))
 
 # One level's run on its GDS as built
-ANTENNA_LEVELS := kfp_lane kfp_top kfp_top_eco
+ANTENNA_LEVELS := kfp_lane kfp_top
 
 $(addprefix antenna-,$(ANTENNA_LEVELS)): antenna-%: $(ANTENNA_RUNS)/layered.drc
-	@$(MAKE) --no-print-directory check-antenna-level ANTENNA_LEVEL=$* \
-	  ANTENNA_TOP=$(if $(filter kfp_lane,$*),kfp_lane,kfp_top) THREADS=$(ANTENNA_THREADS)
+	@$(MAKE) --no-print-directory check-antenna-level ANTENNA_TOP=$* THREADS=$(ANTENNA_THREADS)
 
-check-antenna: gds $(BUILD)/kfp_top_eco/final.gds $(ANTENNA_RUNS)/layered.drc
-	$(MAKE) --no-print-directory -k -j 3 $(addprefix antenna-,$(ANTENNA_LEVELS))
+check-antenna: gds $(ANTENNA_RUNS)/layered.drc
+	$(MAKE) --no-print-directory -k -j 2 $(addprefix antenna-,$(ANTENNA_LEVELS))
 
 check-planted: check-planted-antenna check-planted-antenna-lane
 
@@ -557,168 +536,3 @@ WITHDRAWN_FINAL = $(WITHDRAWN_CHECKED) \
 
 check-withdrawn-final: kit
 	$(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN_FINAL)
-
-# ----------------------------------------------------------------------------
-# Release 1.2: ECO on the routed top of release 1.1
-# ----------------------------------------------------------------------------
-# The sources of 1.1 stay as released. The ECO's RTL, model, testbench and
-# cases are a copy of them with the patches of eco/ECO applied in name order.
-ECO          := release_1_2
-ECO_PATCHES  := $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_SRC      := $(BUILD)/eco/$(ECO)
-ECO_COPIED   := $(sort $(wildcard rtl/*/*.sv model/*.py tb/*.sv tb/cells/*.sv)) \
-                $(sort $(shell find tests/cases -type f 2>/dev/null))
-
-.PHONY: eco-source
-
-eco-source: $(ECO_SRC)/applied
-
-$(ECO_SRC).stamp: FORCE
-	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES),$(ECO))
-
-$(ECO_SRC)/applied: $(ECO_SRC).stamp
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl model tb $(ECO_SRC)/ && mkdir -p $(ECO_SRC)/tests && cp -r tests/cases $(ECO_SRC)/tests/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -p1 -s -N --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { echo "eco: FAIL, $$patch does not apply"; exit 1; }; \
-	done
-	@find $(ECO_SRC) -name '*.rej' | grep . && { echo "eco: FAIL, rejected hunks"; exit 1; } || true
-	@cd $(ECO_SRC) && find rtl model tb tests -type f | sort | xargs sha256sum > $(abspath $(ECO_SRC))/applied.new
-	@mv $(ECO_SRC)/applied.new $@
-	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
-
-# The changed cones, taken from the synthesis of the patched RTL and spliced
-# into the released synthesized netlist, which is the ECO's synthesized
-# netlist, with the same cells as Tcl for the layout stage
-ECO_BUILD := $(BUILD)/kfp_top_eco
-ECO_CELLS := $(ECO_BUILD)/eco_cells.tcl
-
-$(ECO_BUILD)/cones.stamp: FORCE | $(ECO_BUILD)/resynth/1_synth.v $(BUILD)/kfp_top/1_synth.v
-	$(call stamp,$(BUILD)/kfp_top/1_synth.v $(ECO_BUILD)/resynth/1_synth.v eco/$(ECO)/splice.json \
-	  scripts/eco_cones.py scripts/netlist.py $(KIT)/cell_lib_slow.list,$(ECO))
-
-$(ECO_BUILD)/1_synth.v $(ECO_CELLS) &: $(ECO_BUILD)/cones.stamp
-	$(PYTHON) scripts/eco_cones.py --released $(BUILD)/kfp_top/1_synth.v --patched $(ECO_BUILD)/resynth/1_synth.v \
-	  --liberty $$(cat $(KIT)/cell_lib_slow.list) --splice eco/$(ECO)/splice.json --prefix eco12_ \
-	  --netlist-out $(ECO_BUILD)/1_synth.v --tcl-out $(ECO_CELLS) --report-out $(ECO_BUILD)/cones.txt
-
-include tools/eco.mk
-
-# ECO top's GDS, netlist and plain SDC of each mode, as for the released top
-ECO_VIEW_DIR := $(ECO_BUILD)/views
-
-.PHONY: eco eco-views
-
-$(ECO_BUILD)/gds.stamp: FORCE | $(ECO_BUILD)/final.odb $(GDS_VIEWS_kfp_top)
-	$(call stamp,$(ECO_BUILD)/final.def $(call level_lefs,kfp_top) $(call level_gds,kfp_top) flow/lib/merge_gds.py,$(EMPTY_CELLS))
-
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.stamp
-	@echo "kfp_top_eco: final.gds"
-	@klayout -zz -r flow/lib/merge_gds.py -rd design=$(ECO_BUILD)/final.def -rd top=kfp_top -rd lyt=$(LYT) \
-	  -rd lefs="$(call level_lefs,kfp_top)" -rd gds="$(call level_gds,kfp_top)" -rd empty='$(EMPTY_CELLS)' \
-	  -rd out=$@ > $(ECO_BUILD)/logs/8_gds.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/8_gds.log; exit 1; }
-	@tail -1 $(ECO_BUILD)/logs/8_gds.log
-
-$(ECO_VIEW_DIR)/kfp_top.gds: $(ECO_BUILD)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_VIEW_DIR)/kfp_top.v: $(ECO_BUILD)/final.odb
-	@mkdir -p $(@D)
-	cp $(ECO_BUILD)/final.v $@
-
-$(ECO_VIEW_DIR)/kfp_top.%.sdc: constraints/kfp_top_%.sdc scripts/view_sdc.tcl $(ECO_VIEW_DIR)/kfp_top.v \
-                               $(ECO_VIEW_DIR)/kfp_top.spef $(VIEWS_kfp_top) $(KIT)/kit.tcl $(wildcard $(KIT)/*.list)
-	$(call logged,kfp_top_eco,8_view_sdc_$*,KIT_TCL=$(KIT)/kit.tcl VIEW_LEVEL=kfp_top VIEW_MODE=$* VIEW_SDC=$< \
-	  VIEW_NETLIST=$(ECO_VIEW_DIR)/kfp_top.v VIEW_SPEF=$(ECO_VIEW_DIR)/kfp_top.spef VIEW_BLOCKS="$(VIEWS_kfp_top)" \
-	  VIEW_OUT=$@ openroad -no_splash -no_init -threads 1 -exit scripts/view_sdc.tcl)
-
-eco-views: $(ECO_VIEWS) $(foreach view,gds v func.sdc shift.sdc,$(ECO_VIEW_DIR)/kfp_top.$(view))
-
-eco: $(ECO_BUILD)/final.gds eco-views
-
-# ----------------------------------------------------------------------------
-# Release 1.2: own checks of the ECO top
-# ----------------------------------------------------------------------------
-# The checks of release 1.1, run with the ECO's RTL, testbench, netlists,
-# DEFs, views and sign-off report in place of the released top's, beside the
-# released lane. Their results go to a folder of their own.
-ECO_CHECKS      := $(BUILD)/checks_eco
-ECO_CASES       := $(ECO_SRC)/tests/cases
-ECO_SIGNOFF_RUN ?= $(BUILD)/signoff/kfp_top_eco
-ECO_INPUTS      := CHECKS=$(ECO_CHECKS) CHECK_DESIGN=designs/kfp_top_eco.json \
-                   CHECK_TOP_NETLIST=$(ECO_BUILD)/final.v CHECK_CLOCK_GATE=$(ECO_SRC)/tb/cells/sg13g2_slgcp_1.sv \
-                   CHECK_POWER_BENCH=$(ECO_CHECKS)/power_bench/final \
-                   CHECK_POWER_FULL_RUN="+test=workload +cases=$(ECO_CASES)" \
-                   CHECK_POWER_IDLE_RUN="+test=idle +cases=$(ECO_CASES)"
-
-# Netlists, DEFs and views of release 1.2: the released lane's, the kit's
-# lists, the floorplans and the ECO top's
-WITHDRAWN_ECO = $(filter-out $(BUILD)/kfp_top/%,$(WITHDRAWN_FINAL)) \
-                $(ECO_BUILD)/resynth/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/8_1_eco_place.def \
-                $(ECO_BUILD)/final.v $(ECO_BUILD)/final.def $(ECO_VIEW_DIR)/kfp_top.lef $(ECO_VIEW_DIR)/kfp_top.v \
-                $(foreach corner,slow typ fast,$(ECO_VIEW_DIR)/kfp_top_$(corner).lib)
-
-ECO_OWN_CHECKS := check-scan-eco check-reset-eco check-flat-timing-eco check-power-eco check-floorplan-eco \
-                  check-channels-eco check-withdrawn-eco check-view-sdc-eco check-views-eco
-
-.PHONY: own-checks-eco $(ECO_OWN_CHECKS)
-
-own-checks-eco:
-	status=0; \
-	for check in $(ECO_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "own-checks-eco: $$check failed"; status=1; }; \
-	done; \
-	exit $$status
-
-check-scan-eco:
-	$(MAKE) --no-print-directory $(ECO_INPUTS) check-scan
-
-check-reset-eco:
-	$(MAKE) --no-print-directory $(ECO_INPUTS) check-reset
-
-check-flat-timing-eco:
-	$(MAKE) --no-print-directory $(ECO_INPUTS) check-flat-timing
-
-check-power-eco:
-	$(MAKE) --no-print-directory $(ECO_INPUTS) check-power
-
-# The ECO places its cells on the routed top, so it has no DEF before the
-# clock tree and the fill. The floorplan is held on the routed DEF and the
-# channels on the DEF with the new cells placed, both with the tree and the
-# hold cells of release 1.1 counted in the utilization.
-check-floorplan-eco:
-	$(MAKE) --no-print-directory $(ECO_INPUTS) check-channels CHECK_CHANNELS_DEF=$(ECO_BUILD)/final.def
-
-check-channels-eco:
-	$(MAKE) --no-print-directory $(ECO_INPUTS) check-channels CHECK_CHANNELS_DEF=$(ECO_BUILD)/8_1_eco_place.def
-
-check-withdrawn-eco:
-	$(MAKE) --no-print-directory $(ECO_INPUTS) check-withdrawn-final WITHDRAWN_FINAL="$(WITHDRAWN_ECO)"
-
-check-view-sdc-eco:
-	$(MAKE) --no-print-directory $(ECO_INPUTS) check-view-sdc CHECK_VIEW_SDC_OUT=$(ECO_CHECKS)/view_sdc \
-	  VIEW_SDC_FILES="$(ECO_VIEW_DIR)/kfp_top.func.sdc $(ECO_VIEW_DIR)/kfp_top.shift.sdc" \
-	  CHECK_VIEW_SDC_REPORTS=$(patsubst %/,%,$(dir $(ECO_SIGNOFF_RUN))) \
-	  CHECK_VIEW_SDC_ARGS="--levels kfp_top --views $(ECO_VIEW_DIR) --run $(notdir $(ECO_SIGNOFF_RUN))"
-
-check-views-eco:
-	$(MAKE) --no-print-directory $(ECO_INPUTS) check-views-top CHECK_VIEWS_OUT=$(ECO_CHECKS)/views \
-	  CHECK_VIEWS_ARGS="--folder $(ECO_BUILD)" \
-	  CHECK_VIEWS_FILES="$(ECO_VIEWS) $(foreach view,v func.sdc shift.sdc,$(ECO_VIEW_DIR)/kfp_top.$(view))"
-
-# Pictures of the ECO top, with the new cells marked, whole and round them
-ECO_PICTURE_ZOOM_layout_top_eco       := 0
-ECO_PICTURE_ZOOM_layout_top_eco_cells := 120
-
-doc/layout_top_eco.png doc/layout_top_eco_cells.png: doc/%.png: $(ECO_BUILD)/final.def flow/lib/picture.tcl eco/$(ECO)/picture.tcl
-	@echo "kfp_top_eco: $@"
-	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(call level_lefs,kfp_top)" PICTURE_DEF=$< \
-	  PICTURE_WIDTH=$(PICTURE_WIDTH_kfp_top) PICTURE_PNG=$@ PICTURE_ECO_CELLS=$(ECO_BUILD)/reports/8_eco_cells.rpt \
-	  PICTURE_ECO_ZOOM=$(ECO_PICTURE_ZOOM_$*) \
-	  openroad -no_splash -no_init -threads $(THREADS) -gui -exit eco/$(ECO)/picture.tcl \
-	  > $(ECO_BUILD)/logs/8_picture_$*.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/8_picture_$*.log; exit 1; }
-	@grep '^picture:' $(ECO_BUILD)/logs/8_picture_$*.log
-
-pictures: doc/layout_top_eco.png doc/layout_top_eco_cells.png

@@ -12,8 +12,6 @@ import sys
 FILES = [
     "kfp_lane/1_synth.v", "kfp_lane/final.v", "kfp_lane/final.def", "kfp_lane/final.gds",
     "kfp_top/1_synth.v", "kfp_top/final.v", "kfp_top/final.def", "kfp_top/final.gds",
-    "kfp_top_eco/resynth/1_synth.v", "kfp_top_eco/1_synth.v", "kfp_top_eco/final.v",
-    "kfp_top_eco/final.def", "kfp_top_eco/final.gds",
 ]
 
 # GDS records that carry a date and time of writing: BGNLIB and BGNSTR
