@@ -75,8 +75,9 @@ port is 0 ns.
 3.1 Floorplan of the boundary
 -----------------------------
 
-Each lane's ports lie on the edge that faces the top's 600 um spine, within
-150 um of the channel between the lanes. ``dispatch`` and ``image_router``
+Each lane's ports lie on the edge that faces the top's spine (532.32 um
+wide in release 1.3, 600 um before), within 150 um of the channel between
+the lanes. ``dispatch`` and ``image_router``
 sit in the spine's centre region, which spans the four port groups and
 150 um either side of the channel. ``collect`` sits in the south half of the
 spine. Image words enter at the mouth of the east channel and reach the
@@ -165,7 +166,7 @@ cnt_valid, cnt_data        out  4.24 ns  1.63 ns  5.10 ns      5.20 ns      0.96
 synchronous input, with recovery and removal checks at every lane register.
 Its lane side is the lane's own reset buffer tree to about 3,300 registers,
 which took 2.59 ns in the routed 1.0 lane but 3.29 to 3.83 ns in the flow
-trials at 8.0 ns of section 3.4. At 3.0 ns the lane still keeps at least
+trials at 8.0 ns of section 3.5. At 3.0 ns the lane still keeps at least
 0.9 ns there.
 
 ``ray_valid`` and ``img_valid`` also form the enable of the lane clock gate,
@@ -250,7 +251,50 @@ compare with the external delay directly, as the top's margin in the
 derivation table does. A missing run, budget, lane or figure fails the
 target as well.
 
-3.4 Hold at the lane's inputs
+3.4 Paths of release 1.3
+------------------------
+
+Release 1.3 places the same RTL in smaller outlines. The spine is 68 um
+narrower and 189 um shorter, and the lanes' port groups move with the
+channel, so the spine wires between ``dispatch``, ``image_router``,
+``collect`` and the lanes are shorter than in release 1.1. The core reset
+reaches the lanes through the planned tree of the floorplan document,
+section 2.4, in place of repair chains. The budgets were derived again from
+the routed layouts of flows ``73620b7`` (lane) and ``12a2368`` (top), with
+the parasitics of their whole sign-off runs, by ``make boundary-timing``.
+The following table gives the worst of the four lanes at the slow corner,
+against the budgets of section 3.3, with each side's margin within the
+7.75 ns.
+
+=========================  ===  ========  ==========  ===========  =======  =======  =======
+Ports                      Dir  Top's     Lane's      Lane's side  Budget   Top's    Lane's
+                                side      side alone  in the top            margin   margin
+=========================  ===  ========  ==========  ===========  =======  =======  =======
+rst_n                      in   0.98 ns   3.24 ns     3.26 ns      3.00 ns  2.02 ns  1.49 ns
+ray_valid, img_valid       in   2.87 ns   2.46 ns     2.46 ns      4.25 ns  1.38 ns  1.04 ns
+(clock gate)
+ray_valid, img_valid       in   2.87 ns   0.97 ns     1.20 ns      4.25 ns  1.38 ns  2.30 ns
+(port registers)
+ray_data                   in   2.29 ns   1.35 ns     1.55 ns      5.25 ns  2.96 ns  0.96 ns
+img_first, img_data        in   4.08 ns   1.52 ns     1.74 ns      5.25 ns  1.17 ns  0.76 ns
+cnt_ready                  in   0.85 ns   1.21 ns     1.42 ns      5.25 ns  4.40 ns  1.08 ns
+ray_ready                  out  4.95 ns   1.17 ns     1.52 ns      5.65 ns  0.70 ns  0.58 ns
+img_ready                  out  3.74 ns   1.42 ns     1.89 ns      4.65 ns  0.92 ns  1.22 ns
+cnt_valid, cnt_data        out  4.47 ns   1.54 ns     1.20 ns      5.20 ns  0.73 ns  1.01 ns
+=========================  ===  ========  ==========  ===========  =======  =======  =======
+
+Every port keeps margin on both sides, so the budgets of section 3.3 stand
+for release 1.3 unchanged, and the lane's SDC is that of release 1.1. The
+lane margin is the 7.75 ns less the budget and the larger of the lane's two
+sides. The top's side of ``rst_n`` fell from 3.28 ns to 0.98 ns, the
+synchroniser's clock to output and three buffers of the tree, because the
+repair chains of ``sg13g2_buf_1`` are gone. The lane's own side of
+``rst_n`` is its reset tree to 3,331 registers, 3.24 ns alone, so the lane
+keeps 1.5 ns there. The image words keep the least margin inside the lane,
+0.76 ns, and ``ray_ready`` the least in all, 0.58 ns on the lane's side and
+0.70 ns on the top's.
+
+3.5 Hold at the lane's inputs
 -----------------------------
 
 The stream inputs have a minimum input delay of -0.1 ns. Their port

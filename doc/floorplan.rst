@@ -693,7 +693,7 @@ through a scan-out gate to a ``scan_out`` port (lane +0.546 ns, top
 +0.366 ns), which sign-off's functional mode holds constant. The lane's
 next is the read of bank 1 into its capture registers (+0.600 ns). The
 lane's hold figures are against data 0.1 ns ahead of its clock edge at the
-stream inputs (timing constraints, section 3.4), and its worst hold
+stream inputs (timing constraints, section 3.5), and its worst hold
 endpoint is the port register of ``ray_valid`` (+0.037 ns). In release
 1.2.1 sign-off read the lane's hold 0.020 ns below the flow's. Before
 repair the tree left the lane's hold at -0.284 ns in ``func`` and
