@@ -54,7 +54,7 @@ pins on its nets (53 fill cells taken out, the gaps filled again after
 routing). The legaliser then moved nothing. The new cells stand in two
 groups in the spine, the inside test by ``subray_gen`` and the ERROR logic
 by ``ahb_core_side``, 1.2 to 26 um from their targets
-(``doc/layout_top_eco_cells.png``).
+(``doc/layout_top_eco_cells.png`` at commit ``e9aca8d``).
 
 The following table gives the leaves that the two flops joined. Each was
 the nearest leaf of its own tree that already drove that pin of other flops
