@@ -46,7 +46,7 @@ row_x, row_y, orient, count, step = min(rows, key=lambda row: abs(row[1] - centr
 x = row_x + (centre_x - row_x) // step * step
 
 # Placement
-pattern = re.compile(r"(^\s*-\s+%s\s+\S+[^;]*?\+\s+PLACED\s+\(\s*)(-?\d+)\s+(-?\d+)(\s*\)\s+)(\S+)" % re.escape(buffer), re.M)
+pattern = re.compile(r"(^\s*-\s+%s\s+\S+[^;]*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*)(-?\d+)\s+(-?\d+)(\s*\)\s+)(\S+)" % re.escape(buffer), re.M)
 found = pattern.search(text)
 if not found:
     sys.exit(f"move_branch: {buffer} is not placed in {source}")
