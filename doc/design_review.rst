@@ -354,14 +354,15 @@ R13-5  Four equal reset stages can be merged by synthesis  minor     No stage re
                                                                                                                                                                               boundary timing below
 =====  ==================================================  ========  ===================================================  ==================================================  ==============================================
 
-The results that rest on sign-off are open. Sign-off's static IR drop of
-the top at full load is [[SIGNOFF:top-ir-vdd]] on ``VDD`` and
-[[SIGNOFF:top-ir-vss]] on ``VSS`` (R13-2). The locked testbench's reset
-runs on release 1.3 give [[SIGNOFF:bench-reset-runs]], and the flat timing
-check of the reset paths gives [[SIGNOFF:flat-timing-reset]] (R13-3).
-Sign-off's goals on the die areas give [[SIGNOFF:die-area-goals]] (R13-4).
+The results that rest on sign-off come from the whole runs of both levels
+(SIGNOFF PASS) and the project's own checks on the same build. Sign-off's static IR drop of
+the top at full load is 0.318% (3.81 mV) on ``VDD`` and
+0.308% (3.70 mV) on ``VSS`` (R13-2). The locked testbench's reset
+runs on release 1.3 give a pass in all twelve runs at both levels, the ``core_reset``, ``ahb_reset``, ``handshake`` and ``reset_combo`` runs included, and the flat timing
+check of the reset paths gives a pass in both modes at both corners (setup +0.450 ns, hold +0.068 ns at worst), with the lanes' ``rst_n`` recovery paths 3.51 ns clear (R13-3).
+Sign-off's goals on the die areas give a pass at both levels, the lane at 907,269 um2 against 910,000 um2 and the top at 4,718,503 um2 against 4,735,000 um2 (R13-4).
 The top's side of the lanes' ``rst_n`` in ``make boundary-timing`` is
-[[SIGNOFF:boundary-rst-n]] against its budget of 3.0 ns (R13-5).
+0.98 ns against its budget of 3.0 ns (R13-5).
 
 The review found the rest sound: the lane core of about 999 by 890 um, the
 spine of about 532 um and the top of about 2568 by 1834 um at 1.40:1, the

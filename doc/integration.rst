@@ -59,7 +59,7 @@ bounds, and on a worst slack more than 2% of the shortest clock period
 (0.16 ns in ``func`` at 8.0 ns, 0.8 ns in ``shift``) away from sign-off's.
 The asynchronous reset inputs carry no input delay, only a
 ``set_max_delay`` bound. On the views of release 1.3 the largest
-difference from sign-off's slack is [[SIGNOFF:view-sdc-difference]].
+difference from sign-off's slack is 0.086 ns, on the lane's scan shift setup at the slow corner, and 0.038 ns in the functional mode.
 
 ``make check-views-top`` reads the top's Liberty and LEF views back in fresh
 OpenSTA and OpenROAD sessions. At each corner and in each mode it times a
@@ -169,7 +169,8 @@ VSS     TopMetal2  east   48     4.00        21.16 to 1797.76        37.80 um   
 Every strap must be fed at both ends. Half of the block's current enters
 through each edge, so each pin carries the block's current over 96. At the
 187 mA of release 1.2.1 that is about 2.0 mA a pin, and at the full load of
-release 1.3 the block draws [[SIGNOFF:top-current]] from each net. The
+release 1.3 the block draws about 178 mA from each net, about 1.9 mA a
+pin. The
 abstract's TopMetal2 obstruction covers the whole block, pins included, so
 the chip's straps end on the die edge against each pin. Under the straps,
 TopMetal1 straps of 2.2 um at 37.8 um run upright in the spine, and each
@@ -190,12 +191,12 @@ The lane is fed over its 13 ``VDD`` and 14 ``VSS`` TopMetal1 pin shapes,
 which the top's TopMetal2 straps cross every 37.8 um.
 
 In the whole sign-off runs of release 1.3, the lane draws
-[[SIGNOFF:lane-power]] and its worst drop is [[SIGNOFF:lane-ir-vdd]] on
-``VDD`` and [[SIGNOFF:lane-ir-vss]] on ``VSS``. The block draws
-[[SIGNOFF:top-power]], and the top's worst drop is [[SIGNOFF:top-ir-vdd]]
-on ``VDD`` and [[SIGNOFF:top-ir-vss]] on ``VSS``, including the drop along
+42.00 mW (35.0 mA at 1.2 V) and its worst drop is 0.155% (1.86 mV) on
+``VDD`` and 0.089% (1.07 mV) on ``VSS``. The block draws
+213.26 mW (four lanes at 42.00 mW each and 45.26 mW of the top's own cells and SRAMs), and the top's worst drop is 0.318% (3.81 mV)
+on ``VDD`` and 0.308% (3.70 mV) on ``VSS``, including the drop along
 the straps from the die edges. The sum of both levels' drops is
-[[SIGNOFF:ir-sum]] per rail, against 2.5%.
+0.473% on ``VDD`` and 0.397% on ``VSS`` per rail, against 2.5%.
 
 The following table gives the figures of release 1.2.1, from the whole
 sign-off runs of both levels on the layouts of commit ``3e2bd69``, with the
@@ -226,8 +227,8 @@ The block's full-load power is measured by ``make check-power`` over the
 workload window, on the flat netlist of the top and four lanes with routed
 parasitics in one session at the typical corner, and its idle power over
 10 us with an empty LOR stream and both clocks running. For release 1.3 the
-full-load power is [[SIGNOFF:flat-power-full]] and the idle power of the
-standard cells is [[SIGNOFF:flat-power-idle]], against the specification's
+full-load power is 184.26 mW (146.75 mW of standard cells and 37.51 mW of SRAMs) and the idle power of the
+standard cells is 1.91 mW, 1.3% of the full load's standard-cell power, against the specification's
 15% of full load. In release 1.2.1 they were 195.35 mW (157.87 mW of
 standard cells and 37.48 mW of SRAMs) and 2.15 mW, 1.4% of the full load's
 standard cells (commit ``3e2bd69``). Sign-off's figure of release 1.2.1,
@@ -297,7 +298,7 @@ Each lane chain holds 833 flops (832 in chain 3), and the top adds 828 to
 each of chains 0 to 3. Each chain stays within one clock, and no lockup
 latch is used, because the repair meets hold on every shift path (in the
 routed flow, +0.053 ns in the lane and +0.129 ns at the top). The scan shift simulation of ``make check-scan`` on the routed
-netlists of release 1.3 gives [[SIGNOFF:scan-check]].
+netlists of release 1.3 gives a pass on every chain: chains 0 to 3 of 4,160, 4,160, 4,160 and 4,156 flops on ``clk`` and chain 4 of 92 on ``hclk``, each giving its single 1 after exactly its length.
 
 8 Host software
 ===============
@@ -382,5 +383,5 @@ Core reset inside the block    repair buffer chains            planned tree, 235
 
 The placed cells of release 1.3 are four lanes of 25,883 and the top's own
 38,105, counted in the routed DEFs without fill and decap. Sign-off's
-setup and hold slack of the top of release 1.3 are [[SIGNOFF:top-slack]].
+setup and hold slack of the top of release 1.3 are +0.431 ns and +0.111 ns.
 What section 9 lists as not checked holds for every release.
