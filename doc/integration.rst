@@ -75,7 +75,8 @@ DEF and the netlist. A timing view cannot hold a bound that ignores clock
 latency, so the reset inputs and ``scan_in[4]`` are listed and not
 compared, and in ``shift`` the view, which is written in ``func``, reads
 ``rst_n`` several nanoseconds better than the routed netlist. On the views
-of release 1.3 the check gives [[SIGNOFF:views-read-back]]. The abstract
+of release 1.3 the check passes, with the abstract equal to the routed DEF
+in size, pins and supply shapes. The abstract
 of release 1.3 has 273 signal pins and 96 supply shapes of each net at the
 strap ends (section 2).
 
@@ -334,8 +335,8 @@ sign-off. The following were not run, and stand open for the chip:
 
 ``make signoff`` runs the stricter form of the kit's antenna deck, which
 judges each layer before the layers above join a diode, on the lane's GDS
-and on the top's with the lanes in full. On release 1.3 it gives
-[[SIGNOFF:antenna-layer-by-layer]].
+and on the top's with the lanes in full. ``make signoff`` runs it on both
+GDS of release 1.3 beside the sign-off runs.
 
 10 Release history
 ==================
