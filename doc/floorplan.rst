@@ -68,7 +68,9 @@ lane is built with a core of 236 rows of 2081 sites, 998.88 by 892.08 um
 (891,081 um2, 1.12:1), which was set from the placed figures of release 1.1
 before the RTL of release 1.3 was placed. It is 0.8% larger than the
 derived core and places the measured cells at 69.1%, within the 3 points
-that the check allows. The die adds one row and ten sites on each side,
+that the check allows. It was kept, because at this size the lane's global
+route already had one edge over its adjusted capacity on Metal3 (section
+5.2), and a smaller core would crowd it further for 0.8% of area. The die adds one row and ten sites on each side,
 which gives 1008.48 by 899.64 um (907,269 um2, against the goal of at most
 910,000 um2). Release 1.2.1's lane was 1110.24 by 994.14 um.
 

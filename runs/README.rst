@@ -57,6 +57,12 @@ release 1.2.1, clean build  fe224ef    kfp_top_eco   release          +0.311    
 antenna in make signoff     fe224ef    kfp_lane      GDS              -            -            -           -           0 (6)         -
 antenna in make signoff     fe224ef    kfp_top       GDS              -            -            -           -           0 (6)         -
 antenna in make signoff     fe224ef    kfp_top_eco   GDS              -            -            -           -           0 (6)         -
+outlines_13, Metal3 0.40    -          kfp_lane      global route     +0.474 (9)   0            +0.101      1           -             405,664 placed
+outlines_13                 73620b7    kfp_lane      routed           +0.546       0            +0.037      0           0             405,664 placed
+outlines_13, Metal4 0.15    -          kfp_top       global route     +0.296 (9)   0            +0.101      1           -             527,270 placed
+outlines_13                 12a2368    kfp_top       routed           +0.366       0            +0.129      0           0             527,270 placed
+whole runs, 1.3             73620b7    kfp_lane      sign-off         +0.599       0            +0.027 (4)  0           0             423,555 routed
+whole runs, 1.3             5fac02d    kfp_top       sign-off         +0.431       0            +0.111      0           0             545,073 routed
 ==========================  =========  ============  ===============  ===========  ===========  ==========  ==========  ============  ===================================
 
 (1) 142 NW.b1 and 8,192 metal1_pin_Offgrid markers when the whole run was
@@ -80,7 +86,10 @@ ERROR bit 3, before the stage padded the new flops' data pins
 (``eco_12.rst``, section 3). (8) the lane's GDS had been written again and
 the lane had not yet passed a whole run on it, so the top's DRC read the
 lanes in full (``metal1_pin_Offgrid`` in the kit's SRAM cell), LVS failed
-at ``kfp_lane``, and the run was stopped in DRC.
+at ``kfp_lane``, and the run was stopped in DRC. (9) the flow's setup after
+the clock tree; the global route stopped on one gcell edge one track over
+its adjusted capacity, so no figure at global route was taken
+(``outlines_13.rst``).
 
 The flow times its routed database on the layout tool's nominal extraction,
 while sign-off extracts afresh and scales the capacitance by 1.12 at the slow
@@ -133,3 +142,13 @@ The records:
   1.1, with ``signoff_kfp_top_eco.txt``, the whole run of ``kfp_top_eco``,
   and ``paths_kfp_top_eco.txt``, its worst paths.
 * ``release_12.rst``: the clean build of release 1.2 and its release runs.
+* ``release_121.rst``: the tests, assertions and checks of release 1.2.1
+  and its clean build.
+* ``outlines_13.rst``: the outlines of release 1.3 at 70% utilization, the
+  failed global routes and their fixes, the reset tree's first runs and the
+  routed figures against release 1.2.1.
+* ``signoff_kfp_lane.txt``, ``signoff_kfp_top.txt``, ``paths_kfp_lane.txt``
+  and ``paths_kfp_top.txt`` now hold the whole runs of release 1.3 and
+  their worst paths; those of earlier releases stay in their commits.
+* ``release_13.rst``: the clean build of release 1.3 and its figures
+  against release 1.2.1.
