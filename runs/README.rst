@@ -63,6 +63,8 @@ outlines_13, Metal4 0.15    -          kfp_top       global route     +0.296 (9)
 outlines_13                 12a2368    kfp_top       routed           +0.366       0            +0.129      0           0             527,270 placed
 whole runs, 1.3             73620b7    kfp_lane      sign-off         +0.599       0            +0.027 (4)  0           0             423,555 routed
 whole runs, 1.3             5fac02d    kfp_top       sign-off         +0.431       0            +0.111      0           0             545,073 routed
+release 1.3, clean build    100edd4    kfp_lane      release          +0.599       0            +0.027 (4)  0           0             423,555 routed
+release 1.3, clean build    100edd4    kfp_top       release          +0.431       0            +0.111      0           0             545,073 routed
 ==========================  =========  ============  ===============  ===========  ===========  ==========  ==========  ============  ===================================
 
 (1) 142 NW.b1 and 8,192 metal1_pin_Offgrid markers when the whole run was
