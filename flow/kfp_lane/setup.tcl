@@ -45,6 +45,9 @@ set place_density      0.74
 set timing_driven      1
 set routability_driven 1
 
+# Spare groups keep this far from the port group's edge and its north end
+set spare_port_depth   50.0
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------

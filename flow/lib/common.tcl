@@ -7,6 +7,7 @@ set reports $::env(REPORTS_DIR)
 source $::env(KIT_TCL)
 source $::env(LAYOUT_HOOKS)
 source flow/$design/setup.tcl
+source flow/lib/spare_group.tcl
 
 # ----------------------------------------------------------------------------
 # Views
@@ -126,6 +127,10 @@ proc instances_of {master_name} {
     lappend ordered [lindex $pair 1]
   }
   return $ordered
+}
+
+proc is_spare {inst} {
+  return [string match "${::spare_prefix}*" [$inst getName]]
 }
 
 proc ports_matching {patterns} {
@@ -334,15 +339,34 @@ proc mend_port_buffers {skipped buffer} {
   puts "mend_port_buffers: $mended input ports given a buffer again"
 }
 
-# No endpoint escapes the constraints.
+# No endpoint escapes the constraints. The spare flops' clock pins are
+# tied low by design, so they alone may stand as unclocked, and only when
+# the count of unclocked pins is exactly theirs.
 proc check_constrained {} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks
   set messages [string trim [utl::teeStringEnd]]
+  set spare_pins 0
+  set kept {}
+  foreach line [split $messages \n] {
+    if {[regexp [format {^\s*%s[0-9]+_flop_[0-9]+/CLK$} $::spare_prefix] $line]} {
+      incr spare_pins
+    } else {
+      lappend kept $line
+    }
+  }
+  set messages {}
+  foreach line $kept {
+    if {[regexp {There are ([0-9]+) unclocked register/latch pins} $line -> count] && $count == $spare_pins} {
+      continue
+    }
+    lappend messages $line
+  }
+  set messages [string trim [join $messages \n]]
   if {$messages ne ""} {
     error "check_setup:\n$messages"
   }
-  puts "check_constrained: every endpoint is constrained"
+  puts "check_constrained: every endpoint is constrained, $spare_pins spare flop clock pins tied low"
 }
 
 # ----------------------------------------------------------------------------

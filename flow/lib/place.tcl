@@ -30,6 +30,11 @@ if {[file exists flow/$design/pre_place.tcl]} {
   source flow/$design/pre_place.tcl
 }
 
+# Spare groups stand FIXED before the placer runs, so that the logic
+# places round them.
+source flow/lib/spare_cells.tcl
+source flow/$design/spare_cells.tcl
+
 set placement_options {}
 if {$timing_driven} {
   lappend placement_options -timing_driven

@@ -238,6 +238,8 @@ proc chain_head {index} {
 }
 
 # Stitch the scan flops of each clock domain into chains of even length.
+# Spare flops stay off the chains, since an unused flop has nothing to
+# test, and a metal-only change that uses one joins it to a chain.
 # Chains that continue a block's chain keep its domain. The others go to
 # the domains that still lack a chain, then by their share of the flops.
 proc scan_stitch {chain_count band scan_enable} {
@@ -247,7 +249,7 @@ proc scan_stitch {chain_count band scan_enable} {
   lassign [core_box] core_left core_bottom core_right core_top
   set flop_count 0
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL" && ![is_spare $inst]} {
       set root [clock_root [$inst findITerm CLK]]
       if {$root eq ""} {
         error "scan flop [$inst getName] has no clock port at its root"

@@ -1,0 +1,20 @@
+# ----------------------------------------------------------------------------
+# spare_cells.tcl : kfp_top spare groups in the spine regions
+# ----------------------------------------------------------------------------
+# The spine is split as its utilization is measured: the centre region
+# reaches one lane port span above and below the channels, and the north
+# and south regions take the rest.
+lassign [core_box] core_left core_bottom core_right core_top
+lassign [spine_centre] spine_left spine_right centre_x centre_y
+set lane_boxes [lmap lane [instances_of $lane_master] {$lane getBBox}]
+set channel_bottom [tcl::mathfunc::max {*}[lmap box $lane_boxes {expr {[um [$box yMax]] < $centre_y ? [um [$box yMax]] : -1e9}}]]
+set channel_top    [tcl::mathfunc::min {*}[lmap box $lane_boxes {expr {[um [$box yMin]] > $centre_y ? [um [$box yMin]] : 1e9}}]]
+set port_reach 150.0
+set centre_bottom [expr {$channel_bottom - $port_reach}]
+set centre_top    [expr {$channel_top + $port_reach}]
+
+set next_group [spare_grid north [list $spine_left $centre_top $spine_right $core_top] 0]
+set next_group [spare_grid centre [list $spine_left $centre_bottom $spine_right $centre_top] $next_group]
+set next_group [spare_grid south [list $spine_left $core_bottom $spine_right $centre_bottom] $next_group]
+global_connect
+puts "spare_cells: $next_group groups"
