@@ -52,7 +52,7 @@ LAYOUT_ENV = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1
              KIT_TCL=$(KIT)/kit.tcl SDC_FILE=$(SDC_$(1)) SHIFT_SDC_FILE=$(SHIFT_SDC_$(1)) NUM_CORES=$(THREADS) \
              BLOCK_VIEWS="$(VIEWS_$(1))" LAYOUT_HOOKS=tools/layout_hooks.tcl
 
-layout_common = tools/flow.mk tools/layout_hooks.tcl flow/lib/common.tcl flow/$(1)/setup.tcl $(SDC_$(1)) $(call kit_views,$(1)) $(VIEWS_$(1))
+layout_common = tools/flow.mk tools/layout_hooks.tcl flow/lib/common.tcl flow/lib/spare_group.tcl flow/$(1)/setup.tcl $(SDC_$(1)) $(call kit_views,$(1)) $(VIEWS_$(1))
 
 define layout
 	$(call logged,$(1),$(2),$(call LAYOUT_ENV,$(1)) $(4) $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/lib/$(3).tcl)
@@ -78,7 +78,8 @@ $(BUILD)/%/2_3_pdn.odb: $(BUILD)/%/2_3_pdn.stamp
 
 $(BUILD)/%/3_place.stamp: FORCE | $(BUILD)/%/2_3_pdn.odb
 	$(call stamp,$(@D)/2_3_pdn.odb $(call layout_common,$*) flow/lib/scan.tcl flow/lib/place.tcl \
-	  flow/$*/eco.tcl $(wildcard flow/$*/pre_place.tcl flow/$*/reset_tree.tcl),$(THREADS))
+	  flow/lib/spare_cells.tcl flow/$*/spare_cells.tcl flow/$*/eco.tcl \
+	  $(wildcard flow/$*/pre_place.tcl flow/$*/reset_tree.tcl),$(THREADS))
 
 # The DEF and the netlist come with the database; later steps depend on the
 # database alone, so make weighs the stage once.
