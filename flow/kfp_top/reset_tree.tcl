@@ -256,6 +256,29 @@ proc reset_tree_build {} {
   }
   set root_loads [concat $root_loads [lmap point $points {lindex $point 2}]]
 
+  # Each lane branch runs about 300 um from the centre to its lane's buffer.
+  # On one net from one root the four branches read 0.64 of the supply as
+  # the glitch that switching neighbours could give, so each branch gets a
+  # driver of its own beside the root and a net that reaches only its lane.
+  set box [$bypass getBBox]
+  set x [expr {[um [$box xMax]] + 6.0}]
+  set trunk_x [expr {$x + [um [[[ord::get_db] findMaster $::reset_trunk_buffer] getWidth]] + 2.0}]
+  set branch_loads {}
+  foreach load $root_loads {
+    set inst [$load getInst]
+    if {[string match reset_tree_u_lane* [$inst getName]]} {
+      set lane_name [string range [$inst getName] [string length reset_tree_] end]
+      set trunk [tree_buffer $::reset_trunk_buffer $trunk_x $centre_y [list $load] "trunk_$lane_name"]
+      place_near $trunk $trunk_x $centre_y
+      set trunk_x [expr {$trunk_x + [um [[$trunk getMaster] getWidth]] + 2.0}]
+      lappend branch_loads [$trunk findITerm A]
+      incr buffers
+    } else {
+      lappend branch_loads $load
+    }
+  }
+  set root_loads $branch_loads
+
   # One trunk buffer beside the select drives the lane branches and the
   # spine's branches, so the select drives one load.
   set remaining [input_loads $net]
@@ -265,8 +288,6 @@ proc reset_tree_build {} {
   if {[llength $root_loads] > $::reset_fanout} {
     error "reset_tree: the root would drive [llength $root_loads] loads, more than $::reset_fanout"
   }
-  set box [$bypass getBBox]
-  set x [expr {[um [$box xMax]] + 6.0}]
   set root [tree_buffer $::reset_trunk_buffer $x $centre_y $root_loads root]
   [$root findITerm A] connect $net
   place_near $root $x $centre_y

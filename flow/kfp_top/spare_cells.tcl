@@ -13,8 +13,23 @@ set port_reach 150.0
 set centre_bottom [expr {$channel_bottom - $port_reach}]
 set centre_top    [expr {$channel_top + $port_reach}]
 
-set next_group [spare_grid north [list $spine_left $centre_top $spine_right $core_top] 0]
-set next_group [spare_grid centre [list $spine_left $centre_bottom $spine_right $centre_top] $next_group]
-set next_group [spare_grid south [list $spine_left $core_bottom $spine_right $centre_bottom] $next_group]
+# The reset tree's root and trunk buffers beside the synchroniser, and each
+# lane's branch buffer beside its rst_n pin, are placed after global
+# placement at fixed points, so no group may stand there.
+set keepouts [list [list [expr {$centre_x - 40.0}] [expr {$centre_y - 8.0}] \
+  [expr {$centre_x + 80.0}] [expr {$centre_y + 8.0}]]]
+foreach lane [instances_of $lane_master] {
+  lassign [pin_location [$lane findITerm rst_n]] x y
+  if {$x < $centre_x} {
+    set x [expr {$spine_left + $reset_branch_inset - 5.0}]
+  } else {
+    set x [expr {$spine_right - $reset_branch_inset - 15.0}]
+  }
+  lappend keepouts [list $x [expr {$y - 8.0}] [expr {$x + 25.0}] [expr {$y + 8.0}]]
+}
+
+set next_group [spare_grid north [list $spine_left $centre_top $spine_right $core_top] 0 $keepouts]
+set next_group [spare_grid centre [list $spine_left $centre_bottom $spine_right $centre_top] $next_group $keepouts]
+set next_group [spare_grid south [list $spine_left $core_bottom $spine_right $centre_bottom] $next_group $keepouts]
 global_connect
 puts "spare_cells: $next_group groups"
