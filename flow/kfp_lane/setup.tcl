@@ -75,3 +75,8 @@ set antenna_blocks {}
 set port_diodes   1
 set antenna_margin 10
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Double spacing after the detailed route on the clock, scan enable and test
+# mode nets whose largest coupling to one neighbour is at least this share
+# of their capacitance, pins included (floorplan document, section 5)
+set control_coupling_share 0.25

@@ -18,6 +18,11 @@ set centre_top    [expr {$channel_top + $port_reach}]
 # placement at fixed points, so no group may stand there.
 set keepouts [list [list [expr {$centre_x - 40.0}] [expr {$centre_y - 8.0}] \
   [expr {$centre_x + 80.0}] [expr {$centre_y + 8.0}]]]
+# The image bus leaves the east channel and the lanes' buses cross the
+# spine between the channels, so the band at the channels' height takes no
+# group either. A group there left the global route one Metal4 track over
+# at the east channel's mouth.
+lappend keepouts [list $spine_left [expr {$channel_bottom - 10.0}] $spine_right [expr {$channel_top + 10.0}]]
 foreach lane [instances_of $lane_master] {
   lassign [pin_location [$lane findITerm rst_n]] x y
   if {$x < $centre_x} {

@@ -15,6 +15,12 @@ detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer $min
 # so timing is repaired once more on extracted wires, and the changed nets
 # are routed again.
 repair_on_extraction $routed_setup_margin $routed_hold_margin
+
+# Clock, scan enable and test mode nets that couple a large share of their
+# capacitance to one neighbour are spaced and routed again.
+source flow/lib/control_nets.tcl
+space_coupled_control_nets $control_coupling_share
+extract_for_timing
 report_stage_timing 5_2_route
 
 detailed_route -check_only
