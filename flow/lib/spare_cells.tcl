@@ -140,7 +140,8 @@ proc spare_group_create {index layout} {
     }
   }
 
-  # Every input of the logic on its tie
+  # Every input of the logic on its tie. The Liberty view makes the flops'
+  # CLK a clock pin, and it is tied like the others.
   set loads [dict create]
   foreach entry $::spare_group {
     lassign $entry role master_name row tie
@@ -149,7 +150,7 @@ proc spare_group_create {index layout} {
     }
     foreach iterm [[dict get $insts $role] getITerms] {
       set mterm [$iterm getMTerm]
-      if {![$iterm isInputSignal] || [$mterm getSigType] ne "SIGNAL"} {
+      if {![$iterm isInputSignal] || [$mterm getSigType] ni {SIGNAL CLOCK}} {
         continue
       }
       set held [expr {[lsearch -exact $::spare_high_pins [$mterm getName]] >= 0 ? "tie_high" : $tie}]
