@@ -13,8 +13,14 @@
 # that the placer's timing repair put on the net are taken out first.
 
 set reset_fanout       8
+# A leaf whose eight loads lay 790 um apart read 0.63 of the supply in the
+# glitch estimate, so no leaf group of the tree spans more than this.
+set reset_group_span   100.0
 set reset_leaf_buffer  sg13g2_buf_4
-set reset_trunk_buffer sg13g2_buf_8
+# The trunk nets above the leaves run up to the spine's length. Driven by
+# sg13g2_buf_8, one of them read 0.62 of the supply in the glitch estimate,
+# and none does with sg13g2_buf_16.
+set reset_trunk_buffer sg13g2_buf_16
 # Just clear of the strip beside each port group that is kept at half
 # density
 set reset_branch_inset [expr {$mouth_width + 1.0}]
@@ -154,15 +160,15 @@ proc reset_tree_prepare {} {
 # Tree building
 # ----------------------------------------------------------------------------
 # Split a list of {x y item} at the median of its longer side until every
-# group holds at most limit items.
-proc bisect {points limit} {
-  if {[llength $points] <= $limit} {
-    return [list $points]
-  }
+# group holds at most limit items and spans at most the given span.
+proc bisect {points limit {span Inf}} {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $limit && ([llength $points] == 1 || max($width, $height) <= $span)} {
+    return [list $points]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -real -index $axis $points]
   # Halves of whole groups, so that the groups fill up to the limit.
@@ -171,8 +177,8 @@ proc bisect {points limit} {
   if {$half >= [llength $points]} {
     set half [expr {[llength $points] / 2}]
   }
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                 [bisect [lrange $sorted $half end] $limit]]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                 [bisect [lrange $sorted $half end] $limit $span]]
 }
 
 proc centroid {points} {
@@ -239,10 +245,11 @@ proc reset_tree_build {} {
   }
   set level 0
   set master $::reset_leaf_buffer
+  set span $::reset_group_span
   while {[llength $points] > 2} {
     set next {}
     set index 0
-    foreach group [bisect $points $::reset_fanout] {
+    foreach group [bisect $points $::reset_fanout $span] {
       lassign [centroid $group] x y
       set inst [tree_buffer $master $x $y [lmap point $group {lindex $point 2}] "spine_${level}_$index"]
       lappend next [list $x $y [$inst findITerm A]]
@@ -252,6 +259,7 @@ proc reset_tree_build {} {
     puts "reset_tree: level $level, [llength $points] loads under [llength $next] buffers of $master"
     set points $next
     set master $::reset_trunk_buffer
+    set span Inf
     incr level
   }
   set root_loads [concat $root_loads [lmap point $points {lindex $point 2}]]

@@ -15,10 +15,14 @@
 # utilization in the 532 um spine one Metal4 edge was one track over at
 # 0.15, at the north-east corner of the reciprocal table, where the
 # table's pin edge meets the densest part of siddon_setup and Metal4 is
-# half used, so Metal4 holds back 0.10.
-set_global_routing_layer_adjustment Metal2    0.15
+# half used, so Metal4 holds back 0.10. The spare groups add 1.3 points to
+# the spine, and at 0.10 and 0.15 single edges were one track over on
+# Metal4 beside the table's pin edge and on Metal2 at the west channel's
+# mouth, in gcells that a macro or lane edge cuts, so Metal4 holds back
+# 0.05 and Metal2 0.10.
+set_global_routing_layer_adjustment Metal2    0.10
 set_global_routing_layer_adjustment Metal3    0.25
-set_global_routing_layer_adjustment Metal4    0.10
+set_global_routing_layer_adjustment Metal4    0.05
 set_global_routing_layer_adjustment Metal5    0.05
 set_global_routing_layer_adjustment TopMetal1 0.15
 set_global_routing_layer_adjustment TopMetal2 0.15
