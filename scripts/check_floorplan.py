@@ -5,9 +5,10 @@
 import argparse
 import json
 import re
-import subprocess
 import sys
 from pathlib import Path
+
+import spare_groups
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -171,16 +172,13 @@ def read_def(path):
 
 def read_settings(path):
     """The variables that a block's setup.tcl leaves, as tclsh computes them."""
-    script = ("source {%s}\n"
-              "foreach name [lsort [info globals]] {\n"
-              "  if {[array exists ::$name] || [string match tcl* $name] || $name in {env argv argc argv0 auto_path errorInfo errorCode}} continue\n"
-              "  puts \"$name\\t[set ::$name]\"\n"
-              "}\n") % path
-    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
-    if result.returncode != 0:
-        raise RuntimeError(f"tclsh could not read {path}: {result.stderr.strip()}")
+    output = spare_groups.evaluate_tcl(path, (
+        "foreach name [lsort [info globals]] {\n"
+        "  if {[array exists ::$name] || [string match tcl* $name] || $name in {env argv argc argv0 auto_path errorInfo errorCode}} continue\n"
+        "  puts \"$name\\t[set ::$name]\"\n"
+        "}\n"))
     settings = {}
-    for line in result.stdout.splitlines():
+    for line in output.splitlines():
         name, _, value = line.partition("\t")
         settings[name] = value
     return settings
@@ -345,15 +343,18 @@ class Report:
             print(f"  {'PASS' if passed else 'FAIL'}  {name:<28} {detail}")
 
 
-def utilization(design, macros, core, blocked, regions, report):
-    """Standard-cell area over the free core, for the level and each region."""
+def utilization(design, macros, core, blocked, regions, spares, report):
+    """Standard-cell area over the free core, for the level and each region.
+    Spare cells are standard cells and count like any other."""
     cells = []
+    spare_area = 0.0
     for name, component in design["components"].items():
         master = macros.get(component["master"])
         if (master and master["class"].startswith("CORE") and master["class"] not in PHYSICAL_ONLY
                 and component["status"] != "UNPLACED"):
             width, height = master["size"]
             cells.append((component["x"] + width / 2, component["y"] + height / 2, width * height))
+            spare_area += width * height if name in spares else 0.0
 
     def measure(box):
         free = (box[2] - box[0]) * (box[3] - box[1]) - union_area(blocked, box)
@@ -364,12 +365,87 @@ def utilization(design, macros, core, blocked, regions, report):
     ratio = used / free if free > 0 else float("inf")
     report.check("utilization", abs(ratio - UTILIZATION) <= UTILIZATION_BAND,
                  f"{100 * ratio:.1f}%, {len(cells)} cells of {used:.0f} um2 in {free:.0f} um2 free, "
+                 f"spares counted ({len(spares)} cells, {spare_area:.0f} um2), "
                  f"target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_BAND:.0f}")
     for name, box in regions:
         used, free = measure(box)
         ratio = used / free if free > 0 else float("inf")
         report.check(f"utilization {name}", ratio <= REGION_LIMIT,
                      f"{100 * ratio:.1f}% of {free:.0f} um2 free, at most {100 * REGION_LIMIT:.0f}")
+
+
+def spare_cells(design, macros, definition, groups, regions, report):
+    """Spare groups complete, fixed, tied and each inside one logic region,
+    every region with a group, and every logic cell near one."""
+    components = design["components"]
+    spares = spare_groups.names(groups)
+    boxes = {name: placed_box(components[name], macros) for name in spares
+             if components[name]["status"] != "UNPLACED" and components[name]["master"] in macros}
+    spare_groups.place(groups, boxes, regions)
+
+    # Groups by region
+    counts = {name: sum(1 for group in groups.values() if group.region == name) for name, box in regions}
+    report.check("spare groups", all(counts.values()),
+                 f"{len(groups)} groups, " + ", ".join(f"{name} {count}" for name, count in counts.items())
+                 + ", at least one a region")
+    faults = [(group, group.missing(definition)) for group in groups.values()]
+    faults = [(group, missing) for group, missing in faults if missing]
+    report.check("spare groups complete", groups and not faults,
+                 f"{len(groups) - len(faults)} of {len(groups)} groups with their {len(definition.roles)} cells"
+                 + (f", group {faults[0][0].index}: {'; '.join(faults[0][1][:3])}" if faults else ""))
+    loose = sorted((name for name in spares if components[name]["status"] != "FIXED"), key=natural)
+    report.check("spare cells fixed", spares and not loose,
+                 f"{len(spares) - len(loose)} of {len(spares)} FIXED"
+                 + (f", {loose[0]} is {components[loose[0]]['status']}" if loose else ""))
+    outside = [group for group in groups.values() if group.region is None]
+    report.check("spare groups in regions", groups and not outside,
+                 f"{len(groups) - len(outside)} of {len(groups)} inside one region"
+                 + (f", group {outside[0].index} " + ("unplaced" if outside[0].box is None else
+                    "at ({:.1f}, {:.1f}) to ({:.1f}, {:.1f})".format(*outside[0].box)) if outside else ""))
+
+    # Inputs on their own ties, outputs open
+    net_of = net_map(design)
+
+    def pins(master, direction):
+        return [pin for pin, lef in macros.get(master, {}).get("pins", {}).items()
+                if lef["direction"] == direction and lef["use"] not in ("POWER", "GROUND")]
+
+    ties = []
+    held = 0
+    for group in groups.values():
+        ties += spare_groups.tie_faults(group, definition, lambda name, pin: net_of.get((name, pin)),
+                                        lambda net: next(iter(drivers(design, macros, net)), None),
+                                        lambda master: pins(master, "INPUT"), lambda master: pins(master, "OUTPUT"))
+        held += sum(len(pins(group.masters[role], "INPUT")) for role in group.cells if definition.ties[role])
+    by_pin = {}
+    for fault in ties:
+        by_pin[fault.split()[1]] = by_pin.get(fault.split()[1], 0) + 1
+    report.check("spare ties", groups and not ties,
+                 f"{held - len(ties)} of {held} inputs on their group's ties, outputs open"
+                 + (f", {len(ties)} faults ({', '.join(f'{pin} {count}' for pin, count in sorted(by_pin.items()))}) "
+                    f"such as {ties[0]}" if ties else ""))
+
+    # Reach from the logic
+    points = []
+    for name, component in components.items():
+        master = macros.get(component["master"])
+        if (name in spares or not master or not master["class"].startswith("CORE")
+                or master["class"] in PHYSICAL_ONLY or component["status"] == "UNPLACED"):
+            continue
+        x, y = box_centre(placed_box(component, macros))
+        if any(box[0] <= x < box[2] and box[1] <= y < box[3] for region, box in regions):
+            points.append((x, y))
+    limit = definition.half_diagonal()
+    found = spare_groups.reach(points, groups)
+    report.check("spare reach", found and found[0] <= limit,
+                 (f"{found[0]:.1f} um from the cell at ({found[1][0]:.1f}, {found[1][1]:.1f}) to group {found[2]}, "
+                  if found else "no groups or no cells, ")
+                 + f"at most {limit:.1f} (half the diagonal of the {definition.pitch:g} um grid), "
+                 f"over {len(points)} logic cells")
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
 def strip_tracks(design, macros, settings, directions, adjustments, strip, bank_top, report):
@@ -549,13 +625,15 @@ def orientation(component, allowed, report, label, macros):
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-def scan(design, macros, chains_expected, report):
-    """Every flop is a scan flop on one chain from scan_in to scan_out, and no
-    chain mixes clock domains."""
+def scan(design, macros, chains_expected, spare_flops, report):
+    """Every flop of the design is a scan flop on one chain from scan_in to
+    scan_out, no chain mixes clock domains, and the spare flops are on none."""
     components = design["components"]
     plain = [name for name, component in components.items() if re.match(r"sg13g2_dfrbp", component["master"])]
-    flops = {name for name, component in components.items() if re.match(r"sg13g2_sdf", component["master"])}
-    report.check("scan flops", flops and not plain, f"{len(flops)} scan flops, {len(plain)} plain flops")
+    flops = {name for name, component in components.items()
+             if re.match(r"sg13g2_sdf", component["master"])} - spare_flops
+    report.check("scan flops", flops and not plain,
+                 f"{len(flops)} scan flops, {len(plain)} plain flops, {len(spare_flops)} spare flops apart")
 
     net_of = {}
     driver_of = {}
@@ -597,6 +675,7 @@ def scan(design, macros, chains_expected, report):
 
     ports = [name for name in design["pins"] if re.fullmatch(r"scan_out\[\d+\]", name)]
     seen = set()
+    spares_on = {}
     lengths = {}
     broken = []
     for port in sorted(ports, key=lambda name: int(re.search(r"\d+", name).group())):
@@ -611,8 +690,10 @@ def scan(design, macros, chains_expected, report):
                 start = pin
                 break
             master = components.get(inst, {}).get("master", "")
-            if inst in flops:
+            if inst in flops or inst in spare_flops:
                 chain.append(inst)
+                if inst in spare_flops:
+                    spares_on[inst] = port
                 domains.add(clock_of(inst))
                 net = net_of.get((inst, "SCD"))
             elif BUFFER.match(master):
@@ -634,8 +715,13 @@ def scan(design, macros, chains_expected, report):
                      + (f", through {blocks} blocks" if blocks else ""))
     report.check("chain count", len(ports) == chains_expected,
                  f"{len(ports)} chains, expected {chains_expected}")
-    report.check("every scan flop on a chain", flops and seen == flops,
-                 f"{len(seen)} of {len(flops)} scan flops on chains")
+    off = sorted(flops - seen, key=natural)
+    report.check("every scan flop on a chain", flops and not off,
+                 f"{len(flops & seen)} of {len(flops)} scan flops on chains"
+                 + (f", {off[0]} on none" if off else ""))
+    report.check("spare flops off the chains", not spares_on,
+                 f"{len(spare_flops) - len(spares_on)} of {len(spare_flops)} spare flops on no chain"
+                 + "".join(f", {name} on {port}" for name, port in sorted(spares_on.items())[:3]))
     for domain, values in lengths.items():
         values = [value for value in values if value > 0]
         if len(values) > 1:
@@ -663,7 +749,7 @@ def layers(design, settings, level, report):
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
-def check_lane(design, macros, settings, directions, adjustments, report):
+def check_lane(design, macros, settings, directions, adjustments, definition, groups, report):
     core = tuple(numbers(settings["core_area"]))
     die = design["die"]
     report.check("die", max(abs(a - b) for a, b in zip(die, numbers(settings["die_area"]))) < 0.01,
@@ -694,7 +780,9 @@ def check_lane(design, macros, settings, directions, adjustments, report):
     bank_right = max(box[2] for box in obstacles)
     band = (core[0], boxes[south][3], bank_right, boxes[north][1])
     strip = (bank_right, core[1], core[2], core[3])
-    utilization(design, macros, core, blocked, [("band", band), ("east strip", strip)], report)
+    regions = [("band", band), ("east strip", strip)]
+    utilization(design, macros, core, blocked, regions, spare_groups.names(groups), report)
+    spare_cells(design, macros, definition, groups, regions, report)
     strip_tracks(design, macros, settings, directions, adjustments, (bank_right + halo[0], core[1], core[2], core[3]),
                  boxes[south][3], report)
 
@@ -712,7 +800,7 @@ def check_lane(design, macros, settings, directions, adjustments, report):
                  f"{len(gates)} clock gates, {reach:.1f} um from the clock port")
 
 
-def check_top(design, macros, settings, lane_settings, report):
+def check_top(design, macros, settings, lane_settings, definition, groups, report):
     core = tuple(numbers(settings["core_area"]))
     die = design["die"]
     report.check("die", max(abs(a - b) for a, b in zip(die, numbers(settings["die_area"]))) < 0.01,
@@ -787,7 +875,8 @@ def check_top(design, macros, settings, lane_settings, report):
     regions = [("north half", (spine[0], centre[3], spine[2], core[3])),
                ("centre", centre),
                ("south half", (spine[0], core[1], spine[2], centre[1]))]
-    utilization(design, macros, core, blocked, regions, report)
+    utilization(design, macros, core, blocked, regions, spare_groups.names(groups), report)
+    spare_cells(design, macros, definition, groups, regions, report)
     reset_tree(design, macros, lanes, settings["lane_master"], centre, report)
 
     # Ports, the north edge's between the turned copies
@@ -809,6 +898,7 @@ def main():
     parser.add_argument("--build", default="build", help="build folder with LEVEL/3_place.def")
     parser.add_argument("--flow", default="flow", help="flow folder with LEVEL/setup.tcl")
     parser.add_argument("--def", dest="def_file", help="a DEF in place of the build's, for one level")
+    parser.add_argument("--spares", default=spare_groups.DEFINITION, help="Tcl file that defines a spare group")
     arguments = parser.parse_args()
     if arguments.def_file and len(arguments.levels) != 1:
         parser.error("--def takes one level")
@@ -824,17 +914,20 @@ def main():
             macros = read_lef(lefs)
             settings = read_settings(Path(arguments.flow) / level / "setup.tcl")
             design = read_def(arguments.def_file or Path(arguments.build) / level / "3_place.def")
+            definition = spare_groups.Definition(arguments.spares)
+            groups = spare_groups.find({name: component["master"] for name, component in design["components"].items()},
+                                       definition)
             report.check("utilization target", abs(float(settings["target_utilization"]) - UTILIZATION) < 1e-6,
                          f"flow setting {settings['target_utilization']}, target {UTILIZATION:.2f}")
             if level == "kfp_lane":
                 directions = read_directions(kit["tech_lef"])
                 adjustments = read_adjustments(Path(arguments.flow) / level / "route.tcl")
-                check_lane(design, macros, settings, directions, adjustments, report)
+                check_lane(design, macros, settings, directions, adjustments, definition, groups, report)
             else:
                 lane_settings = read_settings(Path(arguments.flow) / "kfp_lane" / "setup.tcl")
-                check_top(design, macros, settings, lane_settings, report)
+                check_top(design, macros, settings, lane_settings, definition, groups, report)
             layers(design, settings, level, report)
-            scan(design, macros, LEVELS[level]["chains"], report)
+            scan(design, macros, LEVELS[level]["chains"], spare_groups.flops(groups, FLOP.match), report)
             report.check("scan chain setting", int(settings["scan_chains"]) == LEVELS[level]["chains"],
                          f"flow setting {settings['scan_chains']}")
         except (OSError, KeyError, ValueError, RuntimeError, AttributeError) as error:

@@ -8,6 +8,8 @@ import re
 import sys
 from pathlib import Path
 
+import spare_groups
+
 SHIFT_PERIOD = 40.0          # ns, 25 MHz
 CLOCK_PORTS = ("clk", "hclk")
 HIGH_PORTS = ("test_mode", "scan_en", "rst_n", "hresetn")
@@ -331,13 +333,23 @@ class Level:
         raise CheckError(f"{self.module.name}: chain from {port}[{index}] loops")
 
 
-def count_scan_flops(module, directions):
-    count = 0
-    for cell, name, pins in module.instances:
-        ports = directions.get(cell, {})
-        if "SCD" in ports and "SCE" in ports:
-            count += 1
-    return count
+def scan_flops(module, directions):
+    return {name for cell, name, pins in module.instances
+            if "SCD" in directions.get(cell, {}) and "SCE" in directions.get(cell, {})}
+
+
+def spare_flops(level, definition, directions):
+    """The level's spare groups, their flops, and every scan pin of a spare
+    flop that is not on its own group's tie."""
+    groups = spare_groups.find({name: cell for cell, name, pins in level.module.instances}, definition)
+    flops = spare_groups.flops(groups, lambda cell: {"SCD", "SCE"} <= set(directions.get(cell, {})))
+    faults = []
+    for group in groups.values():
+        faults += spare_groups.tie_faults(
+            group, definition, lambda name, pin: level.pins.get((name, pin, 0)),
+            lambda net: level.driver.get(net), lambda cell: ["SCD", "SCE"] if "SCD" in directions.get(cell, {}) else [],
+            lambda cell: [])
+    return groups, flops, [f"{level.module.name}: spare flop {fault}" for fault in faults]
 
 
 # ----------------------------------------------------------------------------
@@ -423,12 +435,28 @@ def prepare(arguments):
     sublevels = {name: Level(modules[name], modules, directions) for name in subs}
     level = Level(top, modules, directions)
 
+    # Design and spare flops by full name, the blocks' under their instance
+    definition = spare_groups.Definition(arguments.spares)
+    groups, spares, ties = spare_flops(level, definition, directions)
+    design = scan_flops(top, directions) - spares
+    own = len(design)
+    group_count = len(groups)
+    for cell in sorted(subs):
+        inner_groups, inner_spares, inner_ties = spare_flops(sublevels[cell], definition, directions)
+        ties += inner_ties
+        for cell_of, name, pins in top.instances:
+            if cell_of == cell:
+                design |= {f"{name}.{flop}" for flop in scan_flops(modules[cell], directions) - inner_spares}
+                spares |= {f"{name}.{flop}" for flop in inner_spares}
+                group_count += len(inner_groups)
+
     outputs = expand(top, "scan_out")[::-1]
     inputs = expand(top, "scan_in")[::-1]
     if not outputs or outputs == ["scan_out"] or len(outputs) != len(inputs):
         raise CheckError(f"{top.name}: scan_in and scan_out are missing or of unequal width")
     chains = []
-    problems = []
+    problems = list(ties)
+    traced = {}
     for index in range(len(outputs)):
         start, flops, inverted, path = level.trace("scan_out", index, sublevels)
         chain = {"chain": index, "start": start, "length": len(flops), "inverted": inverted,
@@ -440,13 +468,18 @@ def prepare(arguments):
         elif not flops:
             problems.append(f"chain {index} holds no flop")
         chains.append(chain)
+        for flop in flops:
+            traced[flop] = index
 
-    own = count_scan_flops(top, directions)
-    inner = sum(count_scan_flops(modules[cell], directions)
-                for cell, name, pins in top.instances if cell in modules)
+    # Every design flop on a chain, no spare flop on one
     on_chains = sum(chain["length"] for chain in chains)
-    if on_chains != own + inner:
-        problems.append(f"{on_chains} flops on chains, {own + inner} scan flops in the netlist")
+    off = sorted(design - set(traced))
+    if off:
+        problems.append(f"{len(off)} of {len(design)} scan flops on no chain, such as {off[0]}")
+    for flop in sorted(spares & set(traced))[:4]:
+        problems.append(f"spare flop {flop} on chain {traced[flop]}")
+    if on_chains != len(design):
+        problems.append(f"{on_chains} flops on chains, {len(design)} scan flops in the netlist besides the spares")
 
     fill = max((chain["length"] for chain in chains), default=0)
     cycles = 2 * fill + 8 + 3 * len(chains) + 8
@@ -454,10 +487,13 @@ def prepare(arguments):
     out.mkdir(parents=True, exist_ok=True)
     (out / "chains.json").write_text(json.dumps(
         {"top": top.name, "netlists": arguments.netlist, "fill": fill, "cycles": cycles,
-         "chains": chains, "scan_flops": own + inner, "problems": problems}, indent=1))
+         "chains": chains, "scan_flops": len(design), "spare_flops": len(spares), "spare_groups": group_count,
+         "problems": problems}, indent=1))
     (out / "harness.sv").write_text(harness(top, chains, fill, cycles))
 
-    print(f"check_scan: {top.name}, {own + inner} scan flops ({own} own, {inner} in blocks)")
+    print(f"check_scan: {top.name}, {len(design)} scan flops ({own} own, {len(design) - own} in blocks); "
+          f"{len(spares)} spare flops in {group_count} groups counted apart"
+          + ("" if spares & set(traced) else ", on no chain") + ("" if ties else ", SCD and SCE tied"))
     for chain in chains:
         print(f"  chain {chain['chain']}: {chain['length']} flops from "
               f"{'%s[%d]' % tuple(chain['start']) if chain['start'] else 'nowhere'}"
@@ -541,6 +577,7 @@ def main():
     first.add_argument("--netlist", action="append", required=True, help="the level's netlist, then its blocks'")
     first.add_argument("--models", action="append", required=True, help="cell and macro models, for pin directions")
     first.add_argument("--out", required=True)
+    first.add_argument("--spares", default=spare_groups.DEFINITION, help="Tcl file that defines a spare group")
     second = steps.add_parser("judge", help="compare the shifted bits with the chains")
     second.add_argument("--out", required=True)
     second.add_argument("--log", required=True)
@@ -548,7 +585,7 @@ def main():
     arguments = parser.parse_args()
     try:
         result = prepare(arguments) if arguments.step == "prepare" else judge(arguments)
-    except (CheckError, OSError, ValueError, KeyError) as error:
+    except (CheckError, OSError, ValueError, KeyError, RuntimeError) as error:
         print(f"  FAIL {type(error).__name__}: {error}")
         result = 1
     print(f"check_scan {arguments.step}: {'FAIL' if result else 'PASS'}")

@@ -1,0 +1,188 @@
+# ----------------------------------------------------------------------------
+# spare_groups.py : spare groups of a level, found by name
+# ----------------------------------------------------------------------------
+import math
+import re
+import subprocess
+from pathlib import Path
+
+DEFINITION = "flow/lib/spare_group.tcl"
+
+
+# ----------------------------------------------------------------------------
+# Tcl settings
+# ----------------------------------------------------------------------------
+def evaluate_tcl(path, body):
+    """Output of a script run by tclsh after sourcing the file."""
+    script = "source {%s}\n%s" % (path, body)
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise RuntimeError(f"tclsh could not read {path}: {result.stderr.strip()}")
+    return result.stdout
+
+
+class Definition:
+    """Roles of one group, each with its cell and the tie that holds its inputs."""
+
+    def __init__(self, path=DEFINITION):
+        output = evaluate_tcl(path, (
+            "puts \"prefix\\t$spare_prefix\"\n"
+            "puts \"pitch\\t$spare_pitch\"\n"
+            "puts \"high\\t[join $spare_high_pins { }]\"\n"
+            "foreach entry $spare_group {\n"
+            "  lassign $entry role cell row tie\n"
+            "  puts \"role\\t$role\\t$cell\\t$row\\t$tie\"\n"
+            "}\n"))
+        self.path = str(path)
+        self.roles = {}
+        self.ties = {}
+        self.high_pins = set()
+        for line in output.splitlines():
+            fields = line.split("\t")
+            if fields[0] == "prefix":
+                self.prefix = fields[1]
+            elif fields[0] == "pitch":
+                self.pitch = float(fields[1])
+            elif fields[0] == "high":
+                self.high_pins = set(fields[1].split())
+            elif fields[0] == "role" and len(fields) == 5:
+                self.roles[fields[1]] = fields[2]
+                self.ties[fields[1]] = fields[4]
+            else:
+                raise RuntimeError(f"{path}: cannot read {line!r}")
+        if not self.roles or not hasattr(self, "prefix") or not hasattr(self, "pitch"):
+            raise RuntimeError(f"{path}: no spare group, prefix or pitch")
+        self.pattern = re.compile(re.escape(self.prefix) + r"(\d+)_(.+)")
+
+    def tie_of(self, role, pin):
+        """Tie role that must hold an input pin of a role's cell."""
+        return "tie_high" if pin in self.high_pins else self.ties[role]
+
+    def tie_roles(self):
+        return sorted(role for role, tie in self.ties.items() if not tie)
+
+    def half_diagonal(self):
+        """Farthest that a point of a grid cell of the pitch lies from the cell's centre."""
+        return self.pitch / math.sqrt(2.0)
+
+
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+class Group:
+    def __init__(self, index, prefix):
+        self.index = index
+        self.prefix = prefix
+        self.cells = {}         # role: instance name
+        self.masters = {}       # role: cell
+        self.strays = []        # names of the pattern with no role of the group
+        self.box = None
+        self.region = None
+
+    def name(self, role):
+        return f"{self.prefix}{self.index}_{role}"
+
+    def missing(self, definition):
+        """Roles without their cell, and roles whose instance is of another cell."""
+        faults = [f"no {role} ({cell})" for role, cell in definition.roles.items() if role not in self.cells]
+        faults += [f"{self.cells[role]} is {self.masters[role]}, not {cell}"
+                   for role, cell in definition.roles.items()
+                   if role in self.cells and self.masters[role] != cell]
+        faults += [f"{name} has no role" for name in self.strays]
+        return faults
+
+    def centre(self):
+        return ((self.box[0] + self.box[2]) / 2, (self.box[1] + self.box[3]) / 2)
+
+
+def find(masters, definition):
+    """Groups among instances given as name: cell, keyed by group number."""
+    groups = {}
+    for name, master in masters.items():
+        found = definition.pattern.fullmatch(name)
+        if not found:
+            continue
+        index = int(found.group(1))
+        group = groups.setdefault(index, Group(index, definition.prefix))
+        role = found.group(2)
+        if role in definition.roles and name == group.name(role):
+            group.cells[role] = name
+            group.masters[role] = master
+        else:
+            group.strays.append(name)
+    return dict(sorted(groups.items()))
+
+
+def names(groups):
+    return {name for group in groups.values() for name in list(group.cells.values()) + group.strays}
+
+
+def flops(groups, is_flop):
+    """Names of the group cells that is_flop takes for flops."""
+    return {name for group in groups.values()
+            for role, name in group.cells.items() if is_flop(group.masters[role])}
+
+
+def tie_faults(group, definition, net_of, driver_of, inputs, outputs):
+    """Inputs that are not on their own tie, and outputs of the logic that drive a net.
+    net_of(name, pin) gives a pin's net or None, driver_of(net) the (name, pin)
+    that drives it, inputs(cell) and outputs(cell) the signal pins of a cell."""
+    faults = []
+    for role, name in group.cells.items():
+        master = group.masters[role]
+        if not definition.ties[role]:
+            for pin in outputs(master):
+                net = net_of(name, pin)
+                if net != name:
+                    faults.append(f"{name} {pin} drives {net or 'nothing'}, not {name}")
+            continue
+        for pin in inputs(master):
+            tie = group.name(definition.tie_of(role, pin))
+            net = net_of(name, pin)
+            if net is None:
+                faults.append(f"{name} {pin} is open, not on {tie}")
+            elif net != tie or (driver_of(net) or (None,))[0] != tie:
+                source = driver_of(net)
+                faults.append(f"{name} {pin} is on {net}" + (f" from {source[0]} {source[1]}" if source else "")
+                              + f", not on {tie}")
+        for pin in outputs(master):
+            net = net_of(name, pin)
+            if net is not None:
+                faults.append(f"{name} {pin} drives {net}, not open")
+    return faults
+
+
+# ----------------------------------------------------------------------------
+# Places
+# ----------------------------------------------------------------------------
+def place(groups, boxes, regions):
+    """Each group's outline from its cells' boxes (name: box, or None where
+    unplaced), and the one region that holds it whole, if any."""
+    for group in groups.values():
+        cells = [boxes.get(name) for name in list(group.cells.values()) + group.strays]
+        cells = [box for box in cells if box is not None]
+        if not cells:
+            continue
+        group.box = (min(box[0] for box in cells), min(box[1] for box in cells),
+                     max(box[2] for box in cells), max(box[3] for box in cells))
+        holding = [name for name, region in regions if inside(group.box, region)]
+        group.region = holding[0] if len(holding) == 1 else None
+
+
+def inside(box, region, tolerance=0.005):
+    return (region[0] - tolerance <= box[0] and box[2] <= region[2] + tolerance
+            and region[1] - tolerance <= box[1] and box[3] <= region[3] + tolerance)
+
+
+def reach(points, groups):
+    """Largest distance from a point to the centre of its nearest group, with
+    that point and group."""
+    centres = [(group.centre(), group.index) for group in groups.values() if group.box is not None]
+    if not centres or not points:
+        return None
+    worst = (-1.0, None, None)
+    for x, y in points:
+        nearest = min(((cx - x) ** 2 + (cy - y) ** 2, index) for (cx, cy), index in centres)
+        if nearest[0] > worst[0]:
+            worst = (nearest[0], (x, y), nearest[1])
+    return math.sqrt(worst[0]), worst[1], worst[2]
