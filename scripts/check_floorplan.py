@@ -439,9 +439,9 @@ def spare_cells(design, macros, definition, groups, regions, report):
     found = spare_groups.reach(points, groups)
     report.check("spare reach", found and found[0] <= limit,
                  (f"{found[0]:.1f} um from the cell at ({found[1][0]:.1f}, {found[1][1]:.1f}) to group {found[2]}, "
-                  if found else "no groups or no cells, ")
-                 + f"at most {limit:.1f} (half the diagonal of the {definition.pitch:g} um grid), "
-                 f"over {len(points)} logic cells")
+                  f"at most {limit:.1f} (half the diagonal of the {definition.pitch:g} um grid), "
+                  f"{found[3]:.1f} to the nearest centre, over {len(points)} logic cells"
+                  if found else f"no groups or no logic cells, {len(points)} cells"))
 
 
 def natural(name):
@@ -749,6 +749,53 @@ def layers(design, settings, level, report):
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
+def level_regions(level, design, macros, settings, lane_settings=None):
+    """Logic regions of a level, where utilization is measured and spare
+    groups stand: the lane's band between the banks and its strip east of
+    them, the spine's centre one lane port span beyond the channels, and the
+    spine north and south of it."""
+    core = tuple(numbers(settings["core_area"]))
+    components = design["components"].values()
+    if level == "kfp_lane":
+        banks = sorted((placed_box(component, macros) for component in components
+                        if component["master"] == settings["bank_master"]), key=lambda box: box[1])
+        if len(banks) != 2:
+            raise ValueError(f"{len(banks)} banks of {settings['bank_master']}, expected 2")
+        bank_right = max(box[2] for box in banks)
+        return [("band", (core[0], banks[0][3], bank_right, banks[1][1])),
+                ("east strip", (bank_right, core[1], core[2], core[3]))]
+
+    die = design["die"]
+    centre_x = (die[0] + die[2]) / 2
+    lanes = [placed_box(component, macros) for component in components if component["master"] == settings["lane_master"]]
+    west = sorted((box for box in lanes if box[2] <= centre_x), key=lambda box: box[1])
+    east = sorted((box for box in lanes if box[0] >= centre_x), key=lambda box: box[1])
+    if len(west) != 2 or len(east) != 2:
+        raise ValueError(f"{len(west)} lanes west and {len(east)} east of the centre, expected 2 and 2")
+    spine = (west[0][2], east[0][0])
+    channel_bottom = min(west[0][3], east[0][3])
+    channel_top = max(west[1][1], east[1][1])
+    span = numbers(lane_settings["port_span"])
+    reach = span[1] - span[0]
+    centre = (spine[0], channel_bottom - reach, spine[1], channel_top + reach)
+    return [("north half", (spine[0], centre[3], spine[1], core[3])),
+            ("centre", centre),
+            ("south half", (spine[0], core[1], spine[1], centre[1]))]
+
+
+def read_level(level, kit_folder, build, flow, def_file=None):
+    """DEF, cell and macro abstracts and flow settings of one level."""
+    kit = json.loads((Path(kit_folder) / "kit.json").read_text())
+    lefs = kit["tech_lef"] + kit["cell_lef"] + kit["levels"][level]["macro_lef"]
+    if level == "kfp_top":
+        lefs.append(str(Path(build) / "kfp_lane" / "views" / "kfp_lane.lef"))
+    macros = read_lef(lefs)
+    settings = read_settings(Path(flow) / level / "setup.tcl")
+    lane_settings = read_settings(Path(flow) / "kfp_lane" / "setup.tcl") if level == "kfp_top" else None
+    design = read_def(def_file or Path(build) / level / "3_place.def")
+    return kit, design, macros, settings, lane_settings
+
+
 def check_lane(design, macros, settings, directions, adjustments, definition, groups, report):
     core = tuple(numbers(settings["core_area"]))
     die = design["die"]
@@ -777,10 +824,8 @@ def check_lane(design, macros, settings, directions, adjustments, definition, gr
     # Keep-outs and utilization
     halo = numbers(settings["macro_halo"])
     blocked = keep_outs(design, macros, core, halo, float(settings["sliver_limit"]), report)
-    bank_right = max(box[2] for box in obstacles)
-    band = (core[0], boxes[south][3], bank_right, boxes[north][1])
-    strip = (bank_right, core[1], core[2], core[3])
-    regions = [("band", band), ("east strip", strip)]
+    regions = level_regions("kfp_lane", design, macros, settings)
+    bank_right = regions[1][1][0]
     utilization(design, macros, core, blocked, regions, spare_groups.names(groups), report)
     spare_cells(design, macros, definition, groups, regions, report)
     strip_tracks(design, macros, settings, directions, adjustments, (bank_right + halo[0], core[1], core[2], core[3]),
@@ -870,11 +915,8 @@ def check_top(design, macros, settings, lane_settings, definition, groups, repor
     halo = numbers(settings["macro_halo"])
     blocked = keep_outs(design, macros, core, halo, float(settings["sliver_limit"]), report)
     blocked += [blockage["rect"] for blockage in design["blockages"] if blockage["soft"]]
-    reach = float(numbers(lane_settings["port_span"])[1] - numbers(lane_settings["port_span"])[0])
-    centre = (spine[0], channel_bottom - reach, spine[2], channel_top + reach)
-    regions = [("north half", (spine[0], centre[3], spine[2], core[3])),
-               ("centre", centre),
-               ("south half", (spine[0], core[1], spine[2], centre[1]))]
+    regions = level_regions("kfp_top", design, macros, settings, lane_settings)
+    centre = regions[1][1]
     utilization(design, macros, core, blocked, regions, spare_groups.names(groups), report)
     spare_cells(design, macros, definition, groups, regions, report)
     reset_tree(design, macros, lanes, settings["lane_master"], centre, report)
@@ -907,13 +949,8 @@ def main():
     for level in arguments.levels:
         report = Report(level)
         try:
-            kit = json.loads((Path(arguments.kit) / "kit.json").read_text())
-            lefs = kit["tech_lef"] + kit["cell_lef"] + kit["levels"][level]["macro_lef"]
-            if level == "kfp_top":
-                lefs.append(str(Path(arguments.build) / "kfp_lane" / "views" / "kfp_lane.lef"))
-            macros = read_lef(lefs)
-            settings = read_settings(Path(arguments.flow) / level / "setup.tcl")
-            design = read_def(arguments.def_file or Path(arguments.build) / level / "3_place.def")
+            kit, design, macros, settings, lane_settings = read_level(level, arguments.kit, arguments.build,
+                                                                      arguments.flow, arguments.def_file)
             definition = spare_groups.Definition(arguments.spares)
             groups = spare_groups.find({name: component["master"] for name, component in design["components"].items()},
                                        definition)
@@ -924,7 +961,6 @@ def main():
                 adjustments = read_adjustments(Path(arguments.flow) / level / "route.tcl")
                 check_lane(design, macros, settings, directions, adjustments, definition, groups, report)
             else:
-                lane_settings = read_settings(Path(arguments.flow) / "kfp_lane" / "setup.tcl")
                 check_top(design, macros, settings, lane_settings, definition, groups, report)
             layers(design, settings, level, report)
             scan(design, macros, LEVELS[level]["chains"], spare_groups.flops(groups, FLOP.match), report)

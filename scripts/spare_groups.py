@@ -175,14 +175,17 @@ def inside(box, region, tolerance=0.005):
 
 
 def reach(points, groups):
-    """Largest distance from a point to the centre of its nearest group, with
-    that point and group."""
-    centres = [(group.centre(), group.index) for group in groups.values() if group.box is not None]
-    if not centres or not points:
+    """Largest distance from a point to the outline of its nearest group, with
+    that point and group, and the largest to the nearest group's centre."""
+    placed = [(group.box, group.centre(), group.index) for group in groups.values() if group.box is not None]
+    if not placed or not points:
         return None
     worst = (-1.0, None, None)
+    worst_centre = 0.0
     for x, y in points:
-        nearest = min(((cx - x) ** 2 + (cy - y) ** 2, index) for (cx, cy), index in centres)
+        nearest = min((max(box[0] - x, 0.0, x - box[2]) ** 2 + max(box[1] - y, 0.0, y - box[3]) ** 2, index)
+                      for box, centre, index in placed)
         if nearest[0] > worst[0]:
             worst = (nearest[0], (x, y), nearest[1])
-    return math.sqrt(worst[0]), worst[1], worst[2]
+        worst_centre = max(worst_centre, min((cx - x) ** 2 + (cy - y) ** 2 for box, (cx, cy), index in placed))
+    return math.sqrt(worst[0]), worst[1], worst[2], math.sqrt(worst_centre)
