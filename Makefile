@@ -204,6 +204,63 @@ check-planted-pin-map:
 check-planted: check-planted-paths check-planted-pin-map
 
 # ----------------------------------------------------------------------------
+# Planted spare groups and scan chains
+# ----------------------------------------------------------------------------
+# The floorplan check of one level on a DEF of its own, without the flow
+FLOORPLAN_LEVEL ?= kfp_lane
+FLOORPLAN_DEF   ?= $(BUILD)/$(FLOORPLAN_LEVEL)/3_place.def
+
+# The lane's placed DEF and the netlist that the scan check reads, and the
+# top's placed DEF, planted in copies
+SPARE_LANE_DEF     ?= $(BUILD)/kfp_lane/3_place.def
+SPARE_LANE_NETLIST ?= $(CHECK_LANE_NETLIST)
+SPARE_TOP_DEF      ?= $(BUILD)/kfp_top/3_place.def
+
+.PHONY: check-floorplan-def check-planted-spare-region check-planted-spare-group check-planted-spare-chain \
+        check-planted-scan-off-chain
+check-planted: check-planted-spare-region check-planted-spare-group check-planted-spare-chain \
+               check-planted-scan-off-chain
+
+check-floorplan-def: | $(KIT)/kit.tcl
+	$(PYTHON) scripts/check_floorplan.py --kit $(KIT) --build $(BUILD) --def $(FLOORPLAN_DEF) $(FLOORPLAN_LEVEL)
+
+# Every group of the lane's east strip and of the top's centre removed
+check-planted-spare-region: | $(KIT)/kit.tcl
+	@mkdir -p $(PLANTED)/spare_region_empty
+	$(PYTHON) tests/cases/spare_region_empty/drop_region.py --kit $(KIT) --build $(BUILD) kfp_lane 'east strip' \
+	  $(SPARE_LANE_DEF) $(PLANTED)/spare_region_empty/kfp_lane.def
+	$(call planted,spare_region_empty,check-floorplan-def FLOORPLAN_DEF=$(PLANTED)/spare_region_empty/kfp_lane.def,FAIL  spare groups .*east strip 0)
+	$(PYTHON) tests/cases/spare_region_empty/drop_region.py --kit $(KIT) --build $(BUILD) kfp_top centre \
+	  $(SPARE_TOP_DEF) $(PLANTED)/spare_region_empty/kfp_top.def
+	$(call planted,spare_region_empty_top,check-floorplan-def FLOORPLAN_LEVEL=kfp_top \
+	  FLOORPLAN_DEF=$(PLANTED)/spare_region_empty/kfp_top.def,FAIL  spare groups .*centre 0)
+
+# One group of the lane without its exclusive-or
+check-planted-spare-group: | $(KIT)/kit.tcl
+	@mkdir -p $(PLANTED)/spare_group_short
+	$(PYTHON) tests/cases/spare_group_short/drop_cell.py $(SPARE_LANE_DEF) spare_7_xor \
+	  $(PLANTED)/spare_group_short/kfp_lane.def
+	$(call planted,spare_group_short,check-floorplan-def FLOORPLAN_DEF=$(PLANTED)/spare_group_short/kfp_lane.def,FAIL  spare groups complete .*group 7: no xor)
+
+# A spare flop stitched into a lane chain, in the DEF and in the netlist
+check-planted-spare-chain: | $(KIT)/kit.tcl
+	@mkdir -p $(PLANTED)/spare_flop_on_chain
+	$(PYTHON) tests/cases/spare_flop_on_chain/chain_spare.py $(SPARE_LANE_DEF) $(SPARE_LANE_NETLIST) \
+	  $(PLANTED)/spare_flop_on_chain/kfp_lane.def $(PLANTED)/spare_flop_on_chain/kfp_lane.v
+	$(call planted,spare_flop_on_chain,check-floorplan-def FLOORPLAN_DEF=$(PLANTED)/spare_flop_on_chain/kfp_lane.def,FAIL  spare flops off the chains .* on scan_out)
+	$(call planted,spare_flop_on_chain_scan,check-scan-kfp_lane CHECKS=$(PLANTED)/spare_flop_on_chain/run \
+	  CHECK_LANE_NETLIST=$(PLANTED)/spare_flop_on_chain/kfp_lane.v,FAIL spare flop spare_[0-9]*_flop_[0-9] on chain)
+
+# A design flop of a lane chain passed over, in the DEF and in the netlist
+check-planted-scan-off-chain: | $(KIT)/kit.tcl
+	@mkdir -p $(PLANTED)/scan_flop_off_chain
+	$(PYTHON) tests/cases/scan_flop_off_chain/skip_flop.py $(SPARE_LANE_DEF) $(SPARE_LANE_NETLIST) \
+	  $(PLANTED)/scan_flop_off_chain/kfp_lane.def $(PLANTED)/scan_flop_off_chain/kfp_lane.v
+	$(call planted,scan_flop_off_chain,check-floorplan-def FLOORPLAN_DEF=$(PLANTED)/scan_flop_off_chain/kfp_lane.def,FAIL  every scan flop on a chain .* on none)
+	$(call planted,scan_flop_off_chain_scan,check-scan-kfp_lane CHECKS=$(PLANTED)/scan_flop_off_chain/run \
+	  CHECK_LANE_NETLIST=$(PLANTED)/scan_flop_off_chain/kfp_lane.v,FAIL 1 of [0-9]* scan flops on no chain)
+
+# ----------------------------------------------------------------------------
 # Planted reset branch
 # ----------------------------------------------------------------------------
 # The placed top with u_lane0's last reset buffer moved to the die's centre
