@@ -40,7 +40,7 @@ include tools/checks.mk
 # ----------------------------------------------------------------------------
 .PHONY: kit synth-lane place-lane synth-top place-top check-floorplan \
         equivalence-lane equivalence-top bench ci check-withdrawn route-lane gds-lane views-lane route-top gds-top views-top check-withdrawn-final \
-        gds views signoff signoff-release paths check-planted-paths pin-map check-planted-pin-map pictures
+        gds views signoff signoff-release paths check-planted-paths pin-map spare-map check-planted-pin-map check-planted-spare-map pictures
 
 kit: $(KIT)/kit.tcl
 
@@ -185,6 +185,12 @@ pin-map:
 	$(PYTHON) scripts/pin_map.py $(BUILD)/kfp_top/views/kfp_top.lef --out doc/integration.rst --region 'top pin map'
 	$(PYTHON) scripts/pin_map.py $(BUILD)/kfp_lane/views/kfp_lane.lef --out doc/pin_map_lane.rst
 
+spare-map:
+	$(PYTHON) scripts/spare_map.py kfp_top $(BUILD)/kfp_top/final.def --kit $(KIT) --build $(BUILD) \
+	  --out doc/integration.rst --region 'top spare map' --cells
+	$(PYTHON) scripts/spare_map.py kfp_lane $(BUILD)/kfp_lane/final.def --kit $(KIT) --build $(BUILD) \
+	  --out doc/integration.rst --region 'lane spare map'
+
 # Pass only when the planted input fails with the message expected
 define planted_input
 	@mkdir -p $(PLANTED_OUT)
@@ -201,7 +207,12 @@ check-planted-paths:
 check-planted-pin-map:
 	$(call planted_input,$(PYTHON) scripts/pin_map.py tests/cases/pin_map_off_edge/off_edge.lef,pin_map_off_edge,pin lor_ready cannot be placed on one edge)
 
-check-planted: check-planted-paths check-planted-pin-map
+# The spare map refuses the lane with one group short
+check-planted-spare-map: check-planted-spare-group
+	$(call planted_input,$(PYTHON) scripts/spare_map.py kfp_lane $(PLANTED)/spare_group_short/kfp_lane.def \
+	  --kit $(KIT) --build $(BUILD),spare_map_short,group 7: no xor)
+
+check-planted: check-planted-paths check-planted-pin-map check-planted-spare-map
 
 # ----------------------------------------------------------------------------
 # Planted spare groups and scan chains

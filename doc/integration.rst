@@ -301,6 +301,12 @@ latch is used, because the repair meets hold on every shift path (in the
 routed flow, +0.053 ns in the lane and +0.129 ns at the top). The scan shift simulation of ``make check-scan`` on the routed
 netlists of release 1.3 gives a pass on every chain: chains 0 to 3 of 4,160, 4,160, 4,160 and 4,156 flops on ``clk`` and chain 4 of 92 on ``hclk``, each giving its single 1 after exactly its length.
 
+.. begin top spare map
+.. end top spare map
+
+.. begin lane spare map
+.. end lane spare map
+
 8 Host software
 ===============
 
