@@ -177,15 +177,36 @@ def inside(box, region, tolerance=0.005):
 def reach(points, groups):
     """Largest distance from a point to the outline of its nearest group, with
     that point and group, and the largest to the nearest group's centre."""
-    placed = [(group.box, group.centre(), group.index) for group in groups.values() if group.box is not None]
-    if not placed or not points:
+    outlines = [(group.box, group.index) for group in groups.values() if group.box is not None]
+    if not outlines or not points:
         return None
-    worst = (-1.0, None, None)
-    worst_centre = 0.0
+    centres = [((x, y, x, y), index) for (x, y), index in
+               ((groups[index].centre(), index) for box, index in outlines)]
+    distance, point, index = farthest(points, outlines)
+    return distance, point, index, farthest(points, centres)[0]
+
+
+def box_distance(x, y, box):
+    return math.hypot(max(box[0] - x, 0.0, x - box[2]), max(box[1] - y, 0.0, y - box[3]))
+
+
+def farthest(points, boxes, bin_size=40.0):
+    """The point farthest from its nearest box. Points are taken in bins, and
+    each bin only against the boxes that can be nearest to some point of it."""
+    bins = {}
     for x, y in points:
-        nearest = min((max(box[0] - x, 0.0, x - box[2]) ** 2 + max(box[1] - y, 0.0, y - box[3]) ** 2, index)
-                      for box, centre, index in placed)
-        if nearest[0] > worst[0]:
-            worst = (nearest[0], (x, y), nearest[1])
-        worst_centre = max(worst_centre, min((cx - x) ** 2 + (cy - y) ** 2 for box, (cx, cy), index in placed))
-    return math.sqrt(worst[0]), worst[1], worst[2], math.sqrt(worst_centre)
+        bins.setdefault((math.floor(x / bin_size), math.floor(y / bin_size)), []).append((x, y))
+    worst = (-1.0, None, None)
+    for (i, j), members in bins.items():
+        area = (i * bin_size, j * bin_size, (i + 1) * bin_size, (j + 1) * bin_size)
+        corners = [(area[0], area[1]), (area[0], area[3]), (area[2], area[1]), (area[2], area[3])]
+        bound = min(max(box_distance(x, y, box) for x, y in corners) for box, index in boxes)
+        near = [(box, index) for box, index in boxes
+                if math.hypot(max(box[0] - area[2], 0.0, area[0] - box[2]),
+                              max(box[1] - area[3], 0.0, area[1] - box[3])) <= bound]
+        for x, y in members:
+            squared, index = min(((max(x0 - x, 0.0, x - x1) ** 2 + max(y0 - y, 0.0, y - y1) ** 2), index)
+                                 for (x0, y0, x1, y1), index in near)
+            if squared > worst[0]:
+                worst = (squared, (x, y), index)
+    return math.sqrt(worst[0]), worst[1], worst[2]
