@@ -123,6 +123,10 @@ def flops(groups, is_flop):
             for role, name in group.cells.items() if is_flop(group.masters[role])}
 
 
+# A tie cell's net is the cell's name with this suffix.
+TIE_NET = "_net"
+
+
 def tie_faults(group, definition, net_of, driver_of, inputs, outputs):
     """Inputs that are not on their own tie, and outputs of the logic that drive a net.
     net_of(name, pin) gives a pin's net or None, driver_of(net) the (name, pin)
@@ -133,15 +137,16 @@ def tie_faults(group, definition, net_of, driver_of, inputs, outputs):
         if not definition.ties[role]:
             for pin in outputs(master):
                 net = net_of(name, pin)
-                if net != name:
-                    faults.append(f"{name} {pin} drives {net or 'nothing'}, not {name}")
+                if net != name + TIE_NET:
+                    faults.append(f"{name} {pin} drives {net or 'nothing'}, not {name + TIE_NET}")
             continue
         for pin in inputs(master):
-            tie = group.name(definition.tie_of(role, pin))
+            tie_cell = group.name(definition.tie_of(role, pin))
+            tie = tie_cell + TIE_NET
             net = net_of(name, pin)
             if net is None:
                 faults.append(f"{name} {pin} is open, not on {tie}")
-            elif net != tie or (driver_of(net) or (None,))[0] != tie:
+            elif net != tie or (driver_of(net) or (None,))[0] != tie_cell:
                 source = driver_of(net)
                 faults.append(f"{name} {pin} is on {net}" + (f" from {source[0]} {source[1]}" if source else "")
                               + f", not on {tie}")

@@ -96,6 +96,10 @@ proc port_nets {names} {
   return $nets
 }
 
+proc is_port_net {net} {
+  return [expr {[llength [$net getBTerms]] > 0}]
+}
+
 proc ndr_name {net} {
   set rule [$net getNonDefaultRule]
   return [expr {$rule eq "NULL" ? "-" : [$rule getName]}]
@@ -136,7 +140,9 @@ proc control_net_classes {} {
 # ----------------------------------------------------------------------------
 # Clock, scan enable and test mode nets whose largest coupling to one
 # neighbour is at least the given share of their capacitance, pins
-# included, on extracted wires
+# included, on extracted wires. A net on a port of the level is the inner
+# end of a net that the level above drives, and its share is judged there,
+# with that level's wire and driver.
 proc coupled_control_nets {share} {
   extract_coupled_parasitics
   set flagged {}
@@ -145,6 +151,9 @@ proc coupled_control_nets {share} {
       continue
     }
     foreach net $nets {
+      if {[is_port_net $net]} {
+        continue
+      }
       lassign [net_coupling [$net getName]] total coupled largest neighbour
       if {$total > 0 && $largest / $total >= $share} {
         lappend flagged [list $net $class [format %.3f [expr {$largest / $total}]] $neighbour]

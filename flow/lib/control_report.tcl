@@ -13,6 +13,11 @@ set stage $::env(CONTROL_STAGE)
 set report $::env(CONTROL_REPORT)
 load_stage $stage {slow fast} 1
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# A planted case may change the loaded stage first.
+if {[info exists ::env(CONTROL_PREPARE)] && $::env(CONTROL_PREPARE) ne ""} {
+  source $::env(CONTROL_PREPARE)
+}
 set classes [control_net_classes]
 
 # ----------------------------------------------------------------------------
@@ -31,15 +36,20 @@ if {$routed} {
 
 set stream [open $report w]
 puts $stream "control nets of $design at $stage"
+set over_share 0
 dict for {class nets} $classes {
   set rows {}
   foreach net $nets {
-    set row [list [$net getName] [format %.1f [net_length $net]] [ndr_name $net]]
+    set name [expr {[is_port_net $net] ? "[$net getName] (port)" : [$net getName]}]
+    set row [list [string map {" " _} $name] [format %.1f [net_length $net]] [ndr_name $net]]
     if {$routed} {
       lassign [net_coupling [$net getName]] total coupled largest neighbour
       set share [expr {$total > 0 ? $coupled / $total : 0.0}]
       set single [expr {$total > 0 ? $largest / $total : 0.0}]
       lappend row [format %.2f $total] [format %.3f $share] [format %.3f $single] $neighbour
+      if {$class ne "resets" && ![is_port_net $net] && $single >= $control_coupling_share} {
+        incr over_share
+      }
     }
     lappend rows $row
   }
@@ -71,7 +81,14 @@ foreach line $lines {
   puts $stream $line
 }
 close $stream
-puts "control_nets: $design at $stage, [llength [dict get $classes clocks]] clock, [llength [dict get $classes resets]] reset, [llength [dict get $classes scan_en]] scan_en and [llength [dict get $classes test_mode]] test_mode nets, $flagged flagged by the glitch estimate"
+set counts [lmap class {clocks resets scan_en test_mode} {format "%d %s" [llength [dict get $classes $class]] $class}]
+puts "control_nets: $design at $stage, [join $counts {, }] nets; $flagged flagged by the glitch estimate"
+if {$routed} {
+  puts "control_nets: $over_share clock, scan_en and test_mode nets couple $control_coupling_share or more of their capacitance to one neighbour"
+}
 if {$flagged > 0} {
-  error "control_nets: $flagged nets flagged by the glitch estimate at $stage"
+  error "control_nets: FAIL, $flagged nets flagged by the glitch estimate at $stage"
+}
+if {$over_share > 0} {
+  error "control_nets: FAIL, $over_share nets couple $control_coupling_share or more of their capacitance to one neighbour at $stage"
 }

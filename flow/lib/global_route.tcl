@@ -77,19 +77,21 @@ if {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed the adjusted capacity by ([0
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt_routed
 
-# Repair only where the global routes broke timing, then route the changed
-# nets again.
+# Nets ahead of set and reset pins that the global routes leave open to a
+# glitch from their neighbours get stronger drivers or buffers from the
+# design repair, and timing is repaired only where the global routes broke
+# it. The changed nets are then routed again.
 lassign [scene_slack slow max] setup_worst
 lassign [scene_slack fast min] hold_worst
+global_route -start_incremental
+repair_design
 if {$setup_worst < 0 || $hold_worst < 0} {
-  global_route -start_incremental
-  repair_design
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}]
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
 }
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -43,6 +43,8 @@ proc boxes_overlap {a b} {
 # ----------------------------------------------------------------------------
 # Every blockage, hard or soft, and every instance that already has a
 # place: macros, clock gates, the reset synchroniser and earlier groups.
+# Macros and blocks keep a clearance beyond their halo, where the routes
+# into their pins crowd.
 proc spare_obstacles {} {
   set block [ord::get_db_block]
   set boxes {}
@@ -55,7 +57,9 @@ proc spare_obstacles {} {
       continue
     }
     set box [$inst getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set margin [expr {[[$inst getMaster] isBlock] ? [dbu $::spare_macro_clearance] : 0}]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
   return $boxes
 }
@@ -130,7 +134,7 @@ proc spare_group_create {index layout} {
     $inst setPlacementStatus FIRM
     dict set insts $role $inst
     if {[string match tie_* $role]} {
-      set net [odb::dbNet_create $block "$::spare_prefix${index}_$role"]
+      set net [odb::dbNet_create $block "$::spare_prefix${index}_${role}_net"]
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
           $iterm connect $net

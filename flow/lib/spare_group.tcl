@@ -2,10 +2,15 @@
 # spare_group.tcl : cells and ties of one spare group
 # ----------------------------------------------------------------------------
 # Every spare instance is named spare_<group>_<role>, and its tie nets
-# spare_<group>_<tie>. The flow, the floorplan check and the scan check find
+# spare_<group>_<tie>_net, since a netlist may not give a net and a cell
+# one name. The flow, the floorplan check and the scan check find
 # the groups by that name alone.
 set spare_prefix spare_
 set spare_pitch  150.0
+
+# A group beside the reciprocal table's north edge left the top's global
+# route one track over on Metal4 and TopMetal1 at the table's corner.
+set spare_macro_clearance 20.0
 
 # Role, cell, row of the group, and the tie that holds its inputs. Inputs
 # go low, RESET_B goes high, so the flops sit in reset with their clock pin
