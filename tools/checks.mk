@@ -61,6 +61,7 @@ define check_run
 endef
 
 .PHONY: check-scan check-reset check-power check-flat-timing check-channels check-planted boundary-timing \
+        check-control-nets check-planted-control-nets \
         check-scan-kfp_lane check-scan-kfp_top check-reset-rtl check-reset-netlist check-parasitics \
         check-planted-scan check-planted-reset check-planted-power check-planted-flat-timing \
         check-planted-boundary
@@ -281,13 +282,38 @@ check-channels: | $(KIT)/kit.tcl
 	$(PYTHON) scripts/check_floorplan.py --kit $(KIT) --def $(CHECK_CHANNELS_DEF) kfp_top
 
 # ----------------------------------------------------------------------------
+# Control nets
+# ----------------------------------------------------------------------------
+# Each level's clock, reset, scan enable and test mode nets after the global
+# route and on the final database, in sessions that save nothing. A net
+# that the glitch estimate flags, or a clock, scan enable or test mode net
+# over the coupling share, fails the check.
+CONTROL_OUT     ?= $(CHECKS)/control_nets
+CONTROL_RUNS    ?= kfp_lane:5_1_grt kfp_lane:final kfp_top:5_1_grt kfp_top:final
+CONTROL_PREPARE ?=
+
+define control_run
+	$(call check_run,env $(call LAYOUT_ENV,$(1)) CONTROL_STAGE=$(2) CONTROL_REPORT=$(CONTROL_OUT)/$(1)_$(2).rpt \
+	  CONTROL_PREPARE=$(CONTROL_PREPARE) $(CHECK_LAYOUT) -threads $(THREADS) -exit flow/lib/control_report.tcl,$(CONTROL_OUT)/$(1)_$(2).log)
+	@grep -h '^control_nets:' $(CONTROL_OUT)/$(1)_$(2).log || true
+	@test "$$(cat $(CONTROL_OUT)/$(1)_$(2).status)" = 0 || { echo "check_control_nets: FAIL, $(1) at $(2)"; \
+	  grep -h -E 'FAIL|Error' $(CONTROL_OUT)/$(1)_$(2).log | head -5; exit 1; }
+
+endef
+
+check-control-nets: | $(KIT)/kit.tcl
+	@rm -rf $(CONTROL_OUT) && mkdir -p $(CONTROL_OUT)
+	$(foreach run,$(CONTROL_RUNS),$(call control_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run)))))
+	@echo "check_control_nets: PASS, $(words $(CONTROL_RUNS)) runs"
+
+# ----------------------------------------------------------------------------
 # Planted inputs: each check must fail on its own
 # ----------------------------------------------------------------------------
 PLANTED   := $(CHECKS)/planted
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 check-planted: check-planted-scan check-planted-reset check-planted-power check-planted-flat-timing \
-               check-planted-boundary
+               check-planted-boundary check-planted-control-nets
 
 # Run a check on a planted input, pass only when it fails with the line expected
 define planted
@@ -330,6 +356,10 @@ check-planted-boundary:
 	  { echo "check-planted: FAIL, no rst_n budget cut in $(BOUNDARY_LANE_SDC)"; exit 1; }
 	$(call planted,boundary_budget_cut,boundary-timing CHECKS=$(PLANTED)/boundary_budget_cut \
 	  BOUNDARY_LANE_SDC=$(PLANTED)/boundary_budget_cut/kfp_lane_func.sdc,FAIL rst_n: top's side .* exceeds its budget of 0.500 ns)
+
+check-planted-control-nets:
+	$(call planted,control_root_joined,check-control-nets CONTROL_OUT=$(PLANTED)/control_root_joined \
+	  CONTROL_RUNS=kfp_top:5_1_grt CONTROL_PREPARE=tests/cases/control_root_joined/join_root.tcl,FAIL.*flagged by the glitch estimate)
 
 ifneq ($(CHECK_SETTINGS),)
 include $(CHECK_SETTINGS)

@@ -109,7 +109,7 @@ $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.stamp
 
 $(BUILD)/%/5_2_route.stamp: FORCE | $(BUILD)/%/5_1_grt.odb
 	$(call stamp,$(@D)/5_1_grt.odb $(call layout_common,$*) $(call corner_views,$*) flow/lib/detail_route.tcl \
-	  flow/$*/route.tcl,$(THREADS))
+	  flow/lib/control_nets.tcl flow/$*/route.tcl,$(THREADS))
 
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.stamp
 	$(call layout,$*,5_2_route,detail_route)

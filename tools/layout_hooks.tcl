@@ -49,9 +49,13 @@ proc net_coupling {name} {
 }
 
 # Nets ahead of set and reset pins that switching neighbours could flip,
-# from the layout tool's estimate in a repair whose changes are not saved:
-# the count and the warning lines (RSZ-9971)
+# from the layout tool's estimate in a repair that may change nothing and
+# is never saved: the count and the warning lines (RSZ-9971)
 proc glitch_estimate {} {
+  # Every net held, so that the repair cures none and names each one
+  foreach net [[ord::get_db_block] getNets] {
+    $net setDoNotTouch 1
+  }
   utl::teeStringBegin
   repair_design
   set messages [utl::teeStringEnd]
