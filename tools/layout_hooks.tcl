@@ -49,25 +49,30 @@ proc net_coupling {name} {
 }
 
 # Nets ahead of set and reset pins that switching neighbours could flip,
-# from the layout tool's estimate in a repair that may change nothing and
-# is never saved: the count and the warning lines (RSZ-9971)
-proc glitch_estimate {} {
-  # Every net held, so that the repair cures none and names each one
-  foreach net [[ord::get_db_block] getNets] {
+# from the layout tool's estimate in repairs that are never saved. With
+# every net held, a repair cures none and its warning (RSZ-9971) names the
+# worst net left; that net is then freed, so that the next repair cures it
+# and names the next. Returns the count and one line per net.
+proc glitch_estimate {{rounds 50}} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
-  utl::teeStringBegin
-  repair_design
-  set messages [utl::teeStringEnd]
-  set flagged 0
-  set lines {}
-  foreach line [split $messages \n] {
-    if {[regexp {RSZ-997[01]\]} $line]} {
-      lappend lines [string trim $line]
+  set flagged {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    utl::teeStringBegin
+    repair_design
+    set messages [utl::teeStringEnd]
+    if {![regexp {RSZ-9971\] Switching neighbours could flip ([0-9]+) net\(s\)[^:]*: (\S+) may move by ([0-9.]+) of the supply} \
+          $messages -> count name share]} {
+      return [list [llength $flagged] $flagged]
     }
-    if {[regexp {RSZ-9971\] Switching neighbours could flip ([0-9]+) net} $line -> count]} {
-      incr flagged $count
+    lappend flagged "$name [format %.2f $share] of the supply, $count left before its repair"
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "glitch_estimate: no net $name"
     }
+    $net setDoNotTouch 0
   }
-  return [list $flagged $lines]
+  error "glitch_estimate: still naming nets after $rounds rounds"
 }
