@@ -76,3 +76,13 @@ proc glitch_estimate {{rounds 50}} {
   }
   error "glitch_estimate: still naming nets after $rounds rounds"
 }
+
+# Metal fill on one layer, held at the supply by a via under or over each
+# piece, for timing estimates in sessions that are never saved. Each piece
+# keeps space from other metal and is at most width by length. The pieces
+# land as fill shapes on the supply nets' special wires. Returns the
+# density that the tool reports for the layer.
+proc supply_fill {layer density space width length} {
+  return [tied_fill -layer $layer -density $density -spaces [list $space] -max_width $width \
+    -max_length $length -via_pitch [expr {min($width, $length) / 2.0}]]
+}
