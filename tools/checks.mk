@@ -61,7 +61,7 @@ define check_run
 endef
 
 .PHONY: check-scan check-reset check-power check-flat-timing check-channels check-planted boundary-timing \
-        check-control-nets check-planted-control-nets \
+        check-control-nets check-planted-control-nets fill-timing check-planted-fill-timing \
         check-scan-kfp_lane check-scan-kfp_top check-reset-rtl check-reset-netlist check-parasitics \
         check-planted-scan check-planted-reset check-planted-power check-planted-flat-timing \
         check-planted-boundary
@@ -186,7 +186,7 @@ endef
 # parasitics of each level, at the slow corner for setup and the fast one for
 # hold.
 BOUNDARY_SIGNOFF     ?= $(BUILD)/signoff
-BOUNDARY_LANE_SDC    ?= constraints/kfp_lane_func.sdc
+BOUNDARY_LANE_SDC    ?= $(SDC_kfp_lane)
 BOUNDARY_TOP_SDC     ?= constraints/kfp_top_func.sdc
 BOUNDARY_CORNER_slow := slow_1p08V_125C
 BOUNDARY_CORNER_fast := fast_1p32V_m40C
@@ -307,13 +307,38 @@ check-control-nets: | $(KIT)/kit.tcl
 	@echo "check_control_nets: PASS, $(words $(CONTROL_RUNS)) runs"
 
 # ----------------------------------------------------------------------------
+# Timing with metal fill
+# ----------------------------------------------------------------------------
+# Each level's final database is timed without and with fill held at the
+# supply, in a session that saves nothing. A level fails when a slack with
+# fill is negative, or when an endpoint's slack does not cover its loss
+# scaled to the GDS fill.
+FILL_TIMING_OUT    ?= $(CHECKS)/fill_timing
+FILL_TIMING_LEVELS ?= kfp_lane kfp_top
+FILL_TIMING_SDC    ?=
+
+define fill_timing_run
+	$(call check_run,env $(call LAYOUT_ENV,$(1)) $(if $(FILL_TIMING_SDC),SDC_FILE=$(FILL_TIMING_SDC)) \
+	  FILL_TIMING_REPORT=$(FILL_TIMING_OUT)/$(1).rpt $(CHECK_LAYOUT) -threads $(THREADS) -exit flow/lib/fill_timing.tcl,$(FILL_TIMING_OUT)/$(1).log)
+	@grep -h '^fill_timing:' $(FILL_TIMING_OUT)/$(1).log || true
+	@test "$$(cat $(FILL_TIMING_OUT)/$(1).status)" = 0 && grep -q '^fill_timing: PASS' $(FILL_TIMING_OUT)/$(1).rpt || \
+	  { echo "check_fill_timing: FAIL, $(1)"; grep -h -E 'FAIL|Error' $(FILL_TIMING_OUT)/$(1).log | head -5; exit 1; }
+
+endef
+
+fill-timing: | $(KIT)/kit.tcl
+	@rm -rf $(FILL_TIMING_OUT) && mkdir -p $(FILL_TIMING_OUT)
+	$(foreach level,$(FILL_TIMING_LEVELS),$(call fill_timing_run,$(level)))
+	@echo "check_fill_timing: PASS, $(FILL_TIMING_LEVELS)"
+
+# ----------------------------------------------------------------------------
 # Planted inputs: each check must fail on its own
 # ----------------------------------------------------------------------------
 PLANTED   := $(CHECKS)/planted
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 check-planted: check-planted-scan check-planted-reset check-planted-power check-planted-flat-timing \
-               check-planted-boundary check-planted-control-nets
+               check-planted-boundary check-planted-control-nets check-planted-fill-timing
 
 # Run a check on a planted input, pass only when it fails with the line expected
 define planted
@@ -360,6 +385,17 @@ check-planted-boundary:
 check-planted-control-nets:
 	$(call planted,control_root_joined,check-control-nets CONTROL_OUT=$(PLANTED)/control_root_joined \
 	  CONTROL_RUNS=kfp_top:5_1_grt CONTROL_PREPARE=tests/cases/control_root_joined/join_root.tcl,FAIL.*flagged by the glitch estimate)
+
+# The lane's clock 0.42 ns short, which leaves its setup positive without
+# fill and negative with it
+check-planted-fill-timing:
+	@mkdir -p $(PLANTED)/fill_timing_short_clock
+	sed -f tests/cases/fill_timing_short_clock/cut_period.sed $(SDC_kfp_lane) \
+	  > $(PLANTED)/fill_timing_short_clock/kfp_lane_func.sdc
+	@! cmp -s $(SDC_kfp_lane) $(PLANTED)/fill_timing_short_clock/kfp_lane_func.sdc || \
+	  { echo "check-planted: FAIL, no period cut in $(SDC_kfp_lane)"; exit 1; }
+	$(call planted,fill_timing_short_clock,fill-timing FILL_TIMING_OUT=$(PLANTED)/fill_timing_short_clock/runs \
+	  FILL_TIMING_LEVELS=kfp_lane FILL_TIMING_SDC=$(PLANTED)/fill_timing_short_clock/kfp_lane_func.sdc,FAIL.*setup_func slack with fill .* is negative)
 
 ifneq ($(CHECK_SETTINGS),)
 include $(CHECK_SETTINGS)
