@@ -65,6 +65,8 @@ whole runs, 1.3             73620b7    kfp_lane      sign-off         +0.599    
 whole runs, 1.3             5fac02d    kfp_top       sign-off         +0.431       0            +0.111      0           0             545,073 routed
 release 1.3, clean build    100edd4    kfp_lane      release          +0.599       0            +0.027 (4)  0           0             423,555 routed
 release 1.3, clean build    100edd4    kfp_top       release          +0.431       0            +0.111      0           0             545,073 routed
+fill_timing_14, held fill   0555ecc    kfp_lane      final, fill      +0.390 (10)  0            +0.064      -           -             -
+fill_timing_14, held fill   0555ecc    kfp_top       final, fill      +0.116 (10)  0            +0.113      -           -             -
 ==========================  =========  ============  ===============  ===========  ===========  ==========  ==========  ============  ===================================
 
 (1) 142 NW.b1 and 8,192 metal1_pin_Offgrid markers when the whole run was
@@ -91,7 +93,9 @@ lanes in full (``metal1_pin_Offgrid`` in the kit's SRAM cell), LVS failed
 at ``kfp_lane``, and the run was stopped in DRC. (9) the flow's setup after
 the clock tree; the global route stopped on one gcell edge one track over
 its adjusted capacity, so no figure at global route was taken
-(``outlines_13.rst``).
+(``outlines_13.rst``). (10) the flow's own timing of the release 1.4 final
+database with metal fill held at the supply, on the layout tool's nominal
+extraction (``fill_timing_14.rst``).
 
 The flow times its routed database on the layout tool's nominal extraction,
 while sign-off extracts afresh and scales the capacitance by 1.12 at the slow
@@ -154,3 +158,6 @@ The records:
   their worst paths; those of earlier releases stay in their commits.
 * ``release_13.rst``: the clean build of release 1.3 and its figures
   against release 1.2.1.
+* ``fill_timing_14.rst``: the timing effect of the hand-off GDS's metal fill
+  on both levels, estimated with fill held at the supply, against the slack
+  that each level keeps.
