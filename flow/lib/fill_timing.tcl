@@ -34,9 +34,9 @@ set fill_layers(kfp_top) {
   TopMetal2 3.00 20.8
 }
 
-# Each pass fills every layer, upwards and then downwards, because a piece
-# is only kept where a via can tie it to the supply or to fill already
-# held, and ties that the layer above or below gains admit more pieces.
+# Passes go up and down the layers in turn, because a piece is only kept
+# where a via can tie it to the supply or to fill already held, and ties
+# that the layer above or below gains admit more pieces.
 # On the lane a third pass added at most 0.3% of the die on a layer.
 set fill_passes   3
 set fill_density  60
@@ -46,7 +46,7 @@ set fill_piece    {10.0 20.0}
 # metal below to tie a piece to. A sheet of TopMetal1 on the ground net
 # over each lane stands in for the lane's own TopMetal1 (its grid and fill,
 # 42% of its area), which the top's extraction never sees.
-set block_cover(kfp_top) TopMetal1
+set block_cover(kfp_top) {kfp_lane TopMetal1}
 
 # Stream inputs of the lane, whose hold sign-off gave least margin
 set stream_ports(kfp_lane) {ray_data* img_data* img_first ray_valid img_valid cnt_ready}
@@ -167,10 +167,11 @@ foreach {layer space share} $fill_layers($design) {
 }
 set layers [dict keys $spaces]
 if {[info exists block_cover($design)]} {
+  lassign $block_cover($design) master layer_name
   set block [ord::get_db_block]
   set cover [odb::dbSWire_create [$block findNet VSS] ROUTED]
-  set layer [[[ord::get_db] getTech] findLayer $block_cover($design)]
-  foreach inst [block_instances] {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  foreach inst [instances_of $master] {
     set box [$inst getBBox]
     odb::dbSBox_create $cover $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
   }
@@ -258,7 +259,7 @@ foreach row $fill_rows {
 }
 puts $stream [format "\nscale on the timing change %.2f" $scale]
 if {[info exists block_cover($design)]} {
-  puts $stream "$block_cover($design) on the ground net over every block"
+  puts $stream "[lindex $block_cover($design) 1] on the ground net over every [lindex $block_cover($design) 0]"
 }
 puts $stream "\nWorst slack in ns without and with fill, its change, the largest loss of one endpoint, and"
 puts $stream "the least slack of any endpoint less its loss times the scale (bound), with their endpoints"
