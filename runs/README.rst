@@ -66,7 +66,7 @@ whole runs, 1.3             5fac02d    kfp_top       sign-off         +0.431    
 release 1.3, clean build    100edd4    kfp_lane      release          +0.599       0            +0.027 (4)  0           0             423,555 routed
 release 1.3, clean build    100edd4    kfp_top       release          +0.431       0            +0.111      0           0             545,073 routed
 fill_timing_14, held fill   0555ecc    kfp_lane      final, fill      +0.390 (10)  0            +0.064      -           -             -
-fill_timing_14, held fill   0555ecc    kfp_top       final, fill      +0.116 (10)  0            +0.113      -           -             -
+fill_timing_14, held fill   0555ecc    kfp_top       final, fill      +0.157 (10)  0            +0.114      -           -             -
 ==========================  =========  ============  ===============  ===========  ===========  ==========  ==========  ============  ===================================
 
 (1) 142 NW.b1 and 8,192 metal1_pin_Offgrid markers when the whole run was

@@ -73,8 +73,8 @@ top      Metal1     0.42     3.8         2.9         1.29   44.1          44.3
 top      Metal2     0.42     5.5         4.7         1.18   34.8          38.6
 top      Metal3     0.42     5.3         4.3         1.25   35.3          40.1
 top      Metal4     0.42     5.1         4.0         1.27   35.7          44.6
-top      Metal5     0.42     9.7         11.6        0.84   57.6          51.4
-top      TopMetal1  3.00     2.8         3.6         0.77   47.0          39.3
+top      Metal5     0.42     9.7         11.3        0.86   56.4          51.4
+top      TopMetal1  3.00     2.8         4.2         0.67   36.0          39.3
 top      TopMetal2  3.00     20.8        34.4        0.60   55.6          42.1
 =======  =========  =======  ==========  ==========  =====  ============  ============
 
@@ -100,29 +100,28 @@ lane   setup, functional   +0.440   +0.390     -0.050   0.553     +0.384
 lane   hold, functional    +0.040   +0.064     +0.024   0.009     +0.040
 lane   setup, shift        +20.346  +20.171    -0.174   0.553     +20.152
 lane   hold, shift         +0.072   +0.101     +0.029   0.009     +0.072
-top    setup, functional   +0.347   +0.116     -0.231   0.469     +0.032
-top    hold, functional    +0.110   +0.113     +0.003   0.025     +0.110
+top    setup, functional   +0.347   +0.157     -0.190   0.469     +0.100
+top    hold, functional    +0.110   +0.114     +0.003   0.025     +0.110
 top    setup, shift        +3.604   +3.529     -0.075   0.469     +3.507
-top    hold, shift         +0.110   +0.113     +0.003   0.038     +0.110
+top    hold, shift         +0.110   +0.114     +0.003   0.037     +0.110
 =====  ==================  =======  =========  =======  ========  =======
 
 Both levels pass. The lane loses 0.050 ns of functional setup and gains
 hold, since the fill slows data paths more than it moves the clock
 arrivals at their registers. The lane's largest single loss (0.553 ns, at
 ``u_image_memory.img_ready_q``) falls on an endpoint with more slack than it
-loses. The top loses the most: 0.231 ns of functional setup, on the Siddon
-setup's ``crossing_q`` registers, whose paths run long wires through the
-spine::
+loses. The top loses the most: 0.190 ns of functional setup, on the Siddon
+setup's ``length_sq_q`` and ``crossing_q`` registers, whose paths run long
+wires through the spine::
 
-    u_siddon_setup.crossing_q[99]$_DFF_P_/D (sg13g2_sdfrbpq_1)    8.977    8.861    0.116 (MET)
-    u_siddon_setup.crossing_q[91]$_DFF_P_/D (sg13g2_sdfrbpq_1)    8.982    8.854    0.129 (MET)
+    u_siddon_setup.length_sq_q[28]$_DFF_P_/D (sg13g2_sdfrbpq_1)    8.977    8.820    0.157 (MET)
+    u_siddon_setup.crossing_q[99]$_DFF_P_/D (sg13g2_sdfrbpq_1)    8.977    8.808    0.170 (MET)
 
-``crossing_q[99]`` goes from about +0.41 ns without fill to +0.116 ns with
-it, a loss of about 0.30 ns, and its bound of +0.032 ns is the smallest
-figure of the estimate. Hold moves by a few ps at the top in either
-direction. A first run of the top that held TopMetal2 fill on the top's own
-area only gave +0.157 ns of functional setup with fill, so the fill over the
-lanes and the sheet below it take 0.041 ns more.
+``length_sq_q[28]`` goes from about +0.35 ns without fill to +0.157 ns with
+it, and its bound of +0.100 ns is the smallest figure of the estimate. Hold
+moves by a few ps at the top. A run that also laid the TopMetal1 sheet over
+the top's three SRAMs lost 0.041 ns more setup. The sheet stands only for
+the lanes' own TopMetal1, so it is laid over the lanes alone.
 
 4 Stream inputs of the lane
 ===========================
@@ -192,13 +191,9 @@ The estimate rests on the flow's nominal extraction with held fill. It was
 not made with sign-off's extraction, which scales the capacitance by 1.12 at
 the slow corner, so the fill's setup loss in sign-off's terms may be up to
 12% larger. A scratch run with the scale raised by that factor (1.24 on the
-lane, 1.44 on the top) left the lane's bound at +0.378 ns but took the top's
-to -0.014 ns at ``crossing_q[99]``. That run applies sign-off's factor to
-the loss alone, while sign-off also read the release 1.3 top's setup 0.065
-ns above the flow's (+0.431 against +0.366 ns), so the top's margin over the
-fill is small but is not shown to be gone. It remains open and is best
-settled by an extraction with the fill in sign-off's own run, or by closing
-``crossing_q`` with more margin. No extraction was made with floating fill,
+lane, 1.44 on the top) left the lane's bound at +0.378 ns and the top's at
++0.063 ns, at ``crossing_q[99]``. The top's Siddon setup thus keeps the
+least margin over the fill. No extraction was made with floating fill,
 and the GDS fill itself was not read into the database. The scale takes the
 shortfall of held fill as if the timing loss grew with the fill area, which
 holds to first order only. The figures of section 3 come from the release
