@@ -181,7 +181,7 @@ which leaves setup positive without fill and negative with it. The check
 fails as it must::
 
     check-planted: fill_timing_short_clock fails as it must
-      Error: fill_timing.tcl, 285 fill_timing: FAIL, kfp_lane: setup_func slack with fill -0.030 ns is
+      Error: fill_timing.tcl, 286 fill_timing: FAIL, kfp_lane: setup_func slack with fill -0.030 ns is
       negative; setup_func slack of u_mac.p_sum[31]$_DFF_PN0_/D less its estimated loss is -0.036 ns
 
 7 What was not run
