@@ -53,11 +53,11 @@ synth-top:  $(BUILD)/kfp_top/1_synth.v
 place-top:  $(BUILD)/kfp_top/3_place.odb
 
 route-lane: $(BUILD)/kfp_lane/final.odb
-gds-lane:   $(BUILD)/kfp_lane/final.gds
+gds-lane:   $(BUILD)/kfp_lane/final.gds $(BUILD)/kfp_lane/filled.gds
 views-lane: $(kfp_lane_VIEWS) $(foreach view,gds v func.sdc shift.sdc,$(BUILD)/kfp_lane/views/kfp_lane.$(view))
 views-top:  $(kfp_top_VIEWS) $(foreach view,gds v func.sdc shift.sdc,$(BUILD)/kfp_top/views/kfp_top.$(view))
 route-top:  $(BUILD)/kfp_top/final.odb
-gds-top:    $(BUILD)/kfp_top/final.gds
+gds-top:    $(BUILD)/kfp_top/final.gds $(BUILD)/kfp_top/filled.gds
 
 gds:   gds-lane gds-top
 views: views-lane views-top
@@ -93,6 +93,79 @@ $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
 	@tail -1 $(@D)/logs/7_gds.log
 
 # ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Each level's fill goes into its own top cell. The top fills TopMetal2 over
+# the lanes, whose own GDS carries their fill on the layers below, so the
+# top's merge reads the lane's filled GDS through its hand-off copy.
+FILL_LAYERS_kfp_lane := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+FILL_LAYERS_kfp_top  := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+FILL_BLOCKS          := RM_IHPSG13_.*|kfp_lane
+
+$(BUILD)/%/fill.stamp: FORCE | $(BUILD)/%/final.gds
+	$(call stamp,$(@D)/final.gds scripts/fill_gds.py,$(FILL_LAYERS_$*) $(FILL_BLOCKS))
+
+$(BUILD)/%/filled.gds: $(BUILD)/%/fill.stamp
+	$(call logged,$*,7_fill,klayout -b -r scripts/fill_gds.py -rd input=$(@D)/final.gds -rd top=$* -rd out=$@ \
+	  -rd layers="$(FILL_LAYERS_$*)" -rd blocks='$(FILL_BLOCKS)' -rd threads=$(THREADS))
+	@grep '^fill_gds:' $(@D)/logs/7_fill.log | tail -n +3
+
+# Global and window density of a GDS, by default the filled top with the
+# figures over each lane's outline
+DENSITY_OUT      ?= $(BUILD)/checks/density
+DENSITY_GDS      ?= $(BUILD)/kfp_top/filled.gds
+DENSITY_TOP      ?= kfp_top
+DENSITY_OUTLINES ?= kfp_lane
+DENSITY_LAYERS   ?=
+
+.PHONY: check-density density-report check-planted-density
+
+check-density: $(BUILD)/kfp_top/filled.gds
+	@$(MAKE) --no-print-directory density-report
+
+density-report:
+	@mkdir -p $(DENSITY_OUT)
+	klayout -b -r scripts/density_report.py -rd gds=$(DENSITY_GDS) -rd top=$(DENSITY_TOP) \
+	  -rd outlines=$(DENSITY_OUTLINES) -rd layers="$(DENSITY_LAYERS)" -rd threads=$(THREADS) \
+	  -rd out=$(DENSITY_OUT)/$(DENSITY_TOP).rst
+
+# The lane's unfilled GDS judged as a chip of its own, which fails on Metal2
+check-planted: check-planted-density
+
+check-planted-density: $(BUILD)/kfp_lane/final.gds
+	$(call planted,density_lane_unfilled,density-report DENSITY_GDS=$< DENSITY_TOP=kfp_lane DENSITY_OUTLINES= \
+	  DENSITY_LAYERS=Metal2 DENSITY_OUT=$(PLANTED)/density_lane_unfilled,Metal2 .* FAIL)
+
+# ----------------------------------------------------------------------------
+# Lane fill at the lane's edge
+# ----------------------------------------------------------------------------
+# A Metal3 fill shape is planted in the lane 0.05 um inside its outline,
+# beside a top wire that runs along the edge, and the kit's back-end rules
+# run on a window of the filled top around it. The same window without the
+# shape must be clean, and with it must break M3Fil.c.
+KIT_DRC       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+FILL_EDGE_OUT := $(PLANTED)/fill_lane_edge
+DRC_WINDOW    ?=
+
+.PHONY: drc-window check-planted-fill-edge
+
+drc-window:
+	@test -f "$(DRC_WINDOW).gds" || { echo "drc-window: FAIL, no $(DRC_WINDOW).gds"; exit 1; }
+	PDK=ihp-sg13g2 $(PYTHON) $(KIT_DRC) --path=$(abspath $(DRC_WINDOW)).gds --topcell=fill_lane_edge \
+	  --run_dir=$(abspath $(DRC_WINDOW)) --no_feol --no_density --disable_extra_rules --mp=1 --density_thr=1
+
+check-planted: check-planted-fill-edge
+
+check-planted-fill-edge: $(BUILD)/kfp_top/filled.gds
+	@rm -rf $(FILL_EDGE_OUT) && mkdir -p $(FILL_EDGE_OUT)
+	klayout -b -r tests/cases/fill_lane_edge/plant.py -rd gds=$(abspath $<) -rd top=kfp_top -rd lane=kfp_lane \
+	  -rd layer=30 -rd out=$(abspath $(FILL_EDGE_OUT))
+	@$(MAKE) --no-print-directory drc-window DRC_WINDOW=$(FILL_EDGE_OUT)/clean > $(FILL_EDGE_OUT)/clean.log 2>&1 \
+	  || { grep -E 'Violated|FAIL' $(FILL_EDGE_OUT)/clean.log; echo "$@: FAIL, the window without the planted shape is not clean"; exit 1; }
+	@echo "$@: the window without the planted shape is clean"
+	$(call planted,fill_lane_edge,drc-window DRC_WINDOW=$(FILL_EDGE_OUT)/planted,Violated rules are : .*M3Fil.c)
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 # OpenROAD draws each level's routed DEF, since the layout tool draws no
@@ -117,7 +190,7 @@ doc/layout_%.png: $(BUILD)/kfp_%/final.def flow/lib/picture.tcl
 # Layout, netlist and constraints of each level as handed on: the lane's to
 # the top, the top's to chip integration
 define level_handoff
-$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final.gds
+$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/filled.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 

@@ -10,8 +10,8 @@ import sys
 
 # Files of each level, relative to the build folder
 FILES = [
-    "kfp_lane/1_synth.v", "kfp_lane/final.v", "kfp_lane/final.def", "kfp_lane/final.gds",
-    "kfp_top/1_synth.v", "kfp_top/final.v", "kfp_top/final.def", "kfp_top/final.gds",
+    "kfp_lane/1_synth.v", "kfp_lane/final.v", "kfp_lane/final.def", "kfp_lane/final.gds", "kfp_lane/filled.gds",
+    "kfp_top/1_synth.v", "kfp_top/final.v", "kfp_top/final.def", "kfp_top/final.gds", "kfp_top/filled.gds",
 ]
 
 # GDS records that carry a date and time of writing: BGNLIB and BGNSTR

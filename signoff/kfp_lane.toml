@@ -5,7 +5,7 @@ design = "designs/kfp_lane.json"
 [files]
 synth = "build/kfp_lane/1_synth.v"
 def   = "build/kfp_lane/final.def"
-gds   = "build/kfp_lane/final.gds"
+gds   = "build/kfp_lane/filled.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -5,7 +5,12 @@ design = "designs/kfp_top.json"
 [files]
 synth = "build/kfp_top/1_synth.v"
 def   = "build/kfp_top/final.def"
-gds   = "build/kfp_top/final.gds"
+gds   = "build/kfp_top/filled.gds"
+
+# Density is judged here alone, on the merged GDS with every lane layer in
+# place, because the lane has no TopMetal2 to meet TM2.c by itself.
+[decks]
+density = true
 
 # ----------------------------------------------------------------------------
 # Modes
