@@ -159,13 +159,22 @@ BORDER = 25.0
 
 class Kept(pya.TileOutputReceiver):
     def __init__(self):
-        self.region = pya.Region()
+        self.polygons = []
 
     def put(self, ix, iy, tile, obj, dbu_, clip):
         for polygon in obj.each():
             corner = polygon.bbox().p1
             if tile.left <= corner.x < tile.right and tile.bottom <= corner.y < tile.top:
-                self.region.insert(polygon)
+                self.polygons.append(polygon)
+
+    @property
+    def region(self):
+        """Kept shapes in a fixed order, since tiles finish in any order
+        and the GDS must be the same from run to run."""
+        region = pya.Region()
+        for polygon in sorted(self.polygons, key=lambda item: (item.bbox().bottom, item.bbox().left, str(item))):
+            region.insert(polygon)
+        return region
 
 
 def grid(area, width, height, space, offset, margin=0.0):
