@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 # Run as: klayout -b -r scripts/fill_gds.py -rd input=final.gds -rd top=T
 #         -rd out=filled.gds -rd layers="Metal1 ... TopMetal2"
-#         [-rd blocks=REGEX] [-rd threads=N]
+#         [-rd blocks=REGEX] [-rd threads=N] [-rd front=0]
 import re
 import sys
 import time
@@ -48,9 +48,10 @@ METAL_PATTERN = {"long": 5.0, "short": 2.0, "space": 1.2, "offset": 3.1,
 TOP_PATTERN = {"long": 10.0, "short": 5.0, "space": 3.0, "offset": 4.0,
                "min_width": 5.0, "max_width": 10.0, "min_space": 3.0}
 
-# Activ:filler square (AFil_size_x, AFil_space) with a GatPoly:filler bar
-# across it (GFil_size_y high) that passes its sides by more than the end
-# cap of GFil.j (0.18 um). The bars of neighbouring squares keep GFil.c.
+# Activ:filler square (AFil_size_x) with a GatPoly:filler bar across it
+# (GFil_size_y high) that passes its sides by more than the end cap of
+# GFil.j (0.18 um). Squares stand AFil_space apart along the bars and 1 um
+# across them, so the bars keep GFil.c.
 ACTIV_SQUARE = 3.4
 ACTIV_SPACE = 1.6
 GATPOLY_BAR = 1.4
@@ -64,7 +65,7 @@ ACTIV_TO_PWELL_BLOCK = 1.5      # AFil.i
 GATPOLY_TO_FRONT = 1.1          # GFil.d, to Activ, GatPoly, Cont, pSD, nSD:block, SalBlock
 GATPOLY_TO_WELL = 1.1           # GFil.e
 GATPOLY_TO_TRANS = 1.1          # GFil.f
-FRONT_EDGE = 1.1                # largest of the above, kept from every cell and block
+FRONT_EDGE = 1.1                # AFil.c and GFil.d, kept from every cell, block and the die edge
 
 LAYER = {"Activ": 1, "GatPoly": 5, "Cont": 6, "nSD": 7, "pSD": 14, "TRANS": 26, "SalBlock": 28,
          "NWell": 31, "nBuLay": 32, "PWell": 46, "NoMetFiller": 160}
@@ -250,7 +251,7 @@ for name in fill_layers:
     if index is not None:
         usable -= pya.Region(top_cell.begin_shapes_rec(index))
 
-    # Long side across the preferred direction of the layer below
+    # Long side alternating from layer to layer
     horizontal = name in ("Metal1", "Metal3", "Metal5", "TopMetal2")
     width, height = (pattern["long"], pattern["short"]) if horizontal else (pattern["short"], pattern["long"])
     large = grid(usable, width, height, pattern["space"], pattern["offset"] if horizontal else 0.0)
