@@ -106,11 +106,17 @@ the upper 512x64 SRAM, for example at (742.849, 738.72). The fill draws
 nothing on a pin datatype, so these come from the kit's macro layout and
 are not fill's. Each part of that run used 15 threads, because
 ``run_drc.py`` passes its density thread count, which defaults to the
-machine's cores, to every part. Later runs set ``--density_thr``. The fill
-tables (Activ, GatPoly, Metal and TopMetal fillers) ran on the filled top
-with 4 parts of 1 thread. The lane's GDS was filled once more after that
-run, with the fixed shape order of ``0cb2264``, and its fill is the same
-shape for shape (XOR of every filler layer empty).
+machine's cores, to every part, so later runs set ``--density_thr``. The
+lane's GDS was filled once more after that run, with the fixed shape order
+of ``0cb2264``, and its fill is the same shape for shape (XOR of every
+filler layer empty).
+
+The filler tables of the main rules (activfiller, gatpolyfiller,
+metalnfiller, topmetal1filler, topmetal2filler) ran on the filled top in 4
+parts of 1 thread and gave no marker in 10 min 15 s. They hold each fill
+shape to its largest width and to the drawn shapes that its rules name
+(MFil.c, TM1Fil.c, TM2Fil.c, AFil.c to AFil.e, GFil.d and GFil.e), the
+lanes' fill against the top's wires included.
 
 ``make check-planted-fill-edge`` plants a 1 by 2 um Metal3 fill shape in
 the lane, 0.05 um inside its lower edge at (1550.9, 929.93), where a top
@@ -126,8 +132,8 @@ M3Fil.c alone (0.37 um)::
 4 Not run
 =========
 
-Sign-off's drc and lvs were not run on the filled lane, and the kit's
-main rules were not run on the whole filled top. The effect of fill on
+The kit's main rules were run on the filled top only in their filler
+tables, and its extra rules on neither level. The effect of fill on
 setup and hold was not estimated. The make rules for the filled GDS were
 run with ``make -o`` on the copied 1.3 ``final.gds`` and ``final.odb``,
 so the flow before the GDS merge was not rebuilt.
