@@ -218,7 +218,8 @@ $(foreach level,kfp_lane kfp_top,$(eval $(call level_handoff,$(level))))
 # failed, and the target fails if any did.
 OWN_CHECKS := check-scan check-reset check-flat-timing check-power check-floorplan \
               check-channels check-withdrawn-final check-view-sdc check-views-top \
-              equivalence-top check-lane-clock boundary-timing check-control-nets
+              equivalence-top check-lane-clock boundary-timing check-control-nets fill-timing \
+              check-density
 
 # The antenna check of both levels runs in the background beside the
 # sign-off runs, since the top's run takes about 26 minutes.

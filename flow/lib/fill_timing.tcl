@@ -13,25 +13,24 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # ----------------------------------------------------------------------------
 # Fill settings
 # ----------------------------------------------------------------------------
-# Fill space to other metal (MFil.c, TM1Fil.c, TM2Fil.c) and the share of
-# the die that the GDS fill covers on each layer, from the fill script's
-# log of each level's filled GDS
-set fill_layers(kfp_lane) {
-  Metal1    0.42  9.5
-  Metal2    0.42 19.1
-  Metal3    0.42 17.5
-  Metal4    0.42 22.9
-  Metal5    0.42 37.8
-  TopMetal1 3.00 36.5
+# Fill space to other metal (MFil.c, TM1Fil.c, TM2Fil.c) on each layer that
+# the level fills, and the share of the die that the GDS fill covers there,
+# read from the fill script's log of the level's filled GDS
+set fill_spaces(kfp_lane) {Metal1 0.42 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 3.00}
+set fill_spaces(kfp_top)  {Metal1 0.42 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 3.00 TopMetal2 3.00}
+set fill_log $results/logs/7_fill.log
+if {![file exists $fill_log]} {
+  error "fill_timing: no fill log $fill_log"
 }
-set fill_layers(kfp_top) {
-  Metal1    0.42  3.8
-  Metal2    0.42  5.5
-  Metal3    0.42  5.3
-  Metal4    0.42  5.1
-  Metal5    0.42  9.7
-  TopMetal1 3.00  2.8
-  TopMetal2 3.00 20.8
+set stream [open $fill_log]
+set fill_log_text [read $stream]
+close $stream
+set fill_layers($design) {}
+foreach {layer space} $fill_spaces($design) {
+  if {![regexp "fill_gds: $layer +\[0-9\]+ shapes +(\[0-9.\]+)% of the die" $fill_log_text -> share]} {
+    error "fill_timing: no $layer share in $fill_log"
+  }
+  lappend fill_layers($design) $layer $space $share
 }
 
 # Passes go up and down the layers in turn, because a piece is only kept
