@@ -326,7 +326,7 @@ define fill_timing_run
 
 endef
 
-fill-timing: | $(KIT)/kit.tcl
+fill-timing: | $(KIT)/kit.tcl $(foreach level,$(FILL_TIMING_LEVELS),$(BUILD)/$(level)/filled.gds)
 	@rm -rf $(FILL_TIMING_OUT) && mkdir -p $(FILL_TIMING_OUT)
 	$(foreach level,$(FILL_TIMING_LEVELS),$(call fill_timing_run,$(level)))
 	@echo "check_fill_timing: PASS, $(FILL_TIMING_LEVELS)"
