@@ -11,6 +11,14 @@ Releases 1.0 to 1.2.1 were sized for 52%. Utilization is the standard-cell
 area of the placed design over the core area that macros, blocks, their
 halos and placement blockages leave free.
 
+Release 1.4 keeps the outlines, regions and grids of release 1.3 and adds
+what a tape-out database needs: spare groups on a 150 um grid over the
+logic regions of both levels (section 7), cures for the control nets that
+a neighbour's switching could upset (section 8), and metal and front-end
+fill that meets the kit's density rules at the top (section 9). Its
+figures come from the layouts of the working build of release 1.4, which
+the whole sign-off runs judged.
+
 1 Lane
 ======
 
@@ -121,8 +129,8 @@ merge             12,721      0
 Bank 1 blocks Metal1 to Metal4 over its height, so every port net bound
 for logic north of it passes the bank on an upright track in the strip.
 The strip's 212.4 um hold 443 Metal2 and 443 Metal4 tracks. After the
-shares that the global route holds back (Metal2 0.50 and Metal4 0.15,
-section 5.2), 598 remain, against at least 574 for the 287 lane ports at
+shares that the global route holds back (Metal2 0.50 and Metal4 0.10,
+section 5.2), 620 remain, against at least 574 for the 287 lane ports at
 two tracks each. In the first placement 140 port nets reach logic north of
 bank 1. Release 1.2.1's strip left 884 tracks for the same ports, with 127
 nets past the bank.
@@ -313,38 +321,45 @@ boundary-timing`` on the whole runs at commit ``3e2bd69``). Release 1.3 builds t
 Before global placement, both stages of the synchroniser and the bypass
 select are placed on the spine's axis at the centre line, from where each
 lane's port group is about half a spine away. After global placement the
-265 buffers that the placer's timing repair put on the net are taken off,
-and the tree is built from the select outward:
+buffers that the placer's timing repair put on the net are taken off (269
+in release 1.4), and the tree is built from the select outward:
 
 * One ``sg13g2_buf_4`` for each lane, at the height of the lane's ``rst_n``
   pin and 31 um inside the spine's edge, just clear of the no-cell strip
   at the channel mouth. It drives that pin alone.
+* One ``sg13g2_buf_16`` for each lane beside the root, which drives that
+  lane's buffer alone, so that no net of the tree runs from the centre to
+  two lanes.
 * The spine's loads, grouped by halving each group at the median of its
-  longer side until it holds at most eight, each group under a buffer at
-  its centre, and those buffers grouped again the same way.
-* One ``sg13g2_buf_8`` root beside the select, which drives the four lane
-  buffers and the top of the spine's branches.
+  longer side until it holds at most eight loads within 100 um, each group
+  under an ``sg13g2_buf_4`` at its centre, and those buffers grouped again
+  by eight under ``sg13g2_buf_16`` until two remain.
+* One ``sg13g2_buf_16`` root beside the select, which drives the four lane
+  drivers and the top of the spine's branches.
 
 Every buffer and net of the tree, and the select, is held dont-touch, so
-no later repair changes them. The following table gives the tree as built
-in flow ``73620b7``.
+no later repair changes them. The lane drivers, the span limit and the
+``sg13g2_buf_16`` trunks are new in release 1.4 (section 8). The following
+table gives the tree as built in the working build of release 1.4.
 
 =============  =====================  =======  =========================
 Level          Cell                   Buffers  Loads
 =============  =====================  =======  =========================
-root           ``sg13g2_buf_8``       1        4 lane buffers, 1 trunk
+root           ``sg13g2_buf_16``      1        4 lane drivers, 1 trunk
+lane drivers   ``sg13g2_buf_16``      4        one lane buffer each
 lane branches  ``sg13g2_buf_4``       4        one ``rst_n`` pin each
-spine, 3       ``sg13g2_buf_8``       1        4 buffers
-spine, 2       ``sg13g2_buf_8``       4        25 buffers
-spine, 1       ``sg13g2_buf_8``       25       200 buffers
-spine, 0       ``sg13g2_buf_4``       200      1,595 spine loads
-Total                                 235
+spine, 3       ``sg13g2_buf_16``      1        4 buffers
+spine, 2       ``sg13g2_buf_16``      4        27 buffers
+spine, 1       ``sg13g2_buf_16``      27       212 buffers
+spine, 0       ``sg13g2_buf_4``       212      1,595 spine loads
+Total                                 253
 =============  =====================  =======  =========================
 
-The root stands at (1302.5, 918.5) um, beside the select at the centre of
-the spine. The following table gives each lane's branch buffer, as the
-floorplan check finds it from the lane's ``rst_n`` net in the placed DEF,
-with its distance from the pin along x and y.
+Release 1.3 built 235 buffers, with ``sg13g2_buf_8`` above the leaves and
+no lane drivers. The root stands at (1302.5, 918.5) um, beside the select
+at the centre of the spine. The following table gives each lane's branch
+buffer, as the floorplan check finds it from the lane's ``rst_n`` net in
+the placed DEF, with its distance from the pin along x and y.
 
 =======  ==================  ========
 Lane     ``rst_n`` pin (um)  Distance
@@ -355,15 +370,11 @@ u_lane2  (1550.8, 989.9)     35.8 um
 u_lane3  (1550.8, 847.1)     35.0 um
 =======  ==================  ========
 
-At placement, with ideal clocks, the deepest spine load sees the released
-reset 2.16 ns after the clock edge, through the second stage (0.34 ns),
-the select, the root, three ``sg13g2_buf_8`` and one ``sg13g2_buf_4``. A
-lane's ``rst_n`` is two buffers from the select. The root's net runs about
-300 um from the centre to each lane buffer, and the repair reports that
-switching neighbours could move it by up to 0.64 of the supply. It is held
-as built, and no noise analysis of the block was run. The top's side of
-the lanes' ``rst_n`` is 0.98 ns against its budget of 3.0 ns in ``make
-boundary-timing`` on sign-off's parasitics.
+A lane's ``rst_n`` is three buffers from the select. In release 1.3 the
+root's net ran about 300 um from the centre to each lane buffer, and the
+repair reported that switching neighbours could move it by up to 0.64 of
+the supply. In release 1.4 the glitch estimate flags no net of the tree
+(section 8).
 
 2.5 Power grid
 --------------
@@ -487,10 +498,17 @@ Top reset branches                one net for each lane's ``rst_n``, driven
                                   by a buffer within 40 um of the pin, at
                                   most 8 loads, synchroniser flops in the
                                   spine's centre region
-Scan                              no plain flop, every scan flop on a chain
-                                  from ``scan_in`` to ``scan_out``, one
-                                  clock domain a chain, 4 lane and 5 top
-                                  chains, lengths within 5%
+Scan                              no plain flop, every design scan flop
+                                  on a chain from ``scan_in`` to
+                                  ``scan_out``, one clock domain a chain,
+                                  4 lane and 5 top chains, lengths within
+                                  5%
+Spare groups                      at least one in each region, each with
+                                  its 18 cells, FIXED, inside one region,
+                                  every input on its own tie and every
+                                  output open, no logic cell farther than
+                                  106.1 um from a group, no spare flop on
+                                  a chain
 Routing layers                    lane signals to Metal5 with supply pins
                                   on TopMetal1, top to TopMetal2
 ================================  =========================================
@@ -498,39 +516,39 @@ Routing layers                    lane signals to Metal5 with supply pins
 4 Placement results
 ===================
 
-The following table gives both levels of release 1.3 after global
-placement, detailed placement and repair in the build of flow ``73620b7``,
-beside release 1.2.1, timed at slow_1p08V_125C with ideal clocks, 5%
-derates and 0.25 ns of setup uncertainty, on placement parasitics. The
-utilization of release 1.2.1 is the floorplan check on the placed DEFs of
-its lane and of the top of release 1.1, which its ECO kept, and the top's
-slack is that of the placed top of release 1.2.1 (commit ``fe224ef``). A
-dash marks a figure that was not recorded for release 1.2.1.
+The following table gives both levels of release 1.4 after global
+placement, detailed placement and repair in the working build, beside
+release 1.3 (flow ``73620b7``), timed at slow_1p08V_125C with ideal clocks,
+5% derates and 0.25 ns of setup uncertainty, on placement parasitics, with
+the test pins held at their functional values. Cells, cell area and
+utilization count the spare groups, which stand in the rows like any
+other cell.
 
 =====================  ================  ================  ================  ================
-Figure                 kfp_lane 1.3      kfp_lane 1.2.1    kfp_top 1.3       kfp_top 1.2.1
+Figure                 kfp_lane 1.4      kfp_lane 1.3      kfp_top 1.4       kfp_top 1.3
 =====================  ================  ================  ================  ================
-Die (um)               1008.5 x 899.6    1110.2 x 994.1    2568.5 x 1837.1   2839.7 x 2026.1
-Placed cells           25,055            -                 37,591            -
-Cell area (um2)        405,664           -                 527,270           -
-Free core (um2)        586,965           -                 752,369           -
-Utilization            69.1%             52.4%             70.1%             53.4%
-Worst region           69.1% (band and   -                 71.5% (north      -
-                       east strip)                         half)
-Worst slack            +0.424 ns         -                 -0.735 ns         -1.321 ns
-Total negative slack   0                 -                 -42.4 ns          -89.9 ns
+Die (um)               1008.5 x 899.6    1008.5 x 899.6    2568.5 x 1837.1   2568.5 x 1837.1
+Placed cells           25,918            25,055            38,368            37,591
+Spare cells            648 (36 groups)   -                 846 (47 groups)   -
+Cell area (um2)        416,572           405,664           540,896           527,270
+Free core (um2)        586,965           586,965           752,369           752,369
+Utilization            71.0%             69.1%             71.9%             70.1%
+Worst region           71.2% (band)      69.1% (band and   73.9% (north      71.5% (north
+                                         east strip)       half)             half)
+Worst slack            +0.362 ns         +0.424 ns         -0.570 ns         -0.735 ns
+Total negative slack   0                 0                 -25.9 ns          -42.4 ns
 =====================  ================  ================  ================  ================
 
-The figures are the same with the test pins free and with them held at
-their functional values, but for the top's total negative slack, which
-reads -42.6 ns with the pins free. The lane's worst path is the tracer
-step of tracer 1, from ``next_q`` to ``s1_length``. The top's worst paths
-run through 39 cells of the sharing loop of ``siddon_setup``, from
-``factor_q`` to ``s1_q``. The tighter placement leaves the placer less
-room to spread that loop, yet it reads 0.59 ns better than in release
-1.2.1. The repair after the clock tree closes it (section 6). The
-top is timed with the lane's Liberty view, so paths inside the lanes are
-left out and the top's figures are estimates.
+The spare groups add 1.7 points to the lane and 1.7 to the top, and both
+levels stay within the 3 points that the check allows. The lane's east
+strip places at 70.6% and the top's centre and south regions at 71.2% and
+70.9%. At placement the lane's worst path is the recovery of a register in
+tracer 2's output queue from ``rst_n``, and the top's is the recovery of
+``siddon_setup``'s step select from the core reset, before the top's tree
+is built. The repair after the clock
+tree closes both (section 6). The top is timed with the lane's Liberty
+view, so paths inside the lanes are left out and the top's figures are
+estimates.
 
 5 Clock tree and routing
 ========================
@@ -553,7 +571,9 @@ are timed against the gate's own clock pin, which is the earliest point of
 the tree.
 
 The following table gives the trees of release 1.3 at the slow corner, the
-lane's in flow ``73620b7`` and the top's in flow ``12a2368``. The top's
+lane's in flow ``73620b7`` and the top's in flow ``12a2368``. Release 1.4
+builds them with the same settings and the same sinks, since the spare
+flops' clock pins are tied and join no tree. The top's
 ``clk`` tree is balanced against the lanes' insertion delay, so its
 latency spans the lanes' pins and the top's own registers.
 
@@ -582,14 +602,14 @@ finishes quickly, and the stage stops on any gcell edge over that reduced
 capacity. At 70% utilization the global route has less spare capacity than
 at 52%, so every change of the layout is judged at global route before
 detailed routing. The following table gives the share of each layer's
-tracks that is held back in release 1.3.
+tracks that is held back in release 1.4.
 
 ===========  ======  =====
 Layer        Lane    Top
 ===========  ======  =====
-Metal2       0.50    0.15
+Metal2       0.50    0.10
 Metal3       0.35    0.25
-Metal4       0.15    0.10
+Metal4       0.10    0.05
 Metal5       0.15    0.05
 TopMetal1    --      0.15
 TopMetal2    --      0.15
@@ -602,8 +622,10 @@ and 0.50, top 0.25 and 0.30). The top holds back less on Metal3 and Metal5,
 because the image port crosses the 22.68 um channel between the eastern
 lanes on those two layers, and less on Metal2, because the lane edge halves
 the gcells beside the port groups and the broadcast buses run upright there.
-The following table gives the two settings that release 1.3 changes, each
-after a global route that stopped with one gcell edge one track over.
+The following table gives the settings that releases 1.3 and 1.4 changed,
+each after a global route that stopped with gcell edges one track over
+(``outlines_13.rst``, ``tapeout_14.rst``). The column heads give the
+setting before and after the change.
 
 =====  ======  =====  ====  =====================================================
 Level  Layer   1.2.1  1.3   Reason
@@ -616,27 +638,44 @@ top    Metal4  0.15   0.10  In the top of flow ``73620b7`` one edge at the
                             table's pin edge meets the densest part of
                             ``siddon_setup``, was one track over with Metal4
                             half used
+lane   Metal4  0.15   0.10  With the spare groups (release 1.4) one edge at bank
+                            1's north-east corner, where the band's nets turn
+                            south into the strip, was one track over with 40%
+                            of Metal4 used
+top    Metal4  0.10   0.05  With the spare groups (release 1.4) single edges
+                            along the table's north edge, in gcells that the
+                            table cuts, were one track over
+top    Metal2  0.15   0.10  With the spare groups (release 1.4) one edge at the
+                            west channel's mouth, which the lane edge cuts,
+                            was one track over
 =====  ======  =====  ====  =====================================================
 
-With these settings both levels route with no overflow. The following table
-gives the share of each layer's reduced capacity that the global route
-uses, the lane's in flow ``73620b7`` and the top's in flow ``12a2368``.
+With these settings both levels route with no overflow. The following
+table gives the share of each layer's reduced capacity that the global
+route uses, in release 1.4 (working build) and release 1.3 (the lane in
+flow ``73620b7``, the top in flow ``12a2368``).
 
-===========  ======  ======
-Layer        Lane    Top
-===========  ======  ======
-Metal2       33.5%   26.7%
-Metal3       32.2%   29.5%
-Metal4       37.2%   46.9%
-Metal5       21.7%   23.3%
-TopMetal1    --      26.8%
-TopMetal2    --      0.2%
-===========  ======  ======
+===========  ========  ========  ========  ========
+Layer        Lane 1.4  Lane 1.3  Top 1.4   Top 1.3
+===========  ========  ========  ========  ========
+Metal2       34.3%     33.5%     24.9%     26.7%
+Metal3       34.0%     32.2%     29.2%     29.5%
+Metal4       37.1%     37.2%     44.2%     46.9%
+Metal5       23.8%     21.7%     24.2%     23.3%
+TopMetal1    --        --        30.6%     26.8%
+TopMetal2    --        --        0.2%      0.2%
+===========  ========  ========  ========  ========
+
+The top's Metal2 and Metal4 shares fall because their capacity grew with
+the smaller reductions.
 
 The fullest gcells lie in the lane's east strip at the height of bank 1's
 north edge, where 0.1% of the die is over what the detailed router can
 fill (105% at most), and at the top beside the reciprocal table's
-north-east corner, where 0.3% of the die is over it (110% at most). Every
+north-east corner, where 0.3% of the die is over it (110% at most). In
+release 1.4 the fullest lane gcells lie at the north end of the port group
+(104%) and the fullest top gcells at the east channel's mouth (112%), with
+0.1% and 0.3% of the die over. Every
 signal input of the lane gets an antenna diode beside its pin inside the
 lane, 247 in all, which the lane's abstract gives as diffusion area on the
 pin, since the router's own check had passed five nets at lane pins whose
@@ -649,55 +688,287 @@ routed DEF and the cells', SRAMs' and lane's own layouts.
 6 Routed results
 ================
 
-The following table gives both levels of release 1.3 as routed, the lane
-by flow ``73620b7`` and the top by flow ``12a2368``, beside release 1.2.1,
-timed on extracted wires with 5% derates and 0.25 ns of setup uncertainty.
-The flow's figures are at slow_1p08V_125C for setup and fast_1p32V_m40C for
-hold, with ``scan_en`` free. Release 1.2.1 is the lane and the top of
-release 1.1 as routed by flow ``b536456`` (RTL ``1b2e196``), with the 29
-cells of the release 1.2 ECO added to the top. Its flow figures are those
-of the top of release 1.1, and its sign-off figures are from the whole runs
-of the lane at ``3e2bd69`` and of the ECO top at ``3d93fc2``, where cells
-and area are counted without fill. The cells and area of release 1.3 are
-counted in the routed DEFs without fill and decap, and its utilization
-after routing is the floorplan check on the routed DEFs, without antenna
-diodes.
+The following table gives both levels of release 1.4 as routed in the
+working build, beside release 1.3 (the lane by flow ``73620b7``, the top by
+flow ``12a2368``), timed on extracted wires with 5% derates and 0.25 ns of
+setup uncertainty. The flow's figures are at slow_1p08V_125C for setup and
+fast_1p32V_m40C for hold, with ``scan_en`` free. Cells and utilization
+after routing are the floorplan check on the routed DEFs, which counts the
+spare groups, the antenna diodes and the tree and repair cells but not
+the fill cells.
 
 =====================================  ==============  ==============  ==============  ==============
-Figure                                 kfp_lane 1.3    kfp_lane 1.2.1  kfp_top 1.3     kfp_top 1.2.1
+Figure                                 kfp_lane 1.4    kfp_lane 1.3    kfp_top 1.4     kfp_top 1.3
 =====================================  ==============  ==============  ==============  ==============
-Cells, without fill                    25,883          26,523          38,105          39,257
-Cell area                              423,555 um2     432,929 um2     545,073 um2     550,030 um2
-Utilization placed                     69.1%           52.4%           70.1%           53.4%
-Utilization routed                     71.9%           -               72.4%           55.7%
-Worst region routed                    72.0% (band)    -               74.3% (north    -
-                                                                       half)
-Setup WNS after the tree               +0.474 ns       +0.583 ns       +0.296 ns       +0.244 ns
-Hold WNS after the tree                +0.101 ns       +0.100 ns       +0.101 ns       +0.102 ns
-Setup WNS at global route              +0.494 ns       +0.611 ns       +0.395 ns       +0.433 ns
-Hold WNS at global route               +0.033 ns       +0.030 ns       +0.107 ns       +0.132 ns
-Setup WNS routed                       +0.546 ns       +0.614 ns       +0.366 ns       +0.408 ns
-Hold WNS routed                        +0.037 ns       +0.068 ns       +0.129 ns       +0.127 ns
-Setup and hold WNS, sign-off           see below       +0.673, +0.048  see below       +0.311, +0.100
+Cells, without fill                    26,883          25,883          38,967          38,103
+Utilization placed                     71.0%           69.1%           71.9%           70.1%
+Utilization routed                     74.6%           71.9%           74.0%           72.4%
+Worst region routed                    74.7% (band)    72.0% (band)    77.1% (north    74.3% (north
+                                                                       half)           half)
+Setup WNS after the tree               +0.504 ns       +0.474 ns       +0.220 ns       +0.296 ns
+Hold WNS after the tree                +0.100 ns       +0.101 ns       +0.101 ns       +0.101 ns
+Setup WNS at global route              +0.447 ns       +0.494 ns       +0.321 ns       +0.395 ns
+Hold WNS at global route               +0.027 ns       +0.033 ns       +0.100 ns       +0.107 ns
+Setup WNS routed                       +0.440 ns       +0.546 ns       +0.347 ns       +0.366 ns
+Hold WNS routed                        +0.040 ns       +0.037 ns       +0.110 ns       +0.129 ns
 Total negative slack                   0               0               0               0
 Global-route overflow                  0               0               0               0
 Router violations                      0               0               0               0
-Wire length                            1.18 m          1.36 m          1.95 m          2.21 m
 =====================================  ==============  ==============  ==============  ==============
 
-Sign-off's setup and hold WNS of release 1.3 are +0.599 ns and +0.027 ns for
-the lane and +0.431 ns and +0.111 ns for the top. The wire is 14% shorter in
-the lane and 12% shorter at the top than in release 1.2.1.
+XXSO sign-off figures and wire length of the record runs go here.
 
-In the flow the worst setup path of each level runs from ``scan_en``
-through a scan-out gate to a ``scan_out`` port (lane +0.546 ns, top
-+0.366 ns), which sign-off's functional mode holds constant. The lane's
-next is the read of bank 1 into its capture registers (+0.600 ns). The
-lane's hold figures are against data 0.1 ns ahead of its clock edge at the
-stream inputs (timing constraints, section 3.5), and its worst hold
-endpoint is the port register of ``ray_valid`` (+0.037 ns). In release
-1.2.1 sign-off read the lane's hold 0.020 ns below the flow's. Before
-repair the tree left the lane's hold at -0.284 ns in ``func`` and
--0.670 ns in ``shift``, the latter into bank 1's data inputs, and the
-top's setup at -0.771 ns, in the sharing loop of ``siddon_setup``, and its
-shift hold at -1.685 ns, into the data inputs of response copy B.
+In the flow both levels' worst setup paths are recovery checks. The
+lane's runs from ``rst_n`` through the lane's reset buffers to
+``u_image_memory.word_q[11]``, and the top's from the core reset's second
+stage through the planned tree to a register of ``siddon_setup``'s queue.
+The lane's hold figures are against data 0.1 ns ahead of its clock edge at
+the stream inputs (timing constraints, section 3.5), and its worst hold
+endpoint is the port register of ``ray_valid``. The lane's setup falls by
+0.067 ns at the global route, where the design repair that now follows
+every global route puts 136 buffers on nets over a limit (section 8).
+
+7 Spare cells
+=============
+
+7.1 Group
+---------
+
+A spare group holds the cells that a later change in the metal layers alone
+is most likely to need. The following table gives one group, which
+``flow/lib/spare_group.tcl`` defines and both levels place in two rows of
+cells.
+
+====================  =====  ===========  =========================================
+Cell                  Count  Row of the   Inputs
+                             group
+====================  =====  ===========  =========================================
+``sg13g2_sdfrbpq_1``  2      0 and 1      ``D``, ``SCD``, ``SCE``, ``CLK`` low,
+                                          ``RESET_B`` high
+``sg13g2_mux2_1``     1      0            low
+``sg13g2_nand2_1``    2      0            low
+``sg13g2_xor2_1``     1      0            low
+``sg13g2_buf_4``      1      0            low
+``sg13g2_nor2_1``     2      1            low
+``sg13g2_a21oi_1``    1      1            low
+``sg13g2_o21ai_1``    1      1            low
+``sg13g2_inv_2``      2      1            low
+``sg13g2_tielo``      4      0 and 1      holds 7, 7, 8 and 8 pins
+``sg13g2_tiehi``      1      0            holds the two ``RESET_B``
+====================  =====  ===========  =========================================
+
+The group takes 72.0 um of row, 38.9 um in its first row and 33.1 um in
+its second, and 272.2 um2. Every input is held by a tie cell of its own
+group and every output is open. The flops' clock pins are tied low rather
+than joined to a tree, so the clock trees, their power and skew are those
+of release 1.3, and sign-off's constrained check passes a register whose
+clock pin is tied. The flops are the block's own resettable scan flop and
+sit in reset. They are on no scan chain, since an unused flop has nothing
+to test. A change that uses one joins its clock pin to a leaf of the
+domain that it serves and, where needed, its scan pins to a chain.
+
+Each instance is named ``spare_<group>_<role>`` and each tie net
+``spare_<group>_<tie>_net``. The flow, the floorplan check, the scan shift
+check and the spare map find the groups by that name alone.
+
+7.2 Grid, count and reach
+-------------------------
+
+Groups stand on a grid over the logic regions of each level, the lane's
+band and east strip and the spine's north, centre and south regions
+(sections 1.3 and 2.3). Each region is split into as many columns and rows
+as a pitch of 150 um needs, rounded up, and a group stands at the free
+place nearest the centre of each grid cell, within that cell. With grid
+cells of at most 150 by 150 um, no point of a region lies farther than
+half the cell's diagonal from the cell's centre, 106.1 um. The following
+table gives the grids.
+
+===========  ===================  ===========  ==================  ======
+Region       Size (um)            Grid         Grid cell (um)      Groups
+===========  ===================  ===========  ==================  ======
+band         784.48 x 509.40      6 x 4        130.7 x 127.3       24
+east strip   214.40 x 892.08      2 x 6        107.2 x 148.7       12
+north        532.32 x 749.6       4 x 5        133.1 x 149.9       16
+centre       532.32 x 322.7       4 x 3        133.1 x 107.6       12
+south        532.32 x 749.6       4 x 5        133.1 x 149.9       19
+===========  ===================  ===========  ==================  ======
+
+Four grid cells of the north region lie under the response copies and one
+of the south region under the reciprocal table, and those get no group.
+The lane holds 36 groups (648 cells, 9,798 um2) and the spine 47 (846
+cells, 12,792 um2), about 2.5% and 2.2% of each level's placed cells and
+1.7 points of each level's utilization (section 4).
+
+A group is kept from places where it would crowd the routes or meet a
+cell that the flow places later. It keeps 20 um from every SRAM and lane,
+beyond their halos, because a group 5 um above the reciprocal table left
+the top's global route one track over on Metal4 and TopMetal1. The lane's
+groups keep 50 um from the port group's edge and its north end, where the
+port buffers and capture registers pack and every port net turns west. The
+top's keep out of the band between the channels, where the image bus
+enters the spine, and clear of the reset tree's root, lane drivers and
+branch buffers, which are placed at fixed points after global placement.
+
+The floorplan check measures the reach from each placed logic cell to the
+nearest group's outline. The farthest cell is 87.9 um from a group in the
+lane and 96.9 um at the top (103.5 and 109.3 um to the group's centre),
+against the 106.1 um of the grid.
+
+7.3 Placement and checks
+------------------------
+
+The groups are created in the placement stage after the floorplan, the
+grid and the reset synchroniser's placement, and before global placement.
+They are fixed and dont-touch with their tie nets, so that the placer, the
+repairs, the tie sharing, the scan stitch and the timing steps leave them
+as they are. The floorplan check holds each region to at least one group,
+each group to its 18 cells, fixed and inside one region, every input to
+its own tie and every output open, and the reach to 106.1 um. It and the
+scan shift check take the spare flops off the chain count by the same
+query and report them apart. The following table gives the planted inputs
+that the checks must fail on, each a target joined to ``make
+check-planted``.
+
+==================================  ===========================  ==================================
+Planted input                       Checks that fail             Target
+==================================  ===========================  ==================================
+lane east strip without groups      floorplan                    ``check-planted-spare-region``
+top centre without groups           floorplan                    ``check-planted-spare-region``
+a group without its XOR gate        floorplan                    ``check-planted-spare-group``
+a spare flop stitched into a chain  floorplan, scan shift        ``check-planted-spare-chain``
+a design flop passed over           floorplan, scan shift        ``check-planted-scan-off-chain``
+a group without its XOR gate        spare map                    ``check-planted-spare-map``
+==================================  ===========================  ==================================
+
+8 Control nets
+==============
+
+8.1 Nets
+--------
+
+A glitch on a clock, an asynchronous reset, scan enable or test mode
+changes state where a glitch on a data net does not. Each level lists
+these nets by query in ``flow/lib/control_nets.tcl``. The following table
+gives them in the working build of release 1.4.
+
+=====================================================  ========  ========
+Class                                                  kfp_lane  kfp_top
+=====================================================  ========  ========
+Clock trees, forward from the clock ports through       506       555
+buffers, inverters and clock gates
+Asynchronous resets, back from every set, reset and     676       605
+lane ``rst_n`` pin through buffers and inverters
+Scan enable tree                                        704       626
+Test mode tree                                          1         13
+=====================================================  ========  ========
+
+The reset nets cover the core reset tree, the lanes' ``rst_n``
+distribution and ``hresetn``'s tree at the top, and the lane's ``rst_n``
+tree inside the lane.
+
+8.2 Glitch estimate of the reset nets
+-------------------------------------
+
+The layout tool's design repair estimates, for each net ahead of a set or
+reset pin, how far switching neighbours could move it, and warns where it
+cannot cure a net. In a reading session that saves nothing, every net is
+held from repair, so the warning names the worst net, which is then freed
+and repaired before the next reading, until no net is named. ``make
+check-control-nets`` reads so after the global route and on the final
+database of each level, and fails on any named net. Release 1.3's top read
+two nets at its global route, the worst ``hresetn``'s bypass select
+(``u_ahb_regs._043_``) at 0.90 of the supply, and its flow logs named the
+core reset's root at 0.64. Release 1.4 reads none at either level, and no
+stage log of either level names a net. The cures, each at its cause, are:
+
+* one driver for each lane branch beside the root, so that no net runs
+  from the centre to two lanes (the root's 0.64),
+* leaf groups of the reset tree within 100 um (a leaf whose loads lay
+  790 um apart read 0.63),
+* ``sg13g2_buf_16`` on the tree's trunk levels (a trunk on
+  ``sg13g2_buf_8`` read 0.62),
+* the design repair after every global route, which cures the nets that
+  the global routes leave open, such as ``hresetn``'s select.
+
+8.3 Coupling of clocks, scan enable and test mode
+-------------------------------------------------
+
+The estimate covers only the nets ahead of set and reset pins. The others
+are judged by their largest coupling to one neighbour against their own
+capacitance with pins, on extraction with couplings kept. That share is
+the part of a neighbour's full swing that reaches a net left floating, the
+upper bound of the glitch, since a driven net is pulled back. A net at a
+quarter of the supply or more, 0.30 V of 1.2 V, or about half the
+switching threshold of the kit's gates, is spaced. After the detailed
+route each clock, scan enable or test mode net at or over 0.25 gets a
+non-default rule of double spacing and is routed again. A net on a port is
+the inner end of a net that the level above drives, and is judged there
+with that level's wire and driver.
+
+The clock nets keep the rule that the tree builder gives their upper
+levels, and none reaches the share, the largest being 0.09 in the lane and
+0.12 at the top (0.14 and 0.14 in release 1.3).
+At the lane four scan enable nets in the image memory and the tracers read
+0.26 to 0.44 and were spaced, after which they read 0.06 to 0.15 at
+unchanged slack. The top has none. After the cure no clock, scan enable or
+test mode net of either level reaches 0.25, the largest being a lane scan
+enable net at 0.248 and a top test mode net at 0.21. The layout tool's crosstalk
+repair of data nets stays off, and no noise analysis of data nets was run.
+
+The following table gives the nets before and after, from ``make
+check-control-nets`` on the working build of release 1.4 and the same
+reading of the release 1.3 databases.
+
+=================================================  =================  =================
+Figure                                             Release 1.3        Release 1.4
+=================================================  =================  =================
+Reset nets named by the glitch estimate, lane      0                  0
+Reset nets named by the glitch estimate, top       2 at global route  0
+                                                   (0.90 at worst)
+Clock, scan enable and test mode nets at or over   1                  0
+0.25, lane (final)
+Clock, scan enable and test mode nets at or over   0                  0
+0.25, top (final)
+Nets with the control-net rule                     0                  4 (lane)
+=================================================  =================  =================
+
+9 Fill
+======
+
+Both GDS carry metal and front-end fill in their own top cell, made by
+``scripts/fill_gds.py`` from the kit's fill rules after the GDS merge. The
+filled GDS is the hand-off GDS and sign-off's GDS at both levels, and the
+top merges the lane's filled GDS. Activ and GatPoly fill go only where no
+cell or macro stands, since the row fill cells already carry dummy Activ
+and GatPoly. Metal fill covers Metal1 to Metal5 and TopMetal1 in the lane
+and Metal1 to TopMetal2 at the top, where TopMetal2 is the only layer
+filled over the lane instances. The lane's fill keeps the kit's fill
+spacing from its die edge, 0.42 um on Metal1 to Metal5 and 3 um on
+TopMetal1, and the top's fill keeps the same distance from each lane
+outline, because the top routes at minimum spacing along the lanes' edges.
+The following table gives the share of the die that each level's fill
+covers in the working build.
+
+===========  ========  ========
+Layer        kfp_lane  kfp_top
+===========  ========  ========
+Metal1       8.6%      3.7%
+Metal2       18.5%     5.6%
+Metal3       16.1%     4.9%
+Metal4       21.1%     5.0%
+Metal5       37.4%     9.7%
+TopMetal1    36.5%     2.6%
+TopMetal2    --        20.9%
+Activ        --        1.0%
+===========  ========  ========
+
+The lane has no TopMetal2, and the top's straps cross the four lanes at
+different offsets, so the kit's global TopMetal2 density of at least 25%
+can be met only at the top. Density is therefore judged at the top, on the
+merged GDS with every lane layer in place, by sign-off's density rules in
+``kfp_top`` and by ``make check-density``, which gives each layer's global
+density and worst 800 um window at the die and over each lane outline
+(``runs/fill_14.rst``). The lane's DRC and LVS run on its filled GDS
+without the density rules. Fill adds capacitance that sign-off's
+extraction from the DEF does not see, and ``make fill-timing`` bounds its
+effect (``runs/fill_timing_14.rst``).
