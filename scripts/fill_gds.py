@@ -258,7 +258,9 @@ for name in fill_layers:
 
     # Lines of the minimum filler space cut what is left into pieces no wider
     # than the maximum filler width, and an opening by the minimum width
-    # drops slivers.
+    # drops slivers. An opening can split a piece at a narrow neck into two
+    # parts closer than the filler space, so every piece that a width, space
+    # or notch check flags is dropped.
     pitch = pattern["max_width"] + pattern["min_space"]
     cuts = pya.Region()
     x = die.left + um(pattern["max_width"])
@@ -275,9 +277,13 @@ for name in fill_layers:
     script = (f"var allowed = (usable & _frame) - ({joined('shapes', shapes)}).sized(space); "
               f"var big = large.inside(allowed); "
               f"var rest = allowed - big.sized(gap) - cuts; "
-              f"_output(kept, big + rest.sized(-half).sized(half), false)")
+              f"var pieces = rest.sized(-half).sized(half); "
+              f"var flagged = pieces.width_check(width).edges + pieces.space_check(gap).edges "
+              f"+ pieces.notch_check(gap).edges; "
+              f"_output(kept, big + pieces.not_interacting(flagged), false)")
     fill = run_tiles(name, {"usable": usable, "large": large, "cuts": cuts, "shapes": shapes}, script,
-                     {"space": um(space), "gap": um(pattern["min_space"]), "half": half})
+                     {"space": um(space), "gap": um(pattern["min_space"]), "half": half,
+                      "width": um(pattern["min_width"])})
     top_cell.shapes(layer_index(layer, FILLER)).insert(fill)
     results[name] = (fill.count(), fill.area() / die.area(), time.time() - begun)
     print(f"fill_gds: {name:10} {fill.count():8d} shapes  {100 * results[name][1]:5.1f}% of the die  "
