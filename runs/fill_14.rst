@@ -129,11 +129,47 @@ M3Fil.c alone (0.37 um)::
     check-planted: fill_lane_edge fails as it must
       Violated rules are : {'M3Fil.c'}
 
-4 Not run
+4 Sign-off of the filled lane
+============================
+
+``signoff run signoff/kfp_lane.toml --only drc,lvs`` (3 threads) ran on
+the lane's filled GDS of ``0cb2264`` with the 1.3 netlist and DEF. LVS
+passed (10 of 10 items, 432 s), so no fill shape touches a net. DRC, which
+also runs the kit's extra rules, failed on the filler width and space of
+Metal2 to Metal5, in 1015 s::
+
+    fail rule/M2Fil.a1: 528 of 'Min. Metal2:filler width = 1.00' at (799.44, 676.20) in kfp_lane
+    fail rule/M2Fil.b: 469 of 'Min. Metal2:filler space = 0.42' at (82.56, 445.41) in kfp_lane
+    fail rule/M3Fil.a1: 384, M3Fil.b: 198, M4Fil.a1: 110, M4Fil.b: 37, M5Fil.a1: 60, M5Fil.b: 30
+
+The main rules check only the filler's largest width and its space to
+drawn metal, so the earlier runs could not see this. The markers lie on
+the pieces between wires. The opening that drops slivers also cuts a
+piece at a narrow neck into two parts, as close as 0.085 um, and leaves
+some parts narrower than 1 um across a 5 nm jog. Commit ``f5db2f4`` drops
+every piece that a width, space or notch check flags. A flat check of the
+lane's filler shapes with the same figures gives the counts of sign-off
+on the old GDS and none on the new one.
+
+==========  ======================  ======================
+Layer       Width, space (0cb2264)  Width, space (f5db2f4)
+==========  ======================  ======================
+Metal2      528, 469                0, 0
+Metal3      384, 198                0, 0
+Metal4      110, 37                 0, 0
+Metal5      60, 30                  0, 0
+==========  ======================  ======================
+
+The lane's Metal2 fill falls from 19.1% to 18.4% of its die, Metal3 from
+17.5% to 17.1%.
+
+5 Not run
 =========
 
-The kit's main rules were run on the filled top only in their filler
-tables, and its extra rules on neither level. The effect of fill on
+Sign-off's drc was not run again on the lane's GDS of ``f5db2f4``, and
+the kit's main rules ran on the filled top only in their filler tables,
+with its extra rules on neither level. The figures of sections 1 to 3 are
+those of ``0cb2264``. The effect of fill on
 setup and hold was not estimated. The make rules for the filled GDS were
 run with ``make -o`` on the copied 1.3 ``final.gds`` and ``final.odb``,
 so the flow before the GDS merge was not rebuilt.
