@@ -161,7 +161,11 @@ Metal5      60, 30                  0, 0
 ==========  ======================  ======================
 
 The lane's Metal2 fill falls from 19.1% to 18.4% of its die, Metal3 from
-17.5% to 17.1%.
+17.5% to 17.1%. With both levels filled again by ``f5db2f4`` and the top
+merged from the new lane GDS, the flat check finds no marker on any filler
+layer of the top either, and ``make check-density`` passes (9 min 37 s at
+4 threads) with Metal2 at 37.9% globally and 34.8 to 39.0% in its windows,
+Metal3 at 39.7%, and every other layer within 0.2 point of section 2.
 
 5 Not run
 =========
