@@ -7,11 +7,16 @@ kakapo-fp is delivered as one hard macro, ``kfp_top``, of 2568.48 by
 ``kfp_lane``, three SRAM macros of its own and eight in the lanes. It runs
 ``clk`` at 125 MHz (8.0 ns) at the slow corner (1.08 V, 125 C) and
 ``hclk`` at 50 MHz. These notes are the block's datasheet for chip
-integration at release 1.3, which has the function, ports and timing of
-release 1.2.1 in outlines 18% smaller (section 10). Ports, registers,
-streams and resets are defined in the interface reference, and the
-floorplan in the floorplan document. Layout figures of release 1.3 come
-from the build of flows ``73620b7`` (lane) and ``12a2368`` (top).
+integration at release 1.4, the tape-out database. Release 1.4 is the
+design of release 1.3, which has the function, ports and timing of release
+1.2.1 in outlines 18% smaller, with spare cells for metal-only changes
+(section 7.1), cures on the clock, reset and test nets (section 5.1), and
+fill that meets the kit's density rules (section 3.1). Its outline, pins,
+ports and port budgets are those of release 1.3 (section 10). Ports,
+registers, streams and resets are defined in the interface reference, and
+the floorplan in the floorplan document. Layout figures of release 1.3
+come from the build of flows ``73620b7`` (lane) and ``12a2368`` (top), and
+those of release 1.4 from the build of flow ``0555ecc``.
 
 1 Hand-off views
 ================
@@ -40,9 +45,10 @@ the top's slow, typical and fast views (lane 1.85, 1.18 and 0.79 ns), in
 the build of flow ``12a2368``. The parasitics come from the kit's nominal
 rules, which sign-off scales by 1.12 and 0.88 for its maximum and minimum
 corners. The GDS holds the four lanes, the SRAMs and the standard cells
-merged, and the netlist holds ``kfp_lane`` as a module of its own. The
-lane's views are built the same way under build/kfp_lane/views and are
-read by the top's flow and sign-off.
+merged, with the fill of both levels (section 3.1), and the netlist holds
+``kfp_lane`` as a module of its own. The netlist, parasitics and DEF carry
+no fill. The lane's views are built the same way under build/kfp_lane/views
+and are read by the top's flow and sign-off.
 
 The constraints of each mode are plain SDC, which a timer reads with the
 netlist, the parasitics and the kit's Liberty alone. Each file holds the
@@ -180,6 +186,67 @@ The block routes signals on Metal2 to TopMetal2, and the abstract obstructs
 every layer from Metal1 to TopMetal2 over the whole block. Signals reach
 the pins from outside the block on the layers in the pin table.
 
+3.1 Fill and density
+--------------------
+
+From release 1.4 the block is filled and meets the kit's density rules as
+``kfp_top``. Each level carries its fill in its own top cell, on the kit's
+filler datatype, drawn by ``scripts/fill_gds.py`` from the kit's fill
+rules. The filled GDS of each level is its hand-off GDS and the GDS that
+sign-off judges, and the top's GDS merges the lane's filled GDS. The chip
+must not fill over the block on any layer, and treats the block's outline
+as a keep-out for its own fill.
+
+A lane meets the density rules only inside ``kfp_top``. It has no
+TopMetal2 of its own, and the kit's global TopMetal2 density of at least
+25% (TM2.c) holds with no condition, so TopMetal2 is filled only at the
+top, over the lanes as well. The top's straps cross the four lane copies
+at different offsets, which is a second reason to fill that layer in the
+top alone. Density is therefore judged on the top's merged GDS with every
+lane layer in place (``[decks] density = true`` in ``kfp_top``'s sign-off
+configuration only), and the lane's DRC and LVS run on its filled GDS
+without density.
+
+The top routes at minimum spacing along each lane's outline, so the lane's
+fill keeps the kit's fill space from its own die edge and the top's fill
+keeps the same space from each lane outline. Metal fill keeps that space
+to every drawn shape of its layer, and Activ and GatPoly fill stands only
+outside every cell and block outline. The following table gives the fill
+of each layer, with its space and the share of each level's die that it
+covers in the filled GDS of the build of flow ``0555ecc``.
+
+==========  ==========  ===========  ===========  =========================
+Layer       Space (um)  Rule         Lane (%)     Top (%)
+==========  ==========  ===========  ===========  =========================
+Metal1      0.42        MFil.c       8.6          3.7
+Metal2      0.42        MFil.c       18.5         5.6
+Metal3      0.42        MFil.c       16.1         4.9
+Metal4      0.42        MFil.c       21.1         5.0
+Metal5      0.42        MFil.c       37.4         9.7
+TopMetal1   3.0         TM1Fil.c     36.5         2.6, outside the lanes
+TopMetal2   3.0         TM2Fil.c     none         20.9, over the lanes too
+Activ       1.1         AFil.c       none         1.0 (4,137 squares)
+==========  ==========  ===========  ===========  =========================
+
+Each Activ fill square is 3.4 um wide with a 1.4 um GatPoly bar across it.
+The lane takes no Activ fill, because its margin between core and die (one
+row and ten sites) is too narrow for a square 1.1 um from both sides, and
+its row fill cells already carry Activ and GatPoly. The top fills Activ
+only in its channels, macro halos and margins.
+
+``make check-density`` runs ``scripts/density_report.py`` on the filled
+top. It gives the global density and the worst 800 um window of each
+layer, at the die and over each lane outline, against the kit's bounds,
+and fails on a layer out of bounds or missing.
+
+.. Density table of the release 1.4 sign-off build, from make check-density
+.. (build/checks/density/kfp_top.rst), to be entered here.
+
+Sign-off extracts each level from its DEF, which carries no fill, so the
+views' timing and parasitics do not include it. The fill's effect on setup
+and hold is estimated in the timing constraints, section 7.2, and both
+levels keep more slack than that estimate.
+
 4 Power and static IR drop
 ==========================
 
@@ -255,10 +322,80 @@ Inside the block the synchronised core reset is carried by a buffer tree
 that the layout builds: the synchroniser at the centre of the spine, one
 branch for each lane ending in a buffer about 35 um from the lane's
 ``rst_n`` pin, and branches of at most eight loads for the spine's
-registers, 235 buffers in all (floorplan document, section 2.4). The tree
-is part of the routed netlist and of the views, and the chip needs to do
-nothing for it. The reset's timing at the block's pins, its minimum length
-and the first transfer after it are those of release 1.2.1.
+registers (floorplan document, section 2.4). In release 1.4 each lane
+branch has a driver of its own beside the root, so no net of the tree runs
+from the centre to two lanes. The spine's leaf groups span at most 100 um,
+and every trunk level above them is driven by ``sg13g2_buf_16``. The tree
+has 257 buffers in the final DEF of flow ``0555ecc``: 216 leaf buffers,
+32 trunk buffers, four lane drivers, the root and the four lane branch
+buffers (235 in release 1.3). The tree is part of the routed netlist and
+of the views, and the chip needs to do nothing for it. The reset's timing
+at the block's pins, its minimum length and the first transfer after it
+are those of release 1.2.1.
+
+5.1 Control nets
+----------------
+
+A glitch on a clock, an asynchronous reset, scan enable or test mode
+changes state where a glitch on a data net does not, so these nets are
+listed at both levels by query and judged on their own. Clock nets are
+traced forward from the clock ports through buffers, inverters and clock
+gates, reset nets back from every ``RESET_B`` and ``SET_B`` pin and every
+lane ``rst_n`` pin through buffers and inverters, and the ``scan_en`` and
+``test_mode`` trees forward from their ports. The following table gives
+their counts in the final databases of flow ``0555ecc``.
+
+========  ======  ======  =======  =========
+Level     Clock   Reset   scan_en  test_mode
+========  ======  ======  =======  =========
+kfp_lane  506     676     704      1
+kfp_top   555     605     626      13
+========  ======  ======  =======  =========
+
+Nets ahead of set and reset pins are judged by the layout tool's glitch
+estimate, read after the global route and on the final database with
+every net held, so that the estimate names each net that switching
+neighbours could flip instead of curing it. In release 1.3 it flagged the
+top's reset root at 0.64 of the supply in the flow, and the same reading
+of the 1.3 databases flagged two top nets, the worst hresetn's bypass
+select, which drives the ``hclk`` reset tree, at 0.90. The lane had none.
+Release 1.4 cures them in the reset tree (section 5) and by running the
+design repair after each global route, and no net is flagged at either
+level, after the global route or on the final database.
+
+The estimate covers no other net, so each clock, ``scan_en`` and
+``test_mode`` net is judged by its largest coupling to one neighbour over
+its own capacitance with pins. A net whose share is a quarter or more gets
+a non-default rule of double spacing (``control_space``) after the detailed
+route and is routed again. A quarter of the supply is the charge-sharing
+bound of an undriven net, about half the switching threshold. Port nets
+are judged at the level that drives them, since a lane's part of such a
+net is a short stub (the lane's ``test_mode`` stub reads 0.287 of its own
+3.5 fF). The top needed no rule. In the lane four ``scan_en`` nets got
+the rule, as the following table gives, with each share at the detailed
+route and on the final database.
+
+=======  ===================  ==========  ========
+Net      Neighbour at route   Before      After
+=======  ===================  ==========  ========
+net4618  net376               0.44        0.154
+net4662  net393               0.31        0.059
+net4630  net3650              0.29        0.061
+net2432  net4660              0.26        0.118
+=======  ===================  ==========  ========
+
+After the rule no clock, ``scan_en`` or ``test_mode`` net of either level
+reaches 0.25 (the lane's largest below the ports is 0.248). The clock
+nets read at most 0.086 in the lane and 0.118 at the top, so no clock net
+needed a rule of its own. The clock tree builder's own rule
+(``CTS_NDR_0``) stays on the upper levels of each tree, on 5 clock nets of
+the lane and 127 of the top. ``make check-control-nets`` reads both levels
+after the global route and on the final database, and fails on a flagged
+net or a share of 0.25 or more. Its planted case, the lane branches joined
+on a weak root, fails at 0.70 of the supply.
+
+The layout tool's crosstalk repair of data nets stays off, as in release
+1.3, and there is no noise sign-off of data nets.
 
 6 Port timing
 =============
@@ -300,6 +437,85 @@ each of chains 0 to 3. Each chain stays within one clock, and no lockup
 latch is used, because the repair meets hold on every shift path (in the
 routed flow, +0.053 ns in the lane and +0.129 ns at the top). The scan shift simulation of ``make check-scan`` on the routed
 netlists of release 1.3 gives a pass on every chain: chains 0 to 3 of 4,160, 4,160, 4,160 and 4,156 flops on ``clk`` and chain 4 of 92 on ``hclk``, each giving its single 1 after exactly its length.
+Release 1.4 keeps these chains, and the same check on the routed netlists
+of flow ``0555ecc`` gives the same pass. The spare flops of section 7.1
+are on no chain.
+
+7.1 Spare cells
+---------------
+
+Release 1.4 places spare groups over the logic of both levels, so that a
+later change can be made in the metal layers alone. Such a change keeps
+every layer up to and including Cont, so Activ, GatPoly, the wells, the
+implants and the contacts of release 1.4 are its base. The following
+table gives the 18 cells of a group, 272.2 um2 in 72.0 um of row over two
+rows.
+
+==================  =====  ===============================================
+Cell                Count  Inputs
+==================  =====  ===============================================
+sg13g2_sdfrbpq_1    2      ``RESET_B`` high, ``CLK``, ``D``, ``SCD`` and
+                           ``SCE`` low
+sg13g2_mux2_1       1      low
+sg13g2_nand2_1      2      low
+sg13g2_nor2_1       2      low
+sg13g2_xor2_1       1      low
+sg13g2_a21oi_1      1      low
+sg13g2_o21ai_1      1      low
+sg13g2_inv_2        2      low
+sg13g2_buf_4        1      low
+sg13g2_tielo        4      ties, 7, 7, 8 and 8 low pins
+sg13g2_tiehi        1      tie, the two ``RESET_B`` pins
+==================  =====  ===============================================
+
+Every input is held by a tie cell of its own group, at most eight pins a
+tie, and every output is open. With ``RESET_B`` high and the clock pin
+held low a spare flop never changes state, and the clock trees, clock
+power and skew are those of a design without spares. Each cell is named
+``spare_<group>_<role>`` and each tie net ``spare_<group>_<tie>_net``. The groups are placed before global
+placement, fixed and dont-touch, and the repair, the scan stitch and the
+timing steps leave them alone. They are in the netlist, DEF and GDS views
+of each level.
+
+Each logic region is split into a grid of cells of at most 150 um, and a
+group stands at the free place nearest each grid cell's centre, inside
+it. Groups keep 20 um from macros and lanes and keep out of the fixed
+points of the reset tree, of the band between the top's channels, and of
+the 50 um beside the lane's port group. The following table gives the
+groups of each level. The reach is the largest distance from a logic cell
+to the outline of its nearest group, against 106.1 um, half the diagonal
+of a 150 um grid cell.
+
+========  ==========  =========  ======  ======  ==========  ======
+Level     Region      Grid       Groups  Cells   Area (um2)  Reach
+========  ==========  =========  ======  ======  ==========  ======
+kfp_lane  band        6 x 4      24
+kfp_lane  east strip  2 x 6      12
+kfp_lane  all                    36      648     9,798       87.9 um
+kfp_top   north       4 x 5      16
+kfp_top   centre      4 x 3      12
+kfp_top   south       4 x 5      19
+kfp_top   all                    47      846     12,792      96.9 um
+========  ==========  =========  ======  ======  ==========  ======
+
+Four grid cells of the top's north region lie under the response copies
+and one of its south region at the reciprocal table, with no room for a
+group. The block holds 191 groups in all, four lanes and the top, with 382
+spare flops.
+
+A metal-only change that uses a spare flop joins its clock pin to a leaf
+of the clock tree of the domain that it serves, in place of its tie, and
+its ``RESET_B`` stays on its tie unless the change needs a reset. Where
+the flop must be tested, its ``SCD`` and ``SCE`` join a chain of the same
+clock, and that chain's length in section 7 grows with it. A spare gate's inputs are
+taken off their tie in the same way. ``make check-floorplan`` and ``make
+check-scan`` find the groups by name and report them apart from the
+chains.
+
+``make spare-map`` writes the maps below from each level's final DEF.
+Coordinates are in each level's own frame. A lane's groups are turned with
+the lane's placement (R0, MX, MY and R180, floorplan document, section
+2.1).
 
 .. begin top spare map
 .. Generated by scripts/spare_map.py from build/kfp_top/final.def. Do not edit.
@@ -465,14 +681,24 @@ sign-off. The following were not run, and stand open for the chip:
   timed, and no ATPG or fault coverage was run.
 * The parasitics view is nominal only, and no SPEF was written for the
   slow and fast corners.
-* Metal and active fill were not inserted, and sign-off's DRC did not check
-  density.
 * The drop in the chip's own grid up to the block's feed points is in
   neither level's analysis (section 4).
-* No noise analysis was run. The layout's repair reports the net from the
-  reset tree's root to the four lane branches, about 300 um to each, as one
-  whose neighbours' switching could move it by up to 0.64 of the supply,
-  and leaves it as built because the tree is held from repair.
+* Noise on data nets. The control nets are judged by the glitch estimate
+  and their coupling (section 5.1), but the layout tool's crosstalk repair
+  of data nets is off and no noise analysis or noise sign-off of data nets
+  was run.
+* The fill's effect on timing was only estimated, by timing each level's
+  database with metal fill held at the supply in place of the floating
+  GDS fill (timing constraints, section 7.2). The GDS fill itself was not
+  extracted, and sign-off and the views extract the DEF without fill.
+* No metal-only change was made on the release 1.4 database, so the spare
+  groups are checked by their placement, ties and reach alone
+  (section 7.1).
+
+From release 1.4 both GDS carry fill, and the top's sign-off checks the
+kit's density rules on the merged filled GDS (section 3.1). ``make
+signoff`` also runs ``make check-density``, ``make check-control-nets``
+and ``make fill-timing`` among its own checks.
 
 ``make signoff`` runs the stricter form of the kit's antenna deck, which
 judges each layer before the layers above join a diode, on the lane's GDS
@@ -494,8 +720,10 @@ Release  Commit     Change for the chip
                     routed top of 1.1, with outline, pins and port timing
                     kept
 1.2.1    fe224ef    tests and checks only, every netlist and layout of 1.2
-1.3      -          outlines 18% smaller at 70% utilization, same function,
+1.3      100edd4    outlines 18% smaller at 70% utilization, same function,
                     ports and budgets
+1.4      -          spare groups, control-net cures and fill, with the
+                    outline, pins, ports and budgets of 1.3
 =======  =========  ==========================================================
 
 Release 1.3 is a new layout of both levels from the RTL of release 1.2.1,
@@ -527,4 +755,30 @@ Core reset inside the block    repair buffer chains            planned tree, 235
 The placed cells of release 1.3 are four lanes of 25,883 and the top's own
 38,105, counted in the routed DEFs without fill and decap. Sign-off's
 setup and hold slack of the top of release 1.3 are +0.431 ns and +0.111 ns.
+
+Release 1.4 is the layout of release 1.3 made again from the same RTL,
+with spare groups, the control-net cures and fill. A chip that uses the
+views of release 1.3 keeps its outline, pin positions, feed points and
+port timing, and takes the new GDS, netlist and timing views. The
+following table gives what changes for the chip.
+
+=============================  ==============================  ==============================
+Item                           Release 1.3                     Release 1.4
+=============================  ==============================  ==============================
+GDS                            no fill                         filled at both levels, density
+                                                               judged at the top (section 3.1)
+Spare groups                   none                            36 a lane, 47 in the top, 382
+                                                               spare flops (section 7.1)
+Cells at placement, a lane     logic only                      25,918 and 38,368, of which 648
+and the top's own                                              and 846 are spare cells
+Utilization at placement,      69.1% and 70.1%                 71.0% and 71.9%
+lane and top
+Core reset tree                235 buffers, one root net to    257 buffers, one driver for
+                               the four lane branches          each lane branch (section 5)
+Control nets with a rule of    none                            four ``scan_en`` nets of the
+the project's own                                              lane (section 5.1)
+=============================  ==============================  ==============================
+
+The placed cells count the spare cells, which are added in the layout and
+not in the synthesized netlist.
 What section 9 lists as not checked holds for every release.
