@@ -2,7 +2,7 @@
 kakapo-fp block specification
 =============================
 
-Revision 1.3, for release 1.3 of the block.
+Revision 1.4, for release 1.4 of the block.
 
 kakapo-fp is the multi-ray detector-response forward projector of a
 preclinical PET reconstruction accelerator. For each crystal pair it traces
@@ -17,7 +17,12 @@ given in the interface reference.
 Release 1.3 has the function, ports and timing of release 1.2.1 in smaller
 outlines, placed at 70% standard-cell utilization (section 6). Its RTL,
 reference model and testbench are those of release 1.2.1, with
-``ERROR.SAMPLE_INSIDE`` part of the sources.
+``ERROR.SAMPLE_INSIDE`` part of the sources. Release 1.4 is the design of
+release 1.3 as a tape-out database: spare groups for later metal-only
+changes, cures on the clock, reset and test nets whose coupling could
+flip them, and fill that meets the kit's density rules at the top. It
+changes no RTL, reference model, testbench, outline or budget, and the
+integration notes give its layout for the chip.
 
 1 Data flow
 ===========
@@ -86,8 +91,8 @@ clock, as the testbench measured them in sign-off's bench runs of the top
 at commit ``3e2bd69``. Latency counts ``clk`` cycles from the transfer of a
 lone pair's first crystal beat to the transfer of its count. The RTL was not
 changed for the faster clock, so the latency in cycles is that of release
-1.0. Release 1.3 changes no RTL of release 1.2.1, so the cycle figures
-stand. The figures of sign-off's bench runs on release 1.3 are
+1.0. Releases 1.3 and 1.4 change no RTL of release 1.2.1, so the cycle
+figures stand. The figures of sign-off's bench runs on release 1.3 are
 16.352 M segments/s on the workload, 14.499 M segments/s on rotating bins and 86 cycles for one pair, as in release 1.2.1.
 
 ==============================  ===========================  ====================
@@ -161,7 +166,10 @@ buffer tree that is built in the layout, with no change to the RTL. The
 synchroniser sits at the centre of the spine beside the four lane port
 groups, each lane gets a branch of its own that ends beside its ``rst_n``
 port, and the spine's loads hang on branches of at most eight
-(floorplan document, section 2.4). The tree adds only buffer delay, which
+(floorplan document, section 2.4). In release 1.4 each lane branch has a
+driver of its own beside the root, and the spine's leaf groups span at
+most 100 um, so that no net of the tree is long and weakly driven enough
+for its neighbours to move it. The tree adds only buffer delay, which
 the recovery and removal checks of every register hold within the same
 ``clk`` cycle, so every register of the block leaves reset on the same
 ``clk`` edge as in release 1.2.1. The ports take their first transfer
@@ -525,6 +533,28 @@ top    2568.48 x 1837.08       4,718,503     at most          2839.68 x 2026.08 
 
 The lane is 17.8% and the top 18.0% smaller than in release 1.2.1.
 
+Release 1.4 keeps the RTL and the outlines of release 1.3. Its spare
+groups are added in the layout, not in the netlist:
+each level places 18-cell groups on a grid of at most 150 um over its
+logic regions after the floorplan, 36 groups (648 cells, 9,798 um2) in a
+lane and 47 (846 cells, 12,792 um2) in the top. The following table gives
+the placed cells and utilization of release 1.4, spares counted, against
+release 1.3.
+
+=====  =============================  ===========  ===========
+Level  Placed cells, 1.4              Utilization  Utilization
+                                      1.4          1.3
+=====  =============================  ===========  ===========
+lane   25,918 (25,270 and 648 spare)  71.0%        69.1%
+top    38,368 (37,522 and 846 spare)  71.9%        70.1%
+=====  =============================  ===========  ===========
+
+Both stay within 3 points of 70%, and every region within 78% (lane band
+71.2%, east strip 70.6%, top north 73.9%, centre 71.2%, south 70.9%).
+The spare cells have no path to a port or a used register, so the
+function, scan chains and power of the block are those of release 1.3,
+their leakage aside.
+
 7 RTL freeze
 ============
 
@@ -534,17 +564,17 @@ to GDS and passed their whole sign-off runs. Release 1.2 added
 ``rtl/`` from commit ``bf8b472``. The top's synthesized netlist at that
 commit is the same, byte for byte, as the one synthesized from the RTL of
 release 1.2, and the lane's is unchanged. The RTL of release 1.3 is frozen
-with its outlines. A later change of the RTL needs
-a reason from a sign-off report, a review finding or a failing test, and its
-commit names that reason. From the freeze on, ``make ci`` holds the
+with its outlines, and release 1.4 keeps it unchanged. A later change of
+the RTL needs a reason from a sign-off report, a review finding or a
+failing test, and its commit names that reason. From the freeze on, ``make ci`` holds the
 testbench's coverage of lines and branches at 90%.
 
 8 Verification
 ==============
 
-The testbench of release 1.3 is that of release 1.2.1, with the cases of
-``ERROR.SAMPLE_INSIDE`` in ``tb/`` and in ``tests/cases/inside`` (commit
-``bf8b472``). It is locked for this release, so the sources must pass it
+The testbench of releases 1.3 and 1.4 is that of release 1.2.1, with the
+cases of ``ERROR.SAMPLE_INSIDE`` in ``tb/`` and in ``tests/cases/inside``
+(commit ``bf8b472``). It is locked for this release, so the sources must pass it
 as it stands, and its pending list is empty. Section 8.1 lists its
 twelve runs.
 
