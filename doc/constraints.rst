@@ -9,7 +9,9 @@ lane is closed on its own with the port budgets derived in section 3, and the
 top then times the lanes through their Liberty views. Release 1.3 keeps the
 clocks, modes, top budgets and exceptions of release 1.2.1, and the lane's
 budgets are derived again for its smaller outline and the top's planned
-reset tree in section 3.
+reset tree in section 3. Release 1.4 keeps the constraints and budgets of
+release 1.3 unchanged, and no SDC file changed. Section 7 gives the timing
+that its layout changes moved and the estimated effect of its fill.
 
 1 Clocks and modes
 ==================
@@ -425,3 +427,115 @@ macro views by their own names. ``scripts/check_withdrawn.py`` fails with the
 file and line wherever a netlist, view list or floorplan names the withdrawn
 shape, and ``make -C tests/cases/withdrawn`` shows it failing on planted
 inputs.
+
+7 Timing of release 1.4
+=======================
+
+Release 1.4 adds spare groups, cures on the control nets and fill to the
+layout of release 1.3. With the spare groups the placed utilization rises
+from 69.1% to 71.0% in the lane and from 70.1% to 71.9% at the top
+(specification, section 6), and the cures change the top's reset tree
+(a driver for each lane branch, leaf groups of at most 100 um, trunk
+levels on ``sg13g2_buf_16``), run the design repair after each global
+route, and give four ``scan_en`` nets of the lane double spacing after the
+detailed route. The router holds back less capacity in three places, each
+for a gcell edge that was one track over with the spare groups in place.
+The following table gives them.
+
+=====  ======  ====  ====
+Level  Layer   1.3   1.4
+=====  ======  ====  ====
+lane   Metal4  0.15  0.10
+top    Metal2  0.15  0.10
+top    Metal4  0.10  0.05
+=====  ======  ====  ====
+
+7.1 Flow timing
+---------------
+
+The following table gives the worst setup and hold slack of the flow at
+each stage, in ns, with the global route's use of its reduced capacity
+and its fullest gcell, for the build of flow ``0555ecc`` and, in brackets,
+for release 1.3 (lane ``73620b7``, top ``12a2368``). Setup is read at the
+slow corner and hold at the fast corner, with ``scan_en`` free.
+
+=====================  ==============================  ==============================
+Figure                 kfp_lane                        kfp_top
+=====================  ==============================  ==============================
+Setup at placement     +0.362 (+0.424)                 -0.570 (-0.735)
+Setup after the tree   +0.504 (+0.474)                 +0.220 (+0.296)
+Hold after the tree    +0.100 (+0.101)                 +0.101 (+0.101)
+Setup at global route  +0.447 (+0.494)                 +0.321 (+0.395)
+Hold at global route   +0.027 (+0.033)                 +0.100 (+0.107)
+Setup routed           +0.440 (+0.546)                 +0.347 (+0.366)
+Hold routed            +0.040 (+0.037)                 +0.110 (+0.129)
+Global route usage     Metal2 to Metal5 34.3, 34.0,    Metal2 to TopMetal2 24.9, 29.2,
+                       37.1, 23.8% (33.5, 32.2, 37.2,  44.2, 24.2, 30.6, 0.24% (26.7,
+                       21.7%)                          29.5, 46.9, 23.3, 26.8, 0.24%)
+Fullest gcell          104% (105%)                     112% (110%)
+=====================  ==============================  ==============================
+
+Every figure is positive after the tree, and both levels route with no
+overflow. The lane's routed setup falls by 0.106 ns and the top's by
+0.019 ns, and the lane's hold at its stream inputs stays at the level of
+release 1.3. A whole sign-off run of the lane on its unfilled GDS, made
+before the record runs, passed every check but the record, with setup
++0.423 ns and hold +0.028 ns. Its worst setup path is the recovery from
+``rst_n`` through the lane's reset buffers to
+``u_image_memory.word_q[11]``.
+
+7.2 Fill
+--------
+
+Both levels hand off a GDS with floating metal fill, while sign-off
+extracts the routed DEF, which carries none. Sign-off's timing therefore
+misses the capacitance that the fill adds to every routed net, and its
+effect is estimated by ``make fill-timing`` (``flow/lib/fill_timing.tcl``)
+as follows.
+
+A layout session loads each level's final database with both corners and
+both modes, extracts and times it, then adds metal fill held at the
+supply on every layer that the level's GDS fills, at the fill space of the
+GDS fill (0.42 um on Metal1 to Metal5, 3 um on TopMetal1 and TopMetal2),
+extracts and times it again, and saves nothing. Fill held at the supply
+loads a wire with its whole coupling, where floating fill passes on only
+its series part, so the held fill bounds the floating fill from above
+wherever it covers as much area. Where the held fill covers less of the
+die than the GDS fill on a layer, as read from the fill script's log,
+each endpoint's loss is scaled by the largest such shortfall (1.07 in the
+lane, 1.25 at the top). The bound is the least slack that any endpoint
+keeps after its scaled loss. A TopMetal1 sheet on the ground net over each
+lane stands in for the lane's own TopMetal1 in the top's session. The
+check fails on a negative slack with fill or a negative bound.
+
+The following table gives the worst slack in ns without and with the held
+fill, and the bound, in the build of flow ``0555ecc``.
+
+=====  ==================  ========  =========  ========
+Level  Check               Without   With fill  Bound
+=====  ==================  ========  =========  ========
+lane   setup, functional   +0.440    +0.390     +0.386
+lane   hold, functional    +0.040    +0.064     +0.040
+lane   setup, shift        +20.346   +20.171    +20.158
+lane   hold, shift         +0.072    +0.101     +0.072
+top    setup, functional   +0.347    +0.157     +0.107
+top    hold, functional    +0.110    +0.114     +0.110
+top    setup, shift        +3.604    +3.529     +3.510
+top    hold, shift         +0.110    +0.114     +0.110
+=====  ==================  ========  =========  ========
+
+Both levels keep more slack than the estimate. The fill slows data paths
+more than it moves the clock arrivals at their registers, so hold rises at
+both levels. The lane's hold from its stream inputs (``ray_valid`` worst)
+rises from +0.040 ns to +0.064 ns, and the input delays refer to a register
+clock pin that the fill delays about as much as the others. The top loses
+the most setup, 0.190 ns, on ``siddon_setup``'s ``length_sq_q`` and
+``crossing_q`` registers, whose paths run long wires through the spine,
+and keeps a bound of +0.107 ns at ``length_sq_q[28]``.
+
+The estimate rests on the flow's nominal extraction, which sign-off scales
+by 1.12 at the slow corner, so the loss in sign-off's terms may be up to
+12% larger. No extraction was made with floating fill or from the GDS fill
+itself. ``make check-planted-fill-timing`` cuts the lane's clock by
+0.42 ns in a copy of its functional SDC, which passes without fill, and
+the check fails on it as it must.
