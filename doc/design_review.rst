@@ -7,12 +7,13 @@ the requirements, in ordinary operation, at limits, errors and mode changes,
 and against the budgets. A second review of the plan later added five cases,
 and the plans of the 125 MHz grade and of release 1.2 were reviewed the
 same way (sections 6 and 7). Section 8 lists the verification gaps that
-release 1.2 left open and that release 1.2.1 closes, and section 9 the
-findings of the review of release 1.3, a derivative in smaller outlines.
+release 1.2 left open and that release 1.2.1 closes, section 9 the
+findings of the review of release 1.3, a derivative in smaller outlines,
+and section 10 those of release 1.4, the tape-out database.
 Each finding below has its failing case, its severity, the fix in the design,
 and the test or run that covers it. The last column says whether that test or
 run has been made, and with what result, at the commit given in the README's
-results table. Sections 6 to 9 give their results in their own last
+results table. Sections 6 to 10 give their results in their own last
 column.
 
 1 Findings of the first review
@@ -370,3 +371,65 @@ channels of 22.68 um, and the room of about 146 um between the turned
 copies for the north edge's 172 ports on Metal2 and Metal4. The image read
 path, the lane clock gate's enable and the reset recovery keep their margin
 at 8.0 ns.
+
+10 Findings of the review of release 1.4
+========================================
+
+The plan of release 1.4 (the design of release 1.3 with spare cells, cures
+on the control nets, and fill that meets the kit's density rules) was
+reviewed against the requirements, the whole plan, the 1.3 records and
+scripts, the kit's density and fill rules and sign-off's own checks, with
+the spare-cell grid, the ties, the densities and the fill spacing at the
+lane's edge worked through again. It found four serious faults and one
+minor one. The following table lists them, with the result of each test
+or run in the build of flow ``0555ecc`` and its own checks, as far as it
+has been made.
+
+=====  ==================================================  ========  ===================================================  ==================================================  ==============================================
+ID     Failing case                                        Severity  Fix                                                  Covered by                                          Result
+=====  ==================================================  ========  ===================================================  ==================================================  ==============================================
+R14-1  The lane has no TopMetal2, and the kit's deck       serious   Density is judged at the top only, on the merged     The top's sign-off with ``[decks] density =         The lane's unfilled GDS judged alone fails on
+       holds global TopMetal2 density to at least 25%                filled GDS with every lane layer in place; the       true``; ``make check-density`` with the densities   Metal2 as it must (Fill and density of release
+       (TM2.c) with no condition, so the lane's DRC fails            lane's DRC and LVS run on its filled GDS without     over each lane outline; planted case                1.4, section 2); the top's sign-off and
+       with density on. TopMetal2 fill in the lane cannot            density; the integration notes say a lane meets      density_lane_unfilled                               density table below
+       keep 3 um from the top's straps, which cross the              density only inside kfp_top
+       copies at different offsets
+R14-2  The floorplan check wants every sg13g2_sdf* flop    serious   Both checks find the spare groups by one query of    ``make check-floorplan`` and ``make check-scan``;   Floorplan check on flow ``0555ecc``: 36 groups
+       on a chain and the scan shift check counts every              their names and report them apart from the chains;   planted cases spare_region, spare_group,            a lane and 47 in the top, reach 87.9 um (lane)
+       flop with SCD and SCE, so spare flops off the                 each region must hold a group, and each group be     spare_chain and scan_off_chain (a region emptied,   and 96.9 um (top) against 106.1 um; the scan
+       chains fail both checks at both levels                        complete, fixed, tied and inside one region          a group short of a cell, a spare flop on a chain,   check passes with the chains of 1.3; the
+                                                                                                                          a design flop off one)                              floorplan check fails every planted case and
+                                                                                                                                                                              the scan check both chain cases
+R14-3  Spare flops made dont-touch before the clock tree   serious   The spare flops' clock pins are tied low by the      Sign-off's constrained, clocks and electrical       A whole lane run before the record runs passes
+       cannot be joined to it, so the tree stops or their            group's own tie cells (four sg13g2_tielo, one        checks in the whole runs of both levels; the        constrained (19 of 19), clocks and electrical
+       clock pins stay on the lane clock gate, beyond the            sg13g2_tiehi), so the clock trees, clock power and   flow's constrained check                            with the clock pins tied; the record runs
+       fanout limit of 8 and the slew limits                         skew of 1.3 stay; sign-off's constrained check                                                           below
+                                                                     takes a tied clock pin
+R14-4  The top routes at minimum spacing along each        serious   The lane's fill keeps the fill space from its own    ``make check-planted-fill-edge``; the top's DRC on  The planted Metal3 shape 0.05 um inside the
+       lane's outline (about 0.21 um from the lane's                 die edge, and the top's fill the same space from     the merged filled GDS                               lane's edge fails M3Fil.c alone (0.37 um), and
+       obstruction), and metal fill needs 0.42 um (3 um              each lane outline                                                                                        the same window without it is clean (Fill and
+       on TopMetal1), so lane fill at its edge breaks the                                                                                                                     density of release 1.4, section 3); the top's
+       top's DRC                                                                                                                                                              DRC below
+R14-5  The glitch estimate covers only nets ahead of set   minor     Clocks, scan_en and test_mode are judged by their    ``make check-control-nets`` at both levels;         No net flagged at either level; four lane
+       and reset pins, and the clock trees already carry             largest coupling to one neighbour against their own  planted case control_root_joined                    scan_en nets spaced (0.26 to 0.44 fall to 0.06
+       the tree builder's rule on their upper levels                 capacitance, with double spacing only at 0.25 or                                                         to 0.15), no other net at 0.25 or more; the
+                                                                     more; reset nets by the estimate after the global                                                        planted weak root fails at 0.70 of the supply
+                                                                     route and on the final database
+=====  ==================================================  ========  ===================================================  ==================================================  ==============================================
+
+The results that rest on sign-off come from the whole record runs of both
+levels on their filled GDS and the project's own checks on the same
+build.
+
+.. Results of the release 1.4 record runs to be entered here: the top's
+.. density and DRC on the merged filled GDS (R14-1, R14-4), and the
+.. constrained, clocks and electrical checks of both levels (R14-3).
+
+The review found the rest sound: sign-off's equivalence drops registers
+that no output, macro or loop can see, so unread spare flops pass; tied
+inputs are driven and open outputs are not undriven; 28 low and 2 high
+pins need five tie cells; sign-off's LVS keeps only fill that touches
+metal, and overlapping poly and diffusion fill makes no device; the SRAMs
+hold no plate wide enough for the slit rule; the fill shifts clock
+arrivals about evenly, so it barely moves the lane's hold at its stream
+inputs; and spare cells add no idle power.
