@@ -321,7 +321,7 @@ boundary-timing`` on the whole runs at commit ``3e2bd69``). Release 1.3 builds t
 Before global placement, both stages of the synchroniser and the bypass
 select are placed on the spine's axis at the centre line, from where each
 lane's port group is about half a spine away. After global placement the
-buffers that the placer's timing repair put on the net are taken off (269
+buffers that the placer's timing repair put on the net are taken off (261
 in release 1.4), and the tree is built from the select outward:
 
 * One ``sg13g2_buf_4`` for each lane, at the height of the lane's ``rst_n``
@@ -350,9 +350,9 @@ lane drivers   ``sg13g2_buf_16``      4        one lane buffer each
 lane branches  ``sg13g2_buf_4``       4        one ``rst_n`` pin each
 spine, 3       ``sg13g2_buf_16``      1        4 buffers
 spine, 2       ``sg13g2_buf_16``      4        27 buffers
-spine, 1       ``sg13g2_buf_16``      27       212 buffers
-spine, 0       ``sg13g2_buf_4``       212      1,595 spine loads
-Total                                 253
+spine, 1       ``sg13g2_buf_16``      27       216 buffers
+spine, 0       ``sg13g2_buf_4``       216      1,595 spine loads
+Total                                 257
 =============  =====================  =======  =========================
 
 Release 1.3 built 235 buffers, with ``sg13g2_buf_8`` above the leaves and

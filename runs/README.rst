@@ -65,8 +65,15 @@ whole runs, 1.3             73620b7    kfp_lane      sign-off         +0.599    
 whole runs, 1.3             5fac02d    kfp_top       sign-off         +0.431       0            +0.111      0           0             545,073 routed
 release 1.3, clean build    100edd4    kfp_lane      release          +0.599       0            +0.027 (4)  0           0             423,555 routed
 release 1.3, clean build    100edd4    kfp_top       release          +0.431       0            +0.111      0           0             545,073 routed
-fill_timing_14, held fill   0555ecc    kfp_lane      final, fill      +0.390 (10)  0            +0.064      -           -             -
-fill_timing_14, held fill   0555ecc    kfp_top       final, fill      +0.157 (10)  0            +0.114      -           -             -
+tapeout_14, first spares    -          kfp_lane      global route     +0.271 (10)  0            -           5           -             -
+tapeout_14, spares routed   8a5a501    kfp_lane      routed           +0.617       0            +0.046      0           0             -
+tapeout_14, spares, tree    -          kfp_top       global route     +0.299 (11)  0            +0.109 (11) 3           -             -
+tapeout_14                  092fdec    kfp_lane      routed           +0.440       0            +0.040      0           0             416,572 placed
+tapeout_14                  092fdec    kfp_top       routed           +0.347       0            +0.110      0           0             540,896 placed
+lane whole run, unfilled    092fdec    kfp_lane      sign-off         +0.423       0            +0.028 (4)  0           0             439,280 routed
+lane record run, first fill a20968b    kfp_lane      DRC, failed      +0.423       0            +0.028 (4)  0           1,908 (12)    439,280 routed
+fill_timing_14, held fill   0555ecc    kfp_lane      final, fill      +0.390 (13)  0            +0.064      -           -             -
+fill_timing_14, held fill   0555ecc    kfp_top       final, fill      +0.157 (13)  0            +0.114      -           -             -
 ==========================  =========  ============  ===============  ===========  ===========  ==========  ==========  ============  ===================================
 
 (1) 142 NW.b1 and 8,192 metal1_pin_Offgrid markers when the whole run was
@@ -93,7 +100,12 @@ lanes in full (``metal1_pin_Offgrid`` in the kit's SRAM cell), LVS failed
 at ``kfp_lane``, and the run was stopped in DRC. (9) the flow's setup after
 the clock tree; the global route stopped on one gcell edge one track over
 its adjusted capacity, so no figure at global route was taken
-(``outlines_13.rst``). (10) the flow's own timing of the release 1.4 final
+(``outlines_13.rst``). (10) the flow's setup at placement, before the
+global route stopped five tracks over with the first spare groups. (11) the
+flow's figures after the tree, before the global route stopped three tracks
+over at the reciprocal table's north edge (``tapeout_14.rst``). (12)
+filler width and space markers of the kit's full deck (M2Fil.a1 to M5Fil.b)
+on the lane's first filled GDS (``fill_14.rst``). (13) the flow's own timing of the release 1.4 final
 database with metal fill held at the supply, on the layout tool's nominal
 extraction (``fill_timing_14.rst``).
 
@@ -161,3 +173,13 @@ The records:
 * ``fill_timing_14.rst``: the timing effect of the hand-off GDS's metal fill
   on both levels, estimated with fill held at the supply, against the slack
   that each level keeps.
+* ``tapeout_14.rst``: the spare groups and the control-net cures of release
+  1.4, the global routes that stopped and their fixes, and the flow's
+  figures against release 1.3.
+* ``fill_14.rst``: the fill of both levels, the density of the filled top
+  and the DRC runs on the filled GDS.
+* ``release_14.rst``: the clean build of release 1.4 and its figures
+  against release 1.3.
+* ``signoff_kfp_lane.txt``, ``signoff_kfp_top.txt``, ``paths_kfp_lane.txt``
+  and ``paths_kfp_top.txt`` now hold the whole runs of release 1.4 and
+  their worst paths.
