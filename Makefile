@@ -140,9 +140,10 @@ check-planted-density: $(BUILD)/kfp_lane/final.gds
 # Lane fill at the lane's edge
 # ----------------------------------------------------------------------------
 # A Metal3 fill shape is planted in the lane 0.05 um inside its outline,
-# beside a top wire that runs along the edge, and the kit's back-end rules
-# run on a window of the filled top around it. The same window without the
-# shape must be clean, and with it must break M3Fil.c.
+# beside a top wire that runs along the edge, and the kit's metal filler
+# rules run on a window of the filled top around it. The same window without
+# the shape must be clean, and with it must break M3Fil.c. The other rules
+# are left out, because the window cuts pin and supply shapes at its edge.
 KIT_DRC       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 FILL_EDGE_OUT := $(PLANTED)/fill_lane_edge
 DRC_WINDOW    ?=
@@ -152,7 +153,7 @@ DRC_WINDOW    ?=
 drc-window:
 	@test -f "$(DRC_WINDOW).gds" || { echo "drc-window: FAIL, no $(DRC_WINDOW).gds"; exit 1; }
 	PDK=ihp-sg13g2 $(PYTHON) $(KIT_DRC) --path=$(abspath $(DRC_WINDOW)).gds --topcell=fill_lane_edge \
-	  --run_dir=$(abspath $(DRC_WINDOW)) --no_feol --no_density --disable_extra_rules --mp=1 --density_thr=1
+	  --run_dir=$(abspath $(DRC_WINDOW)) --table=metalnfiller --no_feol --no_density --disable_extra_rules --mp=1 --density_thr=1
 
 check-planted: check-planted-fill-edge
 

@@ -13,6 +13,9 @@ WIRE_GAP = 0.42       # MFil.c, the spacing that the planted shape breaks
 INSET = 0.05          # planted shape's distance inside the lane outline
 SHAPE = (1.0, 2.0)    # MFil.a1 wide, along the edge
 WINDOW = 10.0         # window half size around the shape
+# Spots stay clear of the die edge, whose port pins and buffers a window
+# would cut, which broke Pin.f_M4 in a window without the planted shape.
+EDGE_CLEAR = 60.0
 
 layer = int(globals().get("layer", "30"))
 
@@ -41,7 +44,7 @@ def find_spot():
     lanes = [instance for instance in top_cell.each_inst() if instance.cell_index == lane_cell.cell_index()]
     wires = pya.Region(top_cell.shapes(drawn))
     lane_metal = pya.Region(lane_cell.begin_shapes_rec(drawn))
-    die = top_cell.bbox().enlarged(-um(WINDOW + 2.0), -um(WINDOW + 2.0))
+    die = top_cell.bbox().enlarged(-um(EDGE_CLEAR), -um(EDGE_CLEAR))
     for instance in lanes:
         outline = instance.bbox()
         near = wires.interacting(pya.Region(outline.enlarged(um(WIRE_GAP), um(WIRE_GAP)))).outside(pya.Region(outline))
