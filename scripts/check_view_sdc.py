@@ -11,6 +11,9 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import spare_groups  # noqa: E402
+
 LEVELS = ("kfp_lane", "kfp_top")
 MODES = ("func", "shift")
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
@@ -25,6 +28,7 @@ FIGURES = {
     "unannotated": re.compile(r"Found (\d+) unannotated drivers\."),
     "partial": re.compile(r"Found (\d+) partially unannotated drivers\."),
 }
+SPARES = spare_groups.Definition()
 PERIOD = re.compile(r"CHECK period (\S+) (\d+\.\d+)")
 
 
@@ -89,7 +93,11 @@ def read_log(log):
         text = line.strip()
         where = f"{log.name}:{number}"
         if text.startswith("CHECK unconstrained "):
-            problems.append(f"{where}: unconstrained {text.split(' ', 2)[2]}")
+            # A spare flop's clock pin is tied low by design, so it alone may
+            # stand as an unclocked register pin.
+            found = re.fullmatch(r"CHECK unconstrained (\S+)/CLK \(unclocked register/latch pins\)", text)
+            if not (found and SPARES.pattern.match(found.group(1))):
+                problems.append(f"{where}: unconstrained {text.split(' ', 2)[2]}")
         if re.search(r"\b(Error|ERROR)\b", text) or re.search(r"not found|unknown|cannot", text, re.IGNORECASE):
             problems.append(f"{where}: {text}")
         elif text.startswith("Warning"):
@@ -106,9 +114,23 @@ def read_log(log):
     for name in FIGURES:
         if name not in figures:
             problems.append(f"{log.name}: no {name} figure")
-    if figures.get("unannotated") or figures.get("partial"):
-        problems.append(f"{log.name}: {figures.get('unannotated', 0):.0f} unannotated and "
-                        f"{figures.get('partial', 0):.0f} partially annotated drivers")
+    # The driver pins follow each count, one a line. The spare cells' outputs
+    # are open by design and drive no net, so only others count.
+    listed = {"unannotated": [], "partial": []}
+    for number, line in enumerate(lines):
+        for name in listed:
+            if FIGURES[name].fullmatch(line.strip()):
+                for following in lines[number + 1:]:
+                    if not re.fullmatch(r"\s+\S+/\S+", following):
+                        break
+                    listed[name].append(following.strip())
+    for name, pins in listed.items():
+        if name in figures and len(pins) != figures[name]:
+            problems.append(f"{log.name}: {figures[name]:.0f} {name} drivers, {len(pins)} driver pins listed")
+    others = [pin for pins in listed.values() for pin in pins if not SPARES.pattern.match(pin.split("/")[0])]
+    if others:
+        problems.append(f"{log.name}: {len(others)} unannotated or partially annotated drivers besides the "
+                        f"spare cells' open outputs, such as {', '.join(others[:5])}")
     if not periods:
         problems.append(f"{log.name}: no clock")
     return figures, periods, problems

@@ -12,7 +12,7 @@ link_design $::env(CHECK_LEVEL)
 read_sdc $::env(CHECK_SDC)
 read_spef $::env(CHECK_SPEF)
 set_cmd_units -time ns
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 
 # Constraint coverage. The timer also names an input, output or endpoint
 # that only a set_max_delay bounds, as the asynchronous resets are, so one

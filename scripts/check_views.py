@@ -12,6 +12,9 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import spare_groups  # noqa: E402
+
 CORNERS = ("slow", "typ", "fast")
 MODES = ("func", "shift")
 BLOCKS = {"kfp_top": ("kfp_lane",), "kfp_lane": ()}
@@ -28,6 +31,7 @@ SHOWN = 8                 # problems printed of each run
 TOLERANCE = 0.160         # ns, 2% of the 8.0 ns core period
 
 NUMBER = r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?"
+SPARES = spare_groups.Definition()
 PROBLEM = re.compile(r"\b(Error|ERROR)\b|not found|unknown|cannot|^Warning", re.IGNORECASE)
 
 
@@ -200,8 +204,21 @@ def read_timing(log):
             elif text.startswith("CHECK internal "):
                 clock, slack = words[2], float(words[3])
                 figures["internal"][clock] = min(slack, figures["internal"].get(clock, slack))
-            elif re.fullmatch(r"Found \d+ (partially )?unannotated drivers\.", text) and words[1] != "0":
-                problems.append(f"{log.name}:{number}: {text}")
+            elif re.fullmatch(r"Found \d+ (partially )?unannotated drivers\.", text):
+                # The driver pins follow, one a line. The spare cells' outputs are
+                # open by design and drive no net, so only others count.
+                pins = []
+                for following in lines[number:]:
+                    if not re.fullmatch(r"\s+\S+/\S+", following):
+                        break
+                    pins.append(following.strip())
+                if len(pins) != int(words[1]):
+                    problems.append(f"{log.name}:{number}: {text}, {len(pins)} driver pins listed")
+                others = [pin for pin in pins if not SPARES.pattern.match(pin.split("/")[0])]
+                if others:
+                    problems.append(f"{log.name}:{number}: {len(others)} drivers without parasitics besides the "
+                                    f"spare cells' open outputs, such as {', '.join(others[:5])}")
+
             elif text.startswith("CHECK ") and text != "CHECK end":
                 raise ValueError
         except (IndexError, ValueError):

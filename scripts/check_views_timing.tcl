@@ -12,7 +12,7 @@ link_design $::env(CHECK_DESIGN)
 read_sdc $::env(CHECK_SDC)
 if {$::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
 }
 set_cmd_units -time ns
 
