@@ -455,7 +455,7 @@ top    Metal4  0.10  0.05
 
 The following table gives the worst setup and hold slack of the flow at
 each stage, in ns, with the global route's use of its reduced capacity
-and its fullest gcell, for the build of flow ``0555ecc`` and, in brackets,
+and its fullest gcell, for the clean build of commit ``79e21a4`` and, in brackets,
 for release 1.3 (lane ``73620b7``, top ``12a2368``). Setup is read at the
 slow corner and hold at the fast corner, with ``scan_en`` free.
 
@@ -478,11 +478,14 @@ Fullest gcell          104% (105%)                     112% (110%)
 Every figure is positive after the tree, and both levels route with no
 overflow. The lane's routed setup falls by 0.106 ns and the top's by
 0.019 ns, and the lane's hold at its stream inputs stays at the level of
-release 1.3. A whole sign-off run of the lane on its unfilled GDS, made
-before the record runs, passed every check but the record, with setup
-+0.423 ns and hold +0.028 ns. Its worst setup path is the recovery from
-``rst_n`` through the lane's reset buffers to
-``u_image_memory.word_q[11]``.
+release 1.3. In the whole sign-off runs of the clean build of release 1.4
+(commit ``79e21a4``) the lane reads setup +0.423 ns and hold +0.028 ns, and
+the top +0.287 ns and +0.113 ns. The lane's worst setup path is the
+recovery from ``rst_n`` through the lane's reset buffers to
+``u_image_memory.word_q[11]``, and the top's runs through 43 stages of
+``siddon_setup`` from ``select`` to ``crossing_q``. The flat check reads
++0.331 ns of setup and +0.081 ns of hold, and the top's side of the lanes'
+``rst_n`` is 1.09 ns against its 3.0 ns budget.
 
 7.2 Fill
 --------
@@ -509,7 +512,7 @@ lane stands in for the lane's own TopMetal1 in the top's session. The
 check fails on a negative slack with fill or a negative bound.
 
 The following table gives the worst slack in ns without and with the held
-fill, and the bound, in the build of flow ``0555ecc``.
+fill, and the bound, in the clean build of commit ``79e21a4``.
 
 =====  ==================  ========  =========  ========
 Level  Check               Without   With fill  Bound

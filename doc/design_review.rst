@@ -382,7 +382,7 @@ scripts, the kit's density and fill rules and sign-off's own checks, with
 the spare-cell grid, the ties, the densities and the fill spacing at the
 lane's edge worked through again. It found four serious faults and one
 minor one. The following table lists them, with the result of each test
-or run in the build of flow ``0555ecc`` and its own checks, as far as it
+or run in the clean build of commit ``79e21a4`` and its own checks, as far as it
 has been made.
 
 =====  ==================================================  ========  ===================================================  ==================================================  ==============================================
@@ -394,7 +394,7 @@ R14-1  The lane has no TopMetal2, and the kit's deck       serious   Density is 
        with density on. TopMetal2 fill in the lane cannot            density; the integration notes say a lane meets      density_lane_unfilled                               density table below
        keep 3 um from the top's straps, which cross the              density only inside kfp_top
        copies at different offsets
-R14-2  The floorplan check wants every sg13g2_sdf* flop    serious   Both checks find the spare groups by one query of    ``make check-floorplan`` and ``make check-scan``;   Floorplan check on flow ``0555ecc``: 36 groups
+R14-2  The floorplan check wants every sg13g2_sdf* flop    serious   Both checks find the spare groups by one query of    ``make check-floorplan`` and ``make check-scan``;   Floorplan check on the clean build of commit ``79e21a4``: 36 groups
        on a chain and the scan shift check counts every              their names and report them apart from the chains;   planted cases spare_region, spare_group,            a lane and 47 in the top, reach 87.9 um (lane)
        flop with SCD and SCE, so spare flops off the                 each region must hold a group, and each group be     spare_chain and scan_off_chain (a region emptied,   and 96.9 um (top) against 106.1 um; the scan
        chains fail both checks at both levels                        complete, fixed, tied and inside one region          a group short of a cell, a spare flop on a chain,   check passes with the chains of 1.3; the
@@ -421,9 +421,10 @@ The results that rest on sign-off come from the whole record runs of both
 levels on their filled GDS and the project's own checks on the same
 build.
 
-.. Results of the release 1.4 record runs to be entered here: the top's
-.. density and DRC on the merged filled GDS (R14-1, R14-4), and the
-.. constrained, clocks and electrical checks of both levels (R14-3).
+In the clean build of release 1.4 (commit ``79e21a4``) the top's whole
+run passed ``drc`` on its merged filled GDS with the kit's density rules
+(R14-1, R14-4), and both levels' whole runs passed ``constrained``,
+``clocks`` and ``electrical`` with the spare flops' clock pins tied (R14-3).
 
 The review found the rest sound: sign-off's equivalence drops registers
 that no output, macro or loop can see, so unread spare flops pass; tied

@@ -716,7 +716,10 @@ Global-route overflow                  0               0               0        
 Router violations                      0               0               0               0
 =====================================  ==============  ==============  ==============  ==============
 
-XXSO sign-off figures and wire length of the record runs go here.
+In the whole sign-off runs of the clean build of release 1.4 (commit
+``79e21a4``) the lane reads setup +0.423 ns and hold +0.028 ns and the top
++0.287 ns and +0.113 ns (release 1.3: +0.599, +0.027, +0.431 and +0.111 ns).
+The wire is 1.259 m in the lane and 1.986 m at the top (1.175 and 1.954 m).
 
 In the flow both levels' worst setup paths are recovery checks. The
 lane's runs from ``rst_n`` through the lane's reset buffers to

@@ -16,7 +16,7 @@ ports and port budgets are those of release 1.3 (section 10). Ports,
 registers, streams and resets are defined in the interface reference, and
 the floorplan in the floorplan document. Layout figures of release 1.3
 come from the build of flows ``73620b7`` (lane) and ``12a2368`` (top), and
-those of release 1.4 from the build of flow ``0555ecc``.
+those of release 1.4 from the clean build of commit ``79e21a4``.
 
 1 Hand-off views
 ================
@@ -213,7 +213,7 @@ keeps the same space from each lane outline. Metal fill keeps that space
 to every drawn shape of its layer, and Activ and GatPoly fill stands only
 outside every cell and block outline. The following table gives the fill
 of each layer, with its space and the share of each level's die that it
-covers in the filled GDS of the build of flow ``0555ecc``.
+covers in the filled GDS of the clean build of commit ``79e21a4``.
 
 ==========  ==========  ===========  ===========  =========================
 Layer       Space (um)  Rule         Lane (%)     Top (%)
@@ -239,8 +239,26 @@ top. It gives the global density and the worst 800 um window of each
 layer, at the die and over each lane outline, against the kit's bounds,
 and fails on a layer out of bounds or missing.
 
-.. Density table of the release 1.4 sign-off build, from make check-density
-.. (build/checks/density/kfp_top.rst), to be entered here.
+The following table gives the density of the filled top of release 1.4
+(clean build of commit ``79e21a4``), at the die and over one lane outline,
+whose three copies read within 0.4 points of it. Windows are 800 um at a
+step of 400 um.
+
+=========  ======  ==============  ======  ===========
+Layer      Die     Die windows     Lane    Bounds
+=========  ======  ==============  ======  ===========
+Activ      36.9%   36.1 to 38.3%   36.7%   35 to 55%
+GatPoly    19.5%   -               19.5%   15% or more
+Metal1     44.0%   43.2 to 46.0%   43.3%   35 to 60%
+Metal2     37.6%   34.5 to 38.8%   37.4%   35 to 60%
+Metal3     38.8%   36.1 to 39.8%   38.8%   35 to 60%
+Metal4     43.6%   36.3 to 45.9%   44.2%   35 to 60%
+Metal5     51.3%   43.6 to 52.9%   51.9%   35 to 60%
+TopMetal1  39.3%   -               42.3%   25 to 70%
+TopMetal2  42.1%   -               42.3%   25 to 70%
+=========  ======  ==============  ======  ===========
+
+Window bounds are 25 to 65% for Activ and 25 to 75% for the metals.
 
 Sign-off extracts each level from its DEF, which carries no fill, so the
 views' timing and parasitics do not include it. The fill's effect on setup
@@ -258,13 +276,16 @@ the east die edge, and counts each lane at the power of the lane's own run.
 The lane is fed over its 13 ``VDD`` and 14 ``VSS`` TopMetal1 pin shapes,
 which the top's TopMetal2 straps cross every 37.8 um.
 
-In the whole sign-off runs of release 1.3, the lane draws
-42.00 mW (35.0 mA at 1.2 V) and its worst drop is 0.155% (1.86 mV) on
-``VDD`` and 0.089% (1.07 mV) on ``VSS``. The block draws
-213.26 mW (four lanes at 42.00 mW each and 45.26 mW of the top's own cells and SRAMs), and the top's worst drop is 0.318% (3.81 mV)
-on ``VDD`` and 0.308% (3.70 mV) on ``VSS``, including the drop along
-the straps from the die edges. The sum of both levels' drops is
-0.473% on ``VDD`` and 0.397% on ``VSS`` per rail, against 2.5%.
+In the whole sign-off runs of release 1.4 (clean build of commit
+``79e21a4``), the lane draws 43.22 mW (36.0 mA at 1.2 V) and its worst drop
+is 0.130% (1.56 mV) on ``VDD`` and 0.096% (1.16 mV) on ``VSS``. The block
+draws 218.14 mW (four lanes at 43.22 mW each and 45.24 mW of the top's own
+cells and SRAMs), and the top's worst drop is 0.319% (3.83 mV) on ``VDD``
+and 0.314% (3.77 mV) on ``VSS``, including the drop along the straps from
+the die edges. The sum of both levels' drops is 0.449% on ``VDD`` and
+0.410% on ``VSS`` per rail, against 2.5%. In release 1.3 the lane drew
+42.00 mW with 0.155% and 0.089%, and the block 213.26 mW with 0.318% and
+0.308%.
 
 The following table gives the figures of release 1.2.1, from the whole
 sign-off runs of both levels on the layouts of commit ``3e2bd69``, with the
@@ -294,10 +315,12 @@ must therefore hold every feed point at the nominal supply.
 The block's full-load power is measured by ``make check-power`` over the
 workload window, on the flat netlist of the top and four lanes with routed
 parasitics in one session at the typical corner, and its idle power over
-10 us with an empty LOR stream and both clocks running. For release 1.3 the
-full-load power is 184.26 mW (146.75 mW of standard cells and 37.51 mW of SRAMs) and the idle power of the
-standard cells is 1.91 mW, 1.3% of the full load's standard-cell power, against the specification's
-15% of full load. In release 1.2.1 they were 195.35 mW (157.87 mW of
+10 us with an empty LOR stream and both clocks running. For release 1.4 the
+full-load power is 189.19 mW (151.71 mW of standard cells and 37.48 mW of
+SRAMs) and the idle power of the standard cells is 1.91 mW, 1.3% of the
+full load's standard-cell power, against the specification's 15% of full
+load. Release 1.3 drew 184.26 mW (146.75 mW of standard cells) and the
+same idle power. In release 1.2.1 they were 195.35 mW (157.87 mW of
 standard cells and 37.48 mW of SRAMs) and 2.15 mW, 1.4% of the full load's
 standard cells (commit ``3e2bd69``). Sign-off's figure of release 1.2.1,
 224.27 mW, was higher than the flat one because each lane counts at its own
@@ -326,7 +349,7 @@ registers (floorplan document, section 2.4). In release 1.4 each lane
 branch has a driver of its own beside the root, so no net of the tree runs
 from the centre to two lanes. The spine's leaf groups span at most 100 um,
 and every trunk level above them is driven by ``sg13g2_buf_16``. The tree
-has 257 buffers in the final DEF of flow ``0555ecc``: 216 leaf buffers,
+has 257 buffers in the final DEF of the clean build of commit ``79e21a4``: 216 leaf buffers,
 32 trunk buffers, four lane drivers, the root and the four lane branch
 buffers (235 in release 1.3). The tree is part of the routed netlist and
 of the views, and the chip needs to do nothing for it. The reset's timing
@@ -343,7 +366,7 @@ traced forward from the clock ports through buffers, inverters and clock
 gates, reset nets back from every ``RESET_B`` and ``SET_B`` pin and every
 lane ``rst_n`` pin through buffers and inverters, and the ``scan_en`` and
 ``test_mode`` trees forward from their ports. The following table gives
-their counts in the final databases of flow ``0555ecc``.
+their counts in the final databases of the clean build of commit ``79e21a4``.
 
 ========  ======  ======  =======  =========
 Level     Clock   Reset   scan_en  test_mode
@@ -438,7 +461,7 @@ latch is used, because the repair meets hold on every shift path (in the
 routed flow, +0.053 ns in the lane and +0.129 ns at the top). The scan shift simulation of ``make check-scan`` on the routed
 netlists of release 1.3 gives a pass on every chain: chains 0 to 3 of 4,160, 4,160, 4,160 and 4,156 flops on ``clk`` and chain 4 of 92 on ``hclk``, each giving its single 1 after exactly its length.
 Release 1.4 keeps these chains, and the same check on the routed netlists
-of flow ``0555ecc`` gives the same pass. The spare flops of section 7.1
+of the clean build of commit ``79e21a4`` gives the same pass. The spare flops of section 7.1
 are on no chain.
 
 7.1 Spare cells

@@ -67,11 +67,18 @@ release 1.3, clean build    100edd4    kfp_lane      release          +0.599    
 release 1.3, clean build    100edd4    kfp_top       release          +0.431       0            +0.111      0           0             545,073 routed
 tapeout_14, first spares    -          kfp_lane      global route     +0.271 (10)  0            -           5           -             -
 tapeout_14, spares routed   8a5a501    kfp_lane      routed           +0.617       0            +0.046      0           0             -
-tapeout_14, spares, tree    -          kfp_top       global route     +0.299 (11)  0            +0.109 (11) 3           -             -
+tapeout_14, spares, tree    -          kfp_top       global route     +0.299 (11)  0            +0.109      3           -             -
 tapeout_14                  092fdec    kfp_lane      routed           +0.440       0            +0.040      0           0             416,572 placed
 tapeout_14                  092fdec    kfp_top       routed           +0.347       0            +0.110      0           0             540,896 placed
 lane whole run, unfilled    092fdec    kfp_lane      sign-off         +0.423       0            +0.028 (4)  0           0             439,280 routed
-lane record run, first fill a20968b    kfp_lane      DRC, failed      +0.423       0            +0.028 (4)  0           1,908 (12)    439,280 routed
+lane record, first fill     a20968b    kfp_lane      DRC, failed      +0.423       0            +0.028 (4)  0           1,908 (12)    439,280 routed
+lane record, fixed fill     b0eb870    kfp_lane      sign-off         +0.423       0            +0.028 (4)  0           0             439,277 routed
+clean build b0eb870         b0eb870    kfp_lane      sign-off         +0.423       0            +0.028 (4)  0           0             439,277 routed
+clean build b0eb870         b0eb870    kfp_top       sign-off         +0.287       0            +0.113      0           0             556,865 routed
+release 1.4, clean build    79e21a4    kfp_lane      sign-off         +0.423       0            +0.028 (4)  0           0             439,277 routed
+release 1.4, clean build    79e21a4    kfp_top       sign-off         +0.287       0            +0.113      0           0             556,865 routed
+release 1.4, release runs   79e21a4    kfp_lane      release          +0.423       0            +0.028 (4)  0           0             439,277 routed
+release 1.4, release runs   79e21a4    kfp_top       release          +0.287       0            +0.113      0           0             556,865 routed
 fill_timing_14, held fill   0555ecc    kfp_lane      final, fill      +0.390 (13)  0            +0.064      -           -             -
 fill_timing_14, held fill   0555ecc    kfp_top       final, fill      +0.157 (13)  0            +0.114      -           -             -
 ==========================  =========  ============  ===============  ===========  ===========  ==========  ==========  ============  ===================================

@@ -130,7 +130,7 @@ M3Fil.c alone (0.37 um)::
       Violated rules are : {'M3Fil.c'}
 
 4 Sign-off of the filled lane
-============================
+=============================
 
 ``signoff run signoff/kfp_lane.toml --only drc,lvs`` (3 threads) ran on
 the lane's filled GDS of ``0cb2264`` with the 1.3 netlist and DEF. LVS

@@ -1,6 +1,6 @@
-===================================
+====================================
 Fill timing of release 1.4, estimate
-===================================
+====================================
 
 Both levels of release 1.4 hand off a GDS that carries floating metal fill,
 while sign-off extracts the routed DEF, which carries none. The capacitance

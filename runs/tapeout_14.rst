@@ -129,7 +129,7 @@ Spare groups                -               36              -               47
 Utilization placed          69.1%           71.0%           70.1%           71.9%
 Setup at placement          +0.424 ns       +0.362 ns       -0.735 ns       -0.570 ns
 Setup, hold after the tree  +0.474, +0.101  +0.504, +0.100  +0.296, +0.101  +0.220, +0.101
-Setup, hold at global route +0.494, +0.033  +0.447, +0.027  +0.395, +0.107  +0.321, +0.100
+Setup, hold, global route   +0.494, +0.033  +0.447, +0.027  +0.395, +0.107  +0.321, +0.100
 Setup, hold routed          +0.546, +0.037  +0.440, +0.040  +0.366, +0.129  +0.347, +0.110
 Global-route overflow       0               0               0               0
 Router violations           0               0               0               0
