@@ -95,7 +95,7 @@ levels of the working build, whose netlists, DEFs and GDS ``make
 compare-build`` found equal to those of the clean build, every file::
 
     SIGNOFF PASS kfp_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    XXRELTOP
+    SIGNOFF PASS kfp_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 The ``record`` check passed at both levels, so every main figure lies
 within 2% of ``signoff.csv`` as the clean build recorded it. On the same
