@@ -17,8 +17,8 @@ Commit ``79e21a4`` was cloned into an empty folder, with the lock beside
 it and an empty home folder, and ``make signoff THREADS=8 SIGNOFF="signoff
 run -j 8 --record"`` ran there, so that the whole runs of both levels
 wrote the recorded figures (``signoff.csv``) while they were judged. It
-built both levels from the RTL to the filled GDS and their hand-off views
-and gave the following verdicts::
+built both levels from the RTL to the filled GDS and their hand-off views,
+ended with exit 0 in 118 min 41 s, and gave the following verdicts::
 
     SIGNOFF PASS kfp_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS kfp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
@@ -28,7 +28,9 @@ The top's run read the kit's density rules on its merged filled GDS
 check found the lane's run of the same GDS passing. ``record`` writes the
 figures and compares none, so the record check first compares them in
 ``make signoff-release`` (section 2). The following table gives the
-project's own checks in the same run.
+project's own checks in the same run, each of which passed. ``.ci/run`` on
+a fresh clone of the record commit ``820c8e6`` with an empty home folder
+gave ``ci: PASS`` in 11 min 9 s.
 
 =========================  ======================================================
 Check                      Result
