@@ -384,12 +384,8 @@ above, and the outcome when a rule is broken is stated with it.
    0 to 511, and likewise for ``b`` (specification, section 4.1). Keep every
    sample point within the position range of section 4.1 of the
    specification, with the two crystals of a pair on opposite sides of the
-   image. Counts are then within the error bound of the specification,
-   section 4.7. That bound is the figure measured on the geometry and
-   weights stated there, and a legal pair in which a sub-ray clips a sector
-   edge or corner with a chord of a few hundredths of a voxel or less can
-   exceed it, because one crossing can lose a little more than one unit of
-   ``q`` to truncation. A pair with a sample point inside the sector is traced and
-   counted as any other, but its count is not exact, and it sets
-   ``ERROR.SAMPLE_INSIDE``.
+   image. Counts then follow the arithmetic of the specification, sections
+   4.3 to 4.6, and section 4.7 gives their error against an exact trace. A
+   pair with a sample point inside the sector is traced and counted as any
+   other, but its count is not exact, and it sets ``ERROR.SAMPLE_INSIDE``.
 8. After ``rst_n``, reload tables and sectors and start with a bin header.

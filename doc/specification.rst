@@ -100,7 +100,9 @@ clock, as the testbench measured them in sign-off's bench runs of the top at
 commit ``3e2bd69``. The sustained workload is 512 pairs of the testbench
 geometry (section 4.7) whose crystal centre lines cross one sector, which
 all four lanes hold, sent back to back in four bins of 128 pairs, with the
-count port ready in a random 95% of cycles. Latency counts ``clk`` cycles
+count port ready in a random 95% of cycles. Its segments need 29.5 merged
+reads each on average (the model's count, section 4.6), and the throughput
+falls about in proportion as they need more. Latency counts ``clk`` cycles
 from the transfer of a lone pair's first crystal beat to the transfer of its
 count. The RTL was not changed for the faster clock, so the latency in
 cycles is that of release 1.0. Releases 1.3 and 1.4 change no RTL of release
@@ -423,17 +425,14 @@ runs over the voxel values of the pair's crossings, and the model's tests
 hold every pair to that bound. The second term allows one unit of ``q`` for
 each crossing and one unit for the count, and it dominates for short chords.
 
-This bound is the figure measured on the geometry and weights stated below,
-not a limit that every legal pair keeps. In a legal pair where a sub-ray
-clips a sector edge or corner with a chord of a few hundredths of a voxel or
-less, one crossing can lose a little more than one unit of ``q`` to
-truncation (``q`` of 58 where the exact length and weight give 59.04), and
-the 0.05% term does not make up the rest, so the pair can exceed the bound.
-Of over 20,000 legal pairs drawn more broadly (standard seeds, every sample
-point outside the sector, crystals on opposite sides of the image), one
-exceeded it by a factor of 1.034 with response weights 128 to 255, and three
-by up to 1.056 with weights 1 to 255. The design's counts equal the
-arithmetic of sections 4.3 to 4.6 bit for bit in these pairs too.
+This bound is the figure measured on the geometry, weights and random images
+stated below, not a limit that every legal pair keeps. Where a line passes
+close to a voxel edge or corner, the specified trace can count up to about
+0.002 voxel of length in a voxel next to the one that the exact line
+crosses, and a crossing of under one voxel can lose more than one unit of
+``q`` to truncation. A count can therefore exceed the bound, many times over
+where neighbouring voxel values differ widely. The design's counts equal the
+arithmetic of sections 4.3 to 4.6 bit for bit.
 
 The following table gives the figures measured by the model's tests. The
 geometry is that of the testbench's cases: flat panels facing x and y,
