@@ -544,6 +544,32 @@ check-planted-cut-load:
 	@echo "$@: cut_load fails as it must"; grep "^FAIL" $(CUT_LOAD_PLANTED).log | sed 's/^/  /'
 
 # ----------------------------------------------------------------------------
+# Long sub-rays
+# ----------------------------------------------------------------------------
+# A copy of the sources whose setup subtracts the upper term of the squared
+# extent sum, which only a sub-ray whose extents sum to 2^17 or more uses,
+# must fail the directed run on the case far, and on no case before it.
+SETUP_SQUARE_PLANTED := $(abspath $(PLANTED))/setup_square_sign
+
+.PHONY: check-planted-setup-square
+
+check-planted: check-planted-setup-square
+
+check-planted-setup-square:
+	@rm -rf $(SETUP_SQUARE_PLANTED) && mkdir -p $(SETUP_SQUARE_PLANTED)
+	@cp -r rtl tb tests $(SETUP_SQUARE_PLANTED)/
+	sed -f tests/cases/setup_square_sign/plant.sed rtl/top/siddon_setup.sv > $(SETUP_SQUARE_PLANTED)/rtl/top/siddon_setup.sv
+	@! cmp -s rtl/top/siddon_setup.sv $(SETUP_SQUARE_PLANTED)/rtl/top/siddon_setup.sv || { echo "$@: FAIL, nothing planted"; exit 1; }
+	@if $(MAKE) --no-print-directory -C $(SETUP_SQUARE_PLANTED) -f $(CURDIR)/tools/sim.mk bench-verilator \
+	  BENCH_DESIGN=$(CURDIR)/designs/kfp_top.json BENCH_BUILD=bench BENCH_JOBS=1 \
+	  BENCH_RUNS="echo directed +test=directed +period_ns=8.0" > $(SETUP_SQUARE_PLANTED).log 2>&1; then \
+	  echo "$@: FAIL, directed passed"; exit 1; fi
+	@grep -q "^FAIL directed: BENCH FAIL at [0-9.]* ns: cnt_data [0-9a-f]*, expected [0-9a-f]* for case far pair " \
+	  $(SETUP_SQUARE_PLANTED).log || { echo "$@: FAIL, directed did not fail first on a count of case far"; \
+	  tail -20 $(SETUP_SQUARE_PLANTED).log; exit 1; }
+	@echo "$@: directed fails on case far as it must"; grep "^FAIL" $(SETUP_SQUARE_PLANTED).log | sed 's/^/  /'
+
+# ----------------------------------------------------------------------------
 # Antennas layer by layer
 # ----------------------------------------------------------------------------
 # The kit's antenna deck takes any diffusion on a net as its diode, even a

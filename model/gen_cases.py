@@ -500,6 +500,66 @@ def case_inside(table):
             "expect": expect, "notes": notes}
 
 
+# ----------------------------------------------------------------------------
+# Long sub-rays
+# ----------------------------------------------------------------------------
+# Position range of the crystals, less the largest sample offset of an entry
+# (depth 255/16 voxel on the face axis, 127/32 voxel across it), so that every
+# sample point stays within the position range (specification, section 4.1)
+FAR_REACH = (1 << 15) - 1 - 2 * 255 - 127
+
+
+def absolute_point(point, sector):
+    origin = kfp.sector_index(sector)
+    return [point[k] + 512 * origin[k] for k in range(3)]
+
+
+def case_far(table):
+    rng = random.Random(0x4B46_000D)
+    sector = kfp.sector_id(7, 8, 8)
+    low = scanner.sector_box(sector)
+    response = scanner.response_table(rng)
+
+    # Crystals toward opposite corners of the position range, on a line through
+    # the sector, so that the extents of every sub-ray sum to 2^17 or more
+    pairs = []
+    sums = []
+    while len(pairs) < 24:
+        target = [low[k] + rng.randrange(64, 448) for k in range(3)]
+        signs = [rng.choice((-1, 1)) for _ in range(3)]
+        axis = rng.randrange(3)
+        centres = [[0] * 3, [0] * 3]
+        for k in range(3):
+            for n, sign in ((0, -signs[k]), (1, signs[k])):
+                reach = FAR_REACH - sign * target[k]
+                centres[n][k] = target[k] + sign * rng.randrange(reach * 5 // 8, reach)
+        sign1 = 1 if signs[axis] > 0 else 0
+        beats = (kfp.encode_crystal(*centres[0], rng.randrange(64), axis, sign1),
+                 kfp.encode_crystal(*centres[1], rng.randrange(64), axis, 1 - sign1))
+        subrays = kfp.pair_subrays(*[kfp.decode_beat(beat) for beat in beats],
+                                   response, response, sector, table)
+        extents = [sum(abs(s["b"][k] - s["a"][k]) for k in range(3)) for s in subrays]
+        if any(s["record"]["empty"] for s in subrays) or min(extents) < 1 << 17:
+            continue
+        pairs.append({"beats": beats})
+        sums.extend(extents)
+
+    def expect(results):
+        for result in results:
+            for subray in result["subrays"]:
+                assert not subray["record"]["empty"]
+                assert sum(abs(subray["b"][k] - subray["a"][k]) for k in range(3)) >= 1 << 17
+                for point in (subray["a"], subray["b"]):
+                    assert all(kfp.fits_signed(v, 16) for v in absolute_point(point, sector))
+
+    notes = ["// counts: 24 pairs whose crystals lie toward opposite corners of the position range, "
+             "on a line through the sector; the extents of each sub-ray sum to %d to %d (2^17 is %d)"
+             % (min(sums), max(sums), 1 << 17)]
+    return {"response": response, "rsqrt": table, "sectors": [sector],
+            "volumes": volumes_for(rng, [sector]), "beats": stream([(sector, pairs)]),
+            "expect": expect, "notes": notes}
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "rotate": case_rotate,
@@ -513,6 +573,7 @@ CASE_BUILDERS = {
     "heavy": case_heavy,
     "inside": case_inside,
     "first_row": case_first_row,
+    "far": case_far,
 }
 
 
