@@ -9,12 +9,13 @@ and the plans of the 125 MHz grade and of release 1.2 were reviewed the
 same way (sections 6 and 7). Section 8 lists the verification gaps that
 release 1.2 left open and that release 1.2.1 closes, section 9 the
 findings of the review of release 1.3, a derivative in smaller outlines,
-section 10 those of release 1.4, the tape-out database, and section 11
-the faults at the ports that release 1.4.1 mends.
+section 10 those of release 1.4, the tape-out database, section 11
+the faults at the ports that release 1.4.1 mends, and section 12 a fault
+that the tests of release 1.4.1 let pass.
 Each finding below has its failing case, its severity, the fix in the design,
 and the test or run that covers it. The last column says whether that test or
 run has been made, and with what result, at the commit given in the README's
-results table. Sections 6 to 11 give their results in their own last
+results table. Sections 6 to 12 give their results in their own last
 column.
 
 1 Findings of the first review
@@ -500,3 +501,25 @@ top leaves the same two survivors as in release 1.4,
 ``u_ahb_regs.u_request_sync.stage1`` and ``u_lane2.u_mac.p_valid``
 without their resets (section 8), and its coverage check passes. ``make
 check-planted`` runs both planted checks named in the table.
+
+12 A fault that the tests of release 1.4.1 let pass
+===================================================
+
+A one-line fault in ``siddon_setup`` passed every test of release 1.4.1,
+since no case held a sub-ray long enough to show it at the ports. The RTL
+is right and unchanged; the test is new. The table gives the fault, the
+test and its result on the RTL and on a copy of the sources with the fault
+planted.
+
+======  ==================================================  ========  ===================================================  ==================================================  ==============================================
+ID      Failing case                                        Severity  Fix                                                  Covered by                                          Result
+======  ==================================================  ========  ===================================================  ==================================================  ==============================================
+T141-1  The setup forms L2 from the square of the 18-bit    serious   None in the RTL. The case ``far`` (specification,    Run ``directed``, case far; ``make                  The planted copy fails at the first count of
+        extent sum, split at bit 17. A setup that                     section 8.6) holds 24 pairs whose crystals lie       check-planted-setup-square``                        far (``cnt_data`` 06477a5b, expected
+        subtracts the upper term, used only when the                  toward opposite corners of the position range, so                                                        0a1a048b). The RTL passes
+        three extents sum to 2^17 or more, gives a wrong              each sub-ray's extents sum to 138,519 to 169,534
+        length and so wrong counts for such sub-rays.
+        The host may send them (host rule 7), but the
+        sub-rays of the earlier cases sum to 25,920 at
+        most
+======  ==================================================  ========  ===================================================  ==================================================  ==============================================

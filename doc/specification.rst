@@ -616,6 +616,8 @@ cases of ``ERROR.SAMPLE_INSIDE`` in ``tb/`` and in ``tests/cases/inside``
 (commit ``bf8b472``). Release 1.4.1 adds the tests ``ahb_start`` and
 ``refused_reset`` (section 8.2), ``bin_remap`` and ``cut_load`` (section
 8.5), a multi-slave mode of the AHB-Lite master and the case ``first_row``.
+The directed run then gained the case ``far`` (section 8.6), with no
+change to the RTL.
 The testbench sources are not locked. The lock holds the lane clock checker
 (``tb/kfp_tb_lane_clock.sv``), the clock gate model (``tb/cells``), the
 eleven case folders of the earlier releases and the pending list, which is
@@ -829,3 +831,19 @@ waiting for the open bin, so that the next bin header can close it.
 (the change of ``rtl/top`` taken back), where each must fail, and
 ``cut_load`` on a copy whose image router waits to write a word held ahead
 of a new header, where it must hang.
+
+8.6 Long sub-rays
+-----------------
+
+The directed run takes the case ``far`` after ``heavy`` and ahead of the
+inside test. The reference model's case generator writes it. Its 24 pairs have their crystals toward
+opposite corners of the position range of section 4.1, on a line through
+sector (7, 8, 8), with every sample point inside that range and outside
+the sector. The three extents of each sub-ray sum to 138,519 to 169,534,
+so each needs the upper term of the squared extent sum by which
+``siddon_setup`` forms L2 (section 4.4, step 5), the term added when bit
+17 of the 18-bit sum is set. The sub-rays of the other cases come from the panels of the
+scanner model, and their sums reach 25,920 at most. The counts are checked
+against the model's as in every case. ``make check-planted`` runs
+``directed`` on a copy of the sources whose setup subtracts that term,
+and passes only when the run fails first on a count of ``far``.

@@ -88,6 +88,8 @@ clean build e22de73         e22de73    kfp_lane      sign-off         +0.423    
 clean build e22de73         e22de73    kfp_top       sign-off         +0.357       0            +0.116      0           0             557,650 routed
 release 1.4.1, clean build  513fad5    kfp_lane      sign-off         +0.423       0            +0.028 (4)  0           0             439,277 routed
 release 1.4.1, clean build  513fad5    kfp_top       sign-off         +0.182       0            +0.109      0           0             562,664 routed
+clean build 3a373c2         3a373c2    kfp_lane      sign-off         +0.423       0            +0.028 (4)  0           0             439,277 routed
+clean build 3a373c2         3a373c2    kfp_top       sign-off         +0.182       0            +0.109      0           0             562,664 routed
 ==========================  =========  ============  ===============  ===========  ===========  ==========  ==========  ============  ===================================
 
 (1) 142 NW.b1 and 8,192 metal1_pin_Offgrid markers when the whole run was
@@ -200,3 +202,6 @@ The records:
 * ``signoff_kfp_lane.txt``, ``signoff_kfp_top.txt``, ``paths_kfp_lane.txt``
   and ``paths_kfp_top.txt`` now hold the whole runs of release 1.4.1 and
   their worst paths.
+* ``case_far.rst``: the case of sub-rays whose extents sum to 2^17 or
+  more, the setup fault that it shows, and the clean build of ``3a373c2``
+  on a new machine.
