@@ -71,7 +71,9 @@ kept 96 and counted 4 and 8 as caught with the verdict "hung": with either
 mutant, which holds the lane's clock gate open, ``reset_combo`` was cut off
 at 1.63 ms of its 2 ms (116 lines, no failure printed), where the run
 without a mutant took 2.1 to 2.3 s. Their catch rests on the check's time
-limit, not on a port, and the README lists them as survivors still. Every
+limit, not on a port, and the README lists them as survivors still. The
+verdict follows the machine's speed and load: CI's command on a fresh clone
+of ``08dcaac`` counted 8 alone as caught and kept 4 and 96. Every
 recorded figure equals that of the clean build of release 1.4.1, so
 ``runs/signoff.csv`` did not change:
 
@@ -91,3 +93,9 @@ corner in the functional mode; the shift mode reads +0.057016 ns. The
 glitch estimate of ``make check-control-nets`` flagged no net at global
 route or on the final database of either level (top: 650 reset nets), and
 no stage log of the build holds a crosstalk warning.
+
+``make -k check-planted`` on the same build ended with exit 0 in 45
+minutes, each of its 39 planted inputs failing as it must, the setup fault
+of section 1 among them. CI's command (``.ci/run``) on a fresh clone of
+``08dcaac`` with an empty home folder gave ``ci: PASS`` in 697 s, with the
+top's bench group at 16 of 16 items.
